@@ -1,0 +1,269 @@
+Hauyne-VPU implementation
+=========================
+
+The RTL is SystemVerilog, one module per file under ``rtl/``, with the shared
+constants in ``hv_pkg``. Every flop is reset synchronously or not at all.
+``rst_n`` on a module port is the synchronized core reset, active low.
+Thread numbers are three bits wide for every ``THREADS``.
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Contents
+   * - ``hauyne_vpu``
+     - top
+     - edge of the block, reset synchronizers, macros, wiring
+   * - ``hv_fetch``
+     - ``u_fetch0``, ``u_fetch1``
+     - arbiter of one instruction bank between its threads and the DMA port
+   * - ``hv_thread``
+     - ``gen_thread[t].u_thread``
+     - fetch state, loop, two-entry queue with predecode, scoreboard, state
+   * - ``hv_packer``
+     - ``u_packer``
+     - readiness, rotating rank, slot fill, issue word
+   * - ``hv_regbank``
+     - ``gen_bank[t].u_regbank``
+     - eight 64-bit registers with per-register clock gates, four read and two write ports
+   * - ``hv_operand_xbar``
+     - ``u_xbar``
+     - seven unit operands, each selected from ``THREADS`` x 4 read ports
+   * - ``hv_mac``
+     - ``u_mac0``, ``u_mac1``
+     - four 16x16 multipliers, per-thread accumulator and delay register
+   * - ``hv_shuffle``
+     - ``u_shuffle``
+     - lane permute, branch resolution
+   * - ``hv_lsu``
+     - ``u_lsu``
+     - address registers, local-store banks and their arbitration with the DMA port
+   * - ``hv_dma_port``
+     - ``u_dma``
+     - request decode, a register stage near each memory, read response buffer
+   * - ``hv_dispatch``
+     - ``u_dispatch``
+     - launch decode, retire messages
+   * - ``hv_cfg_port``
+     - ``u_cfg_port``
+     - register-port handshake across ``cfg_clk`` and ``clk``
+   * - ``hv_cfg_regs``
+     - ``u_cfg_regs``
+     - control, status and performance counters
+   * - ``hv_sram_256x128``
+     - ``u_imem0``, ``u_imem1``
+     - instruction bank wrapper around ``fakeram_256x128`` (``u_ram``)
+   * - ``hv_sram_256x64``
+     - ``u_lmem0`` to ``u_lmem3``
+     - local-store bank wrapper around ``fakeram_256x64`` (``u_ram``)
+   * - ``hv_clock_gate``
+     - in ``hv_regbank``
+     - ``ICGx1_ASAP7_75t_L`` with ``scan_en`` on its test enable
+   * - ``hv_sync``
+     - register-port handshake
+     - two-flop synchronizer with a synchronous clear
+   * - ``hv_reset_sync``
+     - three in the top
+     - two-flop reset synchronizer
+
+Issue word
+----------
+
+The packer registers the issue word at the end of IS. It is the only link
+from the issue side (fetch, threads, packer) to the execution side (banks,
+operand network, units). Slot *s* carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``iw_valid[s]``
+     - 1
+     - an operation issues in slot *s*
+   * - ``iw_thread[s]``
+     - 3
+     - its thread
+   * - ``iw_op[s]``
+     - 32
+     - the operation as encoded
+   * - ``iw_rport_a[s]``
+     - 2
+     - read port of operand a (ra)
+   * - ``iw_rport_b[s]``
+     - 2
+     - read port of operand b (rb, or rs in slot 3)
+   * - ``iw_wport[s]``
+     - 1
+     - write port of rd; ``LDW`` writes rd+1 on the other port
+
+Bank *t* gets ``iw_rsel[t][p]`` (3 bits, *p* = 0 to 3), the register that its
+port *p* reads. It is the port map of thread *t*'s head bundle, registered
+with the issue word. The packer also gives ``ops_count`` (0 to 4), the number
+of counted operations in the issue word.
+
+The execution side reads the banks in RD. Operand a of slot *s* is port
+``iw_rport_a[s]`` of bank ``iw_thread[s]``, and likewise for operand b. The
+seven operands (a and b of slots 0 to 2, b of slot 3) are registered at the
+inputs of the units at the end of RD. Each unit registers its result at the
+end of E3, and the bank named by its thread writes it in WB through write
+port ``iw_wport``.
+
+Unit ports
+----------
+
+``hv_mac``, ``hv_shuffle`` and ``hv_lsu`` share the same RD-side inputs and
+WB-side outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``rd_valid``
+     - in
+     - 1
+     - the slot's operation is in RD
+   * - ``rd_thread``
+     - in
+     - 3
+     - its thread
+   * - ``rd_op``
+     - in
+     - 32
+     - the operation
+   * - ``rd_wport``
+     - in
+     - 1
+     - its write port
+   * - ``rd_opa``, ``rd_opb``
+     - in
+     - 64 each
+     - operands from the operand network (``hv_lsu`` has ``rd_opb`` only, the store data)
+   * - ``wb_valid``
+     - out
+     - 1
+     - a register write in WB
+   * - ``wb_thread``, ``wb_reg``, ``wb_port``
+     - out
+     - 3, 3, 1
+     - where it goes
+   * - ``wb_data``
+     - out
+     - 64
+     - the value
+   * - ``wb_valid2``, ``wb_reg2``, ``wb_port2``, ``wb_data2``
+     - out
+     - 1, 3, 1, 64
+     - ``hv_lsu`` only: the second register of ``LDW``
+
+``hv_shuffle`` also drives ``br_valid``, ``br_thread``, ``br_taken`` and
+``br_target`` (8 bits) from a register loaded at the end of E1, so a branch
+issued in cycle *t* is seen by its thread in cycle *t*\ +3.
+
+``hv_lsu`` also has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``launch_valid``, ``launch_thread``, ``launch_arg``
+     - in
+     - 1, 3, 32
+     - a launch sets ``a0`` and ``a1`` of the thread
+   * - ``lm_ce[b]``, ``lm_we[b]``, ``lm_addr[b]``, ``lm_wdata[b]``
+     - out
+     - 1, 1, 8, 64
+     - pins of local-store bank *b*, driven in the cycle of the access
+   * - ``lm_rdata[b]``
+     - in
+     - 64
+     - read data of bank *b*, in the cycle after the access
+   * - ``dma_ls_req``, ``dma_ls_write``, ``dma_ls_pair``, ``dma_ls_row``, ``dma_ls_wdata``
+     - in
+     - 1, 1, 1, 8, 128
+     - DMA beat for banks 2 *pair* and 2 *pair* + 1 at one row; the low half goes to the even bank
+   * - ``dma_ls_grant``
+     - out
+     - 1
+     - the beat takes the banks in this cycle; read data follows in the next
+   * - ``ls_hold``
+     - out
+     - 1
+     - a one-cycle request to the packer to leave the load/store slot empty, raised when the DMA beat has waited four cycles
+
+Fetch and DMA
+-------------
+
+Each ``hv_fetch`` drives the pins of its instruction bank. The DMA port
+offers it ``im_req`` (per bank), ``im_write``, ``im_row`` (8 bits) and
+``im_wdata`` (128 bits), and it answers ``im_grant`` (per bank) in the cycle
+in which the DMA takes the bank. Read data appears on the macro's output in
+the next cycle, and the DMA port takes it from there. ``dma_writes_pending``
+from the DMA port is high while any write that it has taken has not reached
+its memory.
+
+Dispatch, threads and registers
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``thread_state[t]``
+     - threads
+     - dispatch, registers
+     - idle, running or retiring (2 bits)
+   * - ``launch_valid``, ``launch_thread``, ``launch_pc``, ``launch_arg``
+     - dispatch
+     - threads, load/store
+     - start an idle thread (one-cycle pulse)
+   * - ``retire_req[t]``, ``retire_status[t]``, ``retire_pc[t]``
+     - threads
+     - dispatch
+     - thread *t* has a retire message ready, held until taken
+   * - ``retire_taken[t]``
+     - dispatch
+     - threads
+     - the message of thread *t* was taken at the port; the thread becomes idle
+   * - ``thread_error[t]``
+     - threads
+     - registers
+     - one-cycle pulse when thread *t* ends on an illegal bundle
+   * - ``launch_refused``
+     - dispatch
+     - registers
+     - one-cycle pulse when a launch is refused
+   * - ``ops_count``
+     - packer
+     - registers
+     - counted operations in the issue word
+   * - ``reg_access``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``
+     - register port
+     - registers
+     - one access, read data in the same cycle
+
+The dispatch port loads a thread's retire message into its output register
+at most once, and the thread stays retiring until ``retire_taken``.
+
+Resets
+------
+
+``hv_reset_sync`` makes three resets in the top: ``core_rst_n`` from
+``rst_n`` in ``clk``, ``cfg_side_rst_n`` from ``cfg_rst_n`` in ``cfg_clk``,
+and ``cfg_core_rst_n`` from ``cfg_side_rst_n`` in ``clk``. The last one
+resets the core-side handshake flops of ``hv_cfg_port``, which also sees
+``core_rst_n`` so that it starts no access while the core is in reset.

@@ -1,0 +1,405 @@
+Hauyne-VPU specification
+========================
+
+Hauyne-VPU is a vector cluster of the media processor. Four hardware threads
+share two multiply-add units, a shuffle unit and a load/store unit. A slot
+packer builds one issue word of up to four operations every cycle, taking the
+highest-ranked ready thread's bundle whole and filling its empty slots from
+the other threads. The block is implemented flat as one level,
+``hauyne_vpu``, at 900 MHz on ASAP7, with six SRAM macros and about 50,000
+standard cells.
+
+The thread count is the parameter ``THREADS``. Every rule below holds for any
+value from 4 to 6. Peak rate does not depend on it: one issue word and eight
+16x16 products per cycle. The ports, the register map and the behaviour seen
+at the pins are given in :doc:`interface`. The floorplan, power grid and
+clocking are given in :doc:`floorplan`, and the review of this plan in
+:doc:`design_review`.
+
+Architectural state
+-------------------
+
+Each thread owns the state below. Nothing is shared between threads except
+the memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Size
+     - Notes
+   * - PC
+     - 8 bits
+     - bundle address in the thread's instruction bank (thread *t* uses bank *t* mod 2)
+   * - ``r0`` to ``r7``
+     - 8 x 64 bits
+     - general registers, seen as four 16-bit lanes (lane 0 in bits 15:0)
+   * - ``a0`` to ``a3``
+     - 4 x 12 bits
+     - address registers in the load/store unit, counting 16-bit lanes of the local store
+   * - accumulator
+     - 64 bits in each multiply-add unit
+     - four 16-bit lanes or two 32-bit lanes, depending on the operation
+   * - delay register
+     - 64 bits in each multiply-add unit
+     - the last data operand that the thread marked for delay in that unit
+   * - hardware loop
+     - start PC, end PC, 10-bit count
+     - one level per thread
+
+A launch sets the PC, clears the loop, and sets ``a0`` to argument bits 11:0
+and ``a1`` to argument bits 27:16. General registers, accumulators, delay
+registers, ``a2`` and ``a3`` keep their values across a launch and are zero
+after a core reset.
+
+Instruction set
+---------------
+
+A bundle is 128 bits and holds four 32-bit slots. Slot *s* is bits
+32\ *s*\ +31 to 32\ *s* of the instruction word. Slot 0 goes to multiply-add
+unit 0, slot 1 to multiply-add unit 1, slot 2 to the shuffle unit and slot 3
+to the load/store unit. Branch, loop set-up and end of thread use slot 2.
+Opcode 0 is a no-op in every slot. An opcode that the table of its slot does
+not list makes the bundle illegal. Fields that an operation does not use are
+ignored.
+
+Multiply-add slots (0 and 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:28
+     - opcode
+     - 0 no-op, 1 ``MAC4``, 2 ``MACP``, 3 ``MACD``
+   * - 27:25
+     - rd
+     - destination register, written only when rf is not 0
+   * - 24:22
+     - ra
+     - coefficient operand
+   * - 21:19
+     - rb
+     - data operand
+   * - 18:16
+     - o
+     - window offset
+   * - 15
+     - D
+     - the delay register takes rb after this operation
+   * - 14
+     - Z
+     - the accumulator is taken as zero before this operation
+   * - 13:12
+     - rf
+     - result form: 0 none, 1 two lanes, 2 lane sum, 3 raw accumulator
+   * - 11:8
+     - sh
+     - right shift of the result forms 1 and 2
+   * - 7
+     - h
+     - coefficient pair of ``MACD`` (lanes 2h and 2h+1 of ra)
+
+Every multiply-add operation reads ra and rb. The data window *w* is taken
+from the eight lanes *L* formed by the delay register (*L*\ 0 to *L*\ 3) and
+rb (*L*\ 4 to *L*\ 7), as *w*\ [*j*] = *L*\ [(o + *j*) mod 8]. With o = 4 the
+window is rb itself. A stream of aligned loads therefore feeds a window at
+any 16-bit offset, because the delay register holds the previous data
+operand. All products are signed 16 x 16 bits. With *a* the lanes of ra and
+*A* the accumulator (taken as zero when Z is set):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Accumulator update
+   * - ``MAC4``
+     - *A*\ 16[*j*] = sat16(*A*\ 16[*j*] + ((*a*\ [*j*] x *w*\ [*j*]) >> 15)) for *j* = 0 to 3
+   * - ``MACP``
+     - *A*\ 32[*k*] = *A*\ 32[*k*] + *a*\ [2\ *k*] x *w*\ [2\ *k*] + *a*\ [2\ *k*\ +1] x *w*\ [2\ *k*\ +1] for *k* = 0, 1
+   * - ``MACD``
+     - *A*\ 32[0] = *A*\ 32[0] + *c*\ 0 x *w*\ [0] + *c*\ 1 x *w*\ [1] and *A*\ 32[1] = *A*\ 32[1] + *c*\ 0 x *w*\ [1] + *c*\ 1 x *w*\ [2], with *c*\ 0 = *a*\ [2h] and *c*\ 1 = *a*\ [2h+1]
+
+The shift in ``MAC4`` is arithmetic and truncates. The 32-bit lanes wrap
+modulo 2\ :sup:`32`. ``MACD`` is the dual-output form of the loop
+transformation in *Designing Performance Enhanced Digital Signal Processors
+Using Loop Transformations* (section 2.2): two consecutive outputs of one
+filter share each coefficient, and the delay register supplies the sample
+that the second output needs.
+
+When rf is not 0, rd is written with the accumulator after the update. With
+S(*v*) = sat16((*v* + *r*) >> sh), where *r* is 2\ :sup:`sh-1` for sh > 0 and 0
+otherwise, and *v* is computed without overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rf
+     - rd
+   * - 1
+     - lane 0 = S(*A*\ 32[0]), lane 1 = S(*A*\ 32[1]), lanes 2 and 3 zero
+   * - 2
+     - lane 0 = S(*A*\ 32[0] + *A*\ 32[1]), lanes 1 to 3 zero
+   * - 3
+     - the 64-bit accumulator
+
+Shuffle and control slot (2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode (31:28)
+     - Operation
+     - Fields
+   * - 1
+     - ``SHUF rd, ra, rb, sel``
+     - rd 27:25, ra 24:22, rb 21:19, sel 18:3
+   * - 8
+     - ``BR cond, ra, target``
+     - cond 27:26, ra 24:22, target 7:0
+   * - 9
+     - ``LOOP count, end``
+     - count 27:18, end 7:0
+   * - 10
+     - ``END``
+     -
+
+``SHUF`` forms the eight lanes ra lanes 0 to 3 and rb lanes 0 to 3. Lane *j*
+of rd takes the nibble sel[4\ *j*\ +3:4\ *j*]: lane zero if its bit 3 is set,
+else lane number bits 2:0 of the eight.
+
+``BR`` sets the PC to target when its condition holds: cond 0 always, 1 when
+lane 0 of ra is not zero, 2 when it is zero, 3 when it is negative. ra is
+read only for cond 1 to 3.
+
+``LOOP`` runs the bundles from the next one up to end, inclusive, count
+times. It takes effect at predecode and never issues. A count of zero, or an
+end below the next bundle's address, makes the bundle illegal. A ``LOOP``
+inside an active loop body replaces the active loop.
+
+``END`` ends the thread. Its bundle completes first, and the retire message
+is sent after the bundle's last register write.
+
+Load/store slot (3)
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode (31:28)
+     - Operation
+     - Fields
+   * - 1
+     - ``LD rd, (an)+inc``
+     - rd 27:25, an 24:23, inc 22:11
+   * - 2
+     - ``LDW rd, (an)+inc``
+     - rd 27:25 (even), an 24:23, inc 22:11
+   * - 3
+     - ``ST rs, (an)+inc``
+     - an 24:23, inc 22:11, rs 10:8
+   * - 4
+     - ``SETA an, value``
+     - an 24:23, value 22:11
+
+The local store holds 4,096 lanes of 16 bits (8 KB), or 1,024 words of 64
+bits. The address register gives a lane address *x*. ``LD`` returns lanes
+*x* to *x*\ +3 at any alignment. ``LDW`` ignores bits 1:0 of *x* and writes
+the word at *x* to rd and the next word to rd+1. An odd rd makes the bundle
+illegal. ``ST`` ignores bits 1:0 of *x* and writes rs to the word at *x*.
+After the access, an is increased by the signed 12-bit inc, modulo 4,096.
+``SETA`` sets an. Addresses wrap modulo 4,096 lanes.
+
+Bundle rules
+~~~~~~~~~~~~
+
+A bundle is legal when every opcode is known, every slot holds an operation
+of its kind, and:
+
+- its operations together read at most four different general registers;
+- they write at most two general registers (``LDW`` counts two), and no two
+  of them write the same register;
+- ``LOOP`` has a count above zero and an end at or after the next bundle, and
+  ``LDW`` has an even rd.
+
+Every operation of a bundle sees registers and address registers as they
+were before the bundle. A bundle can therefore load a register and use its
+old value in the same bundle.
+
+An illegal bundle is marked at predecode and ends the thread with the error
+status when it reaches the head of the queue without being flushed. Its
+operations never issue.
+
+Pipeline
+--------
+
+Every slot operation has the same stages, so results are written in issue
+order and a register bank sees the writes of at most one issue word in any
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F1
+     - each instruction bank serves one of its threads whose queue has room, or the DMA port
+   * - F2
+     - SRAM read, predecode, bundle written into the thread's queue with its masks, port map and error bit
+   * - PR
+     - readiness of every head-bundle operation and the rotating rank, from registered state, with the issue in progress accounted for
+   * - IS
+     - slot fill, issue word registered and replicated per bank
+   * - RD
+     - bank read ports and the operand network into the unit input registers
+   * - E1
+     - multiply-add: window and partial products, delay register update; shuffle: permute, branch resolution; load/store: address, bank access, address register update
+   * - E2
+     - multiply-add: final add and accumulate; shuffle: delay; load/store: SRAM read
+   * - E3
+     - multiply-add: round and saturate; shuffle: delay; load/store: alignment
+   * - WB
+     - two write ports per bank, each selecting one of the four result buses
+
+An operation issued in cycle *t* writes its register at the end of cycle
+*t*\ +5, and an operation of the same thread that reads the result can issue
+in cycle *t*\ +5. This meets the instruction set's bound of five cycles for
+multiply-add results and loads.
+
+The delay register is written at the end of E1 and the accumulator at the end
+of E2, where they are also read. Back-to-back operations of one thread in one
+unit therefore need no wait, whether they use the window or the accumulator.
+Address registers are read and written in E1 in the same way.
+
+Threads and fetch
+-----------------
+
+A thread is idle, running or retiring. A launch makes an idle thread running
+at its start PC. ``END`` or an illegal bundle at the head makes it retiring,
+and the acceptance of its retire message makes it idle again.
+
+Each thread has a queue of two bundles. In F1 each instruction bank serves
+one of its threads whose queue has room (counting the bundle in F2), or the
+DMA port. Threads of a bank take turns, and fetch and DMA alternate when both
+wait. Fetch follows the hardware loop: after the end bundle of an active loop
+is fetched with a count above one, the count falls by one and fetch goes on
+at the loop start. With a count of one the loop ends and fetch falls
+through.
+
+Predecode stops fetch for a thread at a bundle that holds ``BR`` or ``END``.
+The bundle fetched in the cycle behind it is dropped, and the fetch state (PC
+and loop) returns to the state that followed the ``BR`` or ``END`` bundle, so
+a dropped bundle never changes the loop count. When the branch resolves in
+E1, fetch restarts at the target if it is taken and at the saved fetch state
+if not. Nothing younger than the branch's bundle can be in the queue, so
+resolution flushes nothing. The branch's own bundle stays at the head until
+all its operations have issued. A taken branch costs its thread about five
+cycles, and other threads go on issuing.
+
+Predecode also computes, for each operation of the bundle:
+
+- the registers it reads and writes, and a read port (0 to 3) for each
+  different register that the bundle reads, and a write port (0 or 1) for
+  each register that it writes;
+- the operations of the bundle that read a register it writes, which must
+  not issue after it;
+- the error bit of the bundle.
+
+The scoreboard of a thread holds one busy bit per general register. A write
+issued in cycle *t* keeps the register busy for readers until cycle *t*\ +5.
+An operation is ready when every register it reads is free, its unit takes
+it, and no operation of its bundle that reads a register it writes is still
+waiting.
+
+Slot packer
+-----------
+
+Each cycle the packer ranks the threads by a rotating priority. The rank
+moves by one thread each cycle whether or not anything issues. The
+highest-ranked thread whose remaining head-bundle operations are all ready
+issues them together. Each slot still empty is then given to the
+highest-ranked other thread whose head bundle has a ready operation for that
+slot. A thread moves to its next bundle only when every operation of its head
+bundle has issued.
+
+A filled operation is also held to the bundle order. It may issue only when
+every operation of its bundle that reads a register it writes has issued in
+an earlier cycle, and ``END`` may issue only when every other operation of
+its bundle has issued in an earlier cycle.
+
+Because read and write ports are assigned per bundle at predecode and a bank
+serves only its own thread, the operations of one thread in one issue word
+never need more than the four read and two write ports of its bank. The read
+port selects drive the banks from the registered, replicated issue word.
+
+When a DMA request for the local store has waited four cycles, the packer
+leaves the load/store slot empty for one cycle, so that the DMA finds both
+of its banks free when that empty slot reaches E1.
+
+An operation counts toward the throughput figure when it is a multiply-add,
+shuffle, load or store. No-ops, ``SETA``, ``BR``, ``LOOP`` and ``END`` are not
+counted.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Organisation
+   * - instruction banks
+     - 2 x ``fakeram_256x128``
+     - 256 bundles each; bank 0 serves even threads, bank 1 odd threads
+   * - local store
+     - 4 x ``fakeram_256x64``
+     - 1,024 words of 64 bits; word *w* lies in bank *w* mod 4 at row *w* / 4
+
+``LD`` and ``LDW`` use the bank pair of words *w* and *w*\ +1 (banks *w* mod
+4 and (*w*\ +1) mod 4) in E1, and ``ST`` the bank of word *w*. A DMA beat
+for the local store uses banks 0 and 1 or banks 2 and 3, and takes them in a
+cycle in which the load/store unit uses neither. The macros have no write
+mask, so the DMA port writes whole 128-bit words. Every access goes through a
+wrapper, and the chip enable is held low while ``scan_en`` is high. The kit's
+simulation model of these macros ORs writes into the array, so the wrappers
+are simulated with a model of the project's own.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - everything but the register-port front end
+   * - ``cfg_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - ``hv_cfg_port``
+
+Each domain has its own reset input (``rst_n``, ``cfg_rst_n``, active low),
+synchronized in ``hv_reset_sync`` and applied synchronously, because no ASAP7
+scan flop has an asynchronous reset. A reset input is held low for at least
+four cycles of its clock while the clock runs. What each reset does at the
+ports is given in :doc:`interface`.
+
+The register port crosses into the core by a four-phase handshake with
+two-flop synchronizers on request and acknowledge. The core-side handshake
+flops are reset by ``cfg_rst_n`` taken from the output of its ``cfg_clk``
+synchronizer and synchronized again into ``clk``. They are never reset by
+``rst_n``, so an acknowledge once raised stays up until the request falls,
+and the read data stays stable until the port side is itself in reset.
+
+The modes are functional (``func``) and scan shift (``shift``). In shift both
+clocks run at 10 ns. The design has full scan and clock gating. Every flop is
+a scan flop, stitched into eight chains by location, seven on ``clk`` and one
+on ``cfg_clk``, and no chain ends on the first stage of a synchronizer. Clock
+gates take ``scan_en`` on their test-enable pin.

@@ -1,0 +1,64 @@
+kind = "block"
+kit = "asap7"
+
+# twice the planned 50,000 cells
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# macro power for static drop
+[power]
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram_256x128 = 5.0
+
+# core clock, 900 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+# register-port clock, 100 MHz
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# scan shift, 100 MHz on every clock
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# dispatch port
+[[timing.port]]
+name = "disp_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+# DMA port
+[[timing.port]]
+name = "dma_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+# register port
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# sustained rate on the filter-chain workload
+[[goal]]
+figure = "bench_ops_per_cycle"
+min = 2.8
