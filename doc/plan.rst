@@ -12,9 +12,9 @@ standard cells.
 The thread count is the parameter ``THREADS``. Every rule below holds for any
 value from 4 to 6. Peak rate does not depend on it: one issue word and eight
 16x16 products per cycle. The ports, the register map and the behaviour seen
-at the pins are given in :doc:`interface`. The floorplan, power grid and
-clocking are given in :doc:`floorplan`, and the review of this plan in
-:doc:`design_review`.
+at the pins are given in the interface document. The floorplan, power grid and
+clocking are given in the floorplan document, and the review of this plan in
+the design review.
 
 Architectural state
 -------------------
@@ -389,7 +389,7 @@ Each domain has its own reset input (``rst_n``, ``cfg_rst_n``, active low),
 synchronized in ``hv_reset_sync`` and applied synchronously, because no ASAP7
 scan flop has an asynchronous reset. A reset input is held low for at least
 four cycles of its clock while the clock runs. What each reset does at the
-ports is given in :doc:`interface`.
+ports is given in the interface document.
 
 The register port crosses into the core by a four-phase handshake with
 two-flop synchronizers on request and acknowledge. The core-side handshake

@@ -1,0 +1,94 @@
+Hauyne-VPU design review
+========================
+
+The *Hauyne-VPU architecture and implementation plan* was reviewed before
+design work against the requirements alone, by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second reading of the revised plan found five more
+cases, and the specification adopts every fix below.
+
+Runs named ``test=...`` are runs of the testbench, and the others are run
+records in ``runs/``. Their results are kept in those records and in the
+sign-off report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A taken branch resolved in E1 let the store of the fall-through bundle issue and write the local store. A loop set-up read in RD left fetch on the fall-through path, so a loop body of one bundle ran once. ``END`` issued as a filler before the store of its own bundle.
+     - high
+     - Fetch stops at a predecoded branch or ``END``, and nothing behind a branch issues until it resolves. Loop set-up is taken from immediates at predecode. ``END`` issues only as the last operation of its bundle, and the retire message follows that bundle's last write-back.
+     - ``test=control``
+   * - 2
+     - A program that ended at the last written word let fetch read the unwritten word behind it, and predecode ended a correct thread with an error, or spread X in simulation.
+     - high
+     - The error is a bit of the queue entry and acts only when that entry reaches the head unflushed. Fetch stops after a predecoded ``END``.
+     - ``test=control`` (a program followed by an illegal word, a taken branch over an illegal bundle, and an illegal bundle that is reached)
+   * - 3
+     - The decimator of the workload's filter chain changes polyphase branch with every output, its 70 coefficients do not fit in eight registers, and each multiply-add of four products needed a load of its own. That is 5.25 load/store cycles per output, or 2.65 to 2.74 operations per cycle over the chain.
+     - high
+     - Each multiply-add unit has a delay register per thread, and its data window may start at any 16-bit offset. A 128-bit load writes two registers. Each thread runs one polyphase branch and computes its two outputs five samples apart in the two units from the same loads. A bundle reads registers as they were before it. The reference model schedules both loops with DMA and control overheads before the RTL.
+     - ``test=workload`` (``bench_ops_per_cycle`` at least 2.8), ``test=ops``
+   * - 4
+     - The issue-stage budget of about 950 ps left out the 5% OCV. A packer of 25 levels in IS came to 895 ps in LVT against 828 ps at placement, about 130 ps short.
+     - high
+     - Readiness and rank move to PR and work from registered state, and IS does only the slot fill (about 14 levels). The packer is placed against the banks on one clock branch with them. The budget table is restated with OCV, and SLVT is used on the packer within the 35% share.
+     - ``runs/first_placement.rst`` (placed timing at the slow corner with scan flops, clock gates, OCV and uncertainty)
+   * - 5
+     - A core reset 0.5 ns after the core raised the register-port acknowledge cleared it 2 to 3 ns later, within one ``cfg_clk`` period. Depending on phase the acknowledge was missed, seen during the reset, or the write was repeated, so no outcome could be specified.
+     - high
+     - The core-side handshake flops are reset from ``cfg_rst_n`` and never from ``rst_n``. The core starts no access while in reset, and an acknowledged access completes with its result before the reset clears the register.
+     - ``test=core_reset`` (a core reset at each phase of a write and of a read, and an access in the first cycle after the reset)
+   * - 6
+     - With every input registered, a response channel released for one cycle only (``dma_rsp_ready`` high in one cycle) sent a beat twice, lost one, or had to drop valid every other cycle. The retire channel had the same fault.
+     - medium
+     - ``dma_rsp_ready`` and ``disp_retire_ready`` drive the load enables of their output registers in the same cycle, and their paths (about 520 ps, fanout 129 and 49) are in the timing budget.
+     - ``test=dma`` and ``test=dispatch`` (ready toggled at random, every beat and retire message checked once and in order), ``runs/first_placement.rst`` (the two ready paths)
+   * - 7
+     - Choosing the thread count nearest 50,000 cells within 3 to 6 picked three threads once four threads passed about 53,000 cells, and three threads cannot run the four-thread workload. Growth per thread was 6,200 cells rather than 4,800, ``hv_mac`` about 6,000 rather than 4,500, and the 2,900 hold buffers at the SRAM inputs were not counted.
+     - medium
+     - ``THREADS`` is chosen within 4 to 6, the estimates are restated, and the specification restates the planned size if the count is still off. The cell ceiling stays at twice the estimate, because the requirements give cell counts as estimates, and the count against 50,000 is reported.
+     - ``runs/first_synthesis.rst`` (first cell count and the chosen ``THREADS``)
+   * - 8
+     - A taken branch issued as a filler while a multiply-add of its own bundle waited, and the flush at its resolution removed the branch's own bundle.
+     - high
+     - Fetch stops at the branch, so resolution flushes nothing, and the bundle stays at the head until all its operations have issued.
+     - ``test=control``
+   * - 9
+     - A bundle fetched behind a taken branch changed the hardware loop count.
+     - high
+     - The bundle fetched behind a ``BR`` or ``END`` is dropped, and the fetch state (PC and loop) returns to the state that followed the ``BR`` or ``END`` bundle.
+     - ``test=control`` (an inner branch loop that ends one bundle before the loop end)
+   * - 10
+     - A register-port reset cleared the read-data hold before the port side entered reset, so the master could take zero or metastable read data.
+     - high
+     - The core-side handshake reset is ``cfg_rst_n`` taken from the output of its ``cfg_clk`` synchronizer and synchronized again into ``clk``.
+     - ``test=cfg_reset``
+   * - 11
+     - A thread launched after a DMA write could read the local store before that write reached it.
+     - high
+     - A launch is held until every DMA write taken before it has reached its memory, as the interface states.
+     - ``test=dma``
+   * - 12
+     - The delay register updated in E2, one cycle too late for a windowed operation of the same thread in the next cycle.
+     - high
+     - The delay register is written at the end of E1 and the accumulator at the end of E2.
+     - ``test=ops``
+
+Cases worked through and found sound: the write and issue timing of *t*\ +5,
+at most two writes per bank per cycle with split bundles, loads and stores in
+order, the DMA address map and bank pairs, the wait bound of DMA against
+load/store traffic, the alternation of fetch and DMA, the 48-bit launch fields
+at six threads, scan entry and exit with gated chip enables and clock-gate test
+enables, a register-port reset alone, the turned-macro outline of about 72 x
+324 um with a 38 um channel and pins at 0.288 um pitch, the pin counts on both
+edges, the RD, E1 and WB stages and the SRAM stages with a derated
+clock-to-output, the room for hold buffers in the macro channels, and a static
+drop of a few millivolts with M9 straps at 20 um pitch or less.
