@@ -1,0 +1,305 @@
+module hv_mac
+  import hv_pkg::*;
+#(
+  parameter int THREADS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rd_valid,
+  input  logic [2:0]  rd_thread,
+  input  logic [31:0] rd_op,
+  input  logic        rd_wport,
+  input  logic [63:0] rd_opa,
+  input  logic [63:0] rd_opb,
+  output logic        wb_valid,
+  output logic [2:0]  wb_thread,
+  output logic [2:0]  wb_reg,
+  output logic        wb_port,
+  output logic [63:0] wb_data
+);
+
+  function automatic logic [15:0] saturate(input logic signed [33:0] value);
+    if (!value[33] && |value[32:15]) begin
+      return 16'h7fff;
+    end else if (value[33] && !(&value[32:15])) begin
+      return 16'h8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+  logic [THREADS-1:0][63:0] delay;
+  logic [THREADS-1:0][63:0] acc;
+
+  logic             e1_mac;
+  logic             e1_mac4;
+  logic             e1_delay_write;
+  logic             e1_zero;
+  logic [1:0]       e1_form;
+  logic [3:0]       e1_shift;
+  logic [2:0]       e1_reg;
+  logic             e1_port;
+  logic [2:0]       e1_thread;
+  logic             e1_coef_high;
+  logic             e1_coef_low;
+  logic [3:0][3:0]  e1_rb_pick;
+  logic [3:0][15:0] e1_delay_lane;
+  logic [63:0]      e1_opa;
+  logic [63:0]      e1_opb;
+
+  // decode in RD
+  logic [3:0]      rd_code;
+  logic            rd_mac;
+  logic            rd_macd;
+  logic [2:0]      rd_offset;
+  logic [3:0][2:0] rd_lane;
+
+  assign rd_code = opcode(rd_op);
+  assign rd_mac = rd_valid && (rd_code == OP_MAC4 || rd_code == OP_MACP || rd_code == OP_MACD);
+  assign rd_macd = rd_code == OP_MACD;
+  assign rd_offset = rd_op[18:16];
+
+  // window lane of each multiplier: w[0..3], or w[0], w[1], w[1], w[2] for MACD
+  assign rd_lane[0] = rd_offset;
+  assign rd_lane[1] = rd_offset + 3'd1;
+  assign rd_lane[2] = rd_offset + (rd_macd ? 3'd1 : 3'd2);
+  assign rd_lane[3] = rd_offset + (rd_macd ? 3'd2 : 3'd3);
+
+  // delay register of the thread, bypassing the E1 update
+  logic             delay_bypass;
+  logic [63:0]      rd_delay;
+  logic [3:0][3:0]  rd_rb_pick;
+  logic [3:0][15:0] rd_delay_lane;
+
+  assign delay_bypass = e1_mac && e1_delay_write && e1_thread == rd_thread;
+
+  always_comb begin
+    rd_delay = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      rd_delay = rd_delay | ({64{rd_thread == 3'(t)}} & delay[t]);
+    end
+    if (delay_bypass) begin
+      rd_delay = e1_opb;
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      if (rd_lane[m][2]) begin
+        rd_rb_pick[m] = 4'b0001 << rd_lane[m][1:0];
+        rd_delay_lane[m] = '0;
+      end else begin
+        rd_rb_pick[m] = '0;
+        rd_delay_lane[m] = rd_delay[16*rd_lane[m][1:0]+:16];
+      end
+    end
+  end
+
+  // unit input registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e1_mac <= 1'b0;
+    end else begin
+      e1_mac <= rd_mac;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e1_mac4 <= rd_code == OP_MAC4;
+    e1_delay_write <= rd_op[15];
+    e1_zero <= rd_op[14];
+    e1_form <= rd_op[13:12];
+    e1_shift <= rd_op[11:8];
+    e1_reg <= field_rd(rd_op);
+    e1_port <= rd_wport;
+    e1_thread <= rd_thread;
+    e1_coef_high <= rd_macd && rd_op[7];
+    e1_coef_low <= rd_macd && !rd_op[7];
+    e1_rb_pick <= rd_rb_pick;
+    e1_delay_lane <= rd_delay_lane;
+    e1_opa <= rd_opa;
+    e1_opb <= rd_opb;
+  end
+
+  // window and coefficients
+  logic [3:0][15:0] rb_lane;
+  logic [3:0][15:0] a_lane;
+  logic [3:0][15:0] data;
+  logic [3:0][15:0] coef;
+
+  assign rb_lane = e1_opb;
+  assign a_lane = e1_opa;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      data[m] = e1_delay_lane[m];
+      for (int k = 0; k < 4; k++) begin
+        data[m] = data[m] | ({16{e1_rb_pick[m][k]}} & rb_lane[k]);
+      end
+    end
+  end
+
+  assign coef[0] = e1_coef_high ? a_lane[2] : a_lane[0];
+  assign coef[1] = e1_coef_high ? a_lane[3] : a_lane[1];
+  assign coef[2] = e1_coef_low ? a_lane[0] : a_lane[2];
+  assign coef[3] = e1_coef_low ? a_lane[1] : a_lane[3];
+
+  // products
+  logic [3:0][31:0] product;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      product[m] = $signed(coef[m]) * $signed(data[m]);
+    end
+  end
+
+  // delay register update
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < THREADS; t++) begin
+      if (!rst_n) begin
+        delay[t] <= '0;
+      end else if (e1_mac && e1_delay_write && e1_thread == 3'(t)) begin
+        delay[t] <= e1_opb;
+      end
+    end
+  end
+
+  // E2 registers
+  logic               e2_mac;
+  logic               e2_mac4;
+  logic [1:0]         e2_form;
+  logic [3:0]         e2_shift;
+  logic [2:0]         e2_reg;
+  logic               e2_port;
+  logic [2:0]         e2_thread;
+  logic [THREADS-1:0] e2_acc_pick;
+  logic [3:0][31:0]   e2_product;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e2_mac <= 1'b0;
+    end else begin
+      e2_mac <= e1_mac;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e2_mac4 <= e1_mac4;
+    e2_form <= e1_form;
+    e2_shift <= e1_shift;
+    e2_reg <= e1_reg;
+    e2_port <= e1_port;
+    e2_thread <= e1_thread;
+    e2_product <= product;
+    for (int t = 0; t < THREADS; t++) begin
+      e2_acc_pick[t] <= e1_thread == 3'(t) && !e1_zero;
+    end
+  end
+
+  // accumulate
+  logic [63:0]        acc_old;
+  logic [3:0][15:0]   lane_new;
+  logic [1:0][31:0]   pair_new;
+  logic [63:0]        acc_new;
+  logic signed [17:0] lane_sum;
+
+  always_comb begin
+    acc_old = '0;
+    for (int t = 0; t < THREADS; t++) begin
+      acc_old = acc_old | ({64{e2_acc_pick[t]}} & acc[t]);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      lane_sum = 18'($signed(acc_old[16*j+:16])) + 18'($signed(e2_product[j][31:15]));
+      lane_new[j] = saturate(34'(lane_sum));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      pair_new[k] = acc_old[32*k+:32] + e2_product[2*k] + e2_product[2*k+1];
+    end
+  end
+
+  assign acc_new = e2_mac4 ? lane_new : pair_new;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < THREADS; t++) begin
+      if (!rst_n) begin
+        acc[t] <= '0;
+      end else if (e2_mac && e2_thread == 3'(t)) begin
+        acc[t] <= acc_new;
+      end
+    end
+  end
+
+  // E3 registers
+  logic        e3_valid;
+  logic [1:0]  e3_form;
+  logic [3:0]  e3_shift;
+  logic [2:0]  e3_reg;
+  logic        e3_port;
+  logic [2:0]  e3_thread;
+  logic [63:0] e3_acc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e3_valid <= 1'b0;
+    end else begin
+      e3_valid <= e2_mac && e2_form != 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e3_form <= e2_form;
+    e3_shift <= e2_shift;
+    e3_reg <= e2_reg;
+    e3_port <= e2_port;
+    e3_thread <= e2_thread;
+    e3_acc <= acc_new;
+  end
+
+  // round, shift and saturate
+  logic signed [33:0] round;
+  logic signed [33:0] high_term;
+  logic signed [33:0] sum_low;
+  logic signed [33:0] sum_high;
+  logic [15:0]        result_low;
+  logic [15:0]        result_high;
+  logic [63:0]        result;
+
+  // rounding constant, zero for no shift
+  assign round = (34'sd1 <<< e3_shift) >>> 1;
+
+  assign high_term = 34'($signed(e3_acc[63:32]));
+  assign sum_low = 34'($signed(e3_acc[31:0])) + (e3_form == 2'd2 ? high_term : 34'sd0) + round;
+  assign sum_high = high_term + round;
+  assign result_low = saturate(sum_low >>> e3_shift);
+  assign result_high = saturate(sum_high >>> e3_shift);
+
+  always_comb begin
+    case (e3_form)
+      2'd1:    result = {32'd0, result_high, result_low};
+      2'd2:    result = {48'd0, result_low};
+      default: result = e3_acc;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+    end else begin
+      wb_valid <= e3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_thread <= e3_thread;
+    wb_reg <= e3_reg;
+    wb_port <= e3_port;
+    wb_data <= result;
+  end
+
+endmodule
