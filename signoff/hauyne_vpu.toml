@@ -8,3 +8,99 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+
+[files]
+synth = "build/hauyne_vpu/synth/hauyne_vpu.v"
+def = "build/hauyne_vpu/6_final.def"
+gds = "build/hauyne_vpu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# drivers and loads of the interface document, every port group in both modes
+[[timing.port]]
+name = "disp_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "dma_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# scan ports at half the period of their clock: clk for chains 0 to 6, cfg_clk for chain 7
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# scan shift, every port at half the 10 ns period
+[[timing.port]]
+name = "disp_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "asynchronous reset inputs, each taken into its clocks through a two-flop reset synchronizer and applied synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cfg_side_reset_sync.rst_out_n"]
+reason = "cfg_rst_n, once synchronized in cfg_clk, is taken into clk by the core-side reset synchronizer of the handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.request", "u_cfg_port.acknowledge"]
+reason = "request and acknowledge levels of the register-port four-phase handshake, each through a two-flop hv_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.request_write", "u_cfg_port.request_addr", "u_cfg_port.request_wdata", "u_cfg_port.read_hold"]
+reason = "held from the request until the acknowledge returns, and taken on the far side only once the synchronized level is seen"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout; the RTL declares the scan ports and ties scan_out low"

@@ -1,0 +1,63 @@
+export DESIGN_NAME = hauyne_vpu
+export DESIGN_NICKNAME = hauyne_vpu
+export PLATFORM = asap7
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = constraints/func.sdc
+
+# technology
+export CORNER = WC
+export ASAP7_USE_VT = $(TECH_VT)
+export ADDITIONAL_LEFS = $(TECH_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(TECH_MACRO_LIBS)
+export MIN_ROUTING_LAYER = $(TECH_MIN_ROUTING_LAYER)
+export MAX_ROUTING_LAYER = $(TECH_MAX_ROUTING_LAYER)
+
+# floorplan
+export UTILIZATION = 0.52
+export ASPECT = 4.5
+export CHANNEL_MIN = 20
+export MIDDLE_MIN = 100
+export PRE_FLOORPLAN_TCL = flow/outline.tcl
+export FOOTPRINT_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
+export DMA_PINS = 100 220
+export DISPATCH_PINS = 88 125
+export REGISTER_PINS = 170 205
+export SCAN_PINS = 208 220
+
+# taps and keep-out around the macros
+export TAPCELL_TCL = flow/tapcell.tcl
+export TAP_DISTANCE = 25
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# power grid
+export PDN_TCL = flow/pdn.tcl
+export PDN_STRAP_WIDTH = 1.6
+export PDN_M8_PITCH = 10.8
+export PDN_M8_OFFSET = 2.7
+export PDN_M9_PITCH = 19.872
+export PDN_M9_OFFSET = 4.32
+export PDN_M7_WIDTH = 0.544
+export PDN_CUT_PITCH_V6 = 0.078
+export PDN_CUT_PITCH_V8 = 0.114
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_CORE_CLOCK = clk
+export SCAN_PORT_CLOCK = cfg_clk
+export SCAN_ASYNC_PORTS = rst_n cfg_rst_n
+export SCAN_SLICE_WIDTH = 6.0
+export SCAN_SYNC_PATTERN = *_sync.*
+export SCAN_CONE_DEPTH = 4
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(TECH_VT_TAG_BASE)
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_BUFFER = BUFx2_ASAP7_75t_$(TECH_VT_TAG_BASE)
+export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
+
+# placed checks
+export PLACED_UTILIZATION_GROWTH = 0.10
+export SLVT_SHARE_MAX = 0.35
+export SCAN_ENABLE_MAX_LOADS = 64

@@ -1,0 +1,82 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+  set found [$lib findSite $::env(PLACE_SITE)]
+  if { $found ne "NULL" } { set site $found }
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+proc area_um2 { master } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# measured areas, every flop at its scan-flop area
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set turned_height 0.0
+set row_length 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    set macro_area [expr {$macro_area + [area_um2 $master]}]
+    set short [expr {double(min([$master getWidth], [$master getHeight])) / $dbu}]
+    set long [expr {double(max([$master getWidth], [$master getHeight])) / $dbu}]
+    set turned_height [expr {max($turned_height, $short)}]
+    set row_length [expr {$row_length + $long / 2}]
+    continue
+  }
+  set scan_name [regsub {^DFFHQN(x\d+)_} [$master getName] {SDFH\1_}]
+  if { $scan_name ne [$master getName] } {
+    set master [$db findMaster $scan_name]
+    incr flops
+  }
+  set cell_area [expr {$cell_area + [area_um2 $master]}]
+}
+
+# core at the target utilization, taps counted from the rows it holds
+set tap_area [area_um2 [$db findMaster $::env(TAP_CELL_NAME)]]
+set tap_total 0.0
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set core [expr {($cell_area + $macro_area + $tap_total) / $::env(UTILIZATION)}]
+  set height [expr {sqrt($core / $::env(ASPECT))}]
+  set width [expr {$height * $::env(ASPECT)}]
+  set rows [expr {$height / $row_height}]
+  set tap_total [expr {$rows * ($width / $::env(TAP_DISTANCE) + 2) * $tap_area}]
+}
+
+# rows and a width on both the site and the M5 track grid
+set grid [expr {8 * $site_width}]
+set height [expr {round($height / $row_height) * $row_height}]
+set width [expr {round($width / $grid) * $grid}]
+
+# the macros turned into a north and a south row, with the channel and the middle columns between
+set least_height [expr {2 * $turned_height + $::env(CHANNEL_MIN)}]
+set least_width [expr {$row_length + $::env(MIDDLE_MIN)}]
+if { $height < $least_height || $width < $least_width } {
+  utl::error FLW 901 "outline [format %.2f $width] x [format %.2f $height] um is below the macro rows and columns ([format %.2f $least_width] x [format %.2f $least_height] um)"
+}
+
+# until RTL freeze the outline follows the measured area, and once DIE_AREA and CORE_AREA are set in
+# flow/config.mk this only reports
+set measured [format "%.3f %.3f %.3f %.3f" 0 0 $width $height]
+if { ![env_var_exists_and_non_empty DIE_AREA] } {
+  set ::env(DIE_AREA) $measured
+  set ::env(CORE_AREA) $measured
+}
+
+set report [open $::env(REPORTS_DIR)/outline.txt w]
+puts $report "cells_um2 [format %.1f $cell_area]"
+puts $report "flops_counted_as_scan $flops"
+puts $report "macros_um2 [format %.1f $macro_area]"
+puts $report "taps_um2 [format %.1f $tap_total]"
+puts $report "utilization_target $::env(UTILIZATION)"
+puts $report "aspect $::env(ASPECT)"
+puts $report "outline_measured_um $measured"
+puts $report "die_area_um $::env(DIE_AREA)"
+puts $report "core_area_um $::env(CORE_AREA)"
+close $report
+utl::info FLW 902 "outline from [format %.1f $cell_area] um2 of cells and [format %.1f $macro_area] um2 of macros: die $::env(DIE_AREA)"

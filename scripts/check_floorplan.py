@@ -1,0 +1,306 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+ORIENTATIONS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270", "FN": "MY", "FW": "MXR90", "FS": "MX", "FE": "MYR90"}
+TOLERANCE = 0.05
+
+
+def make_settings(path, flow_home):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip().replace("$(FLOW_HOME)", flow_home)
+    return settings
+
+
+def lef_macros(paths):
+    macros = {}
+    for path in paths:
+        name = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                name, pin = words[1], None
+                macros[name] = {"size": None, "pins": {}}
+            elif not name:
+                continue
+            elif words[:1] == ["SIZE"]:
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+            elif words[:1] in (["OBS"], ["END"]):
+                pin = None
+                if words == ["END", name]:
+                    name = None
+            elif words[:1] == ["RECT"] and pin and pin not in macros[name]["pins"]:
+                macros[name]["pins"][pin] = tuple(float(value) for value in words[1:5])
+    return macros
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / scale for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    section = lambda name: re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M).group(1)
+    components = {}
+    for item in section("COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            components[name] = (master, float(x) / scale, float(y) / scale, orient, status)
+        elif item.strip():
+            match = re.search(r"-\s+(\S+)\s+(\S+)", item)
+            components[match.group(1)] = (match.group(2), None, None, None, "UNPLACED")
+    pins = {}
+    for item in section("PINS").split(";"):
+        name = re.search(r"-\s+(\S+)", item)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
+        if name:
+            pins[name.group(1)] = (float(place.group(1)) / scale if place else None,
+                                   float(place.group(2)) / scale if place else None,
+                                   layer.group(1) if layer else None)
+    nets = {}
+    for item in section("NETS").split(";"):
+        name = re.search(r"-\s+(\S+)", item)
+        if name:
+            nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
+    special_layers = set(re.findall(r"\+ (?:ROUTED|FIXED|SHAPE \w+)?\s*(M\d+|Pad)\b", section("SPECIALNETS")))
+    special_layers |= set(re.findall(r"NEW (M\d+)", section("SPECIALNETS")))
+    return die, components, pins, nets, special_layers
+
+
+def placed_box(size, x, y, orient):
+    width, height = size
+    if ORIENTATIONS.get(orient, "R0") in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def transform(point, size, origin, orient):
+    px, py = point
+    width, height = size
+    kind = ORIENTATIONS[orient]
+    if kind == "R0":
+        tx, ty = px, py
+    elif kind == "R90":
+        tx, ty = height - py, px
+    elif kind == "R180":
+        tx, ty = width - px, height - py
+    elif kind == "R270":
+        tx, ty = py, width - px
+    elif kind == "MY":
+        tx, ty = width - px, py
+    elif kind == "MX":
+        tx, ty = px, height - py
+    elif kind == "MXR90":
+        tx, ty = py, px
+    else:
+        tx, ty = height - py, width - px
+    return origin[0] + tx, origin[1] + ty
+
+
+def overlaps(first, second):
+    return first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 and first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--tech", required=True)
+    parser.add_argument("--outline", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--report")
+    args = parser.parse_args()
+
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    config = make_settings(args.config, flow_home)
+    tech = make_settings(args.tech, flow_home)
+    limits = tomllib.loads(Path(args.limits).read_text())
+    die, components, pins, nets, special_layers = read_def(args.def_file)
+    macros = lef_macros(tech["TECH_CELL_LEFS"].split() + tech["TECH_MACRO_LEFS"].split())
+    width, height = die[2] - die[0], die[3] - die[1]
+    results = []
+
+    def check(item, passed, detail):
+        results.append((item, passed, detail))
+
+    # outline and utilization
+    outline = dict(line.split(None, 1) for line in Path(args.outline).read_text().splitlines() if line.strip())
+    target = float(config["UTILIZATION"])
+    aspect = float(config["ASPECT"])
+    measured = (float(outline["cells_um2"]) + float(outline["macros_um2"]) + float(outline["taps_um2"])) / (width * height)
+    check("utilization", abs(measured - target) <= 0.01,
+          f"synthesized cells with scan flops, taps and macros fill {measured:.1%} of the core, target {target:.0%}")
+    check("aspect", abs(width / height - aspect) / aspect <= 0.02, f"{width:.2f} x {height:.2f} um, 1:{width / height:.2f}, target 1:{aspect}")
+    unknown = sorted({master for master, *_ in components.values() if master not in macros})
+    check("masters", not unknown, f"no LEF for {', '.join(unknown[:5])}" if unknown else "every master has a LEF view")
+    cells = {name: item for name, item in components.items() if item[0] in macros}
+    unplaced = [name for name, item in cells.items() if item[1] is None]
+    check("placed", not unplaced, f"{len(unplaced)} instances unplaced" if unplaced else f"{len(cells)} instances placed")
+    placed_area = sum(macros[item[0]]["size"][0] * macros[item[0]]["size"][1] for item in cells.values())
+    check("placed_utilization", placed_area / (width * height) <= target + float(config["PLACED_UTILIZATION_GROWTH"]),
+          f"{placed_area / (width * height):.1%} after placement and repair, at most {target + float(config['PLACED_UTILIZATION_GROWTH']):.0%}")
+
+    # macros: count, orientation, pin edge towards the channel, flush with the die edge
+    blocks = {name: item for name, item in cells.items() if name.endswith("u_ram") or item[0].startswith("fakeram")}
+    check("macro_count", len(blocks) == 6, f"{len(blocks)} macros")
+    boxes = {}
+    for name, (master, x, y, orient, status) in sorted(blocks.items()):
+        if x is None:
+            continue
+        size = macros[master]["size"]
+        box = placed_box(size, x, y, orient)
+        boxes[name] = box
+        north = box[3] > height / 2 + 1e-6 and box[1] > height / 2 - size[0]
+        turned = ORIENTATIONS.get(orient) in ("R90", "MXR90", "R270", "MYR90")
+        check(f"macro_orientation:{name}", turned, f"{ORIENTATIONS.get(orient, orient)}")
+        pin_x, pin_y = transform(macros[master]["pins"]["clk"][:2], size, (x, y), orient) if turned else (None, None)
+        facing = pin_y is not None and (abs(pin_y - box[1]) <= TOLERANCE if north else abs(pin_y - box[3]) <= TOLERANCE)
+        check(f"macro_pin_edge:{name}", facing, f"pins at y {pin_y}, {'bottom' if north else 'top'} edge expected" if not facing else "pins face the channel")
+        flush_y = abs(box[3] - height) <= TOLERANCE if north else abs(box[1]) <= TOLERANCE
+        beside = [other for other in blocks.values() if other[1] is not None and other[0] == master]
+        flush_x = min(abs(box[0]), abs(width - box[2])) <= TOLERANCE or any(
+            abs(box[2] - other[1]) <= TOLERANCE for other in beside)
+        check(f"macro_flush:{name}", flush_x and flush_y and box[0] >= -1e-6 and box[2] <= width + 1e-6,
+              f"box {tuple(round(value, 3) for value in box)}")
+        west = master == "fakeram_256x128"
+        column = box[2] <= width / 2 if west else box[0] >= width / 2
+        check(f"macro_column:{name}", column, f"{'west' if west else 'east'} column expected")
+        check(f"macro_fixed:{name}", status in ("FIXED", "FIRM"), status)
+    for first in boxes:
+        for second in boxes:
+            if first < second and overlaps(boxes[first], boxes[second]):
+                check(f"macro_overlap:{first}", False, f"overlaps {second}")
+
+    # keep-out around the macros
+    halo_x, halo_y = float(config["MACRO_ROWS_HALO_X"]), float(config["MACRO_ROWS_HALO_Y"])
+    intruders = 0
+    for name, (master, x, y, orient, status) in cells.items():
+        if name in blocks or x is None:
+            continue
+        box = placed_box(macros[master]["size"], x, y, orient)
+        for block in boxes.values():
+            if overlaps(box, (block[0] - halo_x, block[1] - halo_y, block[2] + halo_x, block[3] + halo_y)):
+                intruders += 1
+                break
+    check("keep_out", intruders == 0, f"{intruders} cells inside the macro halos of {halo_x} x {halo_y} um")
+
+    # pins: edge, span and layer
+    top_layer = limits["routing"]["top_layer"]
+    def pin_rule(pattern, edge, span=None):
+        names = [name for name in pins if fnmatch.fnmatchcase(name, pattern)]
+        wrong = []
+        for name in names:
+            x, y, layer = pins[name]
+            on_edge = y is not None and (abs(y - height) <= 0.5 if edge == "north" else abs(y) <= 0.5)
+            inside = span is None or (x is not None and span[0] - 0.25 <= x <= span[1] + 0.25)
+            if not (on_edge and inside and layer in ("M5", "M7")):
+                wrong.append(f"{name} at ({x}, {y}) on {layer}")
+        span_text = f" between {span[0]} and {span[1]} um" if span else ""
+        check(f"pins:{pattern}", names and not wrong, f"{len(names)} pins on the {edge} edge{span_text}" if not wrong else "; ".join(wrong[:4]))
+    span = lambda key: tuple(float(value) for value in config[key].split())
+    pin_rule("dma_*", "north", span("DMA_PINS"))
+    pin_rule("disp_*", "south", span("DISPATCH_PINS"))
+    pin_rule("cfg_*", "south")
+    pin_rule("scan_*", "south")
+    pin_rule("rst_n", "south")
+    clock_x = pins.get("clk", (None,))[0]
+    check("pins:clk_middle", clock_x is not None and abs(clock_x - width / 2) <= 1.0, f"clk at x {clock_x}, middle {width / 2:.2f}")
+    placed_pins = [name for name, value in pins.items() if value[0] is not None]
+    check("pins:all", len(placed_pins) == len(pins), f"{len(placed_pins)} of {len(pins)} pins placed")
+
+    # routing layers
+    layers = [f"M{index}" for index in range(1, 10)]
+    low, high = tech["TECH_MIN_ROUTING_LAYER"], tech["TECH_MAX_ROUTING_LAYER"]
+    check("routing_layers", (low, high) == ("M2", "M7") and layers.index(high) <= layers.index(top_layer),
+          f"signals on {low} to {high}, specification's top layer {top_layer}")
+    supply_top = limits["routing"]["top_supply_layer"]
+    high_supply = max((layers.index(layer) for layer in special_layers if layer in layers), default=-1)
+    check("supply_layers", high_supply >= 0 and layers[high_supply] == supply_top,
+          f"grid on {', '.join(sorted(special_layers))}, top {supply_top} expected")
+
+    # scan: every flop swapped and on exactly one chain, chains in place
+    flops = {name for name, item in cells.items() if re.match(r"(SDF|DFF)", item[0])}
+    plain = sorted(name for name in flops if cells[name][0].startswith("DFF"))
+    check("scan_swapped", not plain, f"{len(plain)} flops without scan, such as {plain[:2]}" if plain else f"{len(flops)} scan flops")
+    chains = {}
+    for line in Path(args.chains).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        chain, position, name, clock, stage = line.split("\t")
+        chains.setdefault(int(chain), []).append((int(position), name.replace("\\", ""), clock, stage))
+    flop_names = {name.replace("\\", "") for name in flops}
+    listed = [name for chain in chains.values() for _, name, _, _ in chain]
+    check("scan_chains", len(chains) == int(config["SCAN_CHAINS"]), f"{len(chains)} chains, {config['SCAN_CHAINS']} expected")
+    check("scan_cover", sorted(listed) == sorted(flop_names),
+          f"{len(listed)} listed, {len(flop_names)} flops, {len(set(listed) ^ flop_names)} differ")
+    port_chain = int(config["SCAN_CHAINS"]) - 1
+    for index, chain in sorted(chains.items()):
+        clocks = {clock for _, _, clock, _ in chain}
+        expected = config["SCAN_PORT_CLOCK"] if index == port_chain else config["SCAN_CORE_CLOCK"]
+        check(f"scan_clock:{index}", clocks == {expected}, f"{len(chain)} flops on {', '.join(sorted(clocks))}")
+    core_lengths = [len(chain) for index, chain in chains.items() if index != port_chain]
+    if core_lengths:
+        check("scan_balance", max(core_lengths) - min(core_lengths) <= max(2, 0.02 * max(core_lengths)),
+              f"chains on {config['SCAN_CORE_CLOCK']} hold {min(core_lengths)} to {max(core_lengths)} flops")
+    # a synchronizer's stages follow each other in order, and no chain ends before its last stage
+    pattern = config["SCAN_SYNC_PATTERN"]
+    for index, chain in sorted(chains.items()):
+        entries = sorted(chain)
+        named = [name for _, name, _, stage in entries if fnmatch.fnmatchcase(name, pattern) and stage == "-"]
+        check(f"scan_sync_found:{index}", not named, f"{len(named)} flops named as synchronizers but not stitched as one, such as {named[:2]}" if named else "synchronizers known")
+        for current, following in zip(entries, entries[1:] + [None]):
+            stage = current[3]
+            if stage == "-":
+                continue
+            number, count = (int(value) for value in stage.split("/"))
+            if number < count:
+                ordered = following is not None and following[3] == f"{number + 1}/{count}"
+                check(f"scan_sync:{current[1]}", ordered,
+                      f"stage {stage} followed by {following[1] if following else 'the end of chain ' + str(index)}")
+    pin_of = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            pin_of[(inst.replace("\\", ""), pin)] = net
+    broken = 0
+    for index, chain in sorted(chains.items()):
+        names = [name for _, name, _, _ in sorted(chain)]
+        for previous, name in zip(names, names[1:]):
+            if pin_of.get((name, "SI")) is None or pin_of.get((name, "SI")) != pin_of.get((previous, "QN")):
+                broken += 1
+    check("scan_stitched", broken == 0, f"{broken} links whose SI is not on the previous flop's QN" if broken else "every link wired as listed")
+
+    # scan_en reaches the scan flops through a buffer tree
+    enable_loads = [sum(1 for inst, pin in terms if pin == "SE") for terms in nets.values()]
+    enable_limit = int(config["SCAN_ENABLE_MAX_LOADS"])
+    check("scan_enable_tree", max(enable_loads, default=0) <= enable_limit,
+          f"at most {max(enable_loads, default=0)} scan-enable pins on one net, limit {enable_limit}")
+
+    # slvt share
+    slvt = sum(1 for item in cells.values() if item[0].endswith("_SL"))
+    logic = sum(1 for item in cells.values() if re.search(r"_ASAP7_75t_(L|R|SL)$", item[0]) and not item[0].startswith("TAPCELL"))
+    share_limit = float(config["SLVT_SHARE_MAX"])
+    check("slvt_share", logic and slvt / logic <= share_limit, f"{slvt} of {logic} cells SLVT ({slvt / max(logic, 1):.1%}), at most {share_limit:.0%}")
+
+    failed = [item for item in results if not item[1]]
+    lines = [f"{'pass' if passed else 'FAIL'}  {item}  {detail}" for item, passed, detail in results]
+    lines.append(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+    text = "\n".join(lines) + "\n"
+    if args.report:
+        Path(args.report).write_text(text)
+    print(text if failed else lines[-1])
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
