@@ -43,9 +43,10 @@ bundles on purpose).
 
 Multiply-add flags follow the operands, separated by commas: ``o=N``
 (window offset, default 4), ``h=N`` (``MACD`` coefficient pair, default 0),
-``d`` (update the delay register), ``z`` (clear the accumulator first),
-``rd=rN`` with ``rf=N`` (write the result, form 1 to 3) and ``sh=N`` (shift,
-default 0).
+``n`` (``MACD`` only, subtract the second output's products), ``d`` (update
+the delay register), ``z`` (clear the accumulator first), ``rd=rN`` with
+``rf=N`` (write the result, form 1 to 3) and ``sh=N`` (shift, default 0).
+``h=`` and ``n`` on ``MAC4`` or ``MACP`` are assembly errors.
 
 Directives
 ----------
@@ -56,7 +57,7 @@ Directives
    * - Directive
      - Meaning
    * - ``.bank N``
-     - the following bundles go to instruction bank N (0 or 1)
+     - the following bundles go to instruction bank N (0 or 1), from the address after the last bundle placed in that bank (0 at first)
    * - ``.org ADDR``
      - the next bundle goes to bundle address ADDR
    * - ``.raw HEX``
@@ -114,3 +115,7 @@ file there is a ``$readmemh`` image.
    * - ``meta.hex``
      - 16 x 32 bits
      - line 0: launches; line 1: counted operations; line 2: groups; line 3: instruction-level cycles of the longest thread; others zero
+
+Launches are listed by group, and in source order within a group. Every
+launch of a group is sent before any retire message of that group is taken,
+so a second launch of one thread within a group is refused with status 2.

@@ -101,6 +101,9 @@ operand network, units). Slot *s* carries:
    * - ``iw_wport[s]``
      - 1
      - write port of rd; ``LDW`` writes rd+1 on the other port
+   * - ``iw_fwd_a[s]``, ``iw_fwd_b[s]``
+     - 3 each
+     - source of operand a and b: 0 bank port, 1 and 2 load/store E3 (first, second register), 3 and 4 load/store WB (first, second), 5 shuffle E3, 6 shuffle WB
 
 Bank *t* gets ``iw_rsel[t][p]`` (3 bits, *p* = 0 to 3), the register that its
 port *p* reads. It is the port map of thread *t*'s head bundle, registered
@@ -108,7 +111,14 @@ with the issue word. The packer also gives ``ops_count`` (0 to 4), the number
 of counted operations in the issue word.
 
 The execution side reads the banks in RD. Operand a of slot *s* is port
-``iw_rport_a[s]`` of bank ``iw_thread[s]``, and likewise for operand b. The
+``iw_rport_a[s]`` of bank ``iw_thread[s]`` when ``iw_fwd_a[s]`` is 0, and
+otherwise the forwarded value that the code names, and likewise for operand
+b. The forwarded values are registers: ``fwd_e3_data`` and ``fwd_e3_data2``
+of ``hv_lsu``, ``fwd_e3_data`` of ``hv_shuffle``, and the ``wb_data`` and
+``wb_data2`` outputs of the two units. ``hv_operand_xbar`` takes them as
+``fwd_data[5:0]`` in the order of the codes 1 to 6 and the codes as
+``op_fwd[6:0]``, and applies the choice as the last level before the unit
+input registers. The
 seven operands (a and b of slots 0 to 2, b of slot 3) are registered at the
 inputs of the units at the end of RD. Each unit registers its result at the
 end of E3, and the bank named by its thread writes it in WB through write

@@ -102,6 +102,9 @@ Multiply-add slots (0 and 1)
    * - 7
      - h
      - coefficient pair of ``MACD`` (lanes 2h and 2h+1 of ra)
+   * - 6
+     - N
+     - ``MACD`` only: the second output's products are subtracted
 
 Every multiply-add operation reads ra and rb. The data window *w* is taken
 from the eight lanes *L* formed by the delay register (*L*\ 0 to *L*\ 3) and
@@ -121,7 +124,7 @@ operand. All products are signed 16 x 16 bits. With *a* the lanes of ra and
    * - ``MACP``
      - *A*\ 32[*k*] = *A*\ 32[*k*] + *a*\ [2\ *k*] x *w*\ [2\ *k*] + *a*\ [2\ *k*\ +1] x *w*\ [2\ *k*\ +1] for *k* = 0, 1
    * - ``MACD``
-     - *A*\ 32[0] = *A*\ 32[0] + *c*\ 0 x *w*\ [0] + *c*\ 1 x *w*\ [1] and *A*\ 32[1] = *A*\ 32[1] + *c*\ 0 x *w*\ [1] + *c*\ 1 x *w*\ [2], with *c*\ 0 = *a*\ [2h] and *c*\ 1 = *a*\ [2h+1]
+     - *A*\ 32[0] = *A*\ 32[0] + *c*\ 0 x *w*\ [0] + *c*\ 1 x *w*\ [1] and *A*\ 32[1] = *A*\ 32[1] ± (*c*\ 0 x *w*\ [1] + *c*\ 1 x *w*\ [2]), with *c*\ 0 = *a*\ [2h] and *c*\ 1 = *a*\ [2h+1], and − when N is set
 
 The shift in ``MAC4`` is arithmetic and truncates. The 32-bit lanes wrap
 modulo 2\ :sup:`32`. ``MACD`` is the dual-output form of the loop
@@ -178,8 +181,9 @@ read only for cond 1 to 3.
 
 ``LOOP`` runs the bundles from the next one up to end, inclusive, count
 times. It takes effect at predecode and never issues. A count of zero, or an
-end below the next bundle's address, makes the bundle illegal. A ``LOOP``
-inside an active loop body replaces the active loop.
+end below the next bundle's address, makes the bundle illegal. The next
+bundle after address 255 is address 0, for this rule as for fetch. A
+``LOOP`` inside an active loop body replaces the active loop.
 
 ``END`` ends the thread. Its bundle completes first, and the retire message
 is sent after the bundle's last register write.
@@ -259,16 +263,26 @@ cycle.
    * - E1
      - multiply-add: window and partial products, delay register update; shuffle: permute, branch resolution; load/store: address, bank access, address register update
    * - E2
-     - multiply-add: final add and accumulate; shuffle: delay; load/store: SRAM read
+     - multiply-add: final add and accumulate; shuffle: delay; load/store: SRAM read and alignment
    * - E3
-     - multiply-add: round and saturate; shuffle: delay; load/store: alignment
+     - multiply-add: round and saturate; shuffle and load/store: delay, forwarding source
    * - WB
      - two write ports per bank, each selecting one of the four result buses
 
 An operation issued in cycle *t* writes its register at the end of cycle
-*t*\ +5, and an operation of the same thread that reads the result can issue
-in cycle *t*\ +5. This meets the instruction set's bound of five cycles for
-multiply-add results and loads.
+*t*\ +5. An operation of the same thread that reads a multiply-add result can
+issue in cycle *t*\ +5, and one that reads the result of ``LD``, ``LDW`` or
+``SHUF`` can issue in cycle *t*\ +3. This meets the instruction set's bound
+of five cycles for multiply-add results and loads.
+
+The early use is served by forwarding. A reader issued in *t*\ +3 takes the
+value from the load/store or shuffle unit's E3 stage, and one issued in
+*t*\ +4 from its WB stage, in place of the bank read port. From *t*\ +5 on
+the bank holds the value. The source of each operand is chosen in PR and
+carried in the issue word. The load/store unit aligns the read data in E2,
+so that both forwarding sources are registers. Loads and shuffles carry the
+workload's data streams, and without forwarding the eight registers of a
+thread cannot keep each load far enough ahead of its use (see Throughput).
 
 The delay register is written at the end of E1 and the accumulator at the end
 of E2, where they are also read. Back-to-back operations of one thread in one
@@ -288,7 +302,9 @@ DMA port. Threads of a bank take turns, and fetch and DMA alternate when both
 wait. Fetch follows the hardware loop: after the end bundle of an active loop
 is fetched with a count above one, the count falls by one and fetch goes on
 at the loop start. With a count of one the loop ends and fetch falls
-through.
+through. A ``LOOP`` in the end bundle of the active loop takes effect after
+that bundle's own fetch step, so fetch still returns to the old loop start
+(or falls through) and then follows the new loop.
 
 Predecode stops fetch for a thread at a bundle that holds ``BR`` or ``END``.
 The bundle fetched in the cycle behind it is dropped, and the fetch state (PC
@@ -309,8 +325,12 @@ Predecode also computes, for each operation of the bundle:
   not issue after it;
 - the error bit of the bundle.
 
-The scoreboard of a thread holds one busy bit per general register. A write
-issued in cycle *t* keeps the register busy for readers until cycle *t*\ +5.
+The scoreboard of a thread records, for each general register, the age and
+kind of its last write in flight. A multiply-add write issued in cycle *t*
+keeps the register busy for readers until cycle *t*\ +5, and an ``LD``,
+``LDW`` or ``SHUF`` write until cycle *t*\ +3. A later write to the same
+register replaces the earlier one in the scoreboard, because writes reach the
+bank in issue order.
 An operation is ready when every register it reads is free, its unit takes
 it, and no operation of its bundle that reads a register it writes is still
 waiting.
@@ -343,6 +363,114 @@ of its banks free when that empty slot reaches E1.
 An operation counts toward the throughput figure when it is a multiply-add,
 shuffle, load or store. No-ops, ``SETA``, ``BR``, ``LOOP`` and ``END`` are not
 counted.
+
+Throughput
+----------
+
+The throughput figure is predicted on benchmark B5 of *RC64, a Novel
+Rad-Hard 64-Core Signal Processing Chip* (benchmark B5, figure 6), run as
+two groups of four launches over one block of samples. In group 0, threads 0
+and 2 demodulate the I channel (even input samples) and threads 1 and 3 the
+Q channel (odd samples), half a block each. Each pass of their loop gives
+four outputs from eight ``MACD`` with N set, four in each unit, with
+the eight signed coefficients in ``r0`` and ``r1``. The sub-stream words that
+a pass reads are held in ``r2`` and ``r3`` by turns, while the raw words of
+the pass after next are loaded and shuffled. In group 1, which starts after
+all of group 0 has retired, thread *p* runs polyphase branch *p* of the
+70-coefficient low-pass filter (up-sampling by 4, decimation by 5). Its 17 or
+18 coefficients are held in ``r0`` to ``r4``, and it computes outputs *n*
+and *n*\ +1 of its branch, five demodulated samples apart, in the two units
+from the same loads, first for I and then for Q. Unit 1 runs one bundle
+behind unit 0, so both units read the word loaded for that bundle.
+
+``model/gen_workload.py`` writes the case ``tests/cases/src/workload.s``
+(input from seed 5, coefficients from windowed-sinc designs) and checks the
+instruction-level results bit for bit against a separate computation of the
+chain in the arithmetic below, where S is the rounding of result forms 1 and
+2 and *s* is the channel's sub-stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Arithmetic
+   * - input
+     - 1,056 samples of 10 bits
+   * - demodulator
+     - *x*\ [*m*] = S((−1)\ :sup:`m` Σ\ :sub:`j` (−1)\ :sup:`j+1` *c*\ :sub:`j` *s*\ [*m*\ +\ *j*]) with sh = 11
+   * - decimator
+     - *y*\ [4\ *n*\ +\ *p*] = S(Σ\ :sub:`k` *h*\ [*p*\ +4\ *k*] *x*\ [*p*\ +5\ *n*\ +17−\ *k*]) with sh = 15
+
+The reference's demodulator changes the sign of every product from one
+output to the next. Each ``MACD`` of the demodulator gives an even output *m*
+and the odd output *m*\ +1, so the N flag applies that change in the
+multiply-add itself. The sign is applied before the rounding. The shift of
+11 keeps the gain of the earlier programs, which multiplied by a carrier of
+±0.5 after a shift of 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Without DMA
+     - With DMA
+   * - counted operations
+     - 9,906
+     - 9,906
+   * - cycles from the first launch to the last retire
+     - 3,522
+     - 3,518
+   * - operations per cycle
+     - 2.81
+     - 2.82
+   * - cycles of group 0 and of group 1
+     - 1,083 and 2,435
+     - 1,083 and 2,431
+   * - operations per cycle, group 0
+     - 2.91
+     - 2.91
+   * - operations per cycle, group 1
+     - 2.78
+     - 2.78
+
+The counted operations are 6,288 multiply-adds (208 of them only load a
+delay register), 928 shuffles, 2,030 loads and 660 stores. Counting only the
+cycles in which a thread is not idle, as ``CYCLES`` does, gives 3,518 and
+3,514 cycles.
+
+The figures come from ``python3 model/gen_workload.py --figures``, which
+runs ``model/hv_cycle.py``. That model replays each thread's bundles from
+the instruction-level model through fetch (one port per instruction bank
+shared with the DMA, two-entry queues, fetch stopped at ``BR`` and ``END``),
+the scoreboard with the result latencies of the pipeline (three cycles for
+``LD``, ``LDW`` and ``SHUF``, five for multiply-add results, the last write
+in flight deciding), the rotating rank, issue and slot fill with the
+bundle-order rules, and the load/store hold for a waiting DMA beat. It
+assumes that a launch reaches fetch three cycles after the port takes it,
+that a retire message is on the port two cycles after the last write-back
+and is taken at once, and that the control core sends the next group four
+cycles after it has taken the last retire message. The DMA column adds the
+traffic of a stream of blocks: the previous block's 210 result beats are
+read during group 0, and the next block's 132 input beats are written during
+group 1. The model is not cycle-exact against the RTL, and no RTL run has
+measured the figure yet.
+
+The prediction meets the specification's 2.8 with little margin. Without the
+N flag and forwarding, the previous programs took 10,170 operations in 4,153
+cycles (2.45). The N flag removes the carrier ``MAC4`` (260 operations) and the
+register that held the carrier, which lets the demodulator keep two
+sub-stream words and load one pass ahead. Group 0 now stays close to its
+bound of 3.0, which is set by 12 operations for every four cycles of
+``MACD``. Forwarding shortens each load-to-use wait of the decimator from
+five cycles to three.
+
+Group 1 is still limited by each thread's wait for its own loads. A
+decimator thread has only ``r5`` to ``r7`` for data words and its two results,
+so an ``LDW`` into ``r6`` and ``r7`` is read in the next bundle, and the
+shuffle that packs the two results waits for the second of them. A pair of
+outputs takes one thread about 18 cycles when it runs alone, against the 21
+cycles that four threads would allow, so the multiply-add units are busy in
+86% of the cycles of group 1 and the load/store unit in 89%.
 
 Memories
 --------

@@ -17,7 +17,7 @@ SEED = 5
 DEMOD_OUTPUTS = 520          # per channel, two threads of 260
 DECIM_OUTPUTS = 100          # per branch and channel
 DECIM_TAPS = 70
-DEMOD_SHIFT = 10
+DEMOD_SHIFT = 11
 DECIM_SHIFT = 15
 HISTORY = 17                 # decimator window reaches 17 samples back
 
@@ -87,9 +87,7 @@ def golden(samples, demod, decim):
         stream = []
         for m in range(DEMOD_OUTPUTS):
             filtered = sum(signed_taps[j] * sub[m + j] for j in range(8))
-            scaled = rounded_shift(filtered, DEMOD_SHIFT)
-            carrier = 16384 if m % 2 == 0 else -16384
-            stream.append(sat16((carrier * scaled) >> 15))
+            stream.append(rounded_shift(-filtered if m % 2 else filtered, DEMOD_SHIFT))
         streams[channel] = stream
 
     outputs = {}
@@ -114,48 +112,47 @@ class Writer:
 
 
 def demod_program(out, channel, bank):
+    # each pass gives outputs 4i to 4i+3 from sub-stream words S[i+1] and S[i+2],
+    # held in r2 and r3 by turns, while the raw words of S[i+3] are loaded
     name = "demod_" + channel.lower()
-    mixer = "mac4.%d r2, r3, z, rd=r3, rf=3" % (0 if channel == "I" else 1)
     lanes = "[0, 2, 4, 6]" if channel == "I" else "[1, 3, 5, 7]"
+    first_result = "n, rd=r6, rf=1, sh=%d" % DEMOD_SHIFT
+    second_result = "n, rd=r7, rf=1, sh=%d" % DEMOD_SHIFT
+    passes = DEMOD_OUTPUTS // 2 // 4
+
+    def one_pass(now, ahead, pack=True, load=True, control="", label=None):
+        load_text = " | ldw r4, a0, 8" if load else ""
+        pack_text = " | shuf r6, r6, r7, [0, 1, 4, 5]" if pack else ""
+        store_text = " | st r6, a1, 4" if pack else ""
+        shuffle_text = " | shuf r%d, r4, r5, %s" % (now, lanes) if load else ""
+        out("    macd.0 r0, r%d, h=0, o=0, z, n | macd.1 r0, r%d, h=0, o=2, d, z, n%s" % (now, now, load_text))
+        out("    macd.0 r0, r%d, h=1, o=2, d, n | macd.1 r0, r%d, h=1, o=0, n%s" % (now, now, pack_text))
+        out("    macd.0 r1, r%d, h=0, o=0, n | macd.1 r1, r%d, h=0, o=2, n%s" % (ahead, ahead, shuffle_text))
+        if label:
+            out("%s:" % label)
+        out("    macd.0 r1, r%d, h=1, o=2, %s | macd.1 r1, r%d, h=1, o=4, %s%s%s"
+            % (ahead, first_result, ahead, second_result, store_text, control))
+
     out(".bank %d" % bank)
     out("%s:" % name)
     out("    seta a2, 0x%03x" % DEMOD_COEF[channel])
-    out("    ldw r0, a2, 8")
-    out("    ld r2, a2, 0")
-
-    # first two sub-stream words, both delay registers primed with the first
     out("    ldw r4, a0, 8")
-    out("    shuf r4, r4, r5, %s" % lanes)
-    out("    macd.0 r0, r4, d | macd.1 r0, r4, d | ldw r4, a0, 8")
-    out("    shuf r4, r4, r5, %s" % lanes)
+    out("    ldw r6, a0, 8")
+    out("    ldw r0, a2, 0")
 
-    def iteration(pack, mix, store, label=None):
-        out("    macd.0 r0, r4, h=0, o=0, z | macd.1 r0, r4, h=0, o=2, d, z")
-        out("    macd.0 r0, r4, h=1, o=2, d | macd.1 r0, r4, h=1, o=0 | ldw r4, a0, 8")
-        out("    shuf r4, r4, r5, %s%s" % (lanes, " | st r3, a1, 4" if store else ""))
-        extra = " | shuf r3, r6, r7, [0, 1, 4, 5]" if pack else ""
-        out("    macd.0 r1, r4, h=0, o=0 | macd.1 r1, r4, h=0, o=2" + extra)
-        bundle = ("    macd.0 r1, r4, h=1, o=2, rd=r6, rf=1, sh=%d | macd.1 r1, r4, h=1, o=4, rd=r7, rf=1, sh=%d"
-                  % (DEMOD_SHIFT, DEMOD_SHIFT))
-        if mix:
-            if label:
-                out(bundle)
-                out("%s:" % label)
-                out("    " + mixer)
-                return
-            out(bundle)
-            out("    " + mixer)
-        else:
-            out(bundle)
+    # S[0] primes both delay registers, S[1] and S[2] go to r2 and r3
+    out("    shuf r3, r4, r5, %s" % lanes)
+    out("    macd.0 r0, r3, d | macd.1 r0, r3, d | ldw r4, a0, 8")
+    out("    shuf r2, r6, r7, %s" % lanes)
+    out("    shuf r3, r4, r5, %s" % lanes)
 
-    iterations = DEMOD_OUTPUTS // 2 // 4
-    iteration(pack=False, mix=False, store=False)
-    iteration(pack=True, mix=True, store=False)
-    out("    loop %d, %s_body_end" % (iterations - 2, name))
-    iteration(pack=True, mix=True, store=True, label="%s_body_end" % name)
-    out("    shuf r3, r6, r7, [0, 1, 4, 5] | st r3, a1, 4")
-    out("    " + mixer)
-    out("    st r3, a1, 4 | end")
+    one_pass(2, 3, pack=False, control=" | loop %d, %s_body_end" % ((passes - 3) // 2, name))
+    one_pass(3, 2)
+    one_pass(2, 3, label="%s_body_end" % name)
+    one_pass(3, 2)
+    one_pass(2, 3, load=False)
+    out("    shuf r6, r6, r7, [0, 1, 4, 5]")
+    out("    st r6, a1, 4 | end")
     out()
     return name
 
@@ -239,9 +236,6 @@ def decim_program(out, p, bank):
 
     out(".bank %d" % bank)
     out("%s:" % name)
-    code.append(["    ldw r0, a1, 8", None])
-    code.append(["    ldw r2, a1, 8", None])
-    code.append(["    ld r4, a1, 4", None])
 
     # per channel: pair 0, a loop over an odd and an even pair, then the last pair
     order = []
@@ -249,9 +243,13 @@ def decim_program(out, p, bank):
         for n in range(pairs):
             order.append((channel, n, decim_window_start(p, base) + 10 * n))
 
+    # data words first, so that the first pair does not wait for them
     lane = first_lanes(order[0][2])[0]
     code.append(["    ldw r6, a0, {inc}", "prologue"])
     executed.append(("prologue", lane))
+    code.append(["    ldw r0, a1, 8", None])
+    code.append(["    ldw r2, a1, 8", None])
+    code.append(["    ld r4, a1, 4", None])
 
     def key_of(channel, n, position):
         if n == 0:
@@ -316,7 +314,7 @@ def build_source():
     for channel in ("I", "Q"):
         taps = demod_taps(demod, channel)
         signed_taps = [(-1) ** (j + 1) * taps[j] for j in range(8)]
-        data_lines(out, DEMOD_COEF[channel], signed_taps + [16384, -16384, 16384, -16384])
+        data_lines(out, DEMOD_COEF[channel], signed_taps)
     for p in range(4):
         taps = branch_taps(decim, p)
         window = [0] * 20

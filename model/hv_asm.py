@@ -337,7 +337,7 @@ class Assembler:
         if len(operands) < 2:
             raise LineError("%s takes ra, rb and flags" % name)
         ra, rb = self.register(operands[0]), self.register(operands[1])
-        options = dict(offset=4, delay=False, zero=False, form=0, shift=0, half=0, rd=0)
+        options = dict(offset=4, delay=False, zero=False, form=0, shift=0, half=0, negate=False, rd=0)
         seen = set()
         for flag in operands[2:]:
             key, equals, text = flag.partition("=")
@@ -347,6 +347,10 @@ class Assembler:
             seen.add(key)
             if not equals and key in ("d", "z"):
                 options["delay" if key == "d" else "zero"] = True
+            elif not equals and key == "n":
+                if name != "macd":
+                    raise LineError("n applies to macd only")
+                options["negate"] = True
             elif equals and key == "o":
                 options["offset"] = check_range(self.value(text), 0, 7, "window offset")
             elif equals and key == "h":

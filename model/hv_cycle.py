@@ -7,7 +7,9 @@ from dataclasses import dataclass, field
 import hv_isa as isa
 import hv_iss
 
-RESULT_LATENCY = 5
+WRITE_LATENCY = 5
+FORWARD_LATENCY = 3
+FORWARDED = {"ld", "ldw", "shuf"}
 FETCH_TO_ISSUE = 3
 BRANCH_RESTART = 3
 QUEUE_ENTRIES = 2
@@ -85,6 +87,10 @@ class Report:
     @property
     def ops_per_active_cycle(self):
         return self.ops / self.active_cycles if self.active_cycles else 0.0
+
+
+def result_latency(op):
+    return FORWARD_LATENCY if op.name in FORWARDED else WRITE_LATENCY
 
 
 def bundle_ops(bundle):
@@ -322,8 +328,9 @@ class CycleModel:
         for context, entry, op in issued_now:
             entry.issued[op] = cycle
             report.slot_issues[op.slot] += 1
+            # the last write in flight sets the wait, even when an older write would be later
             for register in op.writes:
-                context.busy[register] = cycle + RESULT_LATENCY
+                context.busy[register] = cycle + result_latency(op)
             if op.counted:
                 counted += 1
                 context.ops += 1
@@ -348,7 +355,7 @@ class CycleModel:
             if any(op.name == "end" for op in entry.ops):
                 last = max(entry.issued.values())
                 context.done = True
-                context.retire_ready = last + RESULT_LATENCY + RETIRE_LATENCY
+                context.retire_ready = last + WRITE_LATENCY + RETIRE_LATENCY
 
     def serve_dma(self, cycle, report):
         if not self.dma or not self.dma[0].target == "lmem" or self.dma[0].earliest > cycle:

@@ -75,6 +75,7 @@ class Op:
     form: int = 0
     shift: int = 0
     half: int = 0
+    negate: bool = False
     select: int = 0
     cond: int = 0
     target: int = 0
@@ -109,7 +110,7 @@ def decode_slot(slot, word):
                   writes=(rd,) if form else (), rd=rd, ra=ra, rb=rb,
                   offset=bits(word, 18, 16), delay=bool(bits(word, 15, 15)),
                   zero=bool(bits(word, 14, 14)), form=form,
-                  shift=bits(word, 11, 8), half=bits(word, 7, 7))
+                  shift=bits(word, 11, 8), half=bits(word, 7, 7), negate=bool(bits(word, 6, 6)))
 
     if slot == SLOT_SHUF:
         if name == "shuf":
@@ -217,12 +218,12 @@ def signed_field(value, high, low, name="field"):
     return (value & ((1 << width) - 1)) << low
 
 
-def encode_mac(name, ra, rb, rd=0, offset=4, delay=False, zero=False, form=0, shift=0, half=0):
+def encode_mac(name, ra, rb, rd=0, offset=4, delay=False, zero=False, form=0, shift=0, half=0, negate=False):
     opcode = {"mac4": 1, "macp": 2, "macd": 3}[name]
     return (field(opcode, 31, 28) | field(rd, 27, 25, "rd") | field(ra, 24, 22, "ra")
             | field(rb, 21, 19, "rb") | field(offset, 18, 16, "offset")
             | field(int(delay), 15, 15) | field(int(zero), 14, 14)
-            | field(form, 13, 12, "rf") | field(shift, 11, 8, "sh") | field(half, 7, 7, "h"))
+            | field(form, 13, 12, "rf") | field(shift, 11, 8, "sh") | field(half, 7, 7, "h") | field(int(negate), 6, 6))
 
 
 def encode_shuf(rd, ra, rb, lanes):
@@ -266,6 +267,8 @@ def format_op(op):
             flags.append("o=%d" % op.offset)
         if op.name == "macd" and op.half:
             flags.append("h=1")
+        if op.name == "macd" and op.negate:
+            flags.append("n")
         if op.delay:
             flags.append("d")
         if op.zero:

@@ -85,7 +85,8 @@ def multiply_add(op, a_word, b_word, accumulator, delay):
     else:
         c0, c1 = a[2 * op.half], a[2 * op.half + 1]
         acc = lanes32(accumulator)
-        accumulator = pack32([acc[0] + c0 * w[0] + c1 * w[1], acc[1] + c0 * w[1] + c1 * w[2]])
+        second = c0 * w[1] + c1 * w[2]
+        accumulator = pack32([acc[0] + c0 * w[0] + c1 * w[1], acc[1] - second if op.negate else acc[1] + second])
 
     result = None
     if op.form == 1:

@@ -73,6 +73,33 @@ def test_multiply_add_forms():
     assert [lane(result, 0x204 + j) for j in range(4)] == [2 * 10 + 3 * 20, 2 * 20 + 3 * 30, 0, 0]
 
 
+def test_macd_negate_flag():
+    program, result = run("""
+        .data 0x100, 3, 5, 7, 11,  2, 4, 6, 8
+        .launch 0, start, 0x02000100
+        start:
+            ldw r0, a0, 8
+            macd r0, r1, z, n, rd=r2, rf=3 | macd r0, r1, z, h=1, n, rd=r3, rf=3
+            st r2, a1, 4
+            st r3, a1, 4 | end
+    """)
+    assert isa.split_bundle(program.imem[0][1])[0] >> 6 & 1 == 1
+    first = isa.lanes32(result.machine.threads[0].registers[2])
+    second = isa.lanes32(result.machine.threads[0].registers[3])
+    assert first == [3 * 2 + 5 * 4, -(3 * 4 + 5 * 6)]
+    assert second == [7 * 2 + 11 * 4, -(7 * 4 + 11 * 6)]
+
+
+def test_negate_flag_is_ignored_outside_macd():
+    with pytest.raises(hv_asm.AsmError):
+        hv_asm.assemble("macp r0, r1, n\n")
+    for name in ("mac4", "macp"):
+        plain = isa.decode_slot(0, isa.encode_mac(name, 0, 1, zero=True, form=3))
+        flagged = isa.decode_slot(0, isa.encode_mac(name, 0, 1, zero=True, form=3, negate=True))
+        a_word, b_word = isa.pack16([3, -5, 7, 11]), isa.pack16([2, 4, -6, 8])
+        assert hv_iss.multiply_add(plain, a_word, b_word, 0, 0) == hv_iss.multiply_add(flagged, a_word, b_word, 0, 0)
+
+
 def test_window_over_the_delay_register():
     program, result = run("""
         .data 0x100, 1, 2, 3, 4,  5, 6, 7, 8,  1, 1, 1, 1
@@ -161,6 +188,33 @@ def test_cycle_model_counts_every_operation():
     report, model = hv_cycle.simulate(program)
     assert report.ops == model.result.ops
     assert 0 < report.ops_per_cycle <= 4
+
+
+def issue_gaps(source):
+    report, _ = hv_cycle.simulate(hv_asm.assemble(source), keep_history=True)
+    issued = [cycle for cycle, count in enumerate(report.history) if count]
+    return [later - earlier for earlier, later in zip(issued, issued[1:])]
+
+
+def test_cycle_model_result_latencies():
+    assert issue_gaps("""
+        .launch 0, start, 0x02000100
+        start:
+            ld r1, a0, 0
+            macp r1, r1, z, rd=r2, rf=2
+            shuf r3, r2, r2, [0, 1, 2, 3]
+            st r3, a1, 0 | end
+    """) == [3, 5, 3]
+
+
+def test_cycle_model_keeps_the_last_write():
+    assert issue_gaps("""
+        .launch 0, start, 0x02000100
+        start:
+            macp r1, r1, z, rd=r2, rf=2
+            shuf r2, r1, r1, [0, 1, 2, 3]
+            st r2, a1, 0 | end
+    """) == [1, 3]
 
 
 def test_generated_cases_are_current():

@@ -134,9 +134,7 @@
 .data 0x410, -406, 215, -260, -493, 421, -424, 500, -431
 .data 0x418, -459, 330, -272, 333, 394, -59, -285, -381
 .data 0x870, -365, -1083, 0, 24248, -12050, -3330, -517, 0
-.data 0x878, 16384, -16384, 16384, -16384
 .data 0x880, 0, 517, 3330, 12050, -24248, 0, 1083, 365
-.data 0x888, 16384, -16384, 16384, -16384
 .data 0x890, 0, 82, -55, -114, 574, -1260, 1732, -1135
 .data 0x898, -2207, 22359, 16456, -4777, 987, 580, -888, 608
 .data 0x8a0, -250, 46, 30, 0
@@ -162,73 +160,77 @@
 .bank 0
 demod_i:
     seta a2, 0x870
-    ldw r0, a2, 8
-    ld r2, a2, 0
     ldw r4, a0, 8
-    shuf r4, r4, r5, [0, 2, 4, 6]
-    macd.0 r0, r4, d | macd.1 r0, r4, d | ldw r4, a0, 8
-    shuf r4, r4, r5, [0, 2, 4, 6]
-    macd.0 r0, r4, h=0, o=0, z | macd.1 r0, r4, h=0, o=2, d, z
-    macd.0 r0, r4, h=1, o=2, d | macd.1 r0, r4, h=1, o=0 | ldw r4, a0, 8
-    shuf r4, r4, r5, [0, 2, 4, 6]
-    macd.0 r1, r4, h=0, o=0 | macd.1 r1, r4, h=0, o=2
-    macd.0 r1, r4, h=1, o=2, rd=r6, rf=1, sh=10 | macd.1 r1, r4, h=1, o=4, rd=r7, rf=1, sh=10
-    macd.0 r0, r4, h=0, o=0, z | macd.1 r0, r4, h=0, o=2, d, z
-    macd.0 r0, r4, h=1, o=2, d | macd.1 r0, r4, h=1, o=0 | ldw r4, a0, 8
-    shuf r4, r4, r5, [0, 2, 4, 6]
-    macd.0 r1, r4, h=0, o=0 | macd.1 r1, r4, h=0, o=2 | shuf r3, r6, r7, [0, 1, 4, 5]
-    macd.0 r1, r4, h=1, o=2, rd=r6, rf=1, sh=10 | macd.1 r1, r4, h=1, o=4, rd=r7, rf=1, sh=10
-    mac4.0 r2, r3, z, rd=r3, rf=3
-    loop 63, demod_i_body_end
-    macd.0 r0, r4, h=0, o=0, z | macd.1 r0, r4, h=0, o=2, d, z
-    macd.0 r0, r4, h=1, o=2, d | macd.1 r0, r4, h=1, o=0 | ldw r4, a0, 8
-    shuf r4, r4, r5, [0, 2, 4, 6] | st r3, a1, 4
-    macd.0 r1, r4, h=0, o=0 | macd.1 r1, r4, h=0, o=2 | shuf r3, r6, r7, [0, 1, 4, 5]
-    macd.0 r1, r4, h=1, o=2, rd=r6, rf=1, sh=10 | macd.1 r1, r4, h=1, o=4, rd=r7, rf=1, sh=10
+    ldw r6, a0, 8
+    ldw r0, a2, 0
+    shuf r3, r4, r5, [0, 2, 4, 6]
+    macd.0 r0, r3, d | macd.1 r0, r3, d | ldw r4, a0, 8
+    shuf r2, r6, r7, [0, 2, 4, 6]
+    shuf r3, r4, r5, [0, 2, 4, 6]
+    macd.0 r0, r2, h=0, o=0, z, n | macd.1 r0, r2, h=0, o=2, d, z, n | ldw r4, a0, 8
+    macd.0 r0, r2, h=1, o=2, d, n | macd.1 r0, r2, h=1, o=0, n
+    macd.0 r1, r3, h=0, o=0, n | macd.1 r1, r3, h=0, o=2, n | shuf r2, r4, r5, [0, 2, 4, 6]
+    macd.0 r1, r3, h=1, o=2, n, rd=r6, rf=1, sh=11 | macd.1 r1, r3, h=1, o=4, n, rd=r7, rf=1, sh=11 | loop 31, demod_i_body_end
+    macd.0 r0, r3, h=0, o=0, z, n | macd.1 r0, r3, h=0, o=2, d, z, n | ldw r4, a0, 8
+    macd.0 r0, r3, h=1, o=2, d, n | macd.1 r0, r3, h=1, o=0, n | shuf r6, r6, r7, [0, 1, 4, 5]
+    macd.0 r1, r2, h=0, o=0, n | macd.1 r1, r2, h=0, o=2, n | shuf r3, r4, r5, [0, 2, 4, 6]
+    macd.0 r1, r2, h=1, o=2, n, rd=r6, rf=1, sh=11 | macd.1 r1, r2, h=1, o=4, n, rd=r7, rf=1, sh=11 | st r6, a1, 4
+    macd.0 r0, r2, h=0, o=0, z, n | macd.1 r0, r2, h=0, o=2, d, z, n | ldw r4, a0, 8
+    macd.0 r0, r2, h=1, o=2, d, n | macd.1 r0, r2, h=1, o=0, n | shuf r6, r6, r7, [0, 1, 4, 5]
+    macd.0 r1, r3, h=0, o=0, n | macd.1 r1, r3, h=0, o=2, n | shuf r2, r4, r5, [0, 2, 4, 6]
 demod_i_body_end:
-    mac4.0 r2, r3, z, rd=r3, rf=3
-    shuf r3, r6, r7, [0, 1, 4, 5] | st r3, a1, 4
-    mac4.0 r2, r3, z, rd=r3, rf=3
-    st r3, a1, 4 | end
+    macd.0 r1, r3, h=1, o=2, n, rd=r6, rf=1, sh=11 | macd.1 r1, r3, h=1, o=4, n, rd=r7, rf=1, sh=11 | st r6, a1, 4
+    macd.0 r0, r3, h=0, o=0, z, n | macd.1 r0, r3, h=0, o=2, d, z, n | ldw r4, a0, 8
+    macd.0 r0, r3, h=1, o=2, d, n | macd.1 r0, r3, h=1, o=0, n | shuf r6, r6, r7, [0, 1, 4, 5]
+    macd.0 r1, r2, h=0, o=0, n | macd.1 r1, r2, h=0, o=2, n | shuf r3, r4, r5, [0, 2, 4, 6]
+    macd.0 r1, r2, h=1, o=2, n, rd=r6, rf=1, sh=11 | macd.1 r1, r2, h=1, o=4, n, rd=r7, rf=1, sh=11 | st r6, a1, 4
+    macd.0 r0, r2, h=0, o=0, z, n | macd.1 r0, r2, h=0, o=2, d, z, n
+    macd.0 r0, r2, h=1, o=2, d, n | macd.1 r0, r2, h=1, o=0, n | shuf r6, r6, r7, [0, 1, 4, 5]
+    macd.0 r1, r3, h=0, o=0, n | macd.1 r1, r3, h=0, o=2, n
+    macd.0 r1, r3, h=1, o=2, n, rd=r6, rf=1, sh=11 | macd.1 r1, r3, h=1, o=4, n, rd=r7, rf=1, sh=11 | st r6, a1, 4
+    shuf r6, r6, r7, [0, 1, 4, 5]
+    st r6, a1, 4 | end
 
 .bank 1
 demod_q:
     seta a2, 0x880
-    ldw r0, a2, 8
-    ld r2, a2, 0
     ldw r4, a0, 8
-    shuf r4, r4, r5, [1, 3, 5, 7]
-    macd.0 r0, r4, d | macd.1 r0, r4, d | ldw r4, a0, 8
-    shuf r4, r4, r5, [1, 3, 5, 7]
-    macd.0 r0, r4, h=0, o=0, z | macd.1 r0, r4, h=0, o=2, d, z
-    macd.0 r0, r4, h=1, o=2, d | macd.1 r0, r4, h=1, o=0 | ldw r4, a0, 8
-    shuf r4, r4, r5, [1, 3, 5, 7]
-    macd.0 r1, r4, h=0, o=0 | macd.1 r1, r4, h=0, o=2
-    macd.0 r1, r4, h=1, o=2, rd=r6, rf=1, sh=10 | macd.1 r1, r4, h=1, o=4, rd=r7, rf=1, sh=10
-    macd.0 r0, r4, h=0, o=0, z | macd.1 r0, r4, h=0, o=2, d, z
-    macd.0 r0, r4, h=1, o=2, d | macd.1 r0, r4, h=1, o=0 | ldw r4, a0, 8
-    shuf r4, r4, r5, [1, 3, 5, 7]
-    macd.0 r1, r4, h=0, o=0 | macd.1 r1, r4, h=0, o=2 | shuf r3, r6, r7, [0, 1, 4, 5]
-    macd.0 r1, r4, h=1, o=2, rd=r6, rf=1, sh=10 | macd.1 r1, r4, h=1, o=4, rd=r7, rf=1, sh=10
-    mac4.1 r2, r3, z, rd=r3, rf=3
-    loop 63, demod_q_body_end
-    macd.0 r0, r4, h=0, o=0, z | macd.1 r0, r4, h=0, o=2, d, z
-    macd.0 r0, r4, h=1, o=2, d | macd.1 r0, r4, h=1, o=0 | ldw r4, a0, 8
-    shuf r4, r4, r5, [1, 3, 5, 7] | st r3, a1, 4
-    macd.0 r1, r4, h=0, o=0 | macd.1 r1, r4, h=0, o=2 | shuf r3, r6, r7, [0, 1, 4, 5]
-    macd.0 r1, r4, h=1, o=2, rd=r6, rf=1, sh=10 | macd.1 r1, r4, h=1, o=4, rd=r7, rf=1, sh=10
+    ldw r6, a0, 8
+    ldw r0, a2, 0
+    shuf r3, r4, r5, [1, 3, 5, 7]
+    macd.0 r0, r3, d | macd.1 r0, r3, d | ldw r4, a0, 8
+    shuf r2, r6, r7, [1, 3, 5, 7]
+    shuf r3, r4, r5, [1, 3, 5, 7]
+    macd.0 r0, r2, h=0, o=0, z, n | macd.1 r0, r2, h=0, o=2, d, z, n | ldw r4, a0, 8
+    macd.0 r0, r2, h=1, o=2, d, n | macd.1 r0, r2, h=1, o=0, n
+    macd.0 r1, r3, h=0, o=0, n | macd.1 r1, r3, h=0, o=2, n | shuf r2, r4, r5, [1, 3, 5, 7]
+    macd.0 r1, r3, h=1, o=2, n, rd=r6, rf=1, sh=11 | macd.1 r1, r3, h=1, o=4, n, rd=r7, rf=1, sh=11 | loop 31, demod_q_body_end
+    macd.0 r0, r3, h=0, o=0, z, n | macd.1 r0, r3, h=0, o=2, d, z, n | ldw r4, a0, 8
+    macd.0 r0, r3, h=1, o=2, d, n | macd.1 r0, r3, h=1, o=0, n | shuf r6, r6, r7, [0, 1, 4, 5]
+    macd.0 r1, r2, h=0, o=0, n | macd.1 r1, r2, h=0, o=2, n | shuf r3, r4, r5, [1, 3, 5, 7]
+    macd.0 r1, r2, h=1, o=2, n, rd=r6, rf=1, sh=11 | macd.1 r1, r2, h=1, o=4, n, rd=r7, rf=1, sh=11 | st r6, a1, 4
+    macd.0 r0, r2, h=0, o=0, z, n | macd.1 r0, r2, h=0, o=2, d, z, n | ldw r4, a0, 8
+    macd.0 r0, r2, h=1, o=2, d, n | macd.1 r0, r2, h=1, o=0, n | shuf r6, r6, r7, [0, 1, 4, 5]
+    macd.0 r1, r3, h=0, o=0, n | macd.1 r1, r3, h=0, o=2, n | shuf r2, r4, r5, [1, 3, 5, 7]
 demod_q_body_end:
-    mac4.1 r2, r3, z, rd=r3, rf=3
-    shuf r3, r6, r7, [0, 1, 4, 5] | st r3, a1, 4
-    mac4.1 r2, r3, z, rd=r3, rf=3
-    st r3, a1, 4 | end
+    macd.0 r1, r3, h=1, o=2, n, rd=r6, rf=1, sh=11 | macd.1 r1, r3, h=1, o=4, n, rd=r7, rf=1, sh=11 | st r6, a1, 4
+    macd.0 r0, r3, h=0, o=0, z, n | macd.1 r0, r3, h=0, o=2, d, z, n | ldw r4, a0, 8
+    macd.0 r0, r3, h=1, o=2, d, n | macd.1 r0, r3, h=1, o=0, n | shuf r6, r6, r7, [0, 1, 4, 5]
+    macd.0 r1, r2, h=0, o=0, n | macd.1 r1, r2, h=0, o=2, n | shuf r3, r4, r5, [1, 3, 5, 7]
+    macd.0 r1, r2, h=1, o=2, n, rd=r6, rf=1, sh=11 | macd.1 r1, r2, h=1, o=4, n, rd=r7, rf=1, sh=11 | st r6, a1, 4
+    macd.0 r0, r2, h=0, o=0, z, n | macd.1 r0, r2, h=0, o=2, d, z, n
+    macd.0 r0, r2, h=1, o=2, d, n | macd.1 r0, r2, h=1, o=0, n | shuf r6, r6, r7, [0, 1, 4, 5]
+    macd.0 r1, r3, h=0, o=0, n | macd.1 r1, r3, h=0, o=2, n
+    macd.0 r1, r3, h=1, o=2, n, rd=r6, rf=1, sh=11 | macd.1 r1, r3, h=1, o=4, n, rd=r7, rf=1, sh=11 | st r6, a1, 4
+    shuf r6, r6, r7, [0, 1, 4, 5]
+    st r6, a1, 4 | end
 
 .bank 0
 decim_p0:
+    ldw r6, a0, 8
     ldw r0, a1, 8
     ldw r2, a1, 8
     ld r4, a1, 4
-    ldw r6, a0, 8
     macp.0 r0, r6, o=3, d, z
     macp.0 r1, r7, o=3, d | macp.1 r0, r7, o=4, d, z | ldw r6, a0, 8
     macp.0 r2, r6, o=3, d | macp.1 r1, r6, o=4, d
@@ -288,10 +290,10 @@ decim_p0_q_end:
 
 .bank 0
 decim_p2:
+    ldw r6, a0, 8
     ldw r0, a1, 8
     ldw r2, a1, 8
     ld r4, a1, 4
-    ldw r6, a0, 8
     macp.0 r0, r6, d
     macp.0 r0, r7, o=1, d, z | ldw r6, a0, 8
     macp.0 r1, r6, o=1, d | macp.1 r0, r6, o=2, d, z
@@ -351,10 +353,10 @@ decim_p2_q_end:
 
 .bank 1
 decim_p1:
+    ldw r6, a0, 8
     ldw r0, a1, 8
     ldw r2, a1, 8
     ld r4, a1, 4
-    ldw r6, a0, 8
     macp.0 r0, r6, o=3, d, z
     macp.0 r1, r7, o=3, d | macp.1 r0, r7, o=4, d, z | ldw r6, a0, 8
     macp.0 r2, r6, o=3, d | macp.1 r1, r6, o=4, d
@@ -414,10 +416,10 @@ decim_p1_q_end:
 
 .bank 1
 decim_p3:
+    ldw r6, a0, 8
     ldw r0, a1, 8
     ldw r2, a1, 8
     ld r4, a1, 4
-    ldw r6, a0, 8
     macp.0 r0, r6, o=1, d, z
     macp.0 r1, r7, o=1, d | macp.1 r0, r7, o=2, d, z | ldw r6, a0, 8
     macp.0 r2, r6, o=1, d | macp.1 r1, r6, o=2, d
