@@ -35,7 +35,9 @@ module hv_lsu
   input  logic [7:0]       dma_ls_row,
   input  logic [127:0]     dma_ls_wdata,
   output logic             dma_ls_grant,
-  output logic             ls_hold
+  output logic             ls_hold,
+  output logic [63:0]      fwd_e3_data,
+  output logic [63:0]      fwd_e3_data2
 );
 
   logic [THREADS-1:0][3:0][11:0] addr_reg;
@@ -193,7 +195,7 @@ module hv_lsu
     end
   end
 
-  // E2: read data of words w and w + 1
+  // E2: read data of words w and w + 1, aligned to lanes x to x + 3
   logic        e2_load;
   logic        e2_pair;
   logic [1:0]  e2_bank;
@@ -219,14 +221,31 @@ module hv_lsu
     e2_port <= e1_port;
   end
 
+  // the sixteen lanes of the four banks, where word w + 1 follows word w
+  logic [15:0][15:0] read_lanes;
+  logic [3:0]        first_lane;
+  logic [3:0][15:0]  aligned;
+  logic [63:0]       second;
+
+  assign read_lanes = lm_rdata;
+  assign first_lane = {e2_bank, e2_offset};
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      aligned[j] = read_lanes[first_lane+4'(j)];
+    end
+  end
+
+  assign second = lm_rdata[e2_bank+2'd1];
+
+  // E3: forwarding source
   logic        e3_load;
   logic        e3_pair;
-  logic [1:0]  e3_offset;
   logic [2:0]  e3_thread;
   logic [2:0]  e3_reg;
   logic        e3_port;
-  logic [63:0] e3_word0;
-  logic [63:0] e3_word1;
+  logic [63:0] e3_data;
+  logic [63:0] e3_data2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,26 +257,17 @@ module hv_lsu
 
   always_ff @(posedge clk) begin
     e3_pair <= e2_pair;
-    e3_offset <= e2_offset;
     e3_thread <= e2_thread;
     e3_reg <= e2_reg;
     e3_port <= e2_port;
-    e3_word0 <= lm_rdata[e2_bank];
-    e3_word1 <= lm_rdata[e2_bank+2'd1];
+    e3_data <= aligned;
+    e3_data2 <= second;
   end
 
-  // E3: lanes x to x + 3
-  logic [7:0][15:0] lanes;
-  logic [3:0][15:0] aligned;
+  assign fwd_e3_data = e3_data;
+  assign fwd_e3_data2 = e3_data2;
 
-  assign lanes = {e3_word1, e3_word0};
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      aligned[j] = lanes[3'(j)+3'(e3_offset)];
-    end
-  end
-
+  // write-back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
@@ -274,8 +284,8 @@ module hv_lsu
     wb_reg2 <= e3_reg + 3'd1;
     wb_port <= e3_port;
     wb_port2 <= !e3_port;
-    wb_data <= aligned;
-    wb_data2 <= e3_word1;
+    wb_data <= e3_data;
+    wb_data2 <= e3_data2;
   end
 
   // never both on one bank

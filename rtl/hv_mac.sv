@@ -42,6 +42,7 @@ module hv_mac
   logic [2:0]       e1_thread;
   logic             e1_coef_high;
   logic             e1_coef_low;
+  logic             e1_negate;
   logic [3:0][3:0]  e1_rb_pick;
   logic [3:0][15:0] e1_delay_lane;
   logic [63:0]      e1_opa;
@@ -115,6 +116,7 @@ module hv_mac
     e1_thread <= rd_thread;
     e1_coef_high <= rd_macd && rd_op[7];
     e1_coef_low <= rd_macd && !rd_op[7];
+    e1_negate <= rd_macd && rd_op[6];
     e1_rb_pick <= rd_rb_pick;
     e1_delay_lane <= rd_delay_lane;
     e1_opa <= rd_opa;
@@ -167,6 +169,7 @@ module hv_mac
   // E2 registers
   logic               e2_mac;
   logic               e2_mac4;
+  logic               e2_negate;
   logic [1:0]         e2_form;
   logic [3:0]         e2_shift;
   logic [2:0]         e2_reg;
@@ -185,6 +188,7 @@ module hv_mac
 
   always_ff @(posedge clk) begin
     e2_mac4 <= e1_mac4;
+    e2_negate <= e1_negate;
     e2_form <= e1_form;
     e2_shift <= e1_shift;
     e2_reg <= e1_reg;
@@ -200,6 +204,7 @@ module hv_mac
   logic [63:0]        acc_old;
   logic [3:0][15:0]   lane_new;
   logic [1:0][31:0]   pair_new;
+  logic [1:0][31:0]   invert;
   logic [63:0]        acc_new;
   logic signed [17:0] lane_sum;
 
@@ -217,9 +222,13 @@ module hv_mac
     end
   end
 
+  // MACD with N subtracts as ~(~acc + products) to keep the three-input adder of the other forms
+  assign invert[0] = '0;
+  assign invert[1] = {32{e2_negate}};
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      pair_new[k] = acc_old[32*k+:32] + e2_product[2*k] + e2_product[2*k+1];
+      pair_new[k] = invert[k] ^ ((invert[k] ^ acc_old[32*k+:32]) + e2_product[2*k] + e2_product[2*k+1]);
     end
   end
 

@@ -19,7 +19,8 @@ module hv_shuffle
   output logic        br_valid,
   output logic        br_taken,
   output logic [2:0]  br_thread,
-  output logic [7:0]  br_target
+  output logic [7:0]  br_target,
+  output logic [63:0] fwd_e3_data
 );
 
   // unit input registers
@@ -135,5 +136,7 @@ module hv_shuffle
     wb_port <= e3_port;
     wb_data <= e3_data;
   end
+
+  assign fwd_e3_data = e3_data;
 
 endmodule
