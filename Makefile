@@ -105,3 +105,183 @@ ci-flow: place-check equiv early check-floorplan check-floorplan-test
 
 clean:
 	rm -rf $(RUN) $(TECH) $(BUILD)/flow
+
+# run-time copies of the kit's macro views, whose M4 obstruction and supply stripes stop short of the pin
+# edge. That the real macros leave this edge clear is an assumption still to be confirmed.
+MACRO_DIR = $(RUN)/macros
+MACRO_LEFS = $(addprefix $(MACRO_DIR)/,$(notdir $(TECH_MACRO_LEFS)))
+ORFS += TECH_MACRO_LEFS="$(MACRO_LEFS)"
+
+$(MACRO_LEFS) &: flow/macro_lef.py $(TECH)/tech.mk
+	$(PYTHON) flow/macro_lef.py --out $(MACRO_DIR) $(TECH_MACRO_LEFS)
+
+$(RUN)/1_synth.odb: $(MACRO_LEFS)
+
+# stages after placement, with the settings of flow/closure.mk
+ORFS_CLOSURE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/closure.mk
+OPENROAD_EXE ?= openroad
+export TECH_LIBS_SLOW TECH_LIBS_TYPICAL TECH_LIBS_FAST TECH_LEF TECH_CELL_LEFS TECH_DONT_USE
+CLOSURE_SCRIPTS = flow/config.mk flow/closure.mk flow/stage_slack.tcl flow/layer_rc.tcl
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+LAYER_RC = PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC=flow/layer_rc.tcl
+VIEWS = $(BUILD)/views
+
+.PHONY: cts grt route eco gds image views own-checks own-checks-test signoff
+
+# placement repair and clock tree
+cts: $(RUN)/4_cts.odb
+$(RUN)/4_cts.odb: $(RUN)/3_place.odb $(CLOSURE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl $(FUNC_SDC)
+	$(ORFS_CLOSURE) do-4_1_cts do-4_cts
+	@$(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports --stages 3_place 4_cts --no-fail
+	@$(PYTHON) scripts/port_skew.py --arrivals $(RUN)/reports/clock_4_cts.tsv --no-fail
+
+# global route, repaired against its margin
+grt: $(RUN)/5_1_grt.odb
+$(RUN)/5_1_grt.odb: $(RUN)/4_cts.odb flow/grt_report.tcl flow/grt_prepare.tcl
+	$(ORFS_CLOSURE) do-5_1_grt
+	@$(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports --stages 3_place 4_cts 5_1_grt --no-fail
+
+# detailed route and filler cells
+route: $(RUN)/5_3_fillcell.odb
+$(RUN)/5_3_fillcell.odb: $(RUN)/5_1_grt.odb
+	$(ORFS_CLOSURE) do-5_2_route do-5_3_fillcell
+
+# repairs on the extracted routed database, routed incrementally
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
+ECO_SLEW_MARGIN ?= 10
+ECO_OUT ?= $(RUN)/5_route.odb
+eco: $(RUN)/5_route.odb
+$(RUN)/5_route.odb: $(RUN)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl
+	@DB=$(RUN)/5_3_fillcell.odb SPEF=$(RUN)/5_4_eco.spef RCX_RULES=$(RCX_RULES) \
+	  $(call pnr_run,flow/extract.tcl,$(RUN)/logs/5_4_eco_extract.log)
+	@$(LAYER_RC) RUN=$(RUN) REPORTS_DIR=$(RUN)/reports STAGE_SLACK_TCL=flow/stage_slack.tcl DB=$(RUN)/5_3_fillcell.odb \
+	  OUT=$(ECO_OUT) SDC=$(RUN)/5_1_grt.sdc SPEF=$(RUN)/5_4_eco.spef \
+	  LIBS_SLOW="$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" LIBS_FAST="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)" \
+	  DONT_USE="$(TECH_DONT_USE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) \
+	  MIN_ROUTING_LAYER=$(TECH_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TECH_MAX_ROUTING_LAYER) \
+	  $(call pnr_run,flow/eco.tcl,$(RUN)/logs/5_4_eco.log)
+	@grep -E 'FLW-096' $(RUN)/logs/5_4_eco.log
+	cp $(RUN)/5_1_grt.sdc $(RUN)/5_route.sdc
+
+# final report, DEF, GDS and the layout picture
+gds: $(RUN)/6_final.gds image
+$(RUN)/6_final.gds: $(RUN)/5_route.odb flow/final_prepare.tcl flow/final_slack.tcl
+	$(ORFS_CLOSURE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_CLOSURE) do-gds
+	$(PYTHON) flow/gds_pins.py --gds $@ --def $(RUN)/6_final.def
+
+image: $(RUN)/reports/hauyne_vpu_layout.png
+$(RUN)/reports/hauyne_vpu_layout.png: $(RUN)/6_final.gds flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(MACRO_LEFS)" DEF=$(RUN)/6_final.def IMAGE=$@ WIDTH=900 \
+	  $(OPENROAD_EXE) -exit -no_init flow/layout_image.tcl > $(RUN)/logs/6_image.log 2>&1 || { tail -5 $(RUN)/logs/6_image.log; exit 1; }
+
+# hand-off views, each timing view in a session of its own corner
+VIEW_LIBS_slow = $(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)
+VIEW_LIBS_typical = $(TECH_LIBS_TYPICAL) $(TECH_MACRO_LIBS)
+VIEW_LIBS_fast = $(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _slow.lib _typical.lib _fast.lib)
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(RUN)/6_final.gds
+	mkdir -p $(VIEWS) && cp $< $@
+$(VIEWS)/$(DESIGN).v: $(RUN)/6_final.gds
+	mkdir -p $(VIEWS) && cp $(RUN)/6_final.v $@
+$(VIEWS)/$(DESIGN).spef: $(RUN)/6_final.gds
+	mkdir -p $(VIEWS) && cp $(RUN)/6_final.spef $@
+$(VIEWS)/$(DESIGN).lef: $(RUN)/6_final.gds flow/views.tcl
+	@mkdir -p $(VIEWS)
+	@VIEW=lef LIBS="$(VIEW_LIBS_slow)" DB=$(RUN)/6_final.odb OUT=$@ $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_lef.log)
+$(VIEWS)/$(DESIGN)_%.sdc: $(RUN)/6_final.gds flow/views.tcl constraints/%.sdc
+	@mkdir -p $(VIEWS)
+	@$(LAYER_RC) VIEW=sdc LIBS="$(VIEW_LIBS_slow)" DB=$(RUN)/6_final.odb SDC=constraints/$*.sdc SPEF=$(RUN)/6_final.spef OUT=$@ \
+	  $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_sdc_$*.log)
+
+# the timing views come from constraints without driving cells, which would count into every arc
+$(VIEWS)/func_no_driver.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS)/$(DESIGN)_%.lib: $(RUN)/6_final.gds flow/views.tcl $(VIEWS)/func_no_driver.sdc
+	@$(LAYER_RC) VIEW=lib LIBS="$(VIEW_LIBS_$*)" DB=$(RUN)/6_final.odb SDC=$(VIEWS)/func_no_driver.sdc SPEF=$(RUN)/6_final.spef \
+	  LIBRARY=$(DESIGN)_$* DESIGN=$(DESIGN) OUT=$@ $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_lib_$*.log)
+
+# netlist simulations of the final layout
+include tools/sim.mk
+SIM = $(BUILD)/sim
+SIM_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SIM_NETLIST ?= $(RUN)/6_final.v
+SIM_FILES = $(abspath $(SIM)/asap7_cells.v) $(abspath $(wildcard tb/models/fakeram_*.v)) $(abspath $(SIM_NETLIST))
+
+.PHONY: scan-shift reset-xcheck
+$(SIM)/asap7_cells.v: scripts/sim_cells.py
+	$(PYTHON) scripts/sim_cells.py --out $@ $(SIM_MODELS)
+
+scan-shift: $(SIM)/asap7_cells.v $(SIM_NETLIST) tb/scan/hv_scan_shift_tb.sv
+	@printf '%s\n' $(SIM_FILES) $(abspath tb/scan/hv_scan_shift_tb.sv) > $(SIM)/scan_shift.f
+	@$(call sim_run,$(SIM),scan_shift.f,hv_scan_shift_tb,+chains=$(abspath $(RUN)/scan_chains.tsv),scan_shift.log)
+
+reset-xcheck: $(SIM)/asap7_cells.v $(SIM_NETLIST) tb/scan/hv_reset_xcheck_tb.sv
+	@printf '%s\n' $(SIM_FILES) $(abspath tb/scan/hv_reset_xcheck_tb.sv) > $(SIM)/reset_xcheck.f
+	@$(call sim_run,$(SIM),reset_xcheck.f,hv_reset_xcheck_tb,,reset_xcheck.log)
+
+# the project's own sign-off scripts
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+LAYOUT_LEFS = $(TECH_CELL_LEFS) $(MACRO_LEFS)
+
+own-checks:
+	@failed=0; \
+	$(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports --out $(RUN)/reports/stage_margins.txt || failed=1; \
+	$(PYTHON) scripts/port_skew.py --arrivals $(RUN)/reports/clock_6_final.tsv --out $(RUN)/reports/port_skew.txt || failed=1; \
+	$(PYTHON) scripts/slvt_share.py $(RUN)/6_final.v || failed=1; \
+	$(PYTHON) scripts/utilization.py --placed $(RUN)/3_place.def --final $(RUN)/6_final.def --lef $(LAYOUT_LEFS) || failed=1; \
+	$(PYTHON) scripts/rc_correlation.py --estimate $(RUN)/5_1_grt_estimate_slow.spef --extracted $(RUN)/6_final.spef \
+	  --def $(RUN)/6_final.def --out $(RUN)/reports/rc_correlation.txt || failed=1; \
+	$(PYTHON) scripts/grt_vs_signoff.py --grt $(RUN)/reports/margin_5_1_grt.txt --signoff $(SIGNOFF_REPORT) || failed=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) scan-shift || failed=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) reset-xcheck || failed=1; \
+	exit $$failed
+
+# each own script must fail on a bad copy of its input
+BAD = $(BUILD)/bad
+own-checks-test:
+	@rm -rf $(BAD) && mkdir -p $(BAD)/reports
+	@sed 's/^worst slack max .*/worst slack max 20.00/' $(RUN)/reports/margin_4_cts.txt > $(BAD)/reports/margin_4_cts.txt
+	@! $(PYTHON) scripts/stage_margins.py --reports $(BAD)/reports --stages 4_cts > $(BAD)/stage_margins.txt
+	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 && $$6 != "-" && !done { $$4 += 100; $$5 += 100; done = 1 } { print }' \
+	  $(RUN)/reports/clock_6_final.tsv > $(BAD)/clock.tsv
+	@! $(PYTHON) scripts/port_skew.py --arrivals $(BAD)/clock.tsv > $(BAD)/port_skew.txt
+	@sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(RUN)/6_final.v > $(BAD)/slvt.v
+	@! $(PYTHON) scripts/slvt_share.py $(BAD)/slvt.v > $(BAD)/slvt_share.txt
+	@awk '/^ROW / { $$8 = int($$8 / 2) } { print }' $(RUN)/3_place.def > $(BAD)/half_rows.def
+	@! $(PYTHON) scripts/utilization.py --placed $(BAD)/half_rows.def --lef $(LAYOUT_LEFS) > $(BAD)/utilization.txt
+	@awk '/^\*D_NET/ { $$3 = $$3 * 1.2 } { print }' $(RUN)/5_1_grt_estimate_slow.spef > $(BAD)/estimate.spef
+	@! $(PYTHON) scripts/rc_correlation.py --estimate $(BAD)/estimate.spef --extracted $(RUN)/6_final.spef \
+	  --def $(RUN)/6_final.def > $(BAD)/rc_correlation.txt
+	@sed 's/^worst slack max .*/worst slack max 500.00/' $(RUN)/reports/margin_5_1_grt.txt > $(BAD)/margin_5_1_grt.txt
+	@! $(PYTHON) scripts/grt_vs_signoff.py --grt $(BAD)/margin_5_1_grt.txt --signoff $(SIGNOFF_REPORT) > $(BAD)/grt_vs_signoff.txt
+	@sed -E "0,/\.SI\([^)]*\)/s//.SI(1'b0)/" $(RUN)/6_final.v > $(BAD)/broken_chain.v
+	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM_NETLIST=$(BAD)/broken_chain.v scan-shift > $(BAD)/scan_shift.txt
+	@sed -E "s/\(rst_n\)/(1'b1)/g" $(RUN)/6_final.v > $(BAD)/no_reset.v
+	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM_NETLIST=$(BAD)/no_reset.v reset-xcheck > $(BAD)/reset_xcheck.txt
+	@echo "every own script fails on its bad input: stage_margins port_skew slvt_share utilization rc_correlation grt_vs_signoff scan-shift reset-xcheck"
+
+# every stage to GDS, the views, the sign-off command, then the own scripts
+signoff: $(RUN)/3_place.def gds views
+	@signoff run signoff/$(DESIGN).toml; status=$$?; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) own-checks || status=1; exit $$status
+
+# continuous integration: model tests, the bench with coverage and mutants, and the flow through placement
+CI_JOBS ?= 6
+.PHONY: ci test-model bench-check
+ci:
+	@$(MAKE) --no-print-directory -j 2 test-model bench-check ci-flow JOBS=$(CI_JOBS)
+
+test-model:
+	@mkdir -p $(BUILD)
+	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) model/gen_cases.py --check > $(BUILD)/cases_check.txt
+
+bench-check:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/bench

@@ -1,12 +1,16 @@
 include = "signoff/hauyne_vpu.limits.toml"
 design = "design.json"
 
+# the flow's run-time copies of the kit's views, whose M4 obstruction and supply stripes stop 0.25 um short
+# of the pin edge; that the real macros leave this edge clear is an assumption still to be confirmed
 [[macro]]
 name = "fakeram_256x128"
+lef = "build/hauyne_vpu/macros/fakeram_256x128.lef"
 model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+lef = "build/hauyne_vpu/macros/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.v"]
 
 [files]

@@ -1,0 +1,71 @@
+set run $::env(RUN)
+set reports $run/reports
+source $::env(STAGE_SLACK_TCL)
+
+define_corners slow fast
+foreach lib $::env(LIBS_SLOW) { read_liberty -corner slow $lib }
+foreach lib $::env(LIBS_FAST) { read_liberty -corner fast $lib }
+read_db $::env(DB)
+read_sdc $::env(SDC)
+source $::env(LAYER_RC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE)
+foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
+
+# misses on the extracted routed design
+report_stage_slack 5_4_eco_before 0
+set misses [dict create \
+  setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN)}] \
+  hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)}] \
+  slew [sta::max_slew_violation_count] \
+  capacitance [sta::max_capacitance_violation_count]]
+utl::info FLW 961 "routed design misses: $misses"
+if { ![tcl::mathop::+ {*}[dict values $misses]] } {
+  file copy -force $::env(DB) $::env(OUT)
+  utl::info FLW 962 "nothing to repair, the routed database is taken as it is"
+  exit 0
+}
+
+# pins and places of every signal net before the edits
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getMaster]
+    }]]
+  }
+  return $pins
+}
+
+set fillers [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [[$inst getMaster] getName] : [continue]}
+}]]
+remove_fillers
+set pins_before [net_pins]
+
+# repairs, placed among the routed cells
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+
+# wires of every net whose pins changed or moved go, and those nets are routed again
+set pins_after [net_pins]
+set changed 0
+dict for {name pins} $pins_after {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins } continue
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
+  incr changed
+}
+utl::info FLW 963 "$changed nets changed by the repairs"
+global_route -end_incremental
+detailed_route -output_drc $reports/5_4_eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+filler_placement $fillers
+global_connect
+check_placement -verbose
+write_db $::env(OUT)
