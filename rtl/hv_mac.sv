@@ -28,6 +28,14 @@ module hv_mac
     end
   endfunction
 
+  function automatic logic [31:0] csa_sum(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [31:0] csa_carry(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
   logic [THREADS-1:0][63:0] delay;
   logic [THREADS-1:0][63:0] acc;
 
@@ -146,12 +154,65 @@ module hv_mac
   assign coef[2] = e1_coef_low ? a_lane[0] : a_lane[2];
   assign coef[3] = e1_coef_low ? a_lane[1] : a_lane[3];
 
-  // products
-  logic [3:0][31:0] product;
+  // radix-4 Booth digits of the coefficients
+  logic [3:0][16:0] coef_bits;
+  logic [3:0][7:0]  digit_one;
+  logic [3:0][7:0]  digit_two;
+  logic [3:0][7:0]  digit_neg;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
-      product[m] = $signed(coef[m]) * $signed(data[m]);
+      coef_bits[m] = {coef[m], 1'b0};
+      for (int i = 0; i < 8; i++) begin
+        digit_one[m][i] = coef_bits[m][2*i+1] ^ coef_bits[m][2*i];
+        digit_two[m][i] = (coef_bits[m][2*i+2] ^ coef_bits[m][2*i+1]) && !digit_one[m][i];
+        digit_neg[m][i] = coef_bits[m][2*i+2];
+      end
+    end
+  end
+
+  // partial product rows
+  // each row carries its inverted sign bit and the sign extensions fold into -(2^16 + 2^18 + ... + 2^30),
+  // whose zero low half takes the increments of the negative digits
+  localparam logic [31:0] SIGN_FOLD = 32'haaab_0000;
+
+  logic [3:0][8:0][31:0] row;
+  logic [16:0]           multiple;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      row[m][8] = SIGN_FOLD;
+      for (int i = 0; i < 8; i++) begin
+        multiple = ({17{digit_one[m][i]}} & {data[m][15], data[m]}) | ({17{digit_two[m][i]}} & {data[m], 1'b0});
+        multiple = multiple ^ {17{digit_neg[m][i]}};
+        row[m][i] = 32'({!multiple[16], multiple[15:0]}) << (2 * i);
+        row[m][8][2*i] = digit_neg[m][i];
+      end
+    end
+  end
+
+  // compressor tree, nine rows to two
+  logic [3:0][5:0][31:0] tree6;
+  logic [3:0][3:0][31:0] tree4;
+  logic [3:0][2:0][31:0] tree3;
+  logic [3:0][31:0]      product_sum;
+  logic [3:0][31:0]      product_carry;
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      for (int g = 0; g < 3; g++) begin
+        tree6[m][2*g] = csa_sum(row[m][3*g], row[m][3*g+1], row[m][3*g+2]);
+        tree6[m][2*g+1] = csa_carry(row[m][3*g], row[m][3*g+1], row[m][3*g+2]);
+      end
+      for (int g = 0; g < 2; g++) begin
+        tree4[m][2*g] = csa_sum(tree6[m][3*g], tree6[m][3*g+1], tree6[m][3*g+2]);
+        tree4[m][2*g+1] = csa_carry(tree6[m][3*g], tree6[m][3*g+1], tree6[m][3*g+2]);
+      end
+      tree3[m][0] = csa_sum(tree4[m][0], tree4[m][1], tree4[m][2]);
+      tree3[m][1] = csa_carry(tree4[m][0], tree4[m][1], tree4[m][2]);
+      tree3[m][2] = tree4[m][3];
+      product_sum[m] = csa_sum(tree3[m][0], tree3[m][1], tree3[m][2]);
+      product_carry[m] = csa_carry(tree3[m][0], tree3[m][1], tree3[m][2]);
     end
   end
 
@@ -176,7 +237,8 @@ module hv_mac
   logic               e2_port;
   logic [2:0]         e2_thread;
   logic [THREADS-1:0] e2_acc_pick;
-  logic [3:0][31:0]   e2_product;
+  logic [3:0][31:0]   e2_sum;
+  logic [3:0][27:0]   e2_carry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,19 +256,37 @@ module hv_mac
     e2_reg <= e1_reg;
     e2_port <= e1_port;
     e2_thread <= e1_thread;
-    e2_product <= product;
+    e2_sum <= product_sum;
     for (int t = 0; t < THREADS; t++) begin
       e2_acc_pick[t] <= e1_thread == 3'(t) && !e1_zero;
     end
   end
 
+  // carry bits 0, 1, 3 and 5 are not registered because at most one input of their columns can be set
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      e2_carry[m] <= {product_carry[m][31:6], product_carry[m][4], product_carry[m][2]};
+    end
+  end
+
   // accumulate
-  logic [63:0]        acc_old;
-  logic [3:0][15:0]   lane_new;
-  logic [1:0][31:0]   pair_new;
-  logic [1:0][31:0]   invert;
-  logic [63:0]        acc_new;
-  logic signed [17:0] lane_sum;
+  logic [3:0][31:0]      carry;
+  logic [63:0]           acc_old;
+  logic [3:0][31:0]      lane_addend;
+  logic [3:0][31:0]      lane_total;
+  logic [3:0][15:0]      lane_new;
+  logic [1:0][31:0]      invert;
+  logic [1:0][31:0]      pair_addend;
+  logic [1:0][5:0][31:0] pair_tree;
+  logic [1:0][31:0]      pair_new;
+  logic [63:0]           acc_new;
+
+  // carry vectors
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      carry[m] = {e2_carry[m][27:2], 1'b0, e2_carry[m][1], 1'b0, e2_carry[m][0], 2'b00};
+    end
+  end
 
   always_comb begin
     acc_old = '0;
@@ -215,20 +295,30 @@ module hv_mac
     end
   end
 
+  // MAC4 lane enters at bit 15, so the shift is taken on the complete sum, which fits in 32 bits
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      lane_sum = 18'($signed(acc_old[16*j+:16])) + 18'($signed(e2_product[j][31:15]));
-      lane_new[j] = saturate(34'(lane_sum));
+      lane_addend[j] = {acc_old[16*j+15], acc_old[16*j+:16], 15'd0};
+      lane_total[j] = csa_sum(e2_sum[j], carry[j], lane_addend[j]) + csa_carry(e2_sum[j], carry[j], lane_addend[j]);
+      lane_new[j] = saturate(34'($signed(lane_total[j][31:15])));
     end
   end
 
-  // MACD with N subtracts as ~(~acc + products) to keep the three-input adder of the other forms
+  // MACD with N subtracts as ~(~acc + products) to keep the adder of the other forms
   assign invert[0] = '0;
   assign invert[1] = {32{e2_negate}};
 
+  // pair sums, accumulator in the last level
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      pair_new[k] = invert[k] ^ ((invert[k] ^ acc_old[32*k+:32]) + e2_product[2*k] + e2_product[2*k+1]);
+      pair_addend[k] = invert[k] ^ acc_old[32*k+:32];
+      pair_tree[k][0] = csa_sum(e2_sum[2*k], carry[2*k], e2_sum[2*k+1]);
+      pair_tree[k][1] = csa_carry(e2_sum[2*k], carry[2*k], e2_sum[2*k+1]);
+      pair_tree[k][2] = csa_sum(pair_tree[k][0], pair_tree[k][1], carry[2*k+1]);
+      pair_tree[k][3] = csa_carry(pair_tree[k][0], pair_tree[k][1], carry[2*k+1]);
+      pair_tree[k][4] = csa_sum(pair_tree[k][2], pair_tree[k][3], pair_addend[k]);
+      pair_tree[k][5] = csa_carry(pair_tree[k][2], pair_tree[k][3], pair_addend[k]);
+      pair_new[k] = invert[k] ^ (pair_tree[k][4] + pair_tree[k][5]);
     end
   end
 
