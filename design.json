@@ -39,7 +39,7 @@
     "timescale": "1ns/1ps",
     "seconds": 20,
     "plusargs": ["+test=workload", "+test=ops", "+test=packer", "+test=control",
-                 "+test=random +seed=1", "+test=random +seed=2", "+test=dma", "+test=dispatch",
+                 "+test=random +seed=1", "+test=random +seed=2", "+test=dma", "+test=fetch", "+test=dispatch",
                  "+test=regs", "+test=core_reset", "+test=cfg_reset"]
   },
   "spec": "doc/plan.rst",

@@ -669,7 +669,9 @@ module hauyne_vpu_tb;
     localparam int SCRATCH_WORDS = 32;
     localparam int LATE_FIRST = 'hc0;
     localparam int LATE_WORDS = 4;
+    localparam longint unsigned LS_WAIT_LIMIT = 8;
     logic [127:0] pattern[int];
+    longint unsigned idle_latency;
     longint unsigned start;
     longint unsigned finish;
     int late_index;
@@ -764,6 +766,129 @@ module hauyne_vpu_tb;
 
     case_collect_group(case_groups[0], 40_000);
     last_retire_cycle = group_last_retire[case_groups[0]];
+    case_finish();
+
+    // local-store reads while four threads load from odd words, which holds a bank of both pairs
+    // in every cycle. Each read waits four cycles, then the packer leaves the load/store slot empty.
+    case_prepare("ls_busy");
+    dma.configure(READY_ALWAYS, 100, 100);
+    dispatch.configure(READY_ALWAYS, 100);
+    idle_read_latency(LMEM_BASE + 'h1c0, LMEM_BASE + 'h1e1, idle_latency);
+    case_launch_group(case_groups[0], 1'b0);
+    repeat (20) @(posedge clk);
+    dma.worst_read_latency = 0;
+    for (int i = 0; i < 24; i++) begin
+      dma.read(10'(LMEM_BASE + 'h100 + i));
+      dma.wait_idle(200, "local-store reads beside loads");
+      if (dma.image[LMEM_BASE + 'h100 + i] !== case_lmem['h100 + i])
+        bench_fail($sformatf("dma: local-store word pair 0x%03h read beside loads differs", 'h100 + i));
+    end
+    if (dispatch.retired.size() != 0)
+      bench_fail("dma: a thread retired before the local-store reads were through, so the test proves nothing");
+    $display("dma: local-store reads took at most %0d cycles beside loads, %0d idle",
+             dma.worst_read_latency, idle_latency);
+    if (dma.worst_read_latency > idle_latency + LS_WAIT_LIMIT)
+      bench_fail($sformatf("dma: a local-store read took %0d cycles beside loads, %0d idle (limit %0d more)",
+                           dma.worst_read_latency, idle_latency, LS_WAIT_LIMIT));
+    case_collect_group(case_groups[0], 5_000);
+    first_launch_cycle = group_first_launch[case_groups[0]];
+    last_retire_cycle = group_last_retire[case_groups[0]];
+    case_finish();
+  endtask
+
+  // one DMA read at a time, from two areas in turn, until stop rises, with a short random gap between reads
+  task automatic probe_reads(input int first, input int second, input int count, ref logic stop,
+                             input string what);
+    int address;
+    int unsigned gap_random;
+
+    gap_random = 32'h1f2e_3d4c ^ 32'(first);
+    for (int i = 0; !stop; i++) begin
+      address = (i % 2 == 0 ? first : second) + (i / 2) % count;
+      dma.read(10'(address));
+      dma.wait_idle(200, what);
+      if (dma.image[address] !== case_word(address))
+        bench_fail($sformatf("%s: word 0x%03h reads 0x%032h, loaded 0x%032h", what, address,
+                             dma.image[address], case_word(address)));
+      repeat (next_random(gap_random) % 4) @(posedge clk);
+    end
+  endtask
+
+  // slowest of single reads from two areas in turn while every thread is idle
+  task automatic idle_read_latency(input int first, input int second, output longint unsigned latency);
+    dma.worst_read_latency = 0;
+    for (int i = 0; i < 8; i++) begin
+      dma.read(10'((i % 2 == 0 ? first : second) + i / 2));
+      dma.wait_idle(100, "reads of an idle block");
+    end
+    latency = dma.worst_read_latency;
+  endtask
+
+  // instruction-bank DMA beside fetch: alternation, branches and loops, programs above bundle 127
+  task automatic run_fetch();
+    localparam int STREAM_BEATS = 600;
+    localparam longint unsigned STREAM_LOSS = 8;
+    longint unsigned alone;
+    longint unsigned beside;
+    longint unsigned idle_latency;
+    int group;
+    int address;
+    logic stop;
+
+    case_prepare("fetch");
+    dma.configure(READY_ALWAYS, 100, 100);
+    if (case_groups.size() != 7)
+      bench_fail($sformatf("fetch: %0d launch groups, the run expects 7", case_groups.size()));
+    idle_read_latency('h40, IMEM1_BASE + 'h40, idle_latency);
+
+    // a fetch-bound stream alone, then beside back-to-back DMA writes to its own bank. Fetch and DMA
+    // alternate, so the stream loses a cycle only where it fetches in two cycles running.
+    for (int bank = 0; bank < 2; bank++) begin
+      group = case_groups[2 * bank];
+      case_launch_group(group, 1'b0);
+      case_collect_group(group, 5_000);
+      alone = group_last_retire[group] - group_first_launch[group];
+
+      // the writes start once the launch is taken, because a launch waits for earlier writes
+      group = case_groups[2 * bank + 1];
+      case_launch_group(group, 1'b0);
+      for (int i = 0; i < STREAM_BEATS; i++) begin
+        address = bank * IMEM1_BASE + 'hc0 + i % 32;
+        dma.write(10'(address), case_imem[address]);
+      end
+      case_collect_group(group, 5_000);
+      beside = group_last_retire[group] - group_first_launch[group];
+      if (dma.requests.size() == 0)
+        bench_fail($sformatf("fetch: DMA stream to bank %0d ended before the thread, so the test proves nothing", bank));
+      dma.wait_idle(4 * STREAM_BEATS, "the DMA stream to an instruction bank");
+      $display("fetch: stream on bank %0d took %0d cycles alone and %0d beside a DMA stream", bank, alone, beside);
+      if (beside > alone + STREAM_LOSS)
+        bench_fail($sformatf("fetch: stream on bank %0d took %0d cycles beside a DMA stream, %0d alone (limit %0d more)",
+                             bank, beside, alone, STREAM_LOSS));
+    end
+
+    // reads of both banks while the threads fetch wait at most one fetch longer than when idle
+    dma.worst_read_latency = 0;
+    for (int g = 4; g < 7; g++) begin
+      group = case_groups[g];
+      stop = 1'b0;
+      case_launch_group(group, 1'b0);
+      fork
+        begin
+          case_collect_group(group, 20_000);
+          stop = 1'b1;
+        end
+        probe_reads('h20, IMEM1_BASE + 'h20, 16, stop, "instruction-bank reads beside fetch");
+      join
+    end
+    $display("fetch: instruction-bank reads took at most %0d cycles beside fetch, %0d idle",
+             dma.worst_read_latency, idle_latency);
+    if (dma.worst_read_latency > idle_latency + 1)
+      bench_fail($sformatf("fetch: an instruction-bank read took %0d cycles beside fetch, %0d idle",
+                           dma.worst_read_latency, idle_latency));
+
+    first_launch_cycle = group_first_launch[case_groups[0]];
+    last_retire_cycle = group_last_retire[case_groups[$]];
     case_finish();
   endtask
 
@@ -1205,6 +1330,7 @@ module hauyne_vpu_tb;
       "control":     run_control();
       "random":      run_random(seed);
       "dma":         run_dma();
+      "fetch":       run_fetch();
       "dispatch":    run_dispatch();
       "regs":        run_regs();
       "core_reset":  run_core_reset();

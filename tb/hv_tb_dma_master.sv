@@ -21,6 +21,9 @@ module hv_tb_dma_master
 
   request_t requests[$];
   logic [9:0] reads_in_flight[$];
+  longint unsigned read_taken_at[$];
+  longint unsigned clock_count = 0;
+  longint unsigned worst_read_latency = 0;
   logic [127:0] image[1024];
 
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -44,14 +47,19 @@ module hv_tb_dma_master
     rsp_ready = 1'b1;
   end
 
+  always @(posedge clk)
+    clock_count <= clock_count + 1;
+
   // request channel
   always @(posedge clk) begin
     logic taken;
     request_t request;
 
     taken = req_valid && req_ready;
-    if (taken && !req_write)
+    if (taken && !req_write) begin
       reads_in_flight.push_back(req_addr);
+      read_taken_at.push_back(clock_count);
+    end
 
     if (!req_valid || taken) begin
       if (requests.size() != 0 && next_random(request_random) % 100 < valid_percent) begin
@@ -78,6 +86,9 @@ module hv_tb_dma_master
         bench_fail("DMA response without an outstanding read");
       address = reads_in_flight.pop_front();
       image[address] = rsp_rdata;
+      if (clock_count - read_taken_at[0] > worst_read_latency)
+        worst_read_latency = clock_count - read_taken_at[0];
+      void'(read_taken_at.pop_front());
     end
     if (rst_n && reads_in_flight.size() > 4)
       bench_fail("DMA port holds more than four reads");
@@ -92,6 +103,7 @@ module hv_tb_dma_master
       reads_lost = 1'b1;
     end else if (reads_lost) begin
       reads_in_flight.delete();
+      read_taken_at.delete();
       reads_lost = 1'b0;
     end
 

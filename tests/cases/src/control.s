@@ -180,3 +180,46 @@ bad_ldw:
     mac4 r1, r1, z, rd=r2, rf=3
 ! ldw r5, a0, 8 | mac4 r2, r1, z, rd=r6, rf=3
     end
+
+# illegal bundles reached by threads 0 and 2, thread 2 on the first bundle after its launch
+.launch 2, bad_first_even, 0x07000100, 3
+.launch 0, bad_late_even, 0x07400140, 3
+.launch 1, bad_first_odd, 0x07800100, 3
+.launch 3, bad, 0x07c00140, 3
+
+# the same threads again, so that no error bit is left in a refilled queue
+.launch 0, relaunch_even, 0x06000100, 4
+.launch 2, relaunch_even, 0x06400140, 4
+.launch 1, relaunch_odd, 0x06800100, 4
+.launch 3, relaunch_odd, 0x06c00140, 4
+
+.bank 0
+.org 0x90
+bad_first_even:
+! ldw r5, a0, 8
+    st r0, a1, 4
+    end
+
+bad_late_even:
+    ldw r0, a0, 8
+    st r0, a1, 4
+    st r1, a1, 4
+! ldw r3, a0, 8 | mac4 r0, r1, z, rd=r4, rf=3
+    st r1, a1, 4
+    end
+
+relaunch_even:
+    ld r2, a0, 4
+    st r2, a1, 4
+    st r2, a1, 4 | end
+
+.bank 1
+bad_first_odd:
+! shuf r1, r0, r0, [0, 1, 2, 3] | mac4 r1, r1, z, rd=r1, rf=3
+    st r0, a1, 4
+    end
+
+relaunch_odd:
+    ld r2, a0, 4
+    st r2, a1, 4
+    st r2, a1, 4 | end
