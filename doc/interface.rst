@@ -339,7 +339,7 @@ Requests that meet
    * - DMA write to a bundle that a running thread may fetch
      - free; software writes a program only while no thread runs it
    * - launch after a DMA write
-     - the launch is held (``disp_launch_ready`` low) until every write taken before it has reached its memory, so the thread sees the data
+     - ``disp_launch_ready`` is low while any DMA write that has been taken has not reached its memory, so a launched thread sees every write taken before it; an unbroken stream of DMA writes holds launches off for as long as it lasts
    * - launch to a busy thread or to no thread
      - refused with status 2 or 3; the running thread is unchanged
    * - several threads retiring in one cycle
