@@ -48,12 +48,31 @@ The core fills the die. About 2,900 hold buffers (about 210 um\ :sup:`2`) and
 the clock tree come on top of the planned cell area, which adds about one
 point of utilization.
 
-Until RTL freeze, ``flow/outline.tcl`` recomputes the outline from the
-measured synthesis area at every run, snaps the height to the row height
-(0.27 um) and the width to eight placement sites (0.432 um), and writes the
-result to its outline report. At RTL freeze the outline is fixed, and the
-frozen cell area, utilization, die and core are entered in this section. The
-script then only reports.
+Until RTL freeze, ``flow/outline.tcl`` recomputed the outline from the
+measured synthesis area at every run, snapping the height to the row height
+(0.27 um) and the width to eight placement sites (0.432 um). The outline was
+frozen with the RTL at commit ``fc1a978`` and is now set in
+``flow/config.mk``. The script then only reports the measured area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen quantity
+     - Value
+   * - standard cells with flops at scan-flop area (``THREADS`` = 4)
+     - 8,492.8 um\ :sup:`2`
+   * - macros
+     - 5,617.9 um\ :sup:`2`
+   * - taps
+     - 135.2 um\ :sup:`2`
+   * - utilization
+     - 52%
+   * - die and core
+     - 351.216 x 78.030 um (27,405 um\ :sup:`2`)
+
+The frozen die is 8% larger than planned because the cells take 8,493
+um\ :sup:`2` against the planned 6,400. The macro columns and the channel
+keep their planned sizes, and the logic columns between them widen.
 
 Columns
 -------

@@ -9,6 +9,10 @@ the other threads. The block is implemented flat as one level,
 ``hauyne_vpu``, at 900 MHz on ASAP7, with six SRAM macros and about 50,000
 standard cells.
 
+The RTL is frozen at commit ``fc1a978``, with ``THREADS`` = 4 and the
+outline of the floorplan document (351.216 x 78.030 um). A later RTL change
+needs a reason from a report, a review or a failing test.
+
 The thread count is the parameter ``THREADS``. Every rule below holds for any
 value from 4 to 6. Peak rate does not depend on it: one issue word and eight
 16x16 products per cycle. The ports, the register map and the behaviour seen

@@ -12,7 +12,10 @@ export ADDITIONAL_LIBS = $(TECH_MACRO_LIBS)
 export MIN_ROUTING_LAYER = $(TECH_MIN_ROUTING_LAYER)
 export MAX_ROUTING_LAYER = $(TECH_MAX_ROUTING_LAYER)
 
-# floorplan
+# floorplan, with the outline frozen at RTL freeze: 8,492.8 um2 of cells at their scan-flop area,
+# 5,617.9 um2 of macros and 135.2 um2 of taps at 52%
+export DIE_AREA = 0 0 351.216 78.030
+export CORE_AREA = 0 0 351.216 78.030
 export UTILIZATION = 0.52
 export ASPECT = 4.5
 export CHANNEL_MIN = 20
