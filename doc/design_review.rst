@@ -81,6 +81,34 @@ sign-off report.
      - high
      - The delay register is written at the end of E1 and the accumulator at the end of E2.
      - ``test=ops``
+   * - 13
+     - The cycle model gave 2.45 operations per cycle on the workload: with eight registers and five-cycle results, the decimator's loads were read one bundle after they issued.
+     - high
+     - Results of ``LD``, ``LDW`` and ``SHUF`` are forwarded from E3 and WB and readable at *t*\ +3; ``MACD`` gets the N flag; the demodulator drops its carrier multiply.
+     - ``test=workload`` (2.812), ``runs/throughput_model.rst``
+   * - 14
+     - In the review of that change, the Throughput section stated a per-pair time that did not agree with the unit occupancy it gave.
+     - low
+     - The section gives the per-pair time with four threads running.
+     - document change
+   * - 15
+     - In the same review, the forwarding outputs of the units were missing from the port tables of the implementation document.
+     - low
+     - Rows added.
+     - document change
+   * - 16
+     - In the same review, the path estimates predated the forwarding select in RD and the alignment in E2 of load/store; recomputed, RD is about 405 ps and the E2 lane select about 215 ps after the SRAM, within their placement budgets.
+     - low
+     - Estimates updated.
+     - ``runs/first_placement.rst``
+
+The forwarding change was reviewed in the same way as the plan, against the
+requirements and the specification alone. It also found sound: two writes to
+one register in flight in every order, ``LDW`` halves, a reader held by the
+packer moving from E3 to WB to the bank, readers split from their writers
+within a bundle, branches and ``END`` around forwarded values, both operands
+reading one register, DMA holes in the load/store slot, and the five-cycle
+bound of the requirements.
 
 Cases worked through and found sound: the write and issue timing of *t*\ +5,
 at most two writes per bank per cycle with split bundles, loads and stores in

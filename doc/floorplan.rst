@@ -535,8 +535,8 @@ figures below are estimates made before synthesis. The placed figures are in
      - 525 ps
      - 835 ps in SLVT
    * - RD
-     - select fanout, 8:1 bank read, 16:1 operand network (24:1 at six threads) and about 100 um of wire with one repeater (about 50 ps)
-     - 370 ps
+     - select fanout, 8:1 bank read, 16:1 operand network (24:1 at six threads), about 100 um of wire with one repeater (about 50 ps), and the 2:1 forwarding select before the unit input registers
+     - 405 ps
      - 835 ps in SLVT
    * - E1
      - window select and the multiplier's partial products and carry-save tree, about 14 levels with XOR cells
@@ -551,7 +551,7 @@ figures below are estimates made before synthesis. The placed figures are in
      - 500 ps
      - 792 ps (878 ps at sign-off)
    * - F2, E2
-     - after the SRAM's clock-to-output of 218 ps, taken as 240 ps with the 10% derate of a typical-only model
+     - after the SRAM's clock-to-output of 218 ps, taken as 240 ps with the 10% derate of a typical-only model; in E2 of load/store, about 40 ps of wire, the 16:1 lane select of the alignment and the LD/LDW select
      - 400 ps
      - 655 ps (741 ps at sign-off)
    * - ready of the outbound channels

@@ -173,6 +173,14 @@ WB-side outputs.
      - out
      - 1, 3, 1, 64
      - ``hv_lsu`` only: the second register of ``LDW``
+   * - ``fwd_e3_data``
+     - out
+     - 64
+     - ``hv_lsu`` and ``hv_shuffle``: the value of the operation in E3, for forwarding
+   * - ``fwd_e3_data2``
+     - out
+     - 64
+     - ``hv_lsu`` only: the second value of an ``LDW`` in E3
 
 ``hv_shuffle`` also drives ``br_valid``, ``br_thread``, ``br_taken`` and
 ``br_target`` (8 bits) from a register loaded at the end of E1, so a branch

@@ -471,10 +471,10 @@ five cycles to three.
 Group 1 is still limited by each thread's wait for its own loads. A
 decimator thread has only ``r5`` to ``r7`` for data words and its two results,
 so an ``LDW`` into ``r6`` and ``r7`` is read in the next bundle, and the
-shuffle that packs the two results waits for the second of them. A pair of
-outputs takes one thread about 18 cycles when it runs alone, against the 21
-cycles that four threads would allow, so the multiply-add units are busy in
-86% of the cycles of group 1 and the load/store unit in 89%.
+shuffle that packs the two results waits for the second of them. With four
+threads running, a thread completes a pair of outputs about every 24 cycles,
+set by these waits, and the multiply-add units are busy in 86% of the cycles
+of group 1 and the load/store unit in 89%.
 
 Memories
 --------
