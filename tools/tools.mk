@@ -45,3 +45,6 @@ define equiv_run
 	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; status=$$?; grep -E 'Verdict' equiv.log; \
 	  echo "exit $$status" > result.txt; exit $$status
 endef
+
+# the router's own bound on clock skew, which its tree builder otherwise spends on timing
+export CTS_TOOL_ARGS = -max_skew 30
