@@ -108,3 +108,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in layout; the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "disp_launch_data[3]", "disp_launch_data[4]", "disp_launch_data[5]", "disp_launch_data[6]", "disp_launch_data[7]"]
+reason = "cfg_addr bits 1:0 are the byte offset within a 32-bit register and launch bits 7:3 are reserved; the interface document states that both are ignored"
