@@ -262,9 +262,9 @@ own-checks-test:
 	@sed 's/^worst slack max .*/worst slack max 500.00/' $(RUN)/reports/margin_5_1_grt.txt > $(BAD)/margin_5_1_grt.txt
 	@! $(PYTHON) scripts/grt_vs_signoff.py --grt $(BAD)/margin_5_1_grt.txt --signoff $(SIGNOFF_REPORT) > $(BAD)/grt_vs_signoff.txt
 	@sed -E "0,/\.SI\([^)]*\)/s//.SI(1'b0)/" $(RUN)/6_final.v > $(BAD)/broken_chain.v
-	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM_NETLIST=$(BAD)/broken_chain.v scan-shift > $(BAD)/scan_shift.txt
+	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim SIM_NETLIST=$(BAD)/broken_chain.v scan-shift > $(BAD)/scan_shift.txt
 	@sed -E "s/\(rst_n\)/(1'b1)/g" $(RUN)/6_final.v > $(BAD)/no_reset.v
-	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM_NETLIST=$(BAD)/no_reset.v reset-xcheck > $(BAD)/reset_xcheck.txt
+	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim SIM_NETLIST=$(BAD)/no_reset.v reset-xcheck > $(BAD)/reset_xcheck.txt
 	@echo "every own script fails on its bad input: stage_margins port_skew slvt_share utilization rc_correlation grt_vs_signoff scan-shift reset-xcheck"
 
 # every stage to GDS, the views, the sign-off command, then the own scripts
