@@ -837,8 +837,8 @@ module hauyne_vpu_tb;
 
     case_prepare("fetch");
     dma.configure(READY_ALWAYS, 100, 100);
-    if (case_groups.size() != 7)
-      bench_fail($sformatf("fetch: %0d launch groups, the run expects 7", case_groups.size()));
+    if (case_groups.size() != 11)
+      bench_fail($sformatf("fetch: %0d launch groups, the run expects 11", case_groups.size()));
     idle_read_latency('h40, IMEM1_BASE + 'h40, idle_latency);
 
     // a fetch-bound stream alone, then beside back-to-back DMA writes to its own bank. Fetch and DMA
@@ -869,7 +869,7 @@ module hauyne_vpu_tb;
 
     // reads of both banks while the threads fetch wait at most one fetch longer than when idle
     dma.worst_read_latency = 0;
-    for (int g = 4; g < 7; g++) begin
+    for (int g = 4; g < case_groups.size(); g++) begin
       group = case_groups[g];
       stop = 1'b0;
       case_launch_group(group, 1'b0);

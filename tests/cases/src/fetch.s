@@ -10,17 +10,27 @@
 .launch 1, low_odd, 0x09000180, 4
 .launch 3, low_odd, 0x09800100, 4
 
-# the same programs above bundle 127
-.launch 2, high_even, 0x0a000140, 5
-.launch 0, high_even, 0x0a800100, 5
-.launch 1, high_odd, 0x0b000140, 5
-.launch 3, high_odd, 0x0b800180, 5
+# the same, each thread alone on its bank so that it fetches the loop and its first body bundle back to back
+.launch 2, low_even, 0x06000100, 5
+.launch 1, low_odd, 0x07000180, 5
+.launch 0, low_even, 0x06800140, 6
+.launch 3, low_odd, 0x07800100, 6
+
+# the same programs above bundle 127, together and then alone on each bank
+.launch 2, high_even, 0x0a000140, 7
+.launch 0, high_even, 0x0a800100, 7
+.launch 1, high_odd, 0x0b000140, 7
+.launch 3, high_odd, 0x0b800180, 7
+.launch 2, high_even, 0x0d000140, 8
+.launch 1, high_odd, 0x0e000140, 8
+.launch 0, high_even, 0x0d800100, 9
+.launch 3, high_odd, 0x0e800180, 9
 
 # taken branches of one thread while the other thread of its bank fetches a stream
-.launch 1, jumps_odd, 0x0c000180, 6
-.launch 3, stream_odd, 0x05000100, 6
-.launch 0, jumps_even, 0x0c800140, 6
-.launch 2, stream_even, 0x05000100, 6
+.launch 1, jumps_odd, 0x0c000180, 10
+.launch 3, stream_odd, 0x05000100, 10
+.launch 0, jumps_even, 0x0c800140, 10
+.launch 2, stream_even, 0x05000100, 10
 
 # branch flags, zero and not zero in turn
 .data 0x100, 0x0000, 0x0011, 0x0012, 0x0013,  0x0021, 0x0022, 0x0023, 0x0024
