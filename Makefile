@@ -152,12 +152,17 @@ ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 0
 ECO_SLEW_MARGIN ?= 10
 ECO_OUT ?= $(RUN)/5_route.odb
+
+# the ECO can read the sign-off command's extraction of the last final layout of the same netlist
+# (ECO_SPEF_SLOW and ECO_SPEF_FAST); by default it reads the flow's own
+ECO_SPEF_SLOW ?= $(RUN)/5_4_eco.spef
+ECO_SPEF_FAST ?= $(RUN)/5_4_eco.spef
 eco: $(RUN)/5_route.odb
 $(RUN)/5_route.odb: $(RUN)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl
 	@DB=$(RUN)/5_3_fillcell.odb SPEF=$(RUN)/5_4_eco.spef RCX_RULES=$(RCX_RULES) \
 	  $(call pnr_run,flow/extract.tcl,$(RUN)/logs/5_4_eco_extract.log)
 	@$(LAYER_RC) RUN=$(RUN) REPORTS_DIR=$(RUN)/reports STAGE_SLACK_TCL=flow/stage_slack.tcl DB=$(RUN)/5_3_fillcell.odb \
-	  OUT=$(ECO_OUT) SDC=$(RUN)/5_1_grt.sdc SPEF=$(RUN)/5_4_eco.spef \
+	  OUT=$(ECO_OUT) SDC=$(RUN)/5_1_grt.sdc SPEF_SLOW=$(ECO_SPEF_SLOW) SPEF_FAST=$(ECO_SPEF_FAST) \
 	  LIBS_SLOW="$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" LIBS_FAST="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)" \
 	  DONT_USE="$(TECH_DONT_USE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_SLEW_MARGIN) \

@@ -10,15 +10,22 @@ read_sdc $::env(SDC)
 source $::env(LAYER_RC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE)
-foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
 
 # misses on the extracted routed design
 report_stage_slack 5_4_eco_before 0
 set misses [dict create \
   setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $::env(ECO_SETUP_MARGIN)}] \
-  hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)}] \
-  slew [sta::max_slew_violation_count] \
-  capacitance [sta::max_capacitance_violation_count]]
+  hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $::env(ECO_HOLD_MARGIN)}]]
+
+# the scan_en tree is a constant under the functional case analysis, so its slew and load are only seen,
+# and repaired, with the enable freed and given an arrival; sign-off checks them in both modes
+set_input_delay 0 -clock clk [get_ports scan_en]
+unset_case_analysis [get_ports scan_en]
+dict set misses slew [sta::max_slew_violation_count]
+dict set misses capacitance [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports scan_en]
 utl::info FLW 961 "routed design misses: $misses"
 if { ![tcl::mathop::+ {*}[dict values $misses]] } {
   file copy -force $::env(DB) $::env(OUT)
@@ -46,7 +53,9 @@ set pins_before [net_pins]
 
 # repairs, placed among the routed cells
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
