@@ -105,10 +105,8 @@ chip's grid must join every strap. Their width and pitch, and the block's
 estimated power, are given in the floorplan document
 (`Power grid <floorplan.rst#power-grid>`__).
 
-The static drop limit of 3% per rail covers the whole path from the chip's
-supply to a cell, so the block's own drop and the chip's drop to the block's
-pins add. The block keeps 1.5% (9.5 mV at 0.63 V) for its own drop, measured
-from its M9 pins at the workload's activity by the block's sign-off run
-(``ir_drop_pct``). Its estimate stays below that share where the logic is
-densest. The chip must hold the drop from its supply to the block's M9 pins to
-the other 1.5%.
+The block's static drop limit of 3% per rail is its own drop, measured from
+its M9 pins at the workload's activity by the block's sign-off run
+(``ir_drop_pct``). The block is one flat level, so no share of that limit
+goes to an inner level. The drop of the chip's grid from its supply to the
+block's M9 pins adds to the block's own and belongs to the chip's budget.
