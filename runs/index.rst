@@ -1,0 +1,80 @@
+Runs
+====
+
+Every run that decided something, with the stage it reached. Slack is
+setup at the slow corner and hold at the fast corner, in ps; area is the
+die. Records of the runs are the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - model, first instruction set
+     - 
+     - cycle model, 2.45 operations per cycle
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``throughput_model.rst``
+   * - macro pin-access trial
+     - development
+     - floorplan, macro nets routed
+     - 
+     - 
+     - 
+     - 0
+     - 2,402 (kit views), 0 (trimmed views)
+     - 
+     - ``pin_access_trial.rst``
+   * - first synthesis, ``THREADS`` 4 and 5
+     - ``708aa8d``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``first_synthesis.rst``
+   * - first placement
+     - ``708aa8d``
+     - placement, no repair
+     - +10.9
+     - 0
+     - +17.8
+     - 
+     - 
+     - 27,049
+     - ``first_placement.rst``
+   * - carry-save multiply-add
+     - ``fc1a978``
+     - placement, no repair
+     - +76.3
+     - 0
+     - 
+     - 
+     - 
+     - 27,405
+     - ``first_placement.rst``
+   * - first whole sign-off
+     - ``fc1a978``
+     - GDS, sign-off
+     - +84.2
+     - 0
+     - +5.8
+     - 5
+     - 16 (M6.W.2)
+     - 27,405
+     - ``first_signoff.rst``
