@@ -1312,12 +1312,15 @@ module hauyne_vpu_tb;
     foreach (shadow_known[i])
       shadow_known[i] = 1'b0;
 
-    // both domains start in reset
+    // both domains start in reset. Design assertions are held off until the core reset has
+    // passed its synchronizer, whose flops start at any value.
+    $assertoff;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     repeat (6) @(posedge cfg_clk);
     cfg_rst_n = 1'b1;
     repeat (4) @(posedge clk);
+    $asserton;
     #(clk_period * 0.41);
     rst_n = 1'b1;
     wait_port_ready("power-on reset");

@@ -24,7 +24,9 @@ module hv_tb_dispatch_master
   logic retire_hold = 1'b0;
   logic hold_ended = 1'b0;
 
+  // port flops start random, so no output is judged before a reset has reached them
   int unsigned reset_cycles = 0;
+  logic reset_seen = 1'b0;
   logic held_valid = 1'b0;
   logic [47:0] held_data = '0;
 
@@ -57,7 +59,7 @@ module hv_tb_dispatch_master
   always @(posedge clk) begin
     logic taken;
 
-    taken = retire_valid && retire_ready;
+    taken = reset_seen && retire_valid && retire_ready;
     if (taken)
       retired.push_back({cycle, retire_data});
 
@@ -77,6 +79,8 @@ module hv_tb_dispatch_master
   // ready low in reset, after the synchronizer
   always @(posedge clk) begin
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
+    if (reset_cycles > 3)
+      reset_seen <= 1'b1;
     if (reset_cycles > 3 && launch_ready)
       bench_fail("disp_launch_ready high during a core reset");
     if (reset_cycles > 3 && retire_valid)

@@ -34,7 +34,9 @@ module hv_tb_dma_master
   int unsigned data_random = 3;
   int unsigned pulse_countdown = 0;
 
+  // port flops start random, so no output is judged before a reset has reached them
   int unsigned reset_cycles = 0;
+  logic reset_seen = 1'b0;
   logic reads_lost = 1'b0;
   logic held_valid = 1'b0;
   logic [127:0] held_data = '0;
@@ -81,7 +83,7 @@ module hv_tb_dma_master
   always @(posedge clk) begin
     logic [9:0] address;
 
-    if (rsp_valid && rsp_ready) begin
+    if (reset_seen && rsp_valid && rsp_ready) begin
       if (reads_in_flight.size() == 0)
         bench_fail("DMA response without an outstanding read");
       address = reads_in_flight.pop_front();
@@ -113,6 +115,8 @@ module hv_tb_dma_master
   // ready low in reset, after the synchronizer
   always @(posedge clk) begin
     reset_cycles = rst_n ? 0 : reset_cycles + 1;
+    if (reset_cycles > 3)
+      reset_seen <= 1'b1;
     if (reset_cycles > 3 && req_ready)
       bench_fail("dma_req_ready high during a core reset");
     if (reset_cycles > 3 && rsp_valid)
