@@ -272,9 +272,11 @@ own-checks-test:
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim SIM_NETLIST=$(BAD)/no_reset.v reset-xcheck > $(BAD)/reset_xcheck.txt
 	@echo "every own script fails on its bad input: stage_margins port_skew slvt_share utilization rc_correlation grt_vs_signoff scan-shift reset-xcheck"
 
-# every stage to GDS, the views, the sign-off command, then the own scripts
+# every stage to GDS, the views, the sign-off command, then the own scripts; SIGNOFF_ARGS=--record renews
+# runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff: $(RUN)/3_place.def gds views
-	@signoff run signoff/$(DESIGN).toml; status=$$?; \
+	@signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) own-checks || status=1; exit $$status
 
 # continuous integration: model tests, the bench with coverage and mutants, and the flow through placement

@@ -268,8 +268,8 @@ Power grid
    * - M7
      - vertical
      - 0.544 um
-     - 19.872 um
-     - landing straps under the M9 straps
+     - 6.624 um
+     - landing straps under the M9 straps, and one more where a row ends beside a macro
    * - M8
      - horizontal
      - 1.6 um
@@ -278,19 +278,31 @@ Power grid
    * - M9
      - vertical
      - 1.6 um
-     - 19.872 um, at most 20 um
+     - 6.624 um, at most 20 um
      - straps over the whole core, the block's supply pins
 
 The rails rise by stacked vias to the M7 straps that lie under the M9 straps,
 because a stack from a rail straight to M9 cannot pass an M8 strap of the
 other net. The M7 straps join the M8 straps of their net where they cross,
-and M8 joins M9. Turned, each macro's M4 supply stripes (0.096 um wide, 0.768
-um apart for each net) run north to south, and the M8 straps cross them with
-stacked vias from M4 to M8. The M8 pitch and offset (2.7 um) put two straps of
-each net across every macro row. The stacks take 0.544 um of M3, M5 and M7
-tracks under each M9 strap, about 5% of the vertical tracks. Via arrays use
-cut pitches that keep the stacked cuts of V6 and V8 at the rule deck's
-spacing.
+and M8 joins M9. Each stack from a rail has four cuts on V2, V3, V4 and V6 and
+one on V5, and is 0.28 um wide, so the stacks take about 8% of the M3 tracks.
+The rows beside the macros end up to a strap pitch past their last landing
+strap. Where a rail runs on more than half a pitch past its last landing
+strap, pdngen adds one near its end (``pdngen -feed_rail_ends``). Via
+arrays use cut pitches that keep the stacked cuts of V6 and V8 at the rule
+deck's spacing.
+
+Turned, each macro's M4 supply stripes (0.096 um wide, 0.768 um apart for
+each net) run north to south, and the M8 straps cross them with stacked vias
+from M4 to M8. The M8 pitch and offset (2.7 um) put at least one strap of
+each net across every macro row, and two for one of the nets. Each of these
+stacks has at most seven rows of cuts, so that its M6 pad is 0.5 um tall.
+The rule deck allows M6 at most 640 nm tall, and not at an even multiple of
+64 nm (M6.W.2 and M6.W.3). Where two local-store banks abut, the outer
+stripes of the two banks stand 48 nm apart, so the macro grid keeps a halo of
+0.1 um. That halo leaves one stripe of each bank without a stack (a VSS
+stripe of ``u_lmem0`` and ``u_lmem2``, a VDD stripe of ``u_lmem1`` and
+``u_lmem3``), which the macro joins to its other stripes inside.
 
 The static drop is at most 3% per rail, 18.9 mV at 0.63 V. The block is
 estimated at about 60 mW, of which the macros take 22 mW (3 mW for each
@@ -306,9 +318,8 @@ sign-off. The estimate takes these resistances:
 - M8 and M9 0.40 ohm per square, the value the sign-off analysis takes (the
   kit's extraction rules give 0.34 and 0.36).
 - V2 to V6 17.2, 17.2, 11.8, 11.8 and 8.2 ohm per cut, from the platform's via
-  settings, with at least four cuts a level in every stack from a rail.
-- V7 8.2 and V8 6.3 ohm per cut, with about 100 cuts in each array where the
-  straps cross.
+  settings, so a stack from a rail has 25.4 ohm.
+- V7 8.2 and V8 6.3 ohm per cut.
 
 A rail or a landing strap is fed at both ends of each span, so its drop is
 r i p\ :sup:`2`/8 for a current i per um over a span p. A rail carries the
@@ -320,35 +331,47 @@ current of one row pitch of its net (0.54 um).
    * - Path
      - Current
      - Drop
-   * - rail over a 19.9 um span between M9 straps
+   * - rail over a 6.6 um span between landing straps
      - 1.84 uA/um
-     - 2.5 mV
-   * - stack from M2 to M7 at each crossing (16.6 ohm)
-     - 37 uA
-     - 0.6 mV
+     - 0.28 mV
+   * - stack from M2 to M7 at each crossing (25.4 ohm)
+     - 12 uA
+     - 0.31 mV
    * - M7 landing strap over a 10.8 um span between M8 straps
-     - 68 uA/um
-     - 0.7 mV
+     - 23 uA/um
+     - 0.24 mV
    * - V7 and V8 arrays
-     - 0.73 mA
-     - 0.1 mV
+     - 0.24 mA
+     - 0.03 mV
    * - logic at the average density, all terms
      -
-     - 4.0 mV (0.63%)
+     - 0.9 mV (0.14%)
    * - logic at twice the average density, all terms
      -
-     - 7.9 mV (1.26%)
-   * - 256x128 macro: M4 stacks, M8 over a 19.9 um span, M8 to M9 vias
+     - 1.7 mV (0.27%)
+   * - 256x128 macro: M4 stacks under one M8 strap, M8 to the M9 straps
      - 7.9 mA
-     - 1.1 mV
+     - 1.3 mV
    * - 256x64 macro, the same terms
      - 4.8 mA
-     - 1.3 mV
+     - 1.6 mV
 
-The block's own drop is thus a few millivolts, under 1.3% of the supply. The
-rail term grows with the square of the M9 pitch, which is why that pitch is
-held at 20 um or less. The share of the 3% that the block keeps, and the part
-left to the chip above its pins, are given in the integration notes.
+The rail term grows with the square of the M9 pitch. The flow's own analysis
+(``analyze_power_grid`` in the final report of ``make gds``, slow corner,
+power without a workload) finds local densities well above twice the average
+in the load/store channel, and reads its worst drop there. With the earlier
+grid (M9 at 19.872 um) it read 57.9 mV on VDD and 51.2 mV on VSS. With the
+grid above it reads 14.3 mV (2.3%) on VDD and 11.5 mV (1.8%) on VSS. The
+sign-off judges the drop at the typical corner with the workload's power.
+
+The top row's VDD rail and the bottom row's VSS rail lie on the die edge,
+where the M5 and M7 signal pins stand about 0.4 um apart. Between 100 and 220
+um on the north edge and between 88 and 220 um on the south edge, most
+landing straps must stop short of the pins and cannot reach these rails,
+which are then fed only at the few straps that clear the pins. The north
+edge's VDD rail is among the largest drops in the same analysis. The share
+of the 3% that the block keeps, and the part left to the chip above its
+pins, are given in the integration notes.
 
 Clocks
 ------

@@ -39,11 +39,14 @@ export PDN_TCL = flow/pdn.tcl
 export PDN_STRAP_WIDTH = 1.6
 export PDN_M8_PITCH = 10.8
 export PDN_M8_OFFSET = 2.7
-export PDN_M9_PITCH = 19.872
+export PDN_M9_PITCH = 6.624
 export PDN_M9_OFFSET = 4.32
 export PDN_M7_WIDTH = 0.544
 export PDN_CUT_PITCH_V6 = 0.078
 export PDN_CUT_PITCH_V8 = 0.114
+export PDN_RAIL_VIA_COLUMNS = 4
+export PDN_SRAM_VIA_ROWS = 7
+export PDN_SRAM_HALO = 0.1
 
 # placement
 export PLACE_DENSITY = 0.60
