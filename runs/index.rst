@@ -78,3 +78,13 @@ die. Records of the runs are the files named in the last column.
      - 16 (M6.W.2)
      - 27,405
      - ``first_signoff.rst``
+   * - whole sign-off after the fixes
+     - ``fc1a978``
+     - GDS, sign-off command PASS
+     - +89.9
+     - 0
+     - +10.2
+     - 24
+     - 0
+     - 27,405
+     - ``final_signoff.rst``
