@@ -88,3 +88,13 @@ die. Records of the runs are the files named in the last column.
      - 0
      - 27,405
      - ``final_signoff.rst``
+   * - whole sign-off, M6 RC fitted
+     - ``fc1a978``
+     - GDS, sign-off command PASS
+     - +89.3
+     - 0
+     - +9.8
+     - 12
+     - 0
+     - 27,405
+     - ``final_signoff.rst``
