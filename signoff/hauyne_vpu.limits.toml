@@ -62,3 +62,9 @@ output_ns = [0.0, 4.5]
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 2.8
+
+# outline fixed at RTL freeze: the frozen netlist at 52% starting utilization, 351.216 x 78.030 um
+[[goal]]
+figure = "die_area_um2"
+min = 27405.0
+max = 27406.0
