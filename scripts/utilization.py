@@ -4,78 +4,152 @@ import re
 import sys
 from pathlib import Path
 
-TARGET = 0.52
-TOLERANCE = 0.01
-FILL = re.compile(r"^(FILLER|DECAP)")
+# flow/outline.tcl rounds the width to eight placement sites
+WIDTH_SITES = 8
 
 
-def lef_sizes(paths):
-    sizes = {}
+def lef_views(paths):
+    views = {}
     for path in paths:
         name = None
+        definitions = False
         for line in Path(path).read_text().splitlines():
             words = line.split()
-            if words[:1] == ["MACRO"]:
+            if words[:1] == ["PROPERTYDEFINITIONS"] or words == ["END", "PROPERTYDEFINITIONS"]:
+                definitions = words[0] != "END"
+            elif definitions:
+                continue
+            elif words[:1] == ["MACRO"]:
                 name = words[1]
-            elif words[:1] == ["SIZE"] and name:
-                sizes[name] = float(words[1]) * float(words[3])
+                views[name] = {"class": None, "area": None}
+            elif not name:
+                continue
+            elif words[:1] == ["CLASS"] and views[name]["class"] is None:
+                views[name]["class"] = " ".join(word for word in words[1:] if word != ";")
+            elif words[:1] == ["SIZE"]:
+                views[name]["area"] = float(words[1]) * float(words[3])
+            elif words == ["END", name]:
                 name = None
-    return sizes
+    unsized = sorted(name for name, view in views.items() if view["area"] is None)
+    if unsized:
+        raise ValueError(f"no SIZE in the LEF of {' '.join(unsized)}")
+    return views
 
 
-def utilization(def_path, sizes):
-    text = Path(def_path).read_text()
-    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+def read_def(path):
+    text = Path(path).read_text()
+
+    # nothing past the components is read, which skips the routing of a routed layout
+    end = text.find("\nEND COMPONENTS")
+    if end >= 0:
+        text = text[:end + len("\nEND COMPONENTS")]
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        raise ValueError(f"{path}: no UNITS line")
+
+    rows = [tuple(int(value) for value in row) for row in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
+    if len(rows) != len(re.findall(r"^ROW ", text, re.M)):
+        raise ValueError(f"{path}: a ROW line does not parse")
+
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path}: no COMPONENTS section")
+    components = []
+    for item in section.group(2).split(";"):
+        if not item.strip():
+            continue
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)", item)
+        if not match:
+            raise ValueError(f"{path}: component does not parse: {item.strip()[:80]}")
+        components.append((re.sub(r"\\(.)", r"\1", match.group(1)), match.group(2)))
+    if len(components) != int(section.group(1)):
+        raise ValueError(f"{path}: {len(components)} components read, the header gives {section.group(1)}")
+    return {"scale": int(units.group(1)), "rows": rows, "components": components}
+
+
+def kind_of(view):
+    if view["class"] == "BLOCK":
+        return "macros"
+    if view["class"] == "CORE WELLTAP":
+        return "taps"
+    if view["class"] == "CORE SPACER":
+        return "fill"
+    return "cells"
+
+
+def measure(path, views):
+    layout = read_def(path)
+    scale = layout["scale"]
+    rows = layout["rows"]
+    heights = sorted({y for _, y, _, _ in rows})
+    steps = {step for _, _, _, step in rows}
+    if len(heights) < 2 or len(steps) != 1:
+        raise ValueError(f"{path}: rows give no single row height and site width")
 
     # core from the rows
-    rows = [(int(x), int(y), int(count) * int(step)) for x, y, count, step in
-            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
-    heights = sorted({y for _, y, _ in rows})
-    if len(heights) < 2:
-        raise ValueError(f"{def_path}: fewer than two rows")
-    row_height = heights[1] - heights[0]
-    width = max(x + length for x, _, length in rows) - min(x for x, _, _ in rows)
-    core = width * (heights[-1] + row_height - heights[0]) / scale / scale
+    row_height = (heights[1] - heights[0]) / scale
+    site = steps.pop() / scale
+    width = (max(x + count * step for x, _, count, step in rows) - min(x for x, _, _, _ in rows)) / scale
+    height = heights[-1] / scale + row_height - heights[0] / scale
 
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    if not section:
-        raise ValueError(f"{def_path}: no COMPONENTS section")
-    area = 0.0
-    missing = set()
-    for master in re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(1), re.M):
-        if FILL.match(master):
-            continue
-        if master not in sizes:
-            missing.add(master)
-            continue
-        area += sizes[master]
+    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
+    missing = sorted({master for _, master in layout["components"] if master not in views})
     if missing:
-        raise ValueError(f"{def_path}: no LEF size for {' '.join(sorted(missing))}")
-    return area / core, area, core
+        raise ValueError(f"{path}: no LEF view of {' '.join(missing[:10])}")
+    for _, master in layout["components"]:
+        areas[kind_of(views[master])] += views[master]["area"]
+    used = areas["cells"] + areas["taps"] + areas["macros"]
+    return {"path": path, "areas": areas, "utilization": used / (width * height),
+            "width": width, "height": height, "row_height": row_height, "site": site}
+
+
+def config_value(path, name):
+    for line in Path(path).read_text().splitlines():
+        match = re.match(rf"\s*(?:export\s+)?{name}\s*\??=\s*(\S+)", line)
+        if match:
+            return float(match.group(1))
+    raise ValueError(f"{path}: no {name}")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--start", required=True, help="DEF of the floorplan database that placement starts from")
+    parser.add_argument("--placed", help="DEF after placement")
     parser.add_argument("--final", help="DEF after routing and ECO")
+    parser.add_argument("--config", required=True, help="flow settings with UTILIZATION")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--target", type=float, default=TARGET)
     args = parser.parse_args()
 
     try:
-        sizes = lef_sizes(args.lef)
-        placed, placed_area, core = utilization(args.placed, sizes)
-        final = utilization(args.final, sizes) if args.final else None
-    except (OSError, ValueError, AttributeError) as error:
+        target = config_value(args.config, "UTILIZATION")
+        views = lef_views(args.lef)
+        start = measure(args.start, views)
+        later = [(label, measure(path, views)) for label, path in (("placed", args.placed), ("final", args.final)) if path]
+    except (OSError, ValueError) as error:
         sys.exit(f"FAIL utilization: {error}")
 
-    print(f"core {core:.1f} um2, placed cells and macros {placed_area:.1f} um2: {placed:.1%} placed, target {args.target:.0%}")
-    if final:
-        print(f"final {final[1]:.1f} um2: {final[0]:.1%}, {100 * (final[0] - args.target):+.1f} points over the target")
-    if abs(placed - args.target) > TOLERANCE:
-        print(f"FAIL utilization: placed {placed:.1%} lies over {TOLERANCE:.0%} from the {args.target:.0%} target")
+    # one snapping step of the outline, a row of height or a grid step of width, taken where it moves the
+    # figure most (the smaller outline)
+    grid = WIDTH_SITES * start["site"]
+    height_step = target * start["row_height"] / (start["height"] - start["row_height"])
+    width_step = target * grid / (start["width"] - grid)
+    tolerance = max(height_step, width_step)
+
+    areas = start["areas"]
+    print(f"start   {start['path']}: cells {areas['cells']:.1f}, taps {areas['taps']:.1f}, macros {areas['macros']:.1f} um2 "
+          f"in a core of {start['width']:.3f} x {start['height']:.3f} um: {start['utilization']:.2%}")
+    print(f"snap    one row of {start['row_height']:.3f} um moves it {100 * height_step:.3f} points, "
+          f"one width step of {grid:.3f} um {100 * width_step:.3f} points")
+    for label, figures in later:
+        print(f"{label:<7} {figures['path']}: {figures['utilization']:.2%} with fill left out (reported, not judged)")
+
+    offset = start["utilization"] - target
+    if abs(offset) > tolerance:
+        print(f"FAIL utilization: starting {start['utilization']:.2%} lies {100 * abs(offset):.2f} points from the "
+              f"{100 * target:g}% target, over the {100 * tolerance:.2f} points of one snapping step")
         sys.exit(1)
-    print("pass utilization")
+    print(f"pass utilization: starting {start['utilization']:.2%} within {100 * tolerance:.2f} points of {100 * target:g}%")
 
 
 if __name__ == "__main__":
