@@ -38,7 +38,7 @@ all: ci-flow
 
 # technology set-up
 tech: $(TECH)/tech.mk
-$(TECH)/tech.mk: flow/tech_setup.py signoff/$(DESIGN).limits.toml $(wildcard flow/generated/*)
+$(TECH)/tech.mk: flow/tech_setup.py signoff/$(DESIGN).limits.toml $(filter-out flow/generated/layer_rc.tcl,$(wildcard flow/generated/*))
 	$(PYTHON) flow/tech_setup.py --out $(TECH)
 
 tech-update:
@@ -72,9 +72,10 @@ $(RUN)/3_place.def: $(RUN)/3_place.odb flow/check_placed.tcl $(FUNC_SDC)
 	@grep -E '^setup WNS' $(RUN)/logs/3_6_check.log
 
 # routing trial of the macro pins
+PIN_TRIAL_ROUTER_ARGS ?=
 pin-access: $(RUN)/reports/pin_access.txt
 $(RUN)/reports/pin_access.txt: $(RUN)/3_place.odb flow/pin_access.tcl
-	@RUN=$(RUN) MIN_ROUTING_LAYER=$(TECH_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TECH_MAX_ROUTING_LAYER) PIN_TRIAL_MAX_PINS=64 \
+	@RUN=$(RUN) MIN_ROUTING_LAYER=$(TECH_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TECH_MAX_ROUTING_LAYER) PIN_TRIAL_MAX_PINS=64 PIN_TRIAL_ROUTER_ARGS="$(PIN_TRIAL_ROUTER_ARGS)" \
 	  $(call pnr_run,flow/pin_access.tcl,$(RUN)/logs/3_7_pin_access.log)
 	@cat $@
 
@@ -97,7 +98,7 @@ check-floorplan-test:
 	  --tech flow/generated/tech.mk --outline tests/cases/floorplan_bad/outline.txt \
 	  --chains tests/cases/floorplan_bad/chains.tsv --limits signoff/$(DESIGN).limits.toml > $(BUILD)/floorplan_bad.txt
 	@for item in utilization macro_orientation macro_pin_edge macro_flush keep_out 'pins:dma_' 'pins:disp_' \
-	    pins:clk_middle supply_layers scan_swapped scan_chains scan_sync; do \
+	    pins:clk_middle supply_layers scan_swapped scan_chains scan_sync rail_stacks:south rail_stacks:north rail_ends; do \
 	  grep -q "^FAIL  $$item" $(BUILD)/floorplan_bad.txt || { echo "bad floorplan passed $$item"; exit 1; }; done
 	@echo "bad floorplan case fails as it must: $$(grep -E 'passed, [0-9]+ failed' $(BUILD)/floorplan_bad.txt)"
 
@@ -106,22 +107,11 @@ ci-flow: place-check equiv early check-floorplan check-floorplan-test
 clean:
 	rm -rf $(RUN) $(TECH) $(BUILD)/flow
 
-# run-time copies of the kit's macro views, whose M4 obstruction and supply stripes stop short of the pin
-# edge. That the real macros leave this edge clear is an assumption still to be confirmed.
-MACRO_DIR = $(RUN)/macros
-MACRO_LEFS = $(addprefix $(MACRO_DIR)/,$(notdir $(TECH_MACRO_LEFS)))
-ORFS += TECH_MACRO_LEFS="$(MACRO_LEFS)"
-
-$(MACRO_LEFS) &: flow/macro_lef.py $(TECH)/tech.mk
-	$(PYTHON) flow/macro_lef.py --out $(MACRO_DIR) $(TECH_MACRO_LEFS)
-
-$(RUN)/1_synth.odb: $(MACRO_LEFS)
-
 # stages after placement, with the settings of flow/closure.mk
 ORFS_CLOSURE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/closure.mk
 OPENROAD_EXE ?= openroad
 export TECH_LIBS_SLOW TECH_LIBS_TYPICAL TECH_LIBS_FAST TECH_LEF TECH_CELL_LEFS TECH_DONT_USE
-CLOSURE_SCRIPTS = flow/config.mk flow/closure.mk flow/stage_slack.tcl flow/layer_rc.tcl
+CLOSURE_SCRIPTS = flow/config.mk flow/closure.mk flow/stage_slack.tcl flow/layer_rc.tcl flow/generated/layer_rc.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 LAYER_RC = PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC=flow/layer_rc.tcl
@@ -144,7 +134,7 @@ $(RUN)/5_1_grt.odb: $(RUN)/4_cts.odb flow/grt_report.tcl flow/grt_prepare.tcl
 
 # detailed route and filler cells
 route: $(RUN)/5_3_fillcell.odb
-$(RUN)/5_3_fillcell.odb: $(RUN)/5_1_grt.odb
+$(RUN)/5_3_fillcell.odb: $(RUN)/5_1_grt.odb flow/route_finish.tcl
 	$(ORFS_CLOSURE) do-5_2_route do-5_3_fillcell
 
 # repairs on the extracted routed database, routed incrementally
@@ -158,7 +148,7 @@ ECO_OUT ?= $(RUN)/5_route.odb
 ECO_SPEF_SLOW ?= $(RUN)/5_4_eco.spef
 ECO_SPEF_FAST ?= $(RUN)/5_4_eco.spef
 eco: $(RUN)/5_route.odb
-$(RUN)/5_route.odb: $(RUN)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl
+$(RUN)/5_route.odb: $(RUN)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl flow/route_finish.tcl
 	@DB=$(RUN)/5_3_fillcell.odb SPEF=$(RUN)/5_4_eco.spef RCX_RULES=$(RCX_RULES) \
 	  $(call pnr_run,flow/extract.tcl,$(RUN)/logs/5_4_eco_extract.log)
 	@$(LAYER_RC) RUN=$(RUN) REPORTS_DIR=$(RUN)/reports STAGE_SLACK_TCL=flow/stage_slack.tcl DB=$(RUN)/5_3_fillcell.odb \
@@ -180,7 +170,7 @@ $(RUN)/6_final.gds: $(RUN)/5_route.odb flow/final_prepare.tcl flow/final_slack.t
 
 image: $(RUN)/reports/hauyne_vpu_layout.png
 $(RUN)/reports/hauyne_vpu_layout.png: $(RUN)/6_final.gds flow/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(MACRO_LEFS)" DEF=$(RUN)/6_final.def IMAGE=$@ WIDTH=900 \
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" DEF=$(RUN)/6_final.def IMAGE=$@ WIDTH=900 \
 	  $(OPENROAD_EXE) -exit -no_init flow/layout_image.tcl > $(RUN)/logs/6_image.log 2>&1 || { tail -5 $(RUN)/logs/6_image.log; exit 1; }
 
 # hand-off views, each timing view in a session of its own corner
@@ -212,6 +202,33 @@ $(VIEWS)/$(DESIGN)_%.lib: $(RUN)/6_final.gds flow/views.tcl $(VIEWS)/func_no_dri
 	@$(LAYER_RC) VIEW=lib LIBS="$(VIEW_LIBS_$*)" DB=$(RUN)/6_final.odb SDC=$(VIEWS)/func_no_driver.sdc SPEF=$(RUN)/6_final.spef \
 	  LIBRARY=$(DESIGN)_$* DESIGN=$(DESIGN) OUT=$@ $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_lib_$*.log)
 
+# hand-off views read as the chip will read them: the abstract and GDS against the layout, the timing models
+# against the interface budgets and the netlist, the constraints against the sign-off slacks
+.PHONY: check-views
+VIEW_CHECK ?= $(BUILD)/view_check
+VIEWS_CHECK_REPORT ?= $(RUN)/reports/views_check.txt
+VIEW_SESSION = NETLIST=$(VIEWS)/$(DESIGN).v SPEF=$(VIEWS)/$(DESIGN).spef DESIGN=$(DESIGN) \
+  MACROS="$(basename $(notdir $(TECH_MACRO_LIBS)))"
+VIEW_CHECK_ARGS = --def $(RUN)/6_final.def --gds $(VIEWS)/$(DESIGN).gds --netlist $(VIEWS)/$(DESIGN).v \
+  --liberty $(foreach corner,slow typical fast,$(corner)=$(VIEWS)/$(DESIGN)_$(corner).lib) \
+  --sdc func=$(VIEWS)/$(DESIGN)_func.sdc shift=$(VIEWS)/$(DESIGN)_shift.sdc model=$(VIEW_CHECK)/model.sdc \
+  --timing $(foreach session,func_slow shift_slow model_slow model_fast,$(session)=$(VIEW_CHECK)/$(session).txt) \
+  --interface doc/interface.rst --clock-report $(RUN)/reports/clock_6_final.tsv \
+  --signoff-report $(SIGNOFF_REPORT) --signoff-config signoff/$(DESIGN).toml \
+  --signoff-netlist $(dir $(SIGNOFF_REPORT))layout/final.v --tech $(TECH)/tech.mk --flow-home $(FLOW_HOME)
+
+check-views:
+	@mkdir -p $(VIEW_CHECK) $(dir $(VIEWS_CHECK_REPORT))
+	@for mode in func shift; do \
+	  LIBS="$(VIEW_LIBS_slow)" SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc OUT=$(VIEW_CHECK)/$${mode}_slow.txt $(VIEW_SESSION) \
+	    $(call pnr_run,flow/check_views.tcl,$(VIEW_CHECK)/$${mode}_slow.log); done
+	@LIBS="$(VIEW_LIBS_slow)" SDC=$(VIEWS)/func_no_driver.sdc SDC_OUT=$(VIEW_CHECK)/model.sdc OUT=$(VIEW_CHECK)/model_slow.txt \
+	  $(VIEW_SESSION) $(call pnr_run,flow/check_views.tcl,$(VIEW_CHECK)/model_slow.log)
+	@LIBS="$(VIEW_LIBS_fast)" SDC=$(VIEWS)/func_no_driver.sdc OUT=$(VIEW_CHECK)/model_fast.txt \
+	  $(VIEW_SESSION) $(call pnr_run,flow/check_views.tcl,$(VIEW_CHECK)/model_fast.log)
+	@$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) --lef $(VIEWS)/$(DESIGN).lef --report $(VIEWS_CHECK_REPORT) > /dev/null; \
+	  status=$$?; grep -E '^FAIL|passed, [0-9]+ failed' $(VIEWS_CHECK_REPORT); exit $$status
+
 # netlist simulations of the final layout
 include tools/sim.mk
 SIM = $(BUILD)/sim
@@ -233,14 +250,15 @@ reset-xcheck: $(SIM)/asap7_cells.v $(SIM_NETLIST) tb/scan/hv_reset_xcheck_tb.sv
 
 # the project's own sign-off scripts
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
-LAYOUT_LEFS = $(TECH_CELL_LEFS) $(MACRO_LEFS)
+LAYOUT_LEFS = $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
 
-own-checks:
+own-checks: $(RUN)/2_floorplan.def
 	@failed=0; \
 	$(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports --out $(RUN)/reports/stage_margins.txt || failed=1; \
 	$(PYTHON) scripts/port_skew.py --arrivals $(RUN)/reports/clock_6_final.tsv --out $(RUN)/reports/port_skew.txt || failed=1; \
 	$(PYTHON) scripts/slvt_share.py $(RUN)/6_final.v || failed=1; \
-	$(PYTHON) scripts/utilization.py --placed $(RUN)/3_place.def --final $(RUN)/6_final.def --lef $(LAYOUT_LEFS) || failed=1; \
+	$(PYTHON) scripts/utilization.py --start $(RUN)/2_floorplan.def --placed $(RUN)/3_place.def --final $(RUN)/6_final.def \
+	  --config flow/config.mk --lef $(LAYOUT_LEFS) || failed=1; \
 	$(PYTHON) scripts/rc_correlation.py --estimate $(RUN)/5_1_grt_estimate_slow.spef --extracted $(RUN)/6_final.spef \
 	  --def $(RUN)/6_final.def --out $(RUN)/reports/rc_correlation.txt || failed=1; \
 	$(PYTHON) scripts/grt_vs_signoff.py --grt $(RUN)/reports/margin_5_1_grt.txt --signoff $(SIGNOFF_REPORT) || failed=1; \
@@ -250,7 +268,7 @@ own-checks:
 
 # each own script must fail on a bad copy of its input
 BAD = $(BUILD)/bad
-own-checks-test:
+own-checks-test: $(RUN)/2_floorplan.def
 	@rm -rf $(BAD) && mkdir -p $(BAD)/reports
 	@sed 's/^worst slack max .*/worst slack max 20.00/' $(RUN)/reports/margin_4_cts.txt > $(BAD)/reports/margin_4_cts.txt
 	@! $(PYTHON) scripts/stage_margins.py --reports $(BAD)/reports --stages 4_cts > $(BAD)/stage_margins.txt
@@ -259,8 +277,10 @@ own-checks-test:
 	@! $(PYTHON) scripts/port_skew.py --arrivals $(BAD)/clock.tsv > $(BAD)/port_skew.txt
 	@sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(RUN)/6_final.v > $(BAD)/slvt.v
 	@! $(PYTHON) scripts/slvt_share.py $(BAD)/slvt.v > $(BAD)/slvt_share.txt
-	@awk '/^ROW / { $$8 = int($$8 / 2) } { print }' $(RUN)/3_place.def > $(BAD)/half_rows.def
-	@! $(PYTHON) scripts/utilization.py --placed $(BAD)/half_rows.def --lef $(LAYOUT_LEFS) > $(BAD)/utilization.txt
+	@awk '/^ROW / { $$8 = int($$8 / 2) } { print }' $(RUN)/2_floorplan.def > $(BAD)/half_rows.def
+	@! $(PYTHON) scripts/utilization.py --start $(BAD)/half_rows.def --config flow/config.mk --lef $(LAYOUT_LEFS) \
+	  > $(BAD)/utilization.txt
+	@grep -q '^FAIL utilization: starting' $(BAD)/utilization.txt
 	@awk '/^\*D_NET/ { $$3 = $$3 * 1.2 } { print }' $(RUN)/5_1_grt_estimate_slow.spef > $(BAD)/estimate.spef
 	@! $(PYTHON) scripts/rc_correlation.py --estimate $(BAD)/estimate.spef --extracted $(RUN)/6_final.spef \
 	  --def $(RUN)/6_final.def > $(BAD)/rc_correlation.txt
@@ -271,6 +291,64 @@ own-checks-test:
 	@sed -E "s/\(rst_n\)/(1'b1)/g" $(RUN)/6_final.v > $(BAD)/no_reset.v
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim SIM_NETLIST=$(BAD)/no_reset.v reset-xcheck > $(BAD)/reset_xcheck.txt
 	@echo "every own script fails on its bad input: stage_margins port_skew slvt_share utilization rc_correlation grt_vs_signoff scan-shift reset-xcheck"
+	@awk '/^  PIN dma_req_valid$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 1; $$4 += 1; moved = 0 } { print }' \
+	  $(VIEWS)/$(DESIGN).lef > $(BAD)/moved_pin.lef
+	@! $(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) --lef $(BAD)/moved_pin.lef --checks lef > $(BAD)/views_check.txt
+	@grep -q '^FAIL  lef:pin_shapes' $(BAD)/views_check.txt || { echo "a LEF pin moved by 1 um passed the view check"; exit 1; }
+	@echo "the view check fails on a LEF pin moved by 1 um"
+	@awk '/^\*D_NET/ { $$3 = $$3 * 3 } { print }' $(RUN)/6_final.spef > $(BAD)/extracted.spef
+	@! $(PYTHON) scripts/fit_layer_rc.py $(LAYER_RC_FIT) --spef $(BAD)/extracted.spef --layout bad --work $(BAD)/layer_rc \
+	  --out $(BAD)/layer_rc.tcl > $(BAD)/fit_layer_rc.txt 2>&1
+	@grep -q "times the platform's" $(BAD)/fit_layer_rc.txt && test ! -e $(BAD)/layer_rc.tcl
+	@sed -E '/^ +(\+ ROUTED|NEW) M7 /s/ M7 / M6 /' $(RUN)/6_final.def > $(BAD)/no_m7.def
+	@! $(PYTHON) scripts/rc_correlation.py --estimate $(RUN)/5_1_grt_estimate_slow.spef --extracted $(RUN)/6_final.spef \
+	  --def $(BAD)/no_m7.def > $(BAD)/rc_no_m7.txt
+	@grep -q "^FAIL rc_correlation: M7 has no net" $(BAD)/rc_no_m7.txt
+	@sed 's/"setup_slack_ns"/"setup_slack_missing"/' $(SIGNOFF_REPORT) > $(BAD)/report.json
+	@! $(PYTHON) scripts/run_records.py margins --run $(RUN) --name bad --commit bad --signoff $(BAD)/report.json \
+	  --sdc $(FUNC_SDC) --out $(BAD)/stage_margins.rst > $(BAD)/margins_record.txt 2>&1
+	@! $(PYTHON) scripts/run_records.py rc --run $(RUN) --name bad --commit bad --signoff $(BAD)/report.json \
+	  --layer-rc flow/layer_rc.tcl --out $(BAD)/rc_correlation.rst > $(BAD)/rc_record.txt 2>&1
+	@echo "and so do fit_layer_rc (three times the extracted capacitance), rc_correlation (no net on M7) and both run records (no sign-off WNS)"
+
+# cells by origin, from the netlist through the stage databases
+STAGE_DEFS = $(addprefix $(RUN)/,2_floorplan.def 4_cts.def 5_1_grt.def)
+$(STAGE_DEFS): $(RUN)/%.def: $(RUN)/%.odb flow/write_stage_def.tcl
+	@DB=$< DEF=$@ $(call pnr_run,flow/write_stage_def.tcl,$(RUN)/logs/$*_def.log)
+
+.PHONY: cell-origins
+cell-origins: $(RUN)/reports/cell_origins.txt
+$(RUN)/reports/cell_origins.txt: $(RUN)/synth/$(DESIGN).v $(STAGE_DEFS) $(RUN)/3_place.def $(RUN)/6_final.gds \
+  scripts/cell_origins.py scripts/utilization.py
+	$(PYTHON) scripts/cell_origins.py --netlist $(RUN)/synth/$(DESIGN).v --stage 2_floorplan $(RUN)/2_floorplan.def \
+	  --stage 3_place $(RUN)/3_place.def --stage 4_cts $(RUN)/4_cts.def --stage 5_1_grt $(RUN)/5_1_grt.def \
+	  --stage 6_final $(RUN)/6_final.def --lef $(LAYOUT_LEFS) --out $@
+
+# pre-route layer RC, calibrated so that the global-route estimate of a layout meets the kit's extraction of
+# its final routes. RC_LAYOUT names the layout (commit and run).
+.PHONY: layer-rc records
+RC_LAYOUT ?=
+RC_EXTRACTED ?= $(RUN)/6_final.spef
+LAYER_RC_WORK ?= $(BUILD)/layer_rc
+LAYER_RC_FIT = --router $(PNR_EXE) --threads $(JOBS) --db $(RUN)/5_1_grt.odb --sdc $(RUN)/5_1_grt.sdc \
+  --libs "$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" --def $(RUN)/6_final.def --platform $(PLATFORM_DIR)/setRC.tcl
+layer-rc:
+	@test -n "$(RC_LAYOUT)" || { echo "name the layout: make layer-rc RC_LAYOUT='COMMIT RUN'"; exit 1; }
+	$(PYTHON) scripts/fit_layer_rc.py $(LAYER_RC_FIT) --spef $(RC_EXTRACTED) --layout "$(RC_LAYOUT)" \
+	  --work $(LAYER_RC_WORK) --report $(LAYER_RC_WORK)/fit.txt --out flow/generated/layer_rc.tcl
+
+# records of the RC correlation and the stage margins of a run
+RECORDS ?= runs
+RECORD_NAME ?= $(RUN)
+RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
+RECORD_LAYER_RC ?= flow/generated/layer_rc.tcl
+records:
+	@failed=0; \
+	$(PYTHON) scripts/run_records.py rc --run $(RUN) --name "$(RECORD_NAME)" --commit $(RECORD_COMMIT) \
+	  --signoff $(SIGNOFF_REPORT) --layer-rc $(RECORD_LAYER_RC) --out $(RECORDS)/rc_correlation.rst || failed=1; \
+	$(PYTHON) scripts/run_records.py margins --run $(RUN) --name "$(RECORD_NAME)" --commit $(RECORD_COMMIT) \
+	  --signoff $(SIGNOFF_REPORT) --sdc $(FUNC_SDC) --out $(RECORDS)/stage_margins.rst || failed=1; \
+	exit $$failed
 
 # every stage to GDS, the views, the sign-off command, then the own scripts; SIGNOFF_ARGS=--record renews
 # runs/signoff.csv

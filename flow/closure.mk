@@ -35,9 +35,12 @@ export CTS_SRAM_REACH = 30
 # global route
 export SETUP_SLACK_MARGIN = 45
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_prepare.tcl
-export GRT_LAYER_ADJUSTMENT = 0.10
+export GRT_LAYER_ADJUSTMENTS = M2-M7 0.10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/grt_report.tcl
+
+# detailed route, mended and held to violations at the turned macros' pins
+export POST_DETAIL_ROUTE_TCL = flow/route_finish.tcl
 
 # final report, with the extraction rules' resistance on the supply layers
 export PRE_FINAL_REPORT_TCL = flow/final_prepare.tcl

@@ -20,6 +20,7 @@ export UTILIZATION = 0.52
 export ASPECT = 4.5
 export CHANNEL_MIN = 20
 export MIDDLE_MIN = 100
+export LOCAL_STORE_CHANNEL = 8.0
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
@@ -27,12 +28,16 @@ export DMA_PINS = 100 220
 export DISPATCH_PINS = 88 125
 export REGISTER_PINS = 170 205
 export SCAN_PINS = 208 220
+export PIN_STRAP_MARGIN = 0.4
 
 # taps and keep-out around the macros
 export TAPCELL_TCL = flow/tapcell.tcl
 export TAP_DISTANCE = 25
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
+
+# row pieces in the channels between the local-store banks are too short for a tap, so they go
+export ROW_MIN_WIDTH = 14.0
 
 # power grid
 export PDN_TCL = flow/pdn.tcl
@@ -41,15 +46,20 @@ export PDN_M8_PITCH = 10.8
 export PDN_M8_OFFSET = 2.7
 export PDN_M9_PITCH = 6.624
 export PDN_M9_OFFSET = 4.32
-export PDN_M7_WIDTH = 0.544
+export PDN_LANDING_WIDTH = 0.504
+export PDN_LANDING_PITCH = 13.248
 export PDN_CUT_PITCH_V6 = 0.078
 export PDN_CUT_PITCH_V8 = 0.114
 export PDN_RAIL_VIA_COLUMNS = 4
-export PDN_SRAM_VIA_ROWS = 7
+export PDN_STACK_VIA_ROWS = 7
 export PDN_SRAM_HALO = 0.1
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# the placer makes room for wires until the global routes' demand reaches 90% of capacity, the share that
+# global routing leaves after its 10% adjustment
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_CORE_CLOCK = clk

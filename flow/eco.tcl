@@ -73,6 +73,8 @@ utl::info FLW 963 "$changed nets changed by the repairs"
 global_route -end_incremental
 detailed_route -output_drc $reports/5_4_eco_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set ::route_report $reports/5_4_eco_drc_final.rpt
+source [file dirname [info script]]/route_finish.tcl
 
 filler_placement $fillers
 global_connect

@@ -37,7 +37,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
 
-# core at the target utilization, taps counted from the rows it holds
+# core at the target utilization, taps counted from the rows it holds. The tap step staggers the taps of
+# neighbouring rows, so each row holds one every twice the tap distance, plus its two end caps.
 set tap_area [area_um2 [$db findMaster $::env(TAP_CELL_NAME)]]
 set tap_total 0.0
 for { set pass 0 } { $pass < 3 } { incr pass } {
@@ -45,7 +46,7 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   set height [expr {sqrt($core / $::env(ASPECT))}]
   set width [expr {$height * $::env(ASPECT)}]
   set rows [expr {$height / $row_height}]
-  set tap_total [expr {$rows * ($width / $::env(TAP_DISTANCE) + 2) * $tap_area}]
+  set tap_total [expr {$rows * ($width / (2 * $::env(TAP_DISTANCE)) + 2) * $tap_area}]
 }
 
 # rows and a width on both the site and the M5 track grid

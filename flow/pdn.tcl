@@ -11,24 +11,38 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_STRAP_WIDTH) -pitch $::env(PDN_M8_PITCH) -offset $::env(PDN_M8_OFFSET) -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_STRAP_WIDTH) -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET) -extend_to_boundary
 
-# a stacked via from a rail to M9 cannot pass an M8 strap of the other net, so the rails rise to M7 straps
-# laid under the M9 straps, where the stacks block M3 to M7 anyway
-set landing_offset [expr {$::env(PDN_M9_OFFSET) + ($::env(PDN_STRAP_WIDTH) - $::env(PDN_M7_WIDTH)) / 2}]
-add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -pitch $::env(PDN_M9_PITCH) -offset $landing_offset -extend_to_boundary
+# a stacked via from a rail to M9 cannot pass an M8 strap of the other net, so the rails rise to M5
+# landing straps under every second M9 strap pair, which rise to the M8 straps where they cross. The rail
+# stacks then stop below M6, whose lengthwise tracks carry the operand buses.
+set landing_offset [expr {$::env(PDN_M9_OFFSET) + ($::env(PDN_STRAP_WIDTH) - $::env(PDN_LANDING_WIDTH)) / 2}]
+set landing_spacing [expr {$::env(PDN_M9_PITCH) / 2 - $::env(PDN_LANDING_WIDTH)}]
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_LANDING_WIDTH) -pitch $::env(PDN_LANDING_PITCH) \
+  -spacing $landing_spacing -offset $landing_offset -extend_to_boundary
 
-# vias, with the cut pitches that V6 and V8 spacing needs
+# vias, with the cut pitches that V6 and V8 spacing needs. The stacks from M5 to M8 keep few enough cut
+# rows that their M6 pads stay under the deck's 640 nm height and off even multiples of 64 nm.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch $::env(PDN_CUT_PITCH_V6) -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_V6) -max_rows $::env(PDN_STACK_VIA_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_V8)
 
-# macro grid: the turned macros' M4 stripes run north to south under the M8 straps
-set sram_cells [lsort -unique [lmap inst [find_macros] { [$inst getMaster] getName }]]
+# macro grids. The turned instruction banks' M4 stripes run north to south under the M8 straps, and the
+# standing local-store banks' stripes run east to west under the M5 landing straps.
 # a halo of 0.1 um leaves out only the stripe of each abutting macro that stands 48 nm from the other's, where
-# two stacks would break M4 spacing. The stacks keep few enough cut rows that their M6 pads stay under the
-# deck's 640 nm height and off even multiples of 64 nm.
-define_pdn_grid -macro -name sram -cells $sram_cells -voltage_domains CORE -halo $::env(PDN_SRAM_HALO)
-add_pdn_connect -grid sram -layers {M4 M8} -cut_pitch $::env(PDN_CUT_PITCH_V6) -max_rows $::env(PDN_SRAM_VIA_ROWS)
+# two stacks would break M4 spacing.
+set turned_cells {}
+set standing_cells {}
+foreach inst [find_macros] {
+  if { [$inst getOrient] in {R0 MY MX R180} } {
+    lappend standing_cells [[$inst getMaster] getName]
+  } else {
+    lappend turned_cells [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -macro -name sram_turned -cells [lsort -unique $turned_cells] -voltage_domains CORE -halo $::env(PDN_SRAM_HALO)
+add_pdn_connect -grid sram_turned -layers {M4 M8} -cut_pitch $::env(PDN_CUT_PITCH_V6) -max_rows $::env(PDN_STACK_VIA_ROWS)
+define_pdn_grid -macro -name sram_standing -cells [lsort -unique $standing_cells] -voltage_domains CORE -halo $::env(PDN_SRAM_HALO)
+add_pdn_connect -grid sram_standing -layers {M4 M5}
 
 # the rows beside the macros end up to a strap pitch past their last landing strap, so extra landing straps
 # feed those ends. The flow calls pdngen again after this script, so the finished grid is then kept as it is.

@@ -30,11 +30,14 @@ foreach net [$block getNets] {
 }
 utl::info FLW 941 "[dict size $macro_nets] macro nets kept, $removed others taken away"
 
+if { [info exists ::env(PIN_ESCAPE_LENGTH)] } { source [file dirname [info script]]/pin_escape.tcl }
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -congestion_report_file $reports/pin_access_congestion.rpt
 detailed_route -output_drc $reports/pin_access_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1 \
+  {*}$::env(PIN_TRIAL_ROUTER_ARGS)
 
 # result
 set markers 0
@@ -50,6 +53,13 @@ foreach net [dict values $macro_nets] {
 set handle [open $reports/pin_access.txt w]
 puts $handle "macro_nets [dict size $macro_nets]"
 puts $handle "router_violations $markers"
+if { $markers } {
+  set handle_rpt [open $reports/pin_access_drc.rpt]
+  set types [dict create]
+  foreach {all type} [regexp -all -inline -line {^\s*violation type: (.*)$} [read $handle_rpt]] { dict incr types $type }
+  close $handle_rpt
+  dict for {type count} $types { puts $handle "  $type $count" }
+}
 puts $handle "unrouted_nets [llength $unrouted] [lrange $unrouted 0 9]"
 close $handle
 utl::info FLW 942 "pin access trial: [dict size $macro_nets] macro nets, $markers violations, [llength $unrouted] unrouted"

@@ -77,6 +77,28 @@ def read_def(path):
     return die, components, pins, nets, special_layers
 
 
+def read_rails(path):
+    text = Path(path).read_text()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    rails, stacks = {}, {}
+    if not section:
+        return rails, stacks
+    net = None
+    for line in section.group(1).splitlines():
+        head = re.match(r"\s*-\s+(\S+)", line)
+        if head:
+            net = head.group(1)
+        rail = re.search(r"M2 \d+ \+ SHAPE FOLLOWPIN \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+        if rail:
+            y = int(rail.group(2)) / scale
+            rails.setdefault((net, y), []).append((int(rail.group(1)) / scale, int(rail.group(3)) / scale))
+        via = re.search(r"M2 0 \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) (?:VIA23|via2_3)", line)
+        if via:
+            stacks.setdefault((net, int(via.group(2)) / scale), []).append(int(via.group(1)) / scale)
+    return rails, stacks
+
+
 def placed_box(size, x, y, orient):
     width, height = size
     if ORIENTATIONS.get(orient, "R0") in ("R90", "R270", "MXR90", "MYR90"):
@@ -163,14 +185,23 @@ def main():
         boxes[name] = box
         north = box[3] > height / 2 + 1e-6 and box[1] > height / 2 - size[0]
         turned = ORIENTATIONS.get(orient) in ("R90", "MXR90", "R270", "MYR90")
-        check(f"macro_orientation:{name}", turned, f"{ORIENTATIONS.get(orient, orient)}")
-        pin_x, pin_y = transform(macros[master]["pins"]["clk"][:2], size, (x, y), orient) if turned else (None, None)
-        facing = pin_y is not None and (abs(pin_y - box[1]) <= TOLERANCE if north else abs(pin_y - box[3]) <= TOLERANCE)
-        check(f"macro_pin_edge:{name}", facing, f"pins at y {pin_y}, {'bottom' if north else 'top'} edge expected" if not facing else "pins face the channel")
+        should_turn = size[1] > height
+        check(f"macro_orientation:{name}", turned == should_turn,
+              f"{ORIENTATIONS.get(orient, orient)}, {'turned' if should_turn else 'own orientation'} expected")
+        pin_x, pin_y = transform(macros[master]["pins"]["clk"][:2], size, (x, y), orient)
+        if turned:
+            facing = abs(pin_y - box[1]) <= TOLERANCE if north else abs(pin_y - box[3]) <= TOLERANCE
+            expected = "bottom" if north else "top"
+        else:
+            facing = abs(pin_x - box[0]) <= TOLERANCE
+            expected = "west"
+        check(f"macro_pin_edge:{name}", facing, f"pins at ({pin_x:.3f}, {pin_y:.3f}), {expected} edge expected" if not facing else "pins face the logic")
         flush_y = abs(box[3] - height) <= TOLERANCE if north else abs(box[1]) <= TOLERANCE
-        beside = [other for other in blocks.values() if other[1] is not None and other[0] == master]
+        beside = [placed_box(macros[other[0]]["size"], *other[1:4]) for other in blocks.values()
+                  if other[1] is not None and other[0] == master]
+        channel = 0.0 if turned else float(config["LOCAL_STORE_CHANNEL"])
         flush_x = min(abs(box[0]), abs(width - box[2])) <= TOLERANCE or any(
-            abs(box[2] - other[1]) <= TOLERANCE for other in beside)
+            abs(other[0] - box[2] - channel) <= TOLERANCE + 0.1 for other in beside)
         check(f"macro_flush:{name}", flush_x and flush_y and box[0] >= -1e-6 and box[2] <= width + 1e-6,
               f"box {tuple(round(value, 3) for value in box)}")
         west = master == "fakeram_256x128"
@@ -218,6 +249,31 @@ def main():
     check("pins:clk_middle", clock_x is not None and abs(clock_x - width / 2) <= 1.0, f"clk at x {clock_x}, middle {width / 2:.2f}")
     placed_pins = [name for name, value in pins.items() if value[0] is not None]
     check("pins:all", len(placed_pins) == len(pins), f"{len(placed_pins)} of {len(pins)} pins placed")
+
+    # supply stacks along every rail, the edge rails under the pin ranges too
+    rails, stacks = read_rails(args.def_file)
+    gap_limit = float(config["PDN_LANDING_PITCH"]) + float(config["PDN_LANDING_WIDTH"])
+    end_limit = float(config["PDN_LANDING_PITCH"]) + float(config["PDN_M9_OFFSET"]) + float(config["PDN_STRAP_WIDTH"])
+    worst, worst_end = {}, {}
+    for (net, y), spans in rails.items():
+        places = sorted(stacks.get((net, y), []))
+        for x0, x1 in spans:
+            inside = [x for x in places if x0 - 1e-6 <= x <= x1 + 1e-6]
+            gaps = [b - a for a, b in zip(inside, inside[1:])] if inside else [x1 - x0]
+            ends = [inside[0] - x0, x1 - inside[-1]] if inside else [x1 - x0]
+            worst[(net, y)] = max([worst.get((net, y), 0.0)] + gaps)
+            worst_end[(net, y)] = max([worst_end.get((net, y), 0.0)] + ends)
+    check("rails", bool(rails), f"{len(rails)} rails with {sum(len(v) for v in stacks.values())} stacks")
+    for edge, y_edge in (("south", 0.0), ("north", height)):
+        gap = max((value for key, value in worst.items() if abs(key[1] - y_edge) <= 0.01), default=float("inf"))
+        check(f"rail_stacks:{edge}", gap <= gap_limit, f"largest gap between stacks on the {edge} edge rail {gap:.2f} um, at most {gap_limit:.2f}")
+    if worst:
+        (net, y), gap = max(worst.items(), key=lambda item: item[1])
+        check("rail_stacks:all", gap <= gap_limit,
+              f"largest gap between stacks on any rail {gap:.2f} um ({net} at y {y:.3f}), at most {gap_limit:.2f}")
+        (net, y), end = max(worst_end.items(), key=lambda item: item[1])
+        check("rail_ends:all", end <= end_limit,
+              f"longest rail end beyond its last stack {end:.2f} um ({net} at y {y:.3f}), at most {end_limit:.2f}")
 
     # routing layers
     layers = [f"M{index}" for index in range(1, 10)]
@@ -272,13 +328,29 @@ def main():
     for net, terms in nets.items():
         for inst, pin in terms:
             pin_of[(inst.replace("\\", ""), pin)] = net
+    # a link may pass the buffers that repair puts on a shared QN net
+    driver_of = {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            inst = inst.replace("\\", "")
+            if pin == "Y" and inst in components and components[inst][0].startswith("BUF"):
+                driver_of[net] = inst
+
+    def source_net(net):
+        for _ in range(8):
+            if net not in driver_of:
+                break
+            net = pin_of.get((driver_of[net], "A"))
+        return net
+
     broken = 0
     for index, chain in sorted(chains.items()):
         names = [name for _, name, _, _ in sorted(chain)]
         for previous, name in zip(names, names[1:]):
-            if pin_of.get((name, "SI")) is None or pin_of.get((name, "SI")) != pin_of.get((previous, "QN")):
+            link = pin_of.get((name, "SI"))
+            if link is None or source_net(link) != pin_of.get((previous, "QN")):
                 broken += 1
-    check("scan_stitched", broken == 0, f"{broken} links whose SI is not on the previous flop's QN" if broken else "every link wired as listed")
+    check("scan_stitched", broken == 0, f"{broken} links whose SI does not reach the previous flop's QN" if broken else "every link wired as listed")
 
     # scan_en reaches the scan flops through a buffer tree
     enable_loads = [sum(1 for inst, pin in terms if pin == "SE") for terms in nets.values()]

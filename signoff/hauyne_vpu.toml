@@ -1,22 +1,25 @@
 include = "signoff/hauyne_vpu.limits.toml"
 design = "design.json"
 
-# the flow's run-time copies of the kit's views, whose M4 obstruction and supply stripes stop 0.25 um short
-# of the pin edge; that the real macros leave this edge clear is an assumption still to be confirmed
+# the build folder of the layout under judgement; signoff run ... -D build=FOLDER for another one
+[vars]
+build = "build"
+
+# the kit's abstracts as installed, which the flow reads too
 [[macro]]
 name = "fakeram_256x128"
-lef = "build/hauyne_vpu/macros/fakeram_256x128.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
-lef = "build/hauyne_vpu/macros/fakeram_256x64.lef"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.v"]
 
 [files]
-synth = "build/hauyne_vpu/synth/hauyne_vpu.v"
-def = "build/hauyne_vpu/6_final.def"
-gds = "build/hauyne_vpu/6_final.gds"
+synth = "$build/hauyne_vpu/synth/hauyne_vpu.v"
+def = "$build/hauyne_vpu/6_final.def"
+gds = "$build/hauyne_vpu/6_final.gds"
 
 [[mode]]
 name = "func"

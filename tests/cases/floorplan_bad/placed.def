@@ -9,7 +9,7 @@ COMPONENTS 11 ;
     - u_imem1.u_ram fakeram_256x128 + FIXED ( 0 0 ) N ;
     - u_lmem0.u_ram fakeram_256x64 + FIXED ( 240000 50000 ) W ;
     - u_lmem1.u_ram fakeram_256x64 + FIXED ( 281976 55370 ) W ;
-    - u_lmem2.u_ram fakeram_256x64 + FIXED ( 239976 0 ) FE ;
+    - u_lmem2.u_ram fakeram_256x64 + FIXED ( 239976 0 ) FN ;
     - u_lmem3.u_ram fakeram_256x64 + FIXED ( 281976 0 ) FE ;
     - u_sync_req.stage1 SDFHx1_ASAP7_75t_L + PLACED ( 150012 30240 ) N ;
     - u_sync_req.stage2 SDFHx1_ASAP7_75t_L + PLACED ( 152010 30240 ) N ;
