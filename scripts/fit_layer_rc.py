@@ -16,10 +16,10 @@ MIN_NETS = 30
 MAX_ROUNDS = 5
 STEP = 0.1
 
-# target of every layer's mean error, as a share of the correlation limits. Nearer zero the values run far
-# from the platform's, because the global routes put much of a net's wire on other layers than the detailed
-# routes do.
-BAND = 0.5
+# target of every layer's mean error, as a share of the correlation limits. Nearer zero the solution runs
+# to values far from the platform's (M6 resistance at 0.4 times on the floorplan of commit 84a2a82),
+# because the global routes put much of a net's wire on other layers than the detailed routes do.
+BAND = 0.8
 TOLERANCE = 0.001
 SETTLED = 0.005
 MAX_RATIO = 2.0
