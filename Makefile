@@ -30,15 +30,15 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(JOBS) \
   DONT_USE_CELLS="$(TECH_DONT_USE)"
 
-FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/config.mk flow/scan_stitch.tcl
+FLOORPLAN_SCRIPTS = flow/node.mk flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/node.mk flow/config.mk flow/scan_stitch.tcl
 
 .PHONY: all tech tech-update synth floorplan place place-check pin-access equiv early check-floorplan check-floorplan-test ci-flow clean
 all: ci-flow
 
 # technology set-up
 tech: $(TECH)/tech.mk
-$(TECH)/tech.mk: flow/tech_setup.py signoff/$(DESIGN).limits.toml $(filter-out flow/generated/layer_rc.tcl,$(wildcard flow/generated/*))
+$(TECH)/tech.mk: flow/tech_setup.py signoff/$(DESIGN).limits.toml design.json flow/block_dont_use.txt $(filter-out flow/generated/layer_rc.tcl,$(wildcard flow/generated/*))
 	$(PYTHON) flow/tech_setup.py --out $(TECH)
 
 tech-update:
@@ -111,7 +111,7 @@ clean:
 ORFS_CLOSURE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/closure.mk
 OPENROAD_EXE ?= openroad
 export TECH_LIBS_SLOW TECH_LIBS_TYPICAL TECH_LIBS_FAST TECH_LEF TECH_CELL_LEFS TECH_DONT_USE
-CLOSURE_SCRIPTS = flow/config.mk flow/closure.mk flow/stage_slack.tcl flow/layer_rc.tcl flow/generated/layer_rc.tcl
+CLOSURE_SCRIPTS = flow/node.mk flow/node_closure.mk flow/config.mk flow/closure.mk flow/stage_slack.tcl flow/layer_rc.tcl flow/generated/layer_rc.tcl
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 LAYER_RC = PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC=flow/layer_rc.tcl

@@ -285,3 +285,118 @@ Resets
 and ``cfg_core_rst_n`` from ``cfg_side_rst_n`` in ``clk``. The last one
 resets the core-side handshake flops of ``hv_cfg_port``, which also sees
 ``core_rst_n`` so that it starts no access while the core is in reset.
+
+Technology set-up
+-----------------
+
+The flow takes the ASAP7 kit as it is installed with the flow, through
+``flow/tech_setup.py``. The script reads the kit, removes cells and tightens
+rules, and writes the result to ``flow/generated``. It never adds a cell, a
+layer or a looser value, and it stops with an error when a dont-use pattern
+matches no cell, when a named kit file is missing, or when the routing layers
+would reach above the specification's top layer or outside the platform's
+range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Read for
+   * - technology LEF (``asap7_tech_1x_201209.lef``)
+     - the order of the routing layers
+   * - cell LEFs of LVT, RVT and SLVT (``asap7sc7p5t_28_*_1x_220121a.lef``)
+     - the cell views passed to the flow
+   * - NLDM Liberty of each Vt at SS, TT and FF, as named by the platform's settings
+     - the cells of each Vt (from SS) and the libraries of each corner
+   * - the platform's own settings (``config.mk`` of the ASAP7 platform)
+     - its dont-use patterns and its routing-layer range (M2 to M7)
+   * - ``fakeram`` LEF and Liberty of each macro in the design description
+     - the macro views, as installed
+   * - the block's own inputs
+     - the macro list of the design description, the block's dont-use file and the top routing layer of the sign-off limits
+
+LVT is the base Vt. Every cell that matches one of the patterns below is
+barred from synthesis and from the repairs of the flow. Of the 606 cells in
+the three Vts, 285 are barred and 321 are left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Set by
+     - Reason
+   * - fractional drives (``*xp*``, ``*x1p*``), scan flops (``SDF*``), clock gates (``ICG*``)
+     - platform
+     - the platform's own list
+   * - ``DFFHQx4_*``
+     - node
+     - Q output and no scan twin, so the scan swap would invert the register
+   * - ``DFFASRHQN*``
+     - node
+     - asynchronous set and clear, which no scan flop of the kit has
+   * - ``DFFHQN*`` in RVT and SLVT
+     - node
+     - flops are synthesized in the base Vt
+   * - ``DFFLQ*``
+     - block
+     - falling-edge flops, none in the design
+   * - ``DHL*``, ``DLL*``
+     - block
+     - latches, none in the design
+
+The scan flops and clock gates still reach the layout. The scan swap of the
+floorplan step puts in ``SDFH`` flops, and the clock gates are instances in
+the RTL. The block's own entries are kept in ``flow/block_dont_use.txt``, one
+pattern and its reason per line.
+
+Signals route on M2 to M7, the platform's range, which lies within the
+specification's top routing layer (M7). Cell and net delays are derated by
+5% (early 0.95, late 1.05). The SRAM macros have only a typical Liberty
+model, which is used at every corner, so their cell delays take twice the
+derate (early 0.90, late 1.10). The constraints of both modes read the
+derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Generated file
+     - Contents
+   * - ``cells_lvt.txt``, ``cells_rvt.txt``, ``cells_slvt.txt``
+     - the usable cells of each Vt
+   * - ``dont_use.txt``
+     - every barred cell with its reason
+   * - ``derates.sdc``
+     - the timing derates
+   * - ``tech.mk``
+     - Vt set, Liberty by corner, LEFs, macro views, dont-use list and routing layers, read by the Makefile and passed to the flow
+
+Every generated file begins with a line that names the script and the
+command. ``make tech`` writes a fresh set-up into the build folder and fails
+if it differs from the copy in ``flow/generated``. ``make tech-update``
+copies the fresh set-up over that copy, which is reviewed and committed with
+the change that caused it. The fresh set-up is remade whenever the script,
+the sign-off limits, the design description, the block's dont-use file or a
+generated file changes.
+
+The flow's settings are split between the node and the block.
+``flow/node.mk`` holds those of the node: the platform and its Liberty
+corner, the Vt set, the macro views and routing layers from the set-up, the
+tap cells and their distance, and the via cut pitches and cut rows of the
+power grid that the rule deck dictates. For the stages after placement it
+adds, in ``flow/node_closure.mk``, the slow and fast corners, the pre-route
+layer RC, the hold, slew and load margins of the repairs, and the
+supply-layer resistance of the final report. Only ``flow/closure.mk``
+includes that file, because the floorplan and placement read the same
+variables and run without them. ``flow/config.mk`` includes ``flow/node.mk``
+first and holds the
+block's settings up to placement: names, netlist and constraints, outline,
+pins, macro keep-out, the straps and pitches of the power grid, density,
+scan chains and the placed checks. ``flow/closure.mk`` holds the block's
+settings after placement: the stage margins, the clock tree, the
+global-route adjustment and the route and report scripts.
+
+A new block type on this node takes ``flow/node.mk``,
+``flow/node_closure.mk`` and ``flow/tech_setup.py`` as they are. It brings its own ``config.mk`` and
+``closure.mk``, its design description with its macro list, its dont-use
+file and its sign-off limits. The tap script reads the macro keep-out and
+the shortest row piece from the block's settings.

@@ -1,21 +1,9 @@
 include $(dir $(DESIGN_CONFIG))config.mk
+include $(dir $(DESIGN_CONFIG))node_closure.mk
 
-# corners
-export CORNERS = slow fast
-export SLOW_LIB_FILES = $(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)
-export FAST_LIB_FILES = $(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)
+# constraints and stage reports
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export STAGE_SLACK_TCL = flow/stage_slack.tcl
-export LAYER_PARASITICS_FILE = flow/layer_rc.tcl
-
-# the 50 ps of hold at the SRAM inputs are in their Liberty, so the hold margin only covers the spread
-# between the flow's estimates and extraction
-export HOLD_SLACK_MARGIN = 10
-
-# repairs keep slew and load 10% inside their limits, because the flow's extraction reads a few ps of
-# slew below sign-off's
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
 
 # placement repair, ahead of the tree
 export PLACE_SETUP_MARGIN = 90
@@ -42,7 +30,5 @@ export POST_GLOBAL_ROUTE_TCL = flow/grt_report.tcl
 # detailed route, mended and held to violations at the turned macros' pins
 export POST_DETAIL_ROUTE_TCL = flow/route_finish.tcl
 
-# final report, with the extraction rules' resistance on the supply layers
-export PRE_FINAL_REPORT_TCL = flow/final_prepare.tcl
+# final report
 export POST_FINAL_REPORT_TCL = flow/final_slack.tcl
-export SUPPLY_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3

@@ -1,16 +1,9 @@
+include $(dir $(DESIGN_CONFIG))node.mk
+
 export DESIGN_NAME = hauyne_vpu
 export DESIGN_NICKNAME = hauyne_vpu
-export PLATFORM = asap7
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE = constraints/func.sdc
-
-# technology
-export CORNER = WC
-export ASAP7_USE_VT = $(TECH_VT)
-export ADDITIONAL_LEFS = $(TECH_MACRO_LEFS)
-export ADDITIONAL_LIBS = $(TECH_MACRO_LIBS)
-export MIN_ROUTING_LAYER = $(TECH_MIN_ROUTING_LAYER)
-export MAX_ROUTING_LAYER = $(TECH_MAX_ROUTING_LAYER)
 
 # floorplan, with the outline frozen at RTL freeze: 8,492.8 um2 of cells at their scan-flop area,
 # 5,617.9 um2 of macros and 135.2 um2 of taps at 52%
@@ -30,9 +23,7 @@ export REGISTER_PINS = 170 205
 export SCAN_PINS = 208 220
 export PIN_STRAP_MARGIN = 0.4
 
-# taps and keep-out around the macros
-export TAPCELL_TCL = flow/tapcell.tcl
-export TAP_DISTANCE = 25
+# keep-out around the macros
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 
@@ -48,10 +39,7 @@ export PDN_M9_PITCH = 6.624
 export PDN_M9_OFFSET = 4.32
 export PDN_LANDING_WIDTH = 0.504
 export PDN_LANDING_PITCH = 13.248
-export PDN_CUT_PITCH_V6 = 0.078
-export PDN_CUT_PITCH_V8 = 0.114
 export PDN_RAIL_VIA_COLUMNS = 4
-export PDN_STACK_VIA_ROWS = 7
 export PDN_SRAM_HALO = 0.1
 
 # placement

@@ -2,6 +2,7 @@
 import argparse
 import filecmp
 import gzip
+import json
 import os
 import re
 import sys
@@ -15,18 +16,13 @@ VT_BASE = "LVT"
 VT_OTHERS = ["RVT", "SLVT"]
 VT_TAGS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
-MACROS = ["fakeram_256x128", "fakeram_256x64"]
 
-# cells the block never uses, beyond the platform's own list
-PROJECT_DONT_USE = {
+# cells barred on this node beyond the platform's own list
+NODE_DONT_USE = {
     "DFFHQx4_*": "Q output and no scan twin, so the scan swap would invert the register",
-    "DFFLQ*": "falling-edge flop, none in the design",
     "DFFASRHQN*": "asynchronous set and clear, which no scan flop of the kit has",
-    "DFFHQN*_ASAP7_75t_R": "flops stay in the base vt",
-    "DFFHQN*_ASAP7_75t_SL": "flops stay in the base vt",
-    "DHL*": "latch, none in the design",
-    "DLL*": "latch, none in the design",
 }
+NODE_DONT_USE.update({f"DFFHQN*_ASAP7_75t_{VT_TAGS[vt]}": "flops stay in the base vt" for vt in VT_OTHERS})
 
 DERATE = 0.05
 ROUTING_LAYERS = ("M2", "M7")
@@ -71,6 +67,18 @@ def routing_layers(tech_lef):
     return re.findall(r"^LAYER (\S+)\s*\n\s*TYPE ROUTING", tech_lef.read_text(), re.M)
 
 
+def block_dont_use(path):
+    patterns = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) < 2:
+            sys.exit(f"{GENERATOR}: {path}:{number}: a dont-use pattern needs its reason")
+        patterns[fields[0]] = fields[1].strip()
+    return patterns
+
+
 def write(path, lines):
     path.write_text("".join(line + "\n" for line in lines))
 
@@ -78,7 +86,9 @@ def write(path, lines):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
-    parser.add_argument("--limits", default="signoff/hauyne_vpu.limits.toml")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--limits", help="the block's limits, by default signoff/<top>.limits.toml")
+    parser.add_argument("--block-dont-use", default="flow/block_dont_use.txt")
     parser.add_argument("--out", required=True)
     parser.add_argument("--committed", default="flow/generated")
     parser.add_argument("--update", action="store_true", help="copy the generated files over the committed ones")
@@ -88,6 +98,9 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     templates, platform_dont_use, platform_layers = platform_settings(platform)
+    design = json.loads(Path(args.design).read_text())
+    macros = design.get("macros") or []
+    limits_path = Path(args.limits or f"signoff/{design['top']}.limits.toml")
 
     # liberty by corner, base vt first
     libs = {}
@@ -97,8 +110,8 @@ def main():
             libs[role] += liberty_files(platform, templates, vt, corner)
     tech_lef = platform / "lef" / "asap7_tech_1x_201209.lef"
     cell_lefs = [platform / "lef" / f"asap7sc7p5t_28_{VT_TAGS[vt]}_1x_220121a.lef" for vt in [VT_BASE] + VT_OTHERS]
-    macro_libs = [platform / "lib" / "NLDM" / f"{name}.lib" for name in MACROS]
-    macro_lefs = [platform / "lef" / f"{name}.lef" for name in MACROS]
+    macro_libs = [platform / "lib" / "NLDM" / f"{name}.lib" for name in macros]
+    macro_lefs = [platform / "lef" / f"{name}.lef" for name in macros]
     for path in [tech_lef] + cell_lefs + macro_libs + macro_lefs:
         if not path.exists():
             sys.exit(f"{GENERATOR}: {path} is not installed")
@@ -112,16 +125,24 @@ def main():
         cells[vt] = sorted(names)
     every_cell = sorted(set().union(*cells.values()))
 
-    # dont use: the platform's patterns and the project's, expanded to cells
-    patterns = platform_dont_use + list(PROJECT_DONT_USE)
-    barred = sorted(cell for cell in every_cell if any(fnmatchcase(cell, pattern) for pattern in patterns))
-    unmatched = [pattern for pattern in PROJECT_DONT_USE if not any(fnmatchcase(cell, pattern) for cell in every_cell)]
+    # dont use: the platform's patterns, the node's and the block's, expanded to cells
+    reasons = {pattern: f"the platform's list ({pattern})" for pattern in platform_dont_use}
+    own = NODE_DONT_USE | block_dont_use(Path(args.block_dont_use))
+    for pattern, reason in own.items():
+        reasons.setdefault(pattern, reason)
+    barred = {}
+    for cell in every_cell:
+        for pattern, reason in reasons.items():
+            if fnmatchcase(cell, pattern):
+                barred[cell] = reason
+                break
+    unmatched = [pattern for pattern in own if not any(fnmatchcase(cell, pattern) for cell in every_cell)]
     if unmatched:
         sys.exit(f"{GENERATOR}: dont-use patterns match no cell: {' '.join(unmatched)}")
 
     # routing layers, held inside the platform's range and the specification's top layer
     layers = routing_layers(tech_lef)
-    limits = tomllib.loads(Path(args.limits).read_text())
+    limits = tomllib.loads(limits_path.read_text())
     top_layer = limits["routing"]["top_layer"]
     low, high = ROUTING_LAYERS
     if layers.index(high) > layers.index(top_layer):
@@ -130,9 +151,9 @@ def main():
        layers.index(high) > layers.index(platform_layers["MAX_ROUTING_LAYER"]):
         sys.exit(f"{GENERATOR}: routing layers {low}-{high} widen the platform's range")
 
-    header = f"# generated by {GENERATOR}"
+    header = f"# generated by {GENERATOR} (make tech-update) from the installed kit, do not edit"
     generated = {}
-    generated["dont_use.txt"] = [header] + barred
+    generated["dont_use.txt"] = [header] + [f"{cell} {reason}" for cell, reason in barred.items()]
     for vt in [VT_BASE] + VT_OTHERS:
         generated[f"cells_{vt.lower()}.txt"] = [header] + [cell for cell in cells[vt] if cell not in barred]
     generated["derates.sdc"] = [
@@ -141,10 +162,14 @@ def main():
         f"set_timing_derate -late -cell_delay {1 + DERATE:.2f}",
         f"set_timing_derate -early -net_delay {1 - DERATE:.2f}",
         f"set_timing_derate -late -net_delay {1 + DERATE:.2f}",
-        "# the macros have only a typical view, so they get twice the cell derate",
-        f"set_timing_derate -early -cell_delay {1 - 2 * DERATE:.2f} [get_lib_cells {{{' '.join('*/' + name for name in MACROS)}}}]",
-        f"set_timing_derate -late -cell_delay {1 + 2 * DERATE:.2f} [get_lib_cells {{{' '.join('*/' + name for name in MACROS)}}}]",
     ]
+    if macros:
+        macro_cells = " ".join("*/" + name for name in macros)
+        generated["derates.sdc"] += [
+            "# the macros have only a typical view, so they get twice the cell derate",
+            f"set_timing_derate -early -cell_delay {1 - 2 * DERATE:.2f} [get_lib_cells {{{macro_cells}}}]",
+            f"set_timing_derate -late -cell_delay {1 + 2 * DERATE:.2f} [get_lib_cells {{{macro_cells}}}]",
+        ]
     def kit(paths):
         return " ".join(str(path).replace(str(platform), "$(FLOW_HOME)/platforms/asap7") for path in paths)
 
