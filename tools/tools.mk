@@ -1,5 +1,8 @@
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
+
+# the router's own steps, which the flow's scripts call by these procedures
+export ROUTER_TCL = $(CURDIR)/tools/router.tcl
 EQUIV_EXE ?= eqcheck
 SIM_EXE ?= poppy
 

@@ -1,0 +1,16 @@
+# steps that the router has as commands of its own, called from the flow's scripts
+
+# pdngen adds landing straps where a rail runs on past its last one
+proc router_feed_rail_ends {} {
+  pdngen -feed_rail_ends
+}
+
+# mends the markers left on a routed design, returns the count that remains
+proc router_mend {} {
+  return [finish_route]
+}
+
+# writes the violations of the routed design to a report, routing nothing
+proc router_check { report } {
+  detailed_route -check_only -output_drc $report -verbose 0
+}
