@@ -355,7 +355,9 @@ records:
 SIGNOFF_ARGS ?=
 signoff: $(RUN)/3_place.def gds views
 	@signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory BUILD=$(BUILD) own-checks || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) check-views || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; exit $$status
 
 # continuous integration: model tests, the bench with coverage and mutants, and the flow through placement
 CI_JOBS ?= 6

@@ -41,6 +41,7 @@ export PDN_LANDING_WIDTH = 0.504
 export PDN_LANDING_PITCH = 13.248
 export PDN_RAIL_VIA_COLUMNS = 4
 export PDN_SRAM_HALO = 0.1
+export PDN_SRAM_STRAP_OFFSET = 2.0
 
 # placement
 export PLACE_DENSITY = 0.60

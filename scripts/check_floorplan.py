@@ -264,6 +264,11 @@ def main():
             worst[(net, y)] = max([worst.get((net, y), 0.0)] + gaps)
             worst_end[(net, y)] = max([worst_end.get((net, y), 0.0)] + ends)
     check("rails", bool(rails), f"{len(rails)} rails with {sum(len(v) for v in stacks.values())} stacks")
+    if args.report:
+        table = [f"{'net':<4} {'y um':>8} {'stacks':>6} {'largest gap um':>15} {'longest end um':>15}"]
+        table += [f"{net:<4} {y:>8.3f} {len(stacks.get((net, y), [])):>6} {worst[(net, y)]:>15.2f} {worst_end[(net, y)]:>15.2f}"
+                  for net, y in sorted(rails, key=lambda key: (key[1], key[0]))]
+        Path(args.report).with_name("rail_stacks.txt").write_text("\n".join(table) + "\n")
     for edge, y_edge in (("south", 0.0), ("north", height)):
         gap = max((value for key, value in worst.items() if abs(key[1] - y_edge) <= 0.01), default=float("inf"))
         check(f"rail_stacks:{edge}", gap <= gap_limit, f"largest gap between stacks on the {edge} edge rail {gap:.2f} um, at most {gap_limit:.2f}")
