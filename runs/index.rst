@@ -98,3 +98,43 @@ die. Records of the runs are the files named in the last column.
      - 0
      - 27,405
      - ``final_signoff.rst``
+   * - pin-access trials on the kit's abstracts, attempts (a), (b), (c)
+     - ``fc1a978``
+     - placement, macro nets routed
+     - 
+     - 
+     - 
+     - 
+     - 2,398 (a), 1,367 (b), 1,205 (c) router violations
+     - 27,405
+     - ``macro_views.rst``
+   * - development runs ``kit_c`` to ``kit_i``
+     - ``fc1a978``
+     - global route
+     - +47.4 to +68.3
+     - 0
+     - 
+     - 57 down to 1
+     - 
+     - 27,405
+     - ``grt_overflow.rst``
+   * - development run ``kit_j``, M5 landing straps
+     - ``fc1a978``
+     - GDS, sign-off routing fails at the turned banks' pins only
+     - +68.0
+     - 0
+     - +10.4
+     - 0
+     - 0 judged DRC, 1,605 router violations at the instruction banks
+     - 27,405
+     - ``grt_overflow.rst``
+   * - closing run, ``make signoff`` from an empty build folder
+     - ``fc1a978``, flow ``9af85ec``
+     - GDS, sign-off command OPEN (routing at the instruction banks' pins)
+     - +79.7
+     - 0
+     - +9.4
+     - 0
+     - 0 judged DRC, 1,610 router violations at the instruction banks
+     - 27,405
+     - ``closure.rst``, ``rc_correlation.rst``, ``stage_margins.rst``
