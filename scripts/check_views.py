@@ -791,8 +791,11 @@ def check_netlist(context):
     args, check, layout = context["args"], context["check"], context["layout"]
     config = tomllib.loads(read_text(args.signoff_config))
     inputs = json.loads(read_text(args.signoff_report)).get("inputs", {})
+    variables = config.get("vars", {})
     for kind, path in (("def", args.def_file), ("gds", args.gds)):
         name = config.get("files", {}).get(kind)
+        for key, value in variables.items():
+            name = name.replace(f"${key}", value) if name else name
         recorded = inputs.get(name)
         actual = sha256(path)
         check(f"netlist:signed_{kind}", recorded == actual,

@@ -17,7 +17,7 @@ MAX_ROUNDS = 5
 STEP = 0.1
 
 # target of every layer's mean error, as a share of the correlation limits. Nearer zero the solution runs
-# to values far from the platform's (M6 resistance at 0.4 times on the floorplan of commit 84a2a82),
+# to values far from the platform's (M6 resistance at 0.4 times on the floorplan of commit 13e7821),
 # because the global routes put much of a net's wire on other layers than the detailed routes do.
 BAND = 0.8
 TOLERANCE = 0.001
