@@ -120,3 +120,46 @@ enables, a register-port reset alone, the turned-macro outline of about 72 x
 edges, the RD, E1 and WB stages and the SRAM stages with a derated
 clock-to-output, the room for hold buffers in the macro channels, and a static
 drop of a few millivolts with M9 straps at 20 um pitch or less.
+
+Mutants that no run catches
+---------------------------
+
+The sign-off command's mutants check changes one bit of the RTL at a time and
+counts a mutant as caught when a run of the testbench fails or hangs. Two
+control mutants of its draw (sign-off command 1.6d, default seed, RTL of
+commit ``fc1a978``) change no port of the block. The testbench judges the
+ports alone, so no run can catch them, and both stay listed as misses in the
+open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mutant
+     - Effect
+     - Equivalence with the RTL
+   * - ``running`` held at 1 in the ``head_valid`` term of thread 0 (``hv_thread``)
+     - None. The queue count of a thread is cleared in every cycle in which the thread is not running and at the edge at which it stops, so a count above zero implies ``running``.
+     - proved from a reset
+   * - chip enable of local-store bank 3 held high (``hv_lsu``)
+     - Bank 3 also reads in cycles that neither the load/store unit nor the DMA port gives it. Both use the read data of a bank only in the cycle after they have accessed it, so the extra reads cost power and change no port.
+     - undecided after 23 minutes
+
+For the thread mutant, ``hv_thread`` was synthesized with the change and with
+every register kept. The equivalence checker proved that netlist equal to the
+changed RTL and to the unchanged RTL, from a reset of four cycles with every
+input free after it and with no unknown value of the RTL relaxed. A control
+change that holds the count term of ``head_valid`` at 1 instead fails the same
+proof and fails all twelve runs of the testbench in the simulator. The
+sign-off command's own proof of this mutant ends within its time limit in some
+runs only.
+
+For the bank mutant, the whole block was compared with bank 3 built as logic
+from the project's simulation model of the macro and the other macros compared
+at their pins. The checker found no relation between the registers of the two
+designs within its budget, which is no proof. A trial check of every macro's
+chip enable against the traffic at the ports, in which no macro may be enabled
+while no thread runs and no DMA request is open, caught this mutant in all
+twelve runs. It has to be bound into the macro models, however, and the
+sign-off command's design check refuses a testbench that reaches inside the
+design, so the check is not kept.
