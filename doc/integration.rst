@@ -1,76 +1,328 @@
 Hauyne-VPU integration notes
 ============================
 
-Hauyne-VPU is delivered as one hard block, ``hauyne_vpu``, a strip of about
-72 x 324 um placed with its north edge against the cluster's interconnect tile
-and its south edge against the cluster's control core. The DMA port faces
-north. The dispatch port, the register port, scan, both clocks and both resets
-face south. Pin positions and layers are given in the floorplan document
-(`Pins <floorplan.rst#pins>`__), and the ports, their protocols and budgets in
-the interface document (`Ports <interface.rst#ports>`__).
+Hauyne-VPU is delivered as one flat hard block, ``hauyne_vpu``, with a frozen
+outline of 351.216 x 78.030 um (27,405 um\ :sup:`2`). The strip is placed
+with its north edge against the cluster's interconnect tile and its south edge
+against the cluster's control core. The DMA port faces north. The dispatch
+port, the register port, scan, both clocks and both resets face south. The
+west and east edges carry no signal pins. Signals are routed on M2 to M7
+inside the block, and the supply grid takes M8 and M9 as well. The abstract
+obstructs M1 to M9 over the whole outline, so the chip routes no wire across
+the block.
 
-Clocks and resets
------------------
+Figures that come from a layout are those of the closing run (commit
+``9af85ec``) and are collected in `Figures of the closing run`_.
+
+Pins
+----
+
+Signal pins stand on the north and south edges only. Within each group the
+ports are taken in name order and spread over the group's range, alternately
+on M5 and M7, starting on M5. An M5 pin is 0.024 x 0.084 um and an M7 pin
+0.032 x 0.070 um, each touching the die edge. The exact positions are those
+of the LEF view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+     - Count
+     - Layers
+   * - DMA request (``dma_req_*``)
+     - north
+     - 100 to 160
+     - 141
+     - M5, M7
+   * - DMA response (``dma_rsp_*``)
+     - north
+     - 160 to 220
+     - 130
+     - M5, M7
+   * - dispatch launch (``disp_launch_*``)
+     - south
+     - 88 to 106.5
+     - 50
+     - M5, M7
+   * - dispatch retire (``disp_retire_*``)
+     - south
+     - 106.5 to 125
+     - 50
+     - M5, M7
+   * - ``cfg_rst_n``, ``cfg_clk``
+     - south
+     - within 3 um west of 170
+     - 2
+     - M5, M7
+   * - register port (``cfg_*``)
+     - south
+     - 170 to 205
+     - 79
+     - M5, M7
+   * - ``rst_n``, ``clk``
+     - south
+     - within 2 um of the middle (175.608)
+     - 2
+     - M5, M7
+   * - scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - south
+     - 208 to 220
+     - 17
+     - M5, M7
+
+The supply pins are described under `Power`_.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Needed from the chip
+     - Functional mode
+     - Scan shift
+     - Relation
    * - ``clk``
-     - 900 MHz in functional mode and 10 ns in scan shift, into the pin at the middle of the south edge
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - core clock
    * - ``cfg_clk``
-     - 100 MHz in functional mode and 10 ns in scan shift, asynchronous to ``clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - asynchronous to ``clk``
+
+The ``clk`` tree is rooted at its pin in the middle of the south edge, and
+``cfg_clk`` drives a small tree for the register-port flops near its pin. No
+timing relation between the two clocks is needed, because the register port
+crosses into the core by a handshake.
+
+The port budgets count from the mean clock arrival at the registers of the
+block. The chip's tree must therefore clock the port registers of the
+neighbours later than the ``clk`` pin by the mean insertion of the block. The sign-off
+measures that mean with a ``BUFx4_ASAP7_75t_R`` driving the pin. The Liberty
+views give each clock pin a ``min_clock_tree_path`` and a
+``max_clock_tree_path``, which are the earliest and latest arrival at any
+clock sink counted from the pin, without the driver and without the 5%
+derate. In the closing run the latest ``clk`` sink is the clock pin of a
+local-store bank (``u_lmem3``), so that figure is an estimate (see
+`Views`_). The mean lies between the two extremes and is not carried by the
+Liberty views, so the chip takes it from the table of figures.
+
+In scan shift both clocks run over the same trees at 10 ns, and every clock
+gate is open.
+
+Resets
+------
+
+Each reset is active low and may be asserted and released at any time. It
+must be held low for at least four cycles of its clock while that clock runs. Each
+reset passes a two-flop synchronizer in its own clock and acts
+synchronously, because no scan flop of the kit has an asynchronous reset. The
+constraints bound only the wire from the pin to its synchronizer. In
+functional mode that is 1 ns for ``rst_n``, and 1 ns after the register
+port's 4.5 ns input budget for ``cfg_rst_n``. Neither reset has a hold check.
+
+Either reset may be used alone, and no order between them is needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Effect when asserted alone
    * - ``rst_n``
-     - active low, asserted and released at any time, held low for at least four ``clk`` cycles while ``clk`` runs
+     - ``clk``, the whole core
+     - The DMA and dispatch ports lower their ready and valid outputs, and every thread becomes idle. Read responses and retire messages not yet taken are lost, and DMA writes already taken may or may not reach their memory. Memory contents are kept. A register-port access that was acknowledged completes, one not yet performed is performed after the reset, and the core registers are then at their reset values.
    * - ``cfg_rst_n``
-     - active low, asserted and released at any time, held low for at least four ``cfg_clk`` cycles while ``cfg_clk`` runs
+     - ``cfg_clk``, the register-port front end, and the core side of its handshake through a second synchronizer into ``clk``
+     - ``cfg_ack`` is held low. An access in progress may or may not be performed, and the master repeats it after the reset. The DMA and dispatch ports and the rest of the core are not affected.
 
-The port budgets count from the mean clock arrival at the block's registers.
-The block's Liberty view includes its clock insertion in its arcs, so the
-chip's tree must reach the block's ``clk`` pin earlier than the neighbours'
-port registers by about that insertion (see the floorplan document,
-`Clocks <floorplan.rst#clocks>`__). No timing relation between ``cfg_clk`` and
-``clk`` is needed, because the register port crosses into the core by a
-handshake.
+``rst_n`` never resets the core side of the register-port handshake, so an
+acknowledge once raised stays up until the request falls. After a reset ends,
+``dma_req_ready`` and ``disp_launch_ready`` rise within four ``clk`` cycles of
+the synchronized release. Scan is not affected by either reset. The effect at
+every port is given in the interface document (*Hauyne-VPU interface*,
+section Resets).
 
-Each reset passes a two-flop synchronizer inside the block and acts
-synchronously, so only the wire from the pin to its synchronizer is timed.
-Either reset may be used alone, and no order between them is needed. What
-each reset does at every port is given in the interface document
-(`Resets <interface.rst#resets>`__).
+Ports and budgets
+-----------------
 
-Ports
------
+The budgets of the dispatch, DMA and register ports are those of the table
+in the interface document (*Hauyne-VPU interface*, section Electrical
+budgets). That table is the source. The constraints restate it, and the view
+check reads the table and holds both SDC views to it. Every input is assumed
+to be driven by a ``BUFx4_ASAP7_75t_R``, the clock pins included, and every
+output to drive 4 fF, in both modes. A weaker driver or a larger load takes
+its extra delay out of the budget.
 
-The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 4 fF on each
-output, as the interface document states. A weaker driver or a larger load
-takes its extra delay out of the budget. Every output leaves a flop through
-one buffer. Every input enters one buffer and a flop at its pin, except
-``dma_rsp_ready`` and ``disp_retire_ready``, which drive the load enables of
-their channels' output registers (129 and 49 flops) in the cycle in which they
-arrive. Their budgets are those of the other inputs of their port.
+The constraints add the ports that the table gives for one mode only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay (max)
+     - Output delay (max)
+     - Hold (min)
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - functional
+     - 555.5 ps of ``clk``
+     - 555.5 ps of ``clk``
+     - 0
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - functional
+     - 5 ns of ``cfg_clk``
+     - 5 ns of ``cfg_clk``
+     - 0
+   * - dispatch, DMA and register ports
+     - scan shift
+     - 5 ns of their clock
+     - 5 ns of their clock
+     - 0
+
+The constraints hold ``scan_en`` constant in each mode, low in functional
+mode and high in shift, so no path from it is timed. Its changes between
+shift and capture are left to the chip's test timing.
+
+Every output leaves a flop through one buffer. Every input enters one buffer
+and a flop at its pin, except ``dma_rsp_ready`` and ``disp_retire_ready``,
+which drive the load enables of their channels' output registers (129 and 49
+flops) in the cycle in which they arrive. No timed port path starts or ends
+at an SRAM.
+
+The Liberty views measure each port's setup, hold and clock-to-output from
+the clock pin, so they include the block's insertion. Their setup and hold
+arcs already contain the block's 5% on-chip variation, while their delay arcs
+and clock-tree paths are written without it. The chip's timing must therefore
+derate the block's delay arcs by at least the block's 5% (early 0.95, late
+1.05), as a cell-delay derate does, and must not derate the block's setup and
+hold checks again.
 
 Scan
 ----
 
-The modes are functional (``scan_en`` low) and scan shift (``scan_en`` high).
-In shift both clocks run at 10 ns, every clock gate is open, and the SRAM chip
-enables are held low, so the memories keep their contents through shift.
-Capture is timed as functional mode with ``scan_en`` low. There are eight
-chains. ``scan_in[6:0]`` and ``scan_out[6:0]`` belong to the seven chains on
-``clk``, and ``scan_in[7]`` and ``scan_out[7]`` to the chain on ``cfg_clk``.
+The modes are functional (``scan_en`` low) and scan shift (``scan_en``
+high). In shift, every clock gate is open and the SRAM chip enables are held
+low, so the memories keep their contents through shift. Capture is timed as
+functional mode with ``scan_en`` low.
 
-The kit's scan flop (``SDFHx1``) has only an inverted output, so each flop of
-a chain inverts. The length of each chain, and so whether the chain inverts
-from input to output, is fixed when the chains are stitched after the first
-global placement and is reported with the hand-off netlist.
+There are eight chains. Chain *i* runs from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 6 are on ``clk`` and chain 7 is on ``cfg_clk``,
+so no chain changes clock. The kit's scan flop (``SDFHx1``) has only an
+inverted output, so every flop of a chain inverts, and a chain of odd length
+inverts from input to output. The chains are stitched by location after the
+first global placement, so their lengths belong to a layout. They are listed
+with the hand-off netlist in the chain file of the run.
+
+.. list-table:: Scan chains of the closing run
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0
+     - ``clk``
+     - 1,440
+     - equal to the input
+   * - 1 to 6
+     - ``clk``
+     - 1,439 each
+     - inverted
+   * - 7
+     - ``cfg_clk``
+     - 81
+     - inverted
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+M9 straps of the grid, which run over the whole height of the block. The
+chip's grid must join every M9 strap of both nets. The M1, M2, M5 and M8
+layers of the grid end at the die edges too, where the abstract shows their
+ends as pin shapes, but the block's sign-off takes only the M9 straps as its
+supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch of each net
+     - Where it meets the edges
+   * - M9, vertical
+     - 1.6 um
+     - 6.624 um, first ``VSS`` strap at x = 4.32 um (centre), ``VDD`` half a pitch east
+     - full height, north and south edges (the supply pins)
+   * - M8, horizontal
+     - 1.6 um
+     - 10.8 um, first ``VSS`` strap at y = 2.7 um (centre), ``VDD`` half a pitch north
+     - west and east edges
+   * - M5, vertical landing straps under every second pair of M9 straps
+     - 0.504 um
+     - 13.248 um, ``VDD`` 3.312 um east of ``VSS``
+     - north edge from 87 to 283 um, south edge from 87 to 350 um
+   * - M5, vertical straps over each local-store bank
+     - 0.504 um
+     - 6.624 um, ``VDD`` 3.312 um east of ``VSS``
+     - none
+   * - M1 and M2 rails
+     - 0.018 um
+     - 0.54 um
+     - west and east edges between the macros, and the edge rails along the north (``VDD``) and south (``VSS``) edges
+
+The grid has no straps on M6 and M7, which carry only the pads of the stacks
+from M5 to M8.
+
+The static drop limit is 3% per rail, the specification's. The block's
+sign-off measures the drop of its own grid from ideal supplies at its M9 pins,
+at the typical corner (0.70 V, so 21 mV) with the power of the filter-chain
+workload. In the closing run the block's own drop is 1.244% (8.71 mV) on
+``VSS``, the worse rail, which is about two fifths of the limit. The figure
+rests on the estimated power of the SRAM macros. The chip's drop from its
+supply to the block's M9 pins adds to the block's own, so where the chip holds
+the whole path from its supply to a cell to the same 3%, its grid may drop the
+remainder, 1.756% (12.3 mV), to the block's pins.
+
+Supply metal past the outline
+-----------------------------
+
+The edge rails lie on the north and south edges, ``VDD`` on the north edge
+and ``VSS`` on the south edge, each with half its width outside the die. The
+stacks that rise from them to the M5 landing straps are centred on the edge,
+and the landing straps run on over their pads. The block's supply metal
+therefore reaches past the north and south edges as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Reach past the north and south edges
+   * - M1, M2 (edge rails)
+     - 9 nm
+   * - M3 (stack pads)
+     - 17 nm
+   * - M4 (stack pads)
+     - 12 nm
+   * - M5 (stack pads and landing straps)
+     - 23 nm
+
+The abstract's obstructions cover the same extent, 23 nm past each of the two
+edges. The chip must keep its own metal on M1 to M5 away from the block's
+north and south edges by the reach of that layer plus the layer's minimum
+spacing, or abut those edges with rails of the same net (``VDD`` along the
+north edge, ``VSS`` along the south edge). The west and east edges carry no
+supply metal outside the die.
 
 Views
 -----
 
-``make views`` is the target that will build the views below into
-``build/views/``. It is not written yet.
+``make views`` writes the hand-off views from the final layout into
+``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -78,35 +330,191 @@ Views
    * - View
      - Content
    * - GDS
-     - the full layout with the macros merged
+     - the layout with the standard cells merged and the SRAM cells left empty
    * - LEF
-     - the abstract: outline, signal pins on M5 and M7, supply pins on M9, obstructions on M1 to M8
+     - the abstract: outline, signal pins on M5 and M7, supply pins, obstructions over the whole outline on M1 to M9
    * - Liberty
-     - one view for each corner: slow (SS, 0.63 V, 100 C), typical and fast
+     - one timing model for each corner: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)
    * - netlist
-     - the final Verilog netlist with scan
+     - the final Verilog netlist with scan, without tap, fill and decap cells
    * - SPEF
-     - the extracted parasitics, one extraction for every corner, since the kit has one set of extraction rules
+     - the router's extraction, one for every corner, since the kit has one set of extraction rules
    * - SDC
-     - one for each mode, ``func`` and ``shift``, as used at sign-off
+     - one for each mode, ``func`` and ``shift``, written from the constraints that sign-off reads
 
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow
-clock-to-output and hides hold misses at the chip. The SDC used to write the
-views has no driving cell on the clock ports, which would otherwise add its
-delay (about 25 ps) to every arc. Arcs that pass through an SRAM rest on the
-macros' typical-only model and are estimates.
+clock-to-output and hides hold misses at the chip. The constraints used to
+write the Liberty views have no driving cells, which would otherwise add
+their delay to every arc. The Liberty views model the functional mode only.
+Scan shift at the chip is timed with the netlist, the SPEF and the ``shift``
+SDC.
 
-Power
------
+The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``. The
+layout and the sign-off read the kit's abstracts of them unchanged. The kit
+gives no layout for these memories, so their cells in the GDS are empty and
+the chip must fill them with the layout of the real memories, whose abstracts
+must match the kit's. Their Liberty models are
+typical only and are used at every corner with a 10% derate, so every figure
+that rests on them is an estimate.
 
-The supply pins are the block's M9 straps of ``VDD`` and ``VSS``, and the
-chip's grid must join every strap. Their width and pitch, and the block's
-estimated power, are given in the floorplan document
-(`Power grid <floorplan.rst#power-grid>`__).
+View check
+----------
 
-The block's static drop limit of 3% per rail is its own drop, measured from
-its M9 pins at the workload's activity by the block's sign-off run
-(``ir_drop_pct``). The block is one flat level, so no share of that limit
-goes to an inner level. The drop of the chip's grid from its supply to the
-block's M9 pins adds to the block's own and belongs to the chip's budget.
+``make check-views`` reads the views as the chip will, and writes its
+results to ``reports/views_check.txt`` of the run. The timing sessions run in
+the router on the netlist and SPEF views. A check that cannot run, or a file
+that is missing, fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Checked against
+     - Rule
+   * - LEF
+     - the final DEF
+     - name and class, size, every pin's name, direction, use, layer and shapes, obstructions on every layer the DEF wires and no further than its shapes reach
+   * - Liberty
+     - the interface document's budgets
+     - setup and hold of every port at the slow and fast corners, with the neighbour's register at the block's mean arrival, the driver at its whole load for setup and none for hold, and 4 fF on outputs, where no slack may fall below zero
+   * - Liberty
+     - the netlist and SPEF views in the router
+     - every port's slack from the Liberty under the Liberty's own constraints, at most 20 ps below and 2 ps above the netlist's, because the model holds no common path pessimism removal and interpolates over a coarse load grid
+   * - Liberty
+     - the run's clock report
+     - the latest sink at the slow corner and the earliest at the fast corner, between the Liberty's figure from the pin and that figure with the driver at its whole load
+   * - Liberty
+     - the design
+     - pins and directions as in the DEF, and every timed port with its arcs
+   * - SDC
+     - the sign-off report
+     - worst setup and hold slack of each mode at the slow corner within 20 ps of sign-off, since the SPEF view is the router's extraction while the sign-off extracts the layout again and times it in another timer, and both views holding the interface document's budgets
+   * - SPEF
+     - the netlist view
+     - no loaded net without parasitics
+   * - netlist
+     - the sign-off run
+     - the DEF and GDS are those that the sign-off report read, the netlist equals the one that sign-off wrote from the DEF after ordering, and its cells and nets are those of the DEF
+   * - GDS
+     - the final DEF
+     - one top cell of the design's name, spanning the die, every pin labelled on a pin shape of its layer inside its DEF shape, and each SRAM cell once for each placement
+
+These are not checked by the view check:
+
+- The typical Liberty view is checked for its pins and arcs, not against the
+  budgets.
+- ``rst_n`` and ``cfg_rst_n`` have no budget row, so their arcs are not
+  judged. ``scan_en`` has no arcs in the functional views.
+- The GDS is not compared shape for shape with the DEF. The sign-off's trace
+  of the GDS does that.
+- The SPEF view is not compared net by net with the sign-off's extraction.
+- The abstract holds no antenna data, and the Liberty views hold no power
+  data, so neither is checked.
+
+Figures of the closing run
+--------------------------
+
+The run was made on commit ``9af85ec``. The clock figures are from the
+sign-off report with the driver on the clock pin, and from the Liberty views
+from the pin without driver or derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` mean arrival at the registers (sign-off)
+     - 184 ps
+     - 136 ps
+     - 109 ps
+   * - ``clk`` clock-tree path in the Liberty views, earliest sink
+     - 149 ps
+     - 113 ps
+     - 91 ps
+   * - ``clk`` clock-tree path in the Liberty views, latest sink (an SRAM clock pin, estimate)
+     - 202 ps
+     - 156 ps
+     - 131 ps
+   * - ``cfg_clk`` mean arrival at the registers (sign-off)
+     - 66 ps
+     - 48 ps
+     - 39 ps
+   * - ``cfg_clk`` clock-tree path in the Liberty views, earliest and latest
+     - 52 and 56 ps
+     - 39 and 43 ps
+     - 32 and 35 ps
+   * - worst setup slack, functional mode
+     - +79.7 ps
+     - +256.0 ps
+     - +313.8 ps
+   * - worst hold slack, functional mode
+     - +28.4 ps
+     - +18.6 ps
+     - +9.4 ps
+   * - static IR drop, worst rail
+     -
+     - 1.244% (8.71 mV) on ``VSS``, 0.706% (4.94 mV) on ``VDD``
+     -
+   * - power on the filter-chain workload
+     -
+     - 57.2 mW
+     -
+
+The ``clk`` skew at the slow corner was 21.7 ps, and at every corner the
+registers on port paths stood within 6.8 ps of the mean arrival.
+
+.. list-table:: View check of the closing run
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - LEF against the DEF
+     - pass, 473 pins and 1,457 pin shapes
+   * - least port slack from the Liberty views against the budgets, setup
+     - +106.6 ps at ``dma_rsp_ready`` (slow)
+   * - least port slack from the Liberty views against the budgets, hold
+     - +0.6 ps at ``scan_in[4]`` at the shift budget (slow and fast), +8.9 ps at ``cfg_addr[6]`` (fast)
+   * - Liberty against the netlist
+     - pass, from 11.7 ps below to 0.1 ps above (slow)
+   * - SDC views, worst setup slack against sign-off
+     - ``func`` +60.3 against +79.7 ps, ``shift`` +725.7 against +728.9 ps
+   * - netlist against sign-off and the DEF
+     - pass, 61,574 instances and 63,755 nets
+   * - GDS outline
+     - fail, supply shapes reach up to 23 nm past the north and south edges (see `Supply metal past the outline`_)
+   * - GDS labels and SRAM cells
+     - pass, 473 labels, six empty SRAM cells
+
+Open items
+----------
+
+The sign-off verdict of the closing run is open, so the block is not signed
+off. These items are open:
+
+- Routing at the turned instruction banks. The 534 signal pins of the two
+  turned 256x128 instruction banks have no legal access point with the kit's
+  abstracts, whose M4 obstruction reaches the pin edge. The sign-off reads
+  1,610 router violations, every one at those pins, and every other net
+  routes clean. The item closes only with an issued view of the 256x128 macro
+  that keeps the M4 region at its pin edge free, a taller strip or another
+  instruction memory (*Hauyne-VPU floorplan*, section Macros).
+- Starting utilization. It is 51.69%, 0.31 points under the 52% target where
+  one snapping step of the outline allows 0.18. The outline was frozen with
+  the taps counted at one every 25 um in every row, while the tap step
+  staggers them at 50 um. The frozen outline is kept.
+- Macro views. The block is laid out and judged on the kit's fakeram
+  abstracts unchanged, with empty SRAM cells in the GDS and typical-only SRAM
+  models (see `Views`_).
+- Two control mutants change no port, so no bench run catches them.
+  ``running`` stuck at 1 in ``head_valid`` of the thread context is proved
+  equal to the RTL from a reset. ``lm_ce[3]`` stuck at 1 in the load/store
+  unit only adds reads of bank 3 that no unit uses, and its equivalence run is
+  undecided. The mutant bars are met, with 19 of 20 control mutants caught
+  (*Hauyne-VPU design review*, section Mutants that no run catches).
+- Supply metal past the outline. The view check fails on the GDS outline
+  because supply shapes reach up to 23 nm past the north and south edges. The
+  chip must keep its metal clear of them or abut same-net rails (see `Supply
+  metal past the outline`_).
