@@ -10,10 +10,12 @@ banks, which have no legal access point with the kit's macro abstracts.
 Commit
 ------
 
-The release is the commit named in the README's status section. Its RTL is
-the frozen RTL of commit ``fc1a978``, and its layout is that of the closing
-run on commit ``9af85ec``, which the later commits change only in documents,
-records and the view check (``runs/closure.rst``).
+The release is commit ``2766bf9``. Its RTL is the frozen RTL of commit
+``fc1a978``, and its layout is that of the closing run on commit
+``9af85ec``, which the later commits change only in documents, records, the
+view check and a comment of the generated layer RC (``runs/closure.rst``).
+The clean-checkout rebuild below shows that the release commit builds the
+same layout.
 
 Sign-off
 --------
@@ -29,11 +31,26 @@ Sign-off
      - SIGNOFF OPEN: 27 checks pass, routing open
    * - release bars, on the closing run's build
      - ``signoff run signoff/hauyne_vpu.toml --release``
-     - see below
-   * - clean checkout
+     - SIGNOFF FAIL: 28 checks pass, routing fails, because a release
+       allows no open item and the routing at the instruction banks' pins
+       is one
+   * - clean checkout of ``2766bf9``
      - ``.ci/run``, then ``make signoff``, in a fresh clone with an empty
-       build folder and an empty HOME
-     - see below
+       build folder and an empty HOME, eight threads
+     - ``.ci/run`` passes in 10.5 minutes; ``make signoff`` takes 30.4
+       minutes and gives SIGNOFF OPEN, 27 checks pass, routing open
+
+The clean checkout was cloned from the repository into a folder of its own,
+and both commands ran there with ``HOME`` set to a new empty folder::
+
+    git clone REPOSITORY repo && cd repo
+    HOME=EMPTY .ci/run
+    HOME=EMPTY make signoff JOBS=8
+
+Every figure of its sign-off report equals that of the closing run except
+the wall time of the RTL simulation (1.06 s against 1.01 s), and so do the
+project's own checks (the same two fail), the view check and the count of
+cells by origin. The README's figures needed no correction.
 
 Open items
 ----------
