@@ -11,10 +11,10 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# macro power for static drop
+# macro power for static drop, 3 mW per 256x64 macro; each instruction bank is two of them, so the
+# 5 mW of a 256x128 macro is not used
 [power]
 macro_mw.fakeram_256x64 = 3.0
-macro_mw.fakeram_256x128 = 5.0
 
 # core clock, 900 MHz
 [[timing.clock]]
