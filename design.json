@@ -44,7 +44,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/hv_iss.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": ["fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_ops_per_cycle", "claimed": null},

@@ -7,11 +7,6 @@ build = "build"
 
 # the kit's abstracts as installed, which the flow reads too
 [[macro]]
-name = "fakeram_256x128"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
-model = ["tb/models/fakeram_256x128.v"]
-
-[[macro]]
 name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 model = ["tb/models/fakeram_256x64.v"]
