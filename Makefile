@@ -97,7 +97,8 @@ check-floorplan-test:
 	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --config flow/config.mk \
 	  --tech flow/generated/tech.mk --outline tests/cases/floorplan_bad/outline.txt \
 	  --chains tests/cases/floorplan_bad/chains.tsv --limits signoff/$(DESIGN).limits.toml > $(BUILD)/floorplan_bad.txt
-	@for item in utilization macro_orientation macro_pin_edge macro_flush keep_out 'pins:dma_' 'pins:disp_' \
+	@for item in utilization core_inset macro_count macro_orientation macro_pin_edge macro_channel macro_top macro_row \
+	    keep_out 'pins:dma_' 'pins:disp_' \
 	    pins:clk_middle supply_layers scan_swapped scan_chains scan_sync rail_stacks:south rail_stacks:north rail_ends; do \
 	  grep -q "^FAIL  $$item" $(BUILD)/floorplan_bad.txt || { echo "bad floorplan passed $$item"; exit 1; }; done
 	@echo "bad floorplan case fails as it must: $$(grep -E 'passed, [0-9]+ failed' $(BUILD)/floorplan_bad.txt)"
@@ -168,7 +169,11 @@ $(RUN)/6_final.gds: $(RUN)/5_route.odb flow/final_prepare.tcl flow/final_slack.t
 	$(ORFS_CLOSURE) do-gds
 	$(PYTHON) flow/gds_pins.py --gds $@ --def $(RUN)/6_final.def
 
-image: $(RUN)/reports/hauyne_vpu_layout.png
+# pictures: the floorplan with the placed cells (README), and the routed layout
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+image: $(RUN)/reports/hauyne_vpu_floorplan.png $(RUN)/reports/hauyne_vpu_layout.png
+$(RUN)/reports/hauyne_vpu_floorplan.png: $(RUN)/6_final.gds flow/floorplan_image.py
+	$(LAYOUT_PYTHON) flow/floorplan_image.py --def $(RUN)/6_final.def --lef $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) --out $@
 $(RUN)/reports/hauyne_vpu_layout.png: $(RUN)/6_final.gds flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" DEF=$(RUN)/6_final.def IMAGE=$@ WIDTH=900 \
 	  $(OPENROAD_EXE) -exit -no_init flow/layout_image.tcl > $(RUN)/logs/6_image.log 2>&1 || { tail -5 $(RUN)/logs/6_image.log; exit 1; }
@@ -290,6 +295,12 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim SIM_NETLIST=$(BAD)/broken_chain.v scan-shift > $(BAD)/scan_shift.txt
 	@sed -E "s/\(rst_n\)/(1'b1)/g" $(RUN)/6_final.v > $(BAD)/no_reset.v
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim SIM_NETLIST=$(BAD)/no_reset.v reset-xcheck > $(BAD)/reset_xcheck.txt
+	@sed -E '/^ +- u_imem1\.u_ram_high fakeram_256x64 /s/\) FN ;/) W ;/' $(RUN)/3_place.def > $(BAD)/turned_macro.def
+	@! $(PYTHON) scripts/check_floorplan.py --def $(BAD)/turned_macro.def --config flow/config.mk --tech $(TECH)/tech.mk \
+	  --outline $(RUN)/reports/outline.txt --chains $(RUN)/scan_chains.tsv --limits signoff/$(DESIGN).limits.toml \
+	  > $(BAD)/turned_macro.txt
+	@grep -q '^FAIL  macro_orientation:u_imem1.u_ram_high' $(BAD)/turned_macro.txt || { echo "a turned macro passed the floorplan check"; exit 1; }
+	@echo "the floorplan check fails on an instruction-bank macro turned by 90 degrees"
 	@echo "every own script fails on its bad input: stage_margins port_skew slvt_share utilization rc_correlation grt_vs_signoff scan-shift reset-xcheck"
 	@awk '/^  PIN dma_req_valid$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 1; $$4 += 1; moved = 0 } { print }' \
 	  $(VIEWS)/$(DESIGN).lef > $(BAD)/moved_pin.lef

@@ -6,14 +6,19 @@ export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE = constraints/func.sdc
 
 # floorplan, with the outline frozen at RTL freeze: 8,492.8 um2 of cells at their scan-flop area,
-# 5,617.9 um2 of macros and 135.2 um2 of taps at 52%
+# 5,617.9 um2 of macros and 135.2 um2 of taps at 52%. The core is inset by one row on the north and south
+# edges, so that the edge rails and their via stacks stay inside the die.
 export DIE_AREA = 0 0 351.216 78.030
-export CORE_AREA = 0 0 351.216 78.030
+export CORE_INSET_ROWS = 1
 export UTILIZATION = 0.52
 export ASPECT = 4.5
-export CHANNEL_MIN = 20
+
+# macro rows: instruction banks at the west end from west to east, local-store banks at the east end
+export INSTRUCTION_MACROS = u_imem0.u_ram_low u_imem1.u_ram_low u_imem0.u_ram_high u_imem1.u_ram_high
+export LOCAL_STORE_MACROS = u_lmem0.u_ram u_lmem1.u_ram u_lmem2.u_ram u_lmem3.u_ram
+export MACRO_CHANNEL = 8.0
+export ROWS_BELOW_MACROS_MIN = 20
 export MIDDLE_MIN = 100
-export LOCAL_STORE_CHANNEL = 8.0
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl

@@ -4,85 +4,61 @@ set die [$block getDieArea]
 set ::die_width [expr {double([$die xMax]) / $dbu}]
 set ::die_height [expr {double([$die yMax]) / $dbu}]
 
-proc macros_of { master_name } {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] eq $master_name } { lappend found [list [$inst getName] $inst] }
-  }
-  return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
-}
+# core edges
+set core [$block getCoreArea]
+set ::core_top [expr {double([$core yMax]) / $dbu}]
 
-# both rows are turned by 90 degrees so that the pin edge faces the channel. R90 turns it south for the
-# north row and MYR90 north for the south row, with the pins at the same x in both.
-proc place_bank { inst x row } {
+# every macro stands with its top on the core's north edge and its pin edge facing east (MY) or west (R0).
+# The pin edge goes onto the M5 track grid, moved away from the die edge, and the pins must then lie on
+# the M4 tracks, which the core's north edge gives.
+proc place_standing { name x orientation } {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [$inst getMaster]
-  set turned_height [expr {double([$master getWidth]) / $dbu}]
-  if { $row eq "north" } {
-    set y [expr {$::die_height - $turned_height}]
-    set orientation R90
-  } else {
-    set y 0.0
-    set orientation MYR90
-  }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-
-  # snapping does not work for a turned macro, so it is moved away from the die edges until its pins sit
-  # on the M5 tracks across the edge and the M4 tracks along it
   set tech [[ord::get_db] getTech]
-  lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] x_origin x_count x_step
-  lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] y_origin y_count y_step
-  set pin [[$inst findITerm clk] getBBox]
-  set x_offset [expr {($x_origin - ([$pin xMin] + [$pin xMax]) / 2) % $x_step}]
-  set y_offset [expr {($y_origin - ([$pin yMin] + [$pin yMax]) / 2) % $y_step}]
-  if { $x + $turned_height / 2 > $::die_width / 2 } { set x_offset [expr {$x_offset - $x_step}] }
-  if { $row eq "north" } { set y_offset [expr {$y_offset - $y_step}] }
-  set x [expr {$x + double($x_offset) / $dbu}]
-  set y [expr {$y + double($y_offset) / $dbu}]
-  $inst setPlacementStatus PLACED
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
-}
-
-# instruction banks in the west column
-lassign [macros_of fakeram_256x128] imem0 imem1
-place_bank $imem0 0.0 north
-place_bank $imem1 0.0 south
-
-# local-store banks stand in their own orientation in a row against the north edge at the east end, pins
-# west. The load/store logic lies below the row in one piece, and each bank's pins leave through the
-# channel to its west.
-proc place_standing { inst x row } {
-  set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 913 "no macro $name"
+  }
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set y [expr {$row eq "north" ? $::die_height - $height : 0.0}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  set y [expr {$::core_top - $height}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 
-  # pins onto the M4 tracks, and the pin edge onto the M5 track grid
-  set tech [[ord::get_db] getTech]
   lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] x_origin x_count x_step
   lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] y_origin y_count y_step
   set pin [[$inst findITerm clk] getBBox]
-  set x_offset [expr {($x_origin - [$pin xMin]) % $x_step}]
-  set y_offset [expr {($y_origin - ([$pin yMin] + [$pin yMax]) / 2) % $y_step}]
-  if { $row eq "north" } { set y_offset [expr {$y_offset - $y_step}] }
-  set x [expr {$x + double($x_offset) / $dbu - double($x_step) / $dbu}]
-  set y [expr {$y + double($y_offset) / $dbu}]
+  set edge [expr {$orientation eq "MY" ? [$pin xMax] : [$pin xMin]}]
+  set x_offset [expr {($x_origin - $edge) % $x_step}]
+  if { $x + double([[$inst getMaster] getWidth]) / $dbu / 2 > $::die_width / 2 } {
+    set x_offset [expr {$x_offset - $x_step}]
+  }
+  set x [expr {$x + double($x_offset) / $dbu}]
   $inst setPlacementStatus PLACED
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+
+  set pin [[$inst findITerm clk] getBBox]
+  if { (($y_origin - ([$pin yMin] + [$pin yMax]) / 2) % $y_step) != 0 } {
+    utl::error FLW 914 "pins of $name are off the M4 tracks with the macro top on the core edge at [format %.3f $::core_top] um"
+  }
+  return [expr {double([[$inst getBBox] xMax]) / $dbu}]
 }
 
-lassign [macros_of fakeram_256x64] lmem0 lmem1 lmem2 lmem3
-set bank_width [expr {double([[$lmem0 getMaster] getWidth]) / $dbu}]
-set pitch [expr {$bank_width + $::env(LOCAL_STORE_CHANNEL)}]
-set east [expr {$::die_width - $bank_width}]
-place_standing $lmem3 $east north
-place_standing $lmem2 [expr {$east - $pitch}] north
-place_standing $lmem1 [expr {$east - 2 * $pitch}] north
-place_standing $lmem0 [expr {$east - 3 * $pitch}] north
+# instruction banks in a row at the west end, pins east, each pin edge facing a channel or the fetch
+# logic. The high halves carry the control slot that predecode reads, so they stand nearest the thread
+# contexts.
+set x 0.0
+foreach name $::env(INSTRUCTION_MACROS) {
+  set x [expr {[place_standing $name $x MY] + $::env(MACRO_CHANNEL)}]
+}
+
+# local-store banks in a row at the east end, pins west, bank 3 against the east edge
+set x $::die_width
+foreach name [lreverse $::env(LOCAL_STORE_MACROS)] {
+  set inst [$block findInst $name]
+  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  place_standing $name [expr {$x - $width}] R0
+  set x [expr {double([[$inst getBBox] xMin]) / $dbu - $::env(MACRO_CHANNEL)}]
+}
 
 # pins. The rails at the north and south edges rise to the M5 landing straps, which an edge pin on M5 or
 # M7 would cut, so the pins keep clear of every landing strap by its half width and a margin.

@@ -17,16 +17,14 @@ proc area_um2 { master } {
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
-set turned_height 0.0
+set macro_height 0.0
 set row_length 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
     set macro_area [expr {$macro_area + [area_um2 $master]}]
-    set short [expr {double(min([$master getWidth], [$master getHeight])) / $dbu}]
-    set long [expr {double(max([$master getWidth], [$master getHeight])) / $dbu}]
-    set turned_height [expr {max($turned_height, $short)}]
-    set row_length [expr {$row_length + $long / 2}]
+    set macro_height [expr {max($macro_height, double([$master getHeight]) / $dbu)}]
+    set row_length [expr {$row_length + double([$master getWidth]) / $dbu + $::env(MACRO_CHANNEL)}]
     continue
   }
   set scan_name [regsub {^DFFHQN(x\d+)_} [$master getName] {SDFH\1_}]
@@ -49,25 +47,27 @@ for { set pass 0 } { $pass < 3 } { incr pass } {
   set tap_total [expr {$rows * ($width / (2 * $::env(TAP_DISTANCE)) + 2) * $tap_area}]
 }
 
-# rows and a width on both the site and the M5 track grid
+# core rows and a width on both the site and the M5 track grid
 set grid [expr {8 * $site_width}]
 set height [expr {round($height / $row_height) * $row_height}]
 set width [expr {round($width / $grid) * $grid}]
 
-# the macros turned into a north and a south row, with the channel and the middle columns between
-set least_height [expr {2 * $turned_height + $::env(CHANNEL_MIN)}]
+# the macros stand in one row at each end, with rows below them and the middle columns between
+set least_height [expr {$macro_height + $::env(ROWS_BELOW_MACROS_MIN)}]
 set least_width [expr {$row_length + $::env(MIDDLE_MIN)}]
 if { $height < $least_height || $width < $least_width } {
   utl::error FLW 901 "outline [format %.2f $width] x [format %.2f $height] um is below the macro rows and columns ([format %.2f $least_width] x [format %.2f $least_height] um)"
 }
 
-# until RTL freeze the outline follows the measured area, and once DIE_AREA and CORE_AREA are set in
-# flow/config.mk this only reports
-set measured [format "%.3f %.3f %.3f %.3f" 0 0 $width $height]
+# the die adds the inset rows to the core. Until RTL freeze the outline follows the measured area, and
+# once DIE_AREA is set in flow/config.mk this only reports.
+set inset [expr {$::env(CORE_INSET_ROWS) * $row_height}]
+set measured [format "%.3f %.3f %.3f %.3f" 0 0 $width [expr {$height + 2 * $inset}]]
 if { ![env_var_exists_and_non_empty DIE_AREA] } {
   set ::env(DIE_AREA) $measured
-  set ::env(CORE_AREA) $measured
 }
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $die_x0 [expr {$die_y0 + $inset}] $die_x1 [expr {$die_y1 - $inset}]]
 
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report "cells_um2 [format %.1f $cell_area]"

@@ -26,26 +26,15 @@ add_pdn_connect -grid core -layers {M2 M5} -max_columns $::env(PDN_RAIL_VIA_COLU
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_V6) -max_rows $::env(PDN_STACK_VIA_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(PDN_CUT_PITCH_V8)
 
-# macro grids. The turned instruction banks' M4 stripes run north to south under the M8 straps. The
-# standing local-store banks' stripes run east to west under M5 straps of their own at every second M9
-# pitch, since one landing strap pair a bank would feed a 16.7 um bank from one side.
-# a halo of 0.1 um keeps the macro grids' stacks off the stripes at the macro's outline.
-set turned_cells {}
-set standing_cells {}
-foreach inst [find_macros] {
-  if { [$inst getOrient] in {R0 MY MX R180} } {
-    lappend standing_cells [[$inst getMaster] getName]
-  } else {
-    lappend turned_cells [[$inst getMaster] getName]
-  }
-}
-define_pdn_grid -macro -name sram_turned -cells [lsort -unique $turned_cells] -voltage_domains CORE -halo $::env(PDN_SRAM_HALO)
-add_pdn_connect -grid sram_turned -layers {M4 M8} -cut_pitch $::env(PDN_CUT_PITCH_V6) -max_rows $::env(PDN_STACK_VIA_ROWS)
-define_pdn_grid -macro -name sram_standing -cells [lsort -unique $standing_cells] -voltage_domains CORE -halo $::env(PDN_SRAM_HALO)
-add_pdn_stripe -grid sram_standing -layer M5 -width $::env(PDN_LANDING_WIDTH) -pitch $::env(PDN_M9_PITCH) \
+# macro grid. The banks' M4 stripes run east to west under M5 straps of their own at every second M9
+# pitch, since one landing strap pair a bank would feed a 16.7 um bank from one side. A halo of 0.1 um
+# keeps the macro grid's stacks off the stripes at the macro's outline.
+set macro_cells [lsort -unique [lmap inst [find_macros] { [$inst getMaster] getName }]]
+define_pdn_grid -macro -name sram -cells $macro_cells -voltage_domains CORE -halo $::env(PDN_SRAM_HALO)
+add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_LANDING_WIDTH) -pitch $::env(PDN_M9_PITCH) \
   -offset $::env(PDN_SRAM_STRAP_OFFSET)
-add_pdn_connect -grid sram_standing -layers {M4 M5}
-add_pdn_connect -grid sram_standing -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_V6) -max_rows $::env(PDN_STACK_VIA_ROWS)
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $::env(PDN_CUT_PITCH_V6) -max_rows $::env(PDN_STACK_VIA_ROWS)
 
 # the rows beside the macros end up to a strap pitch past their last landing strap, so extra landing straps
 # feed those ends. The flow calls pdngen again after this script, so the finished grid is then kept as it is.

@@ -30,8 +30,6 @@ foreach net [$block getNets] {
 }
 utl::info FLW 941 "[dict size $macro_nets] macro nets kept, $removed others taken away"
 
-if { [info exists ::env(PIN_ESCAPE_LENGTH)] } { source [file dirname [info script]]/pin_escape.tcl }
-
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -congestion_report_file $reports/pin_access_congestion.rpt

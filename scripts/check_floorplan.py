@@ -72,9 +72,11 @@ def read_def(path):
         name = re.search(r"-\s+(\S+)", item)
         if name:
             nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
+    rows = [(int(y) / scale, int(count) * int(step) / scale + int(x) / scale, int(x) / scale) for x, y, count, step in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
     special_layers = set(re.findall(r"\+ (?:ROUTED|FIXED|SHAPE \w+)?\s*(M\d+|Pad)\b", section("SPECIALNETS")))
     special_layers |= set(re.findall(r"NEW (M\d+)", section("SPECIALNETS")))
-    return die, components, pins, nets, special_layers
+    return die, components, pins, nets, special_layers, rows
 
 
 def read_rails(path):
@@ -148,10 +150,20 @@ def main():
     config = make_settings(args.config, flow_home)
     tech = make_settings(args.tech, flow_home)
     limits = tomllib.loads(Path(args.limits).read_text())
-    die, components, pins, nets, special_layers = read_def(args.def_file)
+    die, components, pins, nets, special_layers, rows = read_def(args.def_file)
     macros = lef_macros(tech["TECH_CELL_LEFS"].split() + tech["TECH_MACRO_LEFS"].split())
     width, height = die[2] - die[0], die[3] - die[1]
     results = []
+
+    # core from the rows, inset from the die on the north and south edges
+    row_height = 0.27
+    if rows:
+        heights = sorted({y for y, _, _ in rows})
+        row_height = heights[1] - heights[0] if len(heights) > 1 else row_height
+        core = (min(x for _, _, x in rows), heights[0], max(end for _, end, _ in rows), heights[-1] + row_height)
+    else:
+        core = tuple(die)
+    core_height = core[3] - core[1]
 
     def check(item, passed, detail):
         results.append((item, passed, detail))
@@ -160,9 +172,13 @@ def main():
     outline = dict(line.split(None, 1) for line in Path(args.outline).read_text().splitlines() if line.strip())
     target = float(config["UTILIZATION"])
     aspect = float(config["ASPECT"])
-    measured = (float(outline["cells_um2"]) + float(outline["macros_um2"]) + float(outline["taps_um2"])) / (width * height)
+    core_area = (core[2] - core[0]) * core_height
+    measured = (float(outline["cells_um2"]) + float(outline["macros_um2"]) + float(outline["taps_um2"])) / core_area
     check("utilization", abs(measured - target) <= 0.01,
           f"synthesized cells with scan flops, taps and macros fill {measured:.1%} of the core, target {target:.0%}")
+    inset = round(float(config["CORE_INSET_ROWS"]) * row_height, 3)
+    check("core_inset", rows and abs(core[1] - die[1] - inset) <= 1e-3 and abs(die[3] - core[3] - inset) <= 1e-3,
+          f"core {core[1]:.3f} to {core[3]:.3f} um in a die of {die[1]:.3f} to {die[3]:.3f} um, inset {inset} um expected")
     check("aspect", abs(width / height - aspect) / aspect <= 0.02, f"{width:.2f} x {height:.2f} um, 1:{width / height:.2f}, target 1:{aspect}")
     unknown = sorted({master for master, *_ in components.values() if master not in macros})
     check("masters", not unknown, f"no LEF for {', '.join(unknown[:5])}" if unknown else "every master has a LEF view")
@@ -170,44 +186,60 @@ def main():
     unplaced = [name for name, item in cells.items() if item[1] is None]
     check("placed", not unplaced, f"{len(unplaced)} instances unplaced" if unplaced else f"{len(cells)} instances placed")
     placed_area = sum(macros[item[0]]["size"][0] * macros[item[0]]["size"][1] for item in cells.values())
-    check("placed_utilization", placed_area / (width * height) <= target + float(config["PLACED_UTILIZATION_GROWTH"]),
-          f"{placed_area / (width * height):.1%} after placement and repair, at most {target + float(config['PLACED_UTILIZATION_GROWTH']):.0%}")
+    check("placed_utilization", placed_area / core_area <= target + float(config["PLACED_UTILIZATION_GROWTH"]),
+          f"{placed_area / core_area:.1%} after placement and repair, at most {target + float(config['PLACED_UTILIZATION_GROWTH']):.0%}")
 
-    # macros: count, orientation, pin edge towards the channel, flush with the die edge
-    blocks = {name: item for name, item in cells.items() if name.endswith("u_ram") or item[0].startswith("fakeram")}
-    check("macro_count", len(blocks) == 6, f"{len(blocks)} macros")
+    # macros: count, rows, orientation, pin edge towards a channel or the logic, tops on the core's north edge
+    blocks = {name.replace("\\", ""): item for name, item in cells.items() if item[0].startswith("fakeram")}
+    rows_of = {"instruction": config["INSTRUCTION_MACROS"].split(), "local_store": config["LOCAL_STORE_MACROS"].split()}
+    expected = [name for names in rows_of.values() for name in names]
+    check("macro_count", sorted(blocks) == sorted(expected),
+          f"{len(blocks)} macros, {len(expected)} expected" + (f", unexpected {sorted(set(blocks) - set(expected))[:3]}" if set(blocks) - set(expected) else ""))
+    channel = float(config["MACRO_CHANNEL"])
     boxes = {}
     for name, (master, x, y, orient, status) in sorted(blocks.items()):
-        if x is None:
-            continue
-        size = macros[master]["size"]
-        box = placed_box(size, x, y, orient)
-        boxes[name] = box
-        north = box[3] > height / 2 + 1e-6 and box[1] > height / 2 - size[0]
-        turned = ORIENTATIONS.get(orient) in ("R90", "MXR90", "R270", "MYR90")
-        should_turn = size[1] > height
-        check(f"macro_orientation:{name}", turned == should_turn,
-              f"{ORIENTATIONS.get(orient, orient)}, {'turned' if should_turn else 'own orientation'} expected")
-        pin_x, pin_y = transform(macros[master]["pins"]["clk"][:2], size, (x, y), orient)
-        if turned:
-            facing = abs(pin_y - box[1]) <= TOLERANCE if north else abs(pin_y - box[3]) <= TOLERANCE
-            expected = "bottom" if north else "top"
-        else:
-            facing = abs(pin_x - box[0]) <= TOLERANCE
-            expected = "west"
-        check(f"macro_pin_edge:{name}", facing, f"pins at ({pin_x:.3f}, {pin_y:.3f}), {expected} edge expected" if not facing else "pins face the logic")
-        flush_y = abs(box[3] - height) <= TOLERANCE if north else abs(box[1]) <= TOLERANCE
-        beside = [placed_box(macros[other[0]]["size"], *other[1:4]) for other in blocks.values()
-                  if other[1] is not None and other[0] == master]
-        channel = 0.0 if turned else float(config["LOCAL_STORE_CHANNEL"])
-        flush_x = min(abs(box[0]), abs(width - box[2])) <= TOLERANCE or any(
-            abs(other[0] - box[2] - channel) <= TOLERANCE + 0.1 for other in beside)
-        check(f"macro_flush:{name}", flush_x and flush_y and box[0] >= -1e-6 and box[2] <= width + 1e-6,
-              f"box {tuple(round(value, 3) for value in box)}")
-        west = master == "fakeram_256x128"
-        column = box[2] <= width / 2 if west else box[0] >= width / 2
-        check(f"macro_column:{name}", column, f"{'west' if west else 'east'} column expected")
-        check(f"macro_fixed:{name}", status in ("FIXED", "FIRM"), status)
+        if x is not None:
+            boxes[name] = placed_box(macros[master]["size"], x, y, orient)
+    for row, names in rows_of.items():
+        own = "MY" if row == "instruction" else "R0"
+        pin_side = "east" if row == "instruction" else "west"
+        # from the die edge towards the middle, so that each macro's pins face the next one
+        placed = [name for name in (names if row == "instruction" else reversed(names)) if name in boxes]
+        for index, name in enumerate(placed):
+            master, x, y, orient, status = blocks[name]
+            box = boxes[name]
+            size = macros[master]["size"]
+            check(f"macro_orientation:{name}", ORIENTATIONS.get(orient) == own,
+                  f"{ORIENTATIONS.get(orient, orient)}, {own} expected (standing, pins {pin_side})")
+            pin_x, pin_y = transform(macros[master]["pins"]["clk"][:2], size, (x, y), orient)
+            edge_x = box[2] if pin_side == "east" else box[0]
+            facing = abs(pin_x - edge_x) <= TOLERANCE and box[1] - TOLERANCE <= pin_y <= box[3] + TOLERANCE
+            check(f"macro_pin_edge:{name}", facing,
+                  f"pins at ({pin_x:.3f}, {pin_y:.3f}), {pin_side} edge at x {edge_x:.3f} expected" if not facing else f"pins face {pin_side}")
+
+            # the pin edge faces the next macro of the row across a channel, or the logic, never the die edge
+            step = 1 if pin_side == "east" else -1
+            neighbour = index + 1 < len(placed) and placed[index + 1]
+            if neighbour:
+                other = boxes[neighbour]
+                gap = other[0] - box[2] if pin_side == "east" else box[0] - other[2]
+                ok = abs(gap - channel) <= TOLERANCE + 0.1
+                detail = f"{gap:.3f} um channel to {neighbour}, {channel} expected"
+            else:
+                room = (width - box[2]) if pin_side == "east" else box[0]
+                ok = room >= 4 * channel and not any(
+                    overlaps((box[2], box[1], box[2] + 2 * channel, box[3]) if pin_side == "east" else (box[0] - 2 * channel, box[1], box[0], box[3]), other)
+                    for other_name, other in boxes.items() if other_name != name)
+                detail = f"pins face the logic, {room:.1f} um to the die edge"
+            check(f"macro_channel:{name}", ok, detail)
+            check(f"macro_top:{name}", abs(box[3] - core[3]) <= TOLERANCE and box[1] >= core[1] - 1e-6,
+                  f"top at {box[3]:.3f} um, core's north edge at {core[3]:.3f} um")
+            end = box[0] if row == "instruction" else width - box[2]
+            in_row = (box[2] <= width / 2 if row == "instruction" else box[0] >= width / 2) and (
+                index > 0 or end <= 0.25)
+            check(f"macro_row:{name}", in_row and box[0] >= -1e-6 and box[2] <= width + 1e-6,
+                  f"box {tuple(round(value, 3) for value in box)}, {'west' if row == 'instruction' else 'east'} end expected")
+            check(f"macro_fixed:{name}", status in ("FIXED", "FIRM"), status)
     for first in boxes:
         for second in boxes:
             if first < second and overlaps(boxes[first], boxes[second]):
@@ -217,7 +249,7 @@ def main():
     halo_x, halo_y = float(config["MACRO_ROWS_HALO_X"]), float(config["MACRO_ROWS_HALO_Y"])
     intruders = 0
     for name, (master, x, y, orient, status) in cells.items():
-        if name in blocks or x is None:
+        if master.startswith("fakeram") or x is None:
             continue
         box = placed_box(macros[master]["size"], x, y, orient)
         for block in boxes.values():
@@ -269,7 +301,7 @@ def main():
         table += [f"{net:<4} {y:>8.3f} {len(stacks.get((net, y), [])):>6} {worst[(net, y)]:>15.2f} {worst_end[(net, y)]:>15.2f}"
                   for net, y in sorted(rails, key=lambda key: (key[1], key[0]))]
         Path(args.report).with_name("rail_stacks.txt").write_text("\n".join(table) + "\n")
-    for edge, y_edge in (("south", 0.0), ("north", height)):
+    for edge, y_edge in (("south", core[1]), ("north", core[3])):
         gap = max((value for key, value in worst.items() if abs(key[1] - y_edge) <= 0.01), default=float("inf"))
         check(f"rail_stacks:{edge}", gap <= gap_limit, f"largest gap between stacks on the {edge} edge rail {gap:.2f} um, at most {gap_limit:.2f}")
     if worst:

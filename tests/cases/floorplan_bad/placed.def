@@ -4,13 +4,16 @@ BUSBITCHARS "[]" ;
 DESIGN hauyne_vpu ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 324000 72090 ) ;
-COMPONENTS 11 ;
-    - u_imem0.u_ram fakeram_256x128 + FIXED ( 24 55370 ) W ;
-    - u_imem1.u_ram fakeram_256x128 + FIXED ( 0 0 ) N ;
-    - u_lmem0.u_ram fakeram_256x64 + FIXED ( 240000 50000 ) W ;
-    - u_lmem1.u_ram fakeram_256x64 + FIXED ( 281976 55370 ) W ;
-    - u_lmem2.u_ram fakeram_256x64 + FIXED ( 239976 0 ) FN ;
-    - u_lmem3.u_ram fakeram_256x64 + FIXED ( 281976 0 ) FE ;
+ROW ROW_0 asap7sc7p5t 0 0 N DO 6000 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 0 270 FS DO 6000 BY 1 STEP 54 0 ;
+COMPONENTS 12 ;
+    - u_imem0.u_ram_low fakeram_256x64 + FIXED ( 0 30090 ) W ;
+    - u_imem1.u_ram_low fakeram_256x64 + FIXED ( 42000 30090 ) FN ;
+    - u_imem0.u_ram_high fakeram_256x64 + FIXED ( 70000 20000 ) FN ;
+    - u_imem1.u_ram_high fakeram_256x64 + FIXED ( 94720 30090 ) N ;
+    - u_lmem0.u_ram fakeram_256x64 + FIXED ( 0 0 ) N ;
+    - u_lmem1.u_ram fakeram_256x64 + FIXED ( 270000 30090 ) N ;
+    - u_lmem3.u_ram fakeram_256x64 + FIXED ( 307280 30090 ) FN ;
     - u_sync_req.stage1 SDFHx1_ASAP7_75t_L + PLACED ( 150012 30240 ) N ;
     - u_sync_req.stage2 SDFHx1_ASAP7_75t_L + PLACED ( 152010 30240 ) N ;
     - count_q DFFHQNx1_ASAP7_75t_L + PLACED ( 160002 30510 ) FS ;
