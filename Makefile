@@ -335,17 +335,29 @@ $(RUN)/reports/cell_origins.txt: $(RUN)/synth/$(DESIGN).v $(STAGE_DEFS) $(RUN)/3
 	  --stage 3_place $(RUN)/3_place.def --stage 4_cts $(RUN)/4_cts.def --stage 5_1_grt $(RUN)/5_1_grt.def \
 	  --stage 6_final $(RUN)/6_final.def --lef $(LAYOUT_LEFS) --out $@
 
+# worst slack of the fetch and DMA paths of the instruction banks and their hold buffers, at each stage
+.PHONY: macro-paths
+MACRO_PATH_STAGES = 3_place 4_cts 5_1_grt
+macro-paths: $(addprefix $(RUN)/reports/macro_paths_,$(addsuffix .txt,$(MACRO_PATH_STAGES)))
+	@cat $^
+$(RUN)/reports/macro_paths_%.txt: $(RUN)/%.odb flow/macro_paths.tcl
+	@$(LAYER_RC) STAGE=$* DB=$< SDC=$(FUNC_SDC) OUT=$@ LIBS_SLOW="$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" \
+	  LIBS_FAST="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)" $(call pnr_run,flow/macro_paths.tcl,$(RUN)/logs/macro_paths_$*.log)
+
 # pre-route layer RC, calibrated so that the global-route estimate of a layout meets the kit's extraction of
 # its final routes. RC_LAYOUT names the layout (commit and run).
 .PHONY: layer-rc records
 RC_LAYOUT ?=
+# the values the layout was made with, for a refit that starts from them, and the layers it may move
+LAYER_RC_START ?=
+LAYER_RC_LAYERS ?=
 RC_EXTRACTED ?= $(RUN)/6_final.spef
 LAYER_RC_WORK ?= $(BUILD)/layer_rc
 LAYER_RC_FIT = --router $(PNR_EXE) --threads $(JOBS) --db $(RUN)/5_1_grt.odb --sdc $(RUN)/5_1_grt.sdc \
   --libs "$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" --def $(RUN)/6_final.def --platform $(PLATFORM_DIR)/setRC.tcl
 layer-rc:
 	@test -n "$(RC_LAYOUT)" || { echo "name the layout: make layer-rc RC_LAYOUT='COMMIT RUN'"; exit 1; }
-	$(PYTHON) scripts/fit_layer_rc.py $(LAYER_RC_FIT) --spef $(RC_EXTRACTED) --layout "$(RC_LAYOUT)" \
+	$(PYTHON) scripts/fit_layer_rc.py $(LAYER_RC_FIT) --spef $(RC_EXTRACTED) --layout "$(RC_LAYOUT)" $(if $(LAYER_RC_START),--start $(LAYER_RC_START)) $(if $(LAYER_RC_LAYERS),--layers $(LAYER_RC_LAYERS)) \
 	  --work $(LAYER_RC_WORK) --report $(LAYER_RC_WORK)/fit.txt --out flow/generated/layer_rc.tcl
 
 # records of the RC correlation and the stage margins of a run

@@ -19,6 +19,7 @@ export CTS_BRANCH_SINKS = u_packer.* gen_bank*
 export CTS_BRANCH_BUFFER = BUFx12f_ASAP7_75t_$(TECH_VT_TAG_BASE)
 export CLOCK_WIRE_LAYER = M5
 export CTS_SRAM_REACH = 30
+export CTS_SRAM_ADVANCE_LEVELS = 1
 
 # global route
 export SETUP_SLACK_MARGIN = 45

@@ -67,6 +67,15 @@ foreach entry $::sram_clock_pins {
 
   set leaf_net [$block findNet $best]
   set leaf_driver [[$leaf_net getFirstOutput] getInst]
+
+  # The SRAM is clocked one buffer stage ahead of the registers around it: the copy is made of the buffer
+  # that drives the chosen leaf buffer, so the SRAM's 50 ps of input hold needs fewer hold buffers and its
+  # read path gains the same time, which its input paths can spare.
+  for { set level 0 } { $level < $::env(CTS_SRAM_ADVANCE_LEVELS) } { incr level } {
+    set upper [[[$leaf_driver findITerm A] getNet] getFirstOutput]
+    if { $upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]] } break
+    set leaf_driver [$upper getInst]
+  }
   set copy [odb::dbInst_create $block [$leaf_driver getMaster] ${inst_name}_clock_buffer]
   set copy_net [odb::dbNet_create $block ${inst_name}_clock]
   foreach iterm [$leaf_driver getITerms] {
@@ -77,7 +86,7 @@ foreach entry $::sram_clock_pins {
   $copy setPlacementStatus PLACED
   $copy_net setSigType CLOCK
   [$inst findITerm $pin_name] connect $copy_net
-  utl::info FLW 955 "$inst_name $pin_name joins the tree beside [$leaf_driver getName] ([dict size $registers] registers, [format %.1f $best_gap] ps from their mean, [format %.1f $best_distance] um away)"
+  utl::info FLW 955 "$inst_name $pin_name joins the tree beside [$leaf_driver getName], $level levels above the leaf ([dict size $registers] registers, [format %.1f $best_gap] ps from their mean, [format %.1f $best_distance] um away)"
 }
 detailed_placement
 estimate_parasitics -placement

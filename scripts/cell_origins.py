@@ -24,7 +24,7 @@ RULES = {
         ("placement repair", *REPAIR, None),
     ],
     "4_cts": [
-        ("clock tree", r"clkbuf_\S+|(clone_\d+_)?clk_packer_branch_buffer|\S+\.u_ram_clock_buffer",
+        ("clock tree", r"clkbuf_\S+|(clone_\d+_)?clk_packer_branch_buffer|\S+\.u_ram(_low|_high)?_clock_buffer",
          "clkbuf_*, clk_packer_branch_buffer and its clones, SRAM_clock_buffer", None),
         ("hold repair", *HOLD, None),
         ("clock-tree stage repair", *REPAIR, None),

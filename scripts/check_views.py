@@ -530,7 +530,8 @@ def port_clock(pin):
 def port_slacks(library, pins, sdc, budget_of, period_of, arrivals, driver=None, load=0.0):
     # times count from the block's clock pin. The neighbour's register is clocked at the mean arrival of the
     # block's registers, late for a launch and early for a capture, as the view's derates make it. The driver
-    # is taken at its whole load for setup, which its effective load can only lessen, and left out for hold.
+    # is taken into the pin's own load, at its latest for setup and its earliest for hold, the least delay
+    # that the interface document's driver adds.
     late, early = sdc["derate"].get("late", 1.0), sdc["derate"].get("early", 1.0)
     slacks = {}
     for name, pin in pins.items():
@@ -545,7 +546,7 @@ def port_slacks(library, pins, sdc, budget_of, period_of, arrivals, driver=None,
         uncertainty_hold = sdc["uncertainty"].get((clock, "hold"), 0.0)
         timings = [timing for timing in pin.find("timing") if timing.attrs.get("related_pin") == clock]
         if direction == "input":
-            drive = driver(capacitance(pin)) if driver else {"late": 0.0, "slew": 0.0}
+            drive = driver(capacitance(pin)) if driver else {"late": 0.0, "early": 0.0, "slew": 0.0}
 
             def constraint(kind, slew):
                 found = [timing for timing in timings if timing.attrs.get("timing_type") == kind]
@@ -554,10 +555,11 @@ def port_slacks(library, pins, sdc, budget_of, period_of, arrivals, driver=None,
                 return max(lookup(library, found[0].find(table)[0], related_pin_transition=0.0,
                                   constrained_pin_transition=slew) for table in ("rise_constraint", "fall_constraint"))
 
-            setup, hold = constraint("setup_rising", drive["slew"]), constraint("hold_rising", 0.0)
+            setup, hold = constraint("setup_rising", drive["slew"]), constraint("hold_rising", drive["slew"])
             slack_setup = None if setup is None else (
                 period - uncertainty_setup - setup - (mean["late"] + budget["max"] + late * drive["late"]))
-            slack_hold = None if hold is None else mean["early"] + budget["min"] - hold - uncertainty_hold
+            slack_hold = None if hold is None else (
+                mean["early"] + budget["min"] + early * drive["early"] - hold - uncertainty_hold)
         else:
             edges = [timing for timing in timings if timing.attrs.get("timing_type") == "rising_edge"]
             latest = [timing for timing in edges if "sdf_cond" not in timing.attrs]

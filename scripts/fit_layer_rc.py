@@ -82,6 +82,10 @@ class Calibration:
     def __init__(self, args):
         self.args = args
         self.platform = read_platform(args.platform)
+
+        # a refit starts from the values that the layout was made with, so that it moves them no further than
+        # the layout needs and the next layout stays near this one
+        self.base = read_platform(args.start) if args.start else self.platform
         self.wiring = rc.routed_wiring(args.def_file)
         self.extracted = rc.read_spef(args.spef)
         self.work = Path(args.work)
@@ -95,12 +99,19 @@ class Calibration:
             if layer in self.counts:
                 self.counts[layer] += 1
         self.fitted = [layer for layer in rc.SIGNAL_LAYERS if self.counts[layer] >= MIN_NETS]
+
+        # a refit of some layers moves only their values, and only their mean errors are held to the band
+        if args.layers:
+            unknown = [layer for layer in args.layers if layer not in rc.SIGNAL_LAYERS]
+            if unknown or not args.start:
+                raise ValueError(f"--layers takes signal layers and needs --start, not {' '.join(unknown) or 'no start'}")
+            self.fitted = [layer for layer in self.fitted if layer in args.layers]
         self.kept = [layer for layer in rc.SIGNAL_LAYERS if layer not in self.fitted]
         if not self.fitted:
             raise ValueError(f"no signal layer carries {MIN_NETS} nets over {rc.MIN_LENGTH_UM:g} um")
 
     def values(self, changes):
-        values = {layer: list(self.platform[layer]) for layer in rc.SIGNAL_LAYERS}
+        values = {layer: list(self.base[layer]) for layer in rc.SIGNAL_LAYERS}
         for kind, index in INDEX.items():
             for layer, change in zip(self.fitted, changes[kind]):
                 values[layer][index] *= 1.0 + change
@@ -109,9 +120,11 @@ class Calibration:
     def lines(self, values):
         lines = []
         for layer in rc.SIGNAL_LAYERS:
-            if layer in self.kept:
-                lines.append(f"# {layer} keeps the platform's values: {self.counts[layer]} nets over "
-                             f"{rc.MIN_LENGTH_UM:g} um, fewer than {MIN_NETS}")
+            if layer in self.kept and self.args.layers and self.counts[layer] >= MIN_NETS:
+                lines.append(f"# {layer} keeps the values the layout was made with")
+            elif layer in self.kept:
+                lines.append(f"# {layer} keeps the {'starting' if self.args.start else 'platform'} values: "
+                             f"{self.counts[layer]} nets over {rc.MIN_LENGTH_UM:g} um, fewer than {MIN_NETS}")
             resistance, capacitance = values[layer]
             lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5e} -capacitance {capacitance:.5e}")
         return lines
@@ -148,16 +161,18 @@ class Calibration:
         beyond = []
         for kind, index in INDEX.items():
             for layer, change in zip(self.fitted, changes[kind]):
-                if not 1 / MAX_RATIO <= 1.0 + change <= MAX_RATIO:
-                    value = self.platform[layer][index] * (1.0 + change)
-                    beyond.append(f"{layer} {kind} {value:.4e} is {1.0 + change:.2f} times the platform's")
+                value = self.base[layer][index] * (1.0 + change)
+                ratio = value / self.platform[layer][index]
+                if not 1 / MAX_RATIO <= ratio <= MAX_RATIO:
+                    beyond.append(f"{layer} {kind} {value:.4e} is {ratio:.2f} times the platform's")
         if beyond:
             raise ValueError("; ".join(beyond))
 
     def run(self):
         size = len(self.fitted)
-        history = [self.estimate({kind: [0.0] * size for kind in INDEX}, "platform")]
-        print(f"platform values: worst layer mean error {max(abs(v) for m in history[0]['means'].values() for v in m):.2%}, "
+        first = "start" if self.args.start else "platform"
+        history = [self.estimate({kind: [0.0] * size for kind in INDEX}, first)]
+        print(f"{first} values: worst layer mean error {max(abs(v) for m in history[0]['means'].values() for v in m):.2%}, "
               f"setup WNS {history[0]['slack']:+.2f} ps", flush=True)
 
         # a layer that wants more than the bound on its own points at a unit or input fault
@@ -173,7 +188,7 @@ class Calibration:
                 for row in range(size):
                     self.sensitivity[kind][row][column] = (result["means"][kind][row] - history[0]["means"][kind][row]) / STEP
 
-        # the smallest change from the platform's values that brings every layer within the band
+        # the smallest change from the starting values that brings every layer within the band
         for round_number in range(1, self.args.rounds + 1):
             last = history[-1]
             if self.outside(last) <= TOLERANCE:
@@ -217,7 +232,7 @@ class Calibration:
                 for result in (first, last):
                     row = result["rows"].get(layer)
                     errors.append(f"{row[kind][0]:>+8.1%}" if row and row["nets"] else f"{'':>8}")
-            note = "  platform kept" if layer in self.kept else ""
+            note = ("  start kept" if self.args.start else "  platform kept") if layer in self.kept else ""
             lines.append(f"{layer:<6} {self.counts[layer]:>5} {resistance:>10.4e} {platform[0]:>10.4e} "
                          f"{resistance / platform[0]:>6.3f} {capacitance:>10.4e} {platform[1]:>10.4e} "
                          f"{capacitance / platform[1]:>6.3f} {errors[0]:>9} {errors[1]} {errors[2]:>9} {errors[3]}{note}")
@@ -239,6 +254,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the same layout")
     parser.add_argument("--spef", required=True, help="the kit's extraction of the same layout")
     parser.add_argument("--platform", required=True, help="the platform's setRC.tcl")
+    parser.add_argument("--start", help="layer RC that the layout was made with, where the fit starts")
+    parser.add_argument("--layers", nargs="+", help="with --start, the only layers whose values move")
     parser.add_argument("--layout", required=True, help="commit and run of the layout, for the file's header")
     parser.add_argument("--rounds", type=int, default=MAX_ROUNDS, help="corrections before the fit gives up")
     parser.add_argument("--work", required=True, help="folder for the estimates")
@@ -250,7 +267,7 @@ def main():
     try:
         if not args.layout.strip() or "\n" in args.layout:
             raise ValueError("the layout name must be one line")
-        for path in (args.db, args.sdc, args.def_file, args.spef, args.platform, *args.libs.split()):
+        for path in (args.db, args.sdc, args.def_file, args.spef, args.platform, *args.libs.split(), *[args.start] * bool(args.start)):
             if not Path(path).is_file():
                 raise ValueError(f"{path}: no such file")
         calibration = Calibration(args)
