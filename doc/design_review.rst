@@ -119,7 +119,10 @@ enables, a register-port reset alone, the turned-macro outline of about 72 x
 324 um with a 38 um channel and pins at 0.288 um pitch, the pin counts on both
 edges, the RD, E1 and WB stages and the SRAM stages with a derated
 clock-to-output, the room for hold buffers in the macro channels, and a static
-drop of a few millivolts with M9 straps at 20 um pitch or less.
+drop of a few millivolts with M9 straps at 20 um pitch or less. The turned
+macros were later found to have no legal pin access with the kit's
+abstracts, and no macro is turned now (see Review of the instruction-bank
+change).
 
 Mutants that no run catches
 ---------------------------
@@ -163,3 +166,36 @@ while no thread runs and no DMA request is open, caught this mutant in all
 twelve runs. It has to be bound into the macro models, however, and the
 sign-off command's design check refuses a testbench that reaches inside the
 design, so the check is not kept.
+
+Review of the instruction-bank change
+-------------------------------------
+
+The review of the change that builds each instruction bank from two 256x64
+macros, and of the floorplan, flow and checks changed with it, found the three
+cases below. The documents and the floorplan check adopt every fix. The row
+numbers continue those of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The requirements plan six SRAM macros, and the changed plan stated eight as plain fact, with no reason in any document.
+     - high
+     - The block has six memories in eight macros. The specification states this departure once with its reason (section Memories): the kit's 256x128 macro does not fit the strip standing and has no legal pin access turned. This table and the README's target table give it too.
+     - the README's target row for the macro count, and this row
+   * - 18
+     - The floorplan check required six macros, pins on the west edge, 256x64 macros east of 175.6 um and tops within 0.05 um of the die edge, so it failed on the changed floorplan. The east-most instruction macro had neither a die edge nor an 8 um neighbour on its pin side.
+     - low
+     - The floorplan document states the positions: the MY row at the west end with its pins east, the R0 row at the east end with its pins west, 8 um channels, and every top on the core's north edge. The floorplan check changes with the floorplan in the same commit.
+     - the floorplan check, seen to fail on a macro turned by 90 degrees (``make own-checks-test``, and the bad case of ``make check-floorplan-test``)
+   * - 19
+     - With the core inset by one row, macros placed as before (top at 78.000 um) stood 0.240 um outside the core, 32 um\ :sup:`2` in all, which added 0.12 points to the starting utilization.
+     - low
+     - The core is inset by one row on the north and south edges (287 rows, 77.49 um), and the macro tops stand on the core's north edge at 77.760 um (origin y 35.760 um), for about 52.05% expected.
+     - the starting utilization check on the floorplan database (52.08% measured in the first full flow on this floorplan), and the ``gds:outline`` item of the view check

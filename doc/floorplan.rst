@@ -3,121 +3,114 @@ Hauyne-VPU floorplan
 
 The block is one flat level in a strip of height to width 1:4.5, between the
 cluster's interconnect tile to the north and its control core to the south.
-The two instruction banks stand in the west corners, turned by 90 degrees so
-that their pins face the channel between them. The four local-store banks
-stand in their own orientation in one row against the north edge at the east
-end, with their pins facing west. The logic lies between the macros in the
-order of the data flow: fetch and the thread contexts, the packer against the
-register banks and the operand network, then the multiply-add units. The
-load/store unit is planned below the local-store row.
+Its eight SRAM macros stand in two rows against the core's north edge. The
+four macros of the instruction banks form the west row with their pins facing
+east, and the four local-store banks form the east row with their pins facing
+west. The logic lies between the rows in the order of the data flow: fetch
+and the thread contexts, the packer against the register banks and the
+operand network, then the multiply-add units. The fetch logic is planned
+below the west row and the load/store unit below the east row.
+
+.. figure:: layout.png
+   :width: 100%
+   :alt: routed layout of the strip
+
+   Routed layout of the closing run, with the supply straps left out. The
+   shapes outside the die at the middle of the north and south edges are the
+   viewer's markers for the block's M7 pins, not layout shapes.
 
 Outline
 -------
 
-The core holds the standard cells and the macros at 52% utilization and is a
-strip of 1:4.5. The standard-cell area is the synthesized area with every
-flop counted at the area of its scan twin (``SDFHx1`` is 0.3645 um\ :sup:`2`,
-``DFFHQNx1`` 0.2916 um\ :sup:`2`) plus the tap cells (``TAPCELL`` 0.0292
-um\ :sup:`2`). The tap step staggers the taps of neighbouring rows, so a row
-holds one tap every 50 um, twice the 25 um tap distance, and an end cap at
-each end. That is about 8.5 taps a row over 266 rows, about 66
-um\ :sup:`2`::
+The die is 351.216 x 78.030 um. It was set from the synthesized area at RTL
+freeze (commit ``fc1a978``) and is locked in ``flow/config.mk``. The core is
+the die inset by one row (0.27 um) on the north and south edges, so that the
+edge rails and the pads of their via stacks stay inside the die.
+``flow/outline.tcl`` derives the core from the die and ``CORE_INSET_ROWS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - die
+     - 351.216 x 78.030 um (27,405 um\ :sup:`2`)
+   * - core
+     - x 0 to 351.216 um, y 0.270 to 77.760 um, 287 rows, 351.216 x 77.490 um (27,215.7 um\ :sup:`2`)
+   * - macros, 8 x 16.72 x 42 um
+     - 5,617.9 um\ :sup:`2`
+   * - target starting utilization
+     - 52%, within 0.18 points
+
+The outline is sized for the target utilization. The standard-cell area is
+the synthesized area with every flop counted at the area of its scan twin
+(``SDFHx1`` is 0.3645 um\ :sup:`2`, ``DFFHQNx1`` 0.2916 um\ :sup:`2`) plus the
+tap cells (``TAPCELL`` 0.0292 um\ :sup:`2`). The tap step staggers the taps of
+neighbouring rows, so a row holds one tap every 50 um, twice the 25 um tap
+distance, and an end cap at each end::
 
     A_cells = A_synth + N_flop x (0.3645 - 0.2916) + N_tap x 0.0292   [um2]
     A_core  = (A_cells + A_macro) / 0.52
     height  = sqrt(A_core / 4.5)
     width   = 4.5 x height
 
-.. list-table::
+The height is snapped to the row height (0.27 um) and the width to eight
+placement sites (0.432 um), and the die adds the inset rows to the height of
+the core. Until RTL freeze the script set the outline from the measured area
+at every run. With the die locked it only reports the measured area and the
+outline that this area would give.
+
+The utilization held to the target is the starting utilization, which is the
+area of the standard cells, tap cells and macros in the floorplan database
+that placement starts from (after the scan swap and the taps) over the core.
+Filler cells are not counted. It must lie within one snapping step of the
+outline, the largest change that one row of height or one 0.432 um step of
+width can make. At 77.49 um of core height one row moves it by 0.18 points,
+which is the tolerance. ``scripts/utilization.py`` measures it. Placement
+repair, the clock tree and the hold buffers come after the start, so the
+utilization after placement and after routing is reported but not held to a
+limit. About 2,900 hold buffers (about 210 um\ :sup:`2`) and the clock tree
+add about one point of utilization after the start.
+
+.. list-table:: Starting utilization in the first full flow on this floorplan
    :header-rows: 1
 
    * - Quantity
-     - Planned value
-   * - standard cells after scan, taps included
-     - about 6,400 um\ :sup:`2`
-   * - macros, 2 x 16.72 x 84 + 4 x 16.72 x 42 um
-     - 5,618 um\ :sup:`2`
-   * - core at 52% utilization
-     - 23,110 um\ :sup:`2`
-   * - core from the formula
-     - 71.7 x 322.5 um
-   * - die, rounded
-     - 72 x 324 um
-   * - channel between the macro rows, 72 - 2 x 16.72 um
-     - 38.56 um
-
-The core fills the die. About 2,900 hold buffers (about 210 um\ :sup:`2`) and
-the clock tree come on top of the planned cell area, which adds about one
-point of utilization.
-
-Until RTL freeze, ``flow/outline.tcl`` recomputed the outline from the
-measured synthesis area at every run, snapping the height to the row height
-(0.27 um) and the width to eight placement sites (0.432 um). The outline was
-frozen with the RTL at commit ``fc1a978`` and is now set in
-``flow/config.mk``. The script then only reports the measured area.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Frozen quantity
      - Value
-   * - standard cells with flops at scan-flop area (``THREADS`` = 4)
-     - 8,492.8 um\ :sup:`2`
+   * - standard cells, flops at scan-flop area
+     - 8,497.6 um\ :sup:`2`
+   * - taps
+     - 57.2 um\ :sup:`2`
    * - macros
      - 5,617.9 um\ :sup:`2`
-   * - taps
-     - 135.2 um\ :sup:`2`
-   * - utilization
-     - 52%
-   * - die and core
-     - 351.216 x 78.030 um (27,405 um\ :sup:`2`)
-
-The frozen die is 8% larger than planned because the cells take 8,493
-um\ :sup:`2` against the planned 6,400. The instruction banks and the channel
-between them keep their planned sizes, and the logic columns widen.
-
-The taps of the frozen outline were counted at one every 25 um in each row.
-The script now counts them as above. In the closing run it counts 75.7
-um\ :sup:`2` of taps and measures an outline of 350.352 x 77.760 um, one row
-and two width steps smaller than the frozen outline, which is kept.
-
-The utilization held to the 52% target is the starting utilization, which is
-the area of the standard cells, tap cells and macros in the floorplan
-database that placement starts from (after the scan swap and the taps) over
-the core. Filler cells are not counted. It must lie within one snapping step
-of the outline, the largest change that one row of height or one 0.432 um
-step of width can make. At 78.03 um of height one row moves it by 0.18
-points, which is the tolerance. Placement repair, the clock tree and the hold
-buffers come after the start, so the utilization after placement and after
-routing is reported but not held to a limit.
-
-In the closing run the starting utilization is 51.69%, 0.31 points under the
-target and outside the tolerance, because the frozen outline counted the taps
-at 25 um. This is an open item of the block. The utilization is 53.13% after
-placement and 54.48% after routing.
+   * - core
+     - 27,215.7 um\ :sup:`2`
+   * - starting utilization
+     - 52.08% (about 52.05% expected)
 
 Columns
 -------
 
-The columns below are those of the frozen width of 351.216 um. The macro
-positions are those of the closing run, and the pin ranges are set in
-``flow/config.mk``.
+The columns below are those of the locked width of 351.216 um. The macro
+positions follow from the macro rows and the channel set in
+``flow/config.mk``, as given under Macros, and the pin ranges are set in the
+same file.
 
 .. list-table::
    :header-rows: 1
 
    * - x from the west edge
      - Contents
-   * - 0 to 88 um
-     - instruction bank 0 in the north-west corner and bank 1 in the south-west corner (both 0.024 to 84.024 um), with fetch logic, the DMA register stage of the instruction banks and their hold buffers in the channel between them
-   * - 88 to 125 um
-     - thread contexts, with the dispatch port and its pins below them
+   * - 0 to 91 um
+     - the instruction banks' four macros in one row against the core's north edge (0.044 to 90.924 um), with the fetch logic, the DMA register stage of the instruction banks and their hold buffers below the row
+   * - 91 to 125 um
+     - thread contexts (about 95 to 125 um) beside the high halves of the instruction banks, with the dispatch port and its pins below them
    * - 125 to 205 um
      - packer against the register banks, and the operand network, with the clock pin at the middle of the south edge (175.6 um) and the register port between 170 and 205 um below them
    * - 205 to 259 um
      - ``hv_mac`` 0 to the north, ``hv_mac`` 1 to the south, shuffle unit between them
    * - 259 to 351.216 um
-     - local-store banks 0 to 3 in one row against the north edge from 260.316 um to the east edge, with ``hv_lsu``, the DMA register stage of the local store and the hold buffers below the row
+     - local-store banks 0 to 3 in one row against the core's north edge from 260.172 um to 351.196 um, with ``hv_lsu``, the DMA register stage of the local store and the hold buffers below the row
 
 The DMA port's edge registers and its read response buffer lie along the
 north edge under their pins. The register port lies along the south edge
@@ -133,138 +126,140 @@ than half of them hold and repair buffers.
 Macros
 ------
 
-The ``fakeram_256x128`` macro is 84 um tall in its own orientation, more than
-the 78.03 um height of the strip, so the two instruction banks are placed
-turned by 90 degrees. Each then lies 16.72 um tall in a west corner, with its
-pin edge facing the channel. The ``fakeram_256x64`` macro is 42 um tall and
-fits the strip, so the four local-store banks keep their own orientation, with
-their pins on the west edge.
+Every macro is a ``fakeram_256x64``, 16.72 um wide and 42 um tall, standing
+upright. Each instruction bank is two of them, its low half (bits 63:0,
+``u_ram_low``) and its high half (bits 127:64, ``u_ram_high``), as the
+specification gives (section Memories). Every macro has its top on the
+core's north edge at 77.760 um and spans y = 35.760 to 77.760 um.
 
 .. list-table::
    :header-rows: 1
 
-   * - Wrapper
-     - Macro
+   * - Macro
+     - Contents
      - x (um)
-     - y (um)
      - Orientation
      - Pin edge
-   * - ``u_imem0``
-     - ``fakeram_256x128``
-     - 0.024 to 84.024
-     - 61.296 to 78.016
-     - R90
-     - south
-   * - ``u_imem1``
-     - ``fakeram_256x128``
-     - 0.024 to 84.024
-     - 0.008 to 16.728
-     - MYR90
-     - north
-   * - ``u_lmem0``
-     - ``fakeram_256x64``
-     - 260.316 to 277.036
-     - 36.000 to 78.000
+   * - ``u_imem0.u_ram_low``
+     - instruction bank 0, bits 63:0
+     - 0.044 to 16.764
+     - MY
+     - east
+   * - ``u_imem1.u_ram_low``
+     - instruction bank 1, bits 63:0
+     - 24.764 to 41.484
+     - MY
+     - east
+   * - ``u_imem0.u_ram_high``
+     - instruction bank 0, bits 127:64
+     - 49.484 to 66.204
+     - MY
+     - east
+   * - ``u_imem1.u_ram_high``
+     - instruction bank 1, bits 127:64
+     - 74.204 to 90.924
+     - MY
+     - east
+   * - ``u_lmem0.u_ram``
+     - local-store bank 0
+     - 260.172 to 276.892
      - R0
      - west
-   * - ``u_lmem1``
-     - ``fakeram_256x64``
-     - 285.036 to 301.756
-     - 36.000 to 78.000
+   * - ``u_lmem1.u_ram``
+     - local-store bank 1
+     - 284.940 to 301.660
      - R0
      - west
-   * - ``u_lmem2``
-     - ``fakeram_256x64``
-     - 309.756 to 326.476
-     - 36.000 to 78.000
+   * - ``u_lmem2.u_ram``
+     - local-store bank 2
+     - 309.708 to 326.428
      - R0
      - west
-   * - ``u_lmem3``
-     - ``fakeram_256x64``
+   * - ``u_lmem3.u_ram``
+     - local-store bank 3
      - 334.476 to 351.196
-     - 36.000 to 78.000
      - R0
      - west
 
-The positions are those of the closing run. The local-store banks stand 8 um
-apart (``LOCAL_STORE_CHANNEL``), and ``u_lmem3`` is placed against the east
-edge. Each macro is then moved away from the die edges by less than one track
-to meet the track rules below, which leaves ``u_lmem3`` 0.020 um short of the
-east edge and the local-store row 0.030 um below the north edge.
+The instruction banks' macros form a row at the west end with their pins
+facing east (MY), and the local-store banks a row at the east end with their
+pins facing west (R0). Neighbours in a row stand 8 um apart
+(``MACRO_CHANNEL``), so every pin edge faces an 8 um channel or the logic and
+never the die edge. Each macro's pin edge is then snapped onto the M5 track
+grid, away from the die edge. That leaves channels of 8.000 um in the west row
+and 8.048 um in the east row, ``u_imem0.u_ram_low`` 0.044 um from the west
+edge and ``u_lmem3.u_ram`` 0.020 um short of the east edge.
 
-R90 puts the pins of the north instruction bank on its south edge. MYR90
-puts those of the south bank on its north edge, at the same x as in the north
-bank. Note that MXR90 also puts the pins on the south edge, where they would
-face the die edge.
+The order of the west row keeps the control slot near the thread contexts.
+Slot 2, the shuffle slot, carries ``BR``, ``LOOP`` and ``END``, which
+predecode reads to stop and redirect fetch, and it lies in the high halves.
+Both high halves therefore stand nearest the thread contexts (about 95 to 125
+um), and the low halves, which carry the two multiply-add slots, stand further
+west. The low half of bank 0 is the furthest macro.
 
-Every signal pin of both macros is a 24 nm square of M4 on the pin edge. In
-a turned bank the pin centres lie at 0.420 um plus multiples of 0.288 um from
-the macro's west edge, which is every sixth M5 track. The M5 tracks lie at
-0.012 um plus multiples of 0.048 um, so a turned bank's x must be 0.024 um
-more than a multiple of 0.048 um. A turned bank on the 0.048 um grid itself
-has every pin half a track off. In a standing bank the pin centres lie at
-0.060 um plus multiples of 0.048 um above its south edge, 0.288 um apart
-within each bus. Its y puts them on the M4 tracks, which lie at 0.012 um plus
-multiples of 0.048 um, and its west edge stands on an M5 track. The macros
-obstruct M1 to M4 only, so signals and the landing straps of the power grid
-may cross them on M5 and above.
+Every signal pin is a 24 nm square of M4 on the pin edge. The pin centres lie
+at 0.060 um plus multiples of 0.048 um above the macro's south edge, 0.288 um
+apart within each bus, and the M4 tracks lie at 0.012 um plus multiples of
+0.048 um. With its top on the core's north edge, a macro's south edge lies at
+35.760 um, a multiple of 0.048 um, so its pins lie on the M4 tracks. The
+floorplan script stops if they do not. The macros obstruct M1 to M4 only, so
+signals and the landing straps of the power grid may cross them on M5 and
+above.
 
-A standing bank's pins are left by a horizontal M4 wire, M4's preferred
-direction. In the closing run the router connects all 556 pins of the four
-local-store banks without a violation. The flow and the sign-off read the
-kit's fakeram abstracts unchanged. In these the M4 obstruction covers the
-whole macro up to the pin edge, so in a turned bank every legal way out of a
-pin enters the obstruction (*Macro views and pin access of the turned banks*,
-section Cause). The 534 signal pins of the two instruction banks have no legal
-access point.
+A pin on a vertical edge is left by a horizontal M4 wire, M4's preferred
+direction, so every pin of a standing macro has a legal access point within
+the kit's abstract. The flow and the sign-off read that abstract unchanged. In
+the pin-access trial on the placed database of this floorplan the router
+routes all 1,086 macro nets with no violation and no unrouted net (*Macro
+views and pin access of the turned banks*, attempt (d)). Turned by 90 degrees,
+a macro's pins would lie on a horizontal edge, where every legal way out
+enters the macro's M4 obstruction (same record, section Cause). A pin without
+an access point stops the flow at the router's pin-access step (DRT-0073).
 
-The instruction banks stay turned all the same, because standing they would
-be 84 um tall in a strip of 78.03 um. The global-route step accepts the
-router's missing access points (DRT-0073) only while turned macros exist
-(``flow/grt_prepare.tcl``), so that the rest of the block is routed. After
-detailed routing the nets of any violation outside the outline of a turned
-macro grown by 1 um are routed again, at most three times, and the flow stops
-if such a violation remains (``flow/route_finish.tcl``). In the closing run
-the sign-off reads 1,610 router violations, every one within 1 um of the two
-instruction banks' pins. They are shorts and spacing violations on M4 (1,068
-shorts) and 6 cut-spacing violations on V5.
+The floorplan check (``make check-floorplan``) holds the macros to these
+rules:
 
-These violations are open and are judged by the sign-off command on the kit's
-views. They close only with an issued view of the 256x128 macro that keeps
-the M4 region at its pin edge free, a strip tall enough for the macro in its
-own orientation, or an instruction memory built from macros that fit the
-strip. Each of these is a change to the specification or to the memory.
+- the eight named macros, the instruction row at the west end and the
+  local-store row at the east end;
+- orientation MY with the pins on the east edge in the instruction row, and
+  R0 with the pins on the west edge in the local-store row;
+- an 8 um channel to the next macro on the pin side, or else the logic, and
+  never the die edge;
+- every top on the core's north edge, and the core inset by one row on the
+  north and south edges.
 
-A ``fakeram_256x128`` has 138 inputs besides its clock (128 data, 8 address,
-write and chip enables) and a ``fakeram_256x64`` has 74, so the six macros
-have 572. Their model asks 50 ps of hold at every corner, which takes about
-five buffers an input at the fast corner, or about 2,860 buffers of 0.073
-um\ :sup:`2` (``BUFx2``). In front of the 84 um pin edge of an instruction
-bank, its 690 buffers fill a band 4 um deep to about 15%. The pins of a
-local-store bank leave through the channel to its west, which holds no cells,
-so its 370 buffers must stand below the row, or west of it for
-``u_lmem0``.
+A macro turned by 90 degrees fails the check.
+
+A ``fakeram_256x64`` has 74 inputs besides its clock (64 data, 8 address,
+write and chip enables). The two halves of an instruction bank share their
+address and enables, so the six memories have 572 input nets. The macros'
+model asks 50 ps of hold at every corner, which takes about five buffers a
+net at the fast corner, or about 2,860 buffers of 0.073 um\ :sup:`2`
+(``BUFx2``). The channels hold no cells, so the buffers of a macro whose pins
+face a channel stand below the rows. Only ``u_imem1.u_ram_high`` and
+``u_lmem0.u_ram`` face the logic, and their buffers may also stand in front
+of their pin edges.
 
 The rows stop 1 um short of the macro edges (``MACRO_ROWS_HALO_X`` and
-``MACRO_ROWS_HALO_Y``), which keeps a halo of 1 um free of cells around each
-macro. Row pieces shorter than 14 um (``ROW_MIN_WIDTH``) are removed, so the
-8 um channels between the local-store banks hold no rows and carry only the
-banks' pin wires. Beside the instruction banks the rows start at 85.05 um.
-Beside the local-store row they end at 259.308 um, and the rows below
-y = 34.83 um run on to the east edge. No halo is needed against the die edge.
+``MACRO_ROWS_HALO_Y``), so a keep-out of 1 um around each macro holds no
+cells. Row pieces shorter than 14 um (``ROW_MIN_WIDTH``) are too short for a
+tap and are removed, so the 8 um channels hold no rows and carry only the
+macros' pin wires. Below the macro rows the rows run from the west to the east
+edge. No keep-out is needed against the die edge.
 
 Pins
 ----
 
 Signal pins lie on the north and south edges only, on the vertical layers M5
 (pitch 0.048 um) and M7 (pitch 0.064 um), taking the two layers in turn. They
-stand between 88 and 220 um, where no macro meets the edge.
+stand between 88 and 220 um. On the north edge that is between the two macro
+rows, and no macro stands at the south edge.
 
-The rails on the north and south edges rise to the landing straps of the
-power grid like the other rails, and a pin on M5 or M7 over a landing strap
-would cut its stack. The pins are therefore placed on slots. A slot is a step
-of 0.064 um from the start of a range, kept only where it lies at least
-0.652 um from the centre of any landing strap, which is the strap's half
+The rails along the core's north and south edges rise to the landing straps
+of the power grid like the other rails, and a pin on M5 or M7 over a landing
+strap would cut its stack. The pins are therefore placed on slots. A slot is
+a step of 0.064 um from the start of a range, kept only where it lies at
+least 0.652 um from the centre of any landing strap, which is the strap's half
 width of 0.252 um and a margin of 0.4 um (``PIN_STRAP_MARGIN``). About a
 fifth of the steps are lost to the straps. The pins of a group are spread
 evenly over the slots of its range, and the share is the pin count against
@@ -359,12 +354,12 @@ Power grid
      - vertical
      - 0.504 um
      - 6.624 um, ``VDD`` 3.312 um east of ``VSS``
-     - straps of each local-store bank, over the bank only
+     - straps of each macro, over the macro only
    * - M8
      - horizontal
      - 1.6 um
      - 10.8 um
-     - straps over the whole core, crossing the instruction banks' M4 supply stripes
+     - straps over the whole core, the first ``VSS`` strap 2.7 um above the core's south edge
    * - M9
      - vertical
      - 1.6 um
@@ -385,8 +380,8 @@ the rule deck's spacing.
 The landing straps lie on M5 and the rail stacks stop below M6, because the
 lengthwise M6 tracks carry the operand buses. With the rails rising to M7
 straps, global routing overflowed on M6. With the landing straps on M5 under
-every second pair of M9 straps, global routing in the closing run ends
-without overflow.
+every second pair of M9 straps, global routing ends without overflow in the
+closing run and in the first full flow on this floorplan.
 
 The rows beside the macros end up to a landing pitch past their last landing
 strap. Where a rail runs on more than half a pitch past its last landing
@@ -398,29 +393,23 @@ It holds the length of a rail past its last stack to 19.168 um
 width. In the closing run the largest gap is 13.25 um and the longest end
 11.84 um.
 
-Turned, each instruction bank's M4 supply stripes (0.096 um wide, 0.768 um
-apart for each net) run north to south, and the M8 straps cross them with
-stacked vias from M4 to M8 of at most seven cut rows, for the same M6 rule.
-The M8 pitch and offset (2.7 um) put at least one strap of each net across
-each bank. Over ``u_imem0`` the grid generator removes the stacks under the
-``VDD`` strap at y = 62.1 um, the strap nearest the pin edge, so that bank's
-``VDD`` stripes are joined at the strap at 72.9 um only (closing run).
+One macro grid serves all eight macros. A macro's M4 supply stripes run east
+to west, and one landing strap of each net would feed a 16.7 um wide macro
+from one side, so each macro has M5 straps of its own at the pitch of the M9
+straps of each net, the first ``VSS`` strap 2 um inside its west edge
+(``PDN_SRAM_STRAP_OFFSET``). That puts three ``VSS`` and two ``VDD`` straps
+over each macro. They join the macro's stripes of their net with vias of
+eight cuts and rise to the M8 straps of their net where they cross, by the
+same stacks as the landing straps. The landing straps of the core stop below
+the macros, and those that fall in a channel run on through it.
 
-The standing local-store banks' M4 stripes run east to west. One landing
-strap of each net would feed a 16.7 um wide bank from one side, so each bank
-has M5 straps of its own at the M9 pitch, the first ``VSS`` strap 2 um inside
-its west edge (``PDN_SRAM_STRAP_OFFSET``). That puts three ``VSS`` and two
-``VDD`` straps over each bank. They join the bank's stripes of their net with
-vias of eight cuts and rise to the M8 straps of their net where they cross,
-by the same stacks as the landing straps. The landing straps of the core stop
-below the local-store row.
-
-The static drop is at most 3% per rail, 18.9 mV at 0.63 V. The block is
-estimated at about 60 mW, of which the macros take 22 mW (3 mW for each
-256x64 and 5 mW for each 256x128), so each rail carries about 95 mA. The logic
-draws 60 mA over 17,710 um\ :sup:`2`, 3.4 uA/um\ :sup:`2` on average. The M9
-straps are the block's pins and are taken as ideal, as in the block's own
-sign-off. The estimate takes these resistances:
+The static drop is at most 3% per rail, 18.9 mV at 0.63 V. The logic is
+estimated at about 38 mW and the eight macros at 24 mW (3 mW for each, so
+6 mW for each instruction bank), about 62 mW in all, so each rail carries
+about 98 mA. The logic draws 60 mA over 17,710 um\ :sup:`2`, 3.4
+uA/um\ :sup:`2` on average. The M9 straps are the block's pins and are taken
+as ideal, as in the block's own sign-off. The estimate takes these
+resistances:
 
 - M1 70.4 ohm/um and M2 46.2 ohm/um at 18 nm (1.27 and 0.83 ohm per square),
   from the platform's wire RC settings, so a rail pair has 27.9 ohm/um.
@@ -435,9 +424,9 @@ sign-off. The estimate takes these resistances:
 A rail or a landing strap fed at both ends of a span p drops r i
 p\ :sup:`2`/8 for a current i per um. A landing strap that runs on past the
 last M8 strap of its net by a length L drops r i L\ :sup:`2`/2. That happens
-for ``VSS`` at the north edge, whose last M8 strap lies 10.5 um below the
-edge. A rail carries the current of one row pitch of its net (0.54 um), and a
-landing strap that of one landing pitch (13.248 um).
+for ``VSS`` at the north edge, whose last M8 strap lies 10.0 um below the
+core's north edge. A rail carries the current of one row pitch of its net
+(0.54 um), and a landing strap that of one landing pitch (13.248 um).
 
 .. list-table::
    :header-rows: 1
@@ -454,30 +443,27 @@ landing strap that of one landing pitch (13.248 um).
    * - M5 landing strap over a 10.8 um span between M8 straps
      - 45 uA/um
      - 0.60 mV
-   * - M5 landing strap over the 10.5 um past the last ``VSS`` M8 strap at the north edge
+   * - M5 landing strap over the 10.0 um past the last ``VSS`` M8 strap at the north edge
      - 45 uA/um
-     - 2.3 mV
+     - 2.1 mV
    * - stack from M5 to M8 (0.67 ohm), in the core and at the north edge
-     - 0.49 and 0.72 mA
-     - 0.33 and 0.48 mV
+     - 0.49 and 0.69 mA
+     - 0.33 and 0.46 mV
    * - M8 over a 6.6 um span between M9 straps, and the V8 arrays
      - 37 uA/um
      - 0.06 mV
    * - logic at the average density, all terms, in the core and at the north edge
      -
-     - 2.4 mV (0.38%) and 4.2 mV (0.67%)
+     - 2.4 mV (0.38%) and 4.0 mV (0.63%)
    * - logic at twice the average density, the same
      -
-     - 4.8 mV (0.76%) and 8.5 mV (1.3%)
-   * - 256x128 macro: M4 stacks under one M8 strap, M8 to the M9 straps
-     - 7.9 mA
-     - 1.3 mV
-   * - 256x64 macro on its two ``VDD`` straps: vias, the strap between M8 straps, M5 to M9
+     - 4.8 mV (0.76%) and 8.0 mV (1.3%)
+   * - each macro on its two ``VDD`` straps: vias, the strap between M8 straps, M5 to M9
      - 2.4 mA a strap
      - 1.3 mV
-   * - 256x64 macro on its three ``VSS`` straps, which run 10.1 um past the last M8 strap of their net
+   * - each macro on its three ``VSS`` straps, which run 9.6 um past the last M8 strap of their net
      - 1.6 mA a strap
-     - 2.3 mV
+     - 2.1 mV
 
 The macro terms leave out the resistance of the macros' stripes and take each
 macro's current as spread evenly over its stripes. The rail term grows with
@@ -492,14 +478,13 @@ its ``ir`` check reads 4.94 mV (0.71%) on ``VDD``, in the channel between the
 instruction banks, and 8.71 mV (1.24%) on ``VSS``, in the logic just west of
 the local-store row, at 0.70 V and 57.2 mW.
 
-The top row's ``VDD`` rail and the bottom row's ``VSS`` rail lie on the die
-edge among the signal pins. Because the pin slots keep clear of the landing
-straps, these rails get a stack at each landing strap of their net, like the
-rails inside the core. Each of these rails stands half its width outside the
-die, and the pads of its stacks and the ends of the landing straps reach up
-to 23 nm outside. What the chip must keep clear of them, the share of the 3%
-that the block keeps and the part left to the chip above its pins are given
-in the integration notes.
+The top row's ``VDD`` rail lies on the core's north edge and the bottom
+row's ``VSS`` rail on its south edge, 0.27 um inside the die. Because the pin
+slots keep clear of the landing straps, these rails get a stack at each
+landing strap of their net, like the rails inside the core. The rails and the
+pads of their stacks stay inside the die, and the landing straps end on the
+die edge. The share of the 3% that the block keeps and the part left to the
+chip above its pins are given in the integration notes.
 
 Clocks
 ------
@@ -508,7 +493,7 @@ The ``clk`` tree is rooted at the pin at the middle of the south edge. Its
 trunk runs north into the packer column and branches east and west from
 there.
 
-The six SRAM clock pins are taken off the clock net before clock tree
+The eight SRAM clock pins are taken off the clock net before clock tree
 synthesis and joined to the register tree after it, each at the buffer whose
 arrival matches the flops that drive and take its pins. Left on the net, the
 tree builder would give them a tree of their own and clock them early, which

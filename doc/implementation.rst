@@ -56,7 +56,7 @@ Modules
      - control, status and performance counters
    * - ``hv_sram_256x128``
      - ``u_imem0``, ``u_imem1``
-     - instruction bank wrapper around ``fakeram_256x128`` (``u_ram``)
+     - instruction bank wrapper around two ``fakeram_256x64`` side by side, bits 63:0 in ``u_ram_low`` and bits 127:64 in ``u_ram_high``, with shared address, write and chip enables
    * - ``hv_sram_256x64``
      - ``u_lmem0`` to ``u_lmem3``
      - local-store bank wrapper around ``fakeram_256x64`` (``u_ram``)
@@ -226,7 +226,7 @@ Fetch and DMA
 Each ``hv_fetch`` drives the pins of its instruction bank. The DMA port
 offers it ``im_req`` (per bank), ``im_write``, ``im_row`` (8 bits) and
 ``im_wdata`` (128 bits), and it answers ``im_grant`` (per bank) in the cycle
-in which the DMA takes the bank. Read data appears on the macro's output in
+in which the DMA takes the bank. Read data appears on the bank's output in
 the next cycle, and the DMA port takes it from there. ``dma_writes_pending``
 from the DMA port is high while any write that it has taken has not reached
 its memory.

@@ -2,7 +2,8 @@ Hauyne-VPU integration notes
 ============================
 
 Hauyne-VPU is delivered as one flat hard block, ``hauyne_vpu``, with a frozen
-outline of 351.216 x 78.030 um (27,405 um\ :sup:`2`). The strip is placed
+outline of 351.216 x 78.030 um (27,405 um\ :sup:`2`). Its core is the die
+inset by one row (0.27 um) on the north and south edges. The strip is placed
 with its north edge against the cluster's interconnect tile and its south edge
 against the cluster's control core. The DMA port faces north. The dispatch
 port, the register port, scan, both clocks and both resets face south. The
@@ -260,23 +261,25 @@ supply.
      - full height, north and south edges (the supply pins)
    * - M8, horizontal
      - 1.6 um
-     - 10.8 um, first ``VSS`` strap at y = 2.7 um (centre), ``VDD`` half a pitch north
+     - 10.8 um, first ``VSS`` strap 2.7 um above the core's south edge (centre), ``VDD`` half a pitch north
      - west and east edges
    * - M5, vertical landing straps under every second pair of M9 straps
      - 0.504 um
      - 13.248 um, ``VDD`` 3.312 um east of ``VSS``
-     - north edge from 87 to 283 um, south edge from 87 to 350 um
-   * - M5, vertical straps over each local-store bank
+     - north edge from 18 to 283 um, south edge from 5 to 350 um
+   * - M5, vertical straps over each SRAM macro
      - 0.504 um
      - 6.624 um, ``VDD`` 3.312 um east of ``VSS``
      - none
    * - M1 and M2 rails
      - 0.018 um
      - 0.54 um
-     - west and east edges between the macros, and the edge rails along the north (``VDD``) and south (``VSS``) edges
+     - west and east edges below the macro rows
 
 The grid has no straps on M6 and M7, which carry only the pads of the stacks
-from M5 to M8.
+from M5 to M8. The edge rails lie on the core's north (``VDD``) and south
+(``VSS``) edges, 0.27 um inside the die, and the rails and the pads of their
+stacks stay inside it. The landing straps end on the north and south edges.
 
 The static drop limit is 3% per rail, the specification's. The block's
 sign-off measures the drop of its own grid from ideal supplies at its M9 pins,
@@ -287,36 +290,6 @@ rests on the estimated power of the SRAM macros. The chip's drop from its
 supply to the block's M9 pins adds to the block's own, so where the chip holds
 the whole path from its supply to a cell to the same 3%, its grid may drop the
 remainder, 1.756% (12.3 mV), to the block's pins.
-
-Supply metal past the outline
------------------------------
-
-The edge rails lie on the north and south edges, ``VDD`` on the north edge
-and ``VSS`` on the south edge, each with half its width outside the die. The
-stacks that rise from them to the M5 landing straps are centred on the edge,
-and the landing straps run on over their pads. The block's supply metal
-therefore reaches past the north and south edges as follows.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Reach past the north and south edges
-   * - M1, M2 (edge rails)
-     - 9 nm
-   * - M3 (stack pads)
-     - 17 nm
-   * - M4 (stack pads)
-     - 12 nm
-   * - M5 (stack pads and landing straps)
-     - 23 nm
-
-The abstract's obstructions cover the same extent, 23 nm past each of the two
-edges. The chip must keep its own metal on M1 to M5 away from the block's
-north and south edges by the reach of that layer plus the layer's minimum
-spacing, or abut those edges with rails of the same net (``VDD`` along the
-north edge, ``VSS`` along the south edge). The west and east edges carry no
-supply metal outside the die.
 
 Views
 -----
@@ -350,13 +323,14 @@ their delay to every arc. The Liberty views model the functional mode only.
 Scan shift at the chip is timed with the netlist, the SPEF and the ``shift``
 SDC.
 
-The SRAMs are the kit's ``fakeram_256x128`` and ``fakeram_256x64``. The
-layout and the sign-off read the kit's abstracts of them unchanged. The kit
-gives no layout for these memories, so their cells in the GDS are empty and
-the chip must fill them with the layout of the real memories, whose abstracts
-must match the kit's. Their Liberty models are
-typical only and are used at every corner with a 10% derate, so every figure
-that rests on them is an estimate.
+The SRAMs are eight of the kit's ``fakeram_256x64``, which hold the six
+memories, two for each instruction bank and one for each local-store bank
+(*Hauyne-VPU specification*, section Memories). The layout and the sign-off
+read the kit's abstract unchanged. The kit gives no layout for this memory,
+so the SRAM cells in the GDS are empty and the chip must fill them with the
+layout of the real memory, whose abstract must match the kit's. Its Liberty
+model is typical only and is used at every corner with a 10% derate, so every
+figure that rests on it is an estimate.
 
 View check
 ----------
@@ -484,7 +458,7 @@ registers on port paths stood within 6.8 ps of the mean arrival.
    * - netlist against sign-off and the DEF
      - pass, 61,574 instances and 63,755 nets
    * - GDS outline
-     - fail, supply shapes reach up to 23 nm past the north and south edges (see `Supply metal past the outline`_)
+     - fail, supply shapes reach up to 23 nm past the north and south edges
    * - GDS labels and SRAM cells
      - pass, 473 labels, six empty SRAM cells
 
@@ -494,27 +468,12 @@ Open items
 The sign-off verdict of the closing run is open, so the block is not signed
 off. These items are open:
 
-- Routing at the turned instruction banks. The 534 signal pins of the two
-  turned 256x128 instruction banks have no legal access point with the kit's
-  abstracts, whose M4 obstruction reaches the pin edge. The sign-off reads
-  1,610 router violations, every one at those pins, and every other net
-  routes clean. The item closes only with an issued view of the 256x128 macro
-  that keeps the M4 region at its pin edge free, a taller strip or another
-  instruction memory (*Hauyne-VPU floorplan*, section Macros).
-- Starting utilization. It is 51.69%, 0.31 points under the 52% target where
-  one snapping step of the outline allows 0.18. The outline was frozen with
-  the taps counted at one every 25 um in every row, while the tap step
-  staggers them at 50 um. The frozen outline is kept.
 - Macro views. The block is laid out and judged on the kit's fakeram
-  abstracts unchanged, with empty SRAM cells in the GDS and typical-only SRAM
-  models (see `Views`_).
+  abstract unchanged, with empty SRAM cells in the GDS and a typical-only SRAM
+  model (see `Views`_).
 - Two control mutants change no port, so no bench run catches them.
   ``running`` stuck at 1 in ``head_valid`` of the thread context is proved
   equal to the RTL from a reset. ``lm_ce[3]`` stuck at 1 in the load/store
   unit only adds reads of bank 3 that no unit uses, and its equivalence run is
   undecided. The mutant bars are met, with 19 of 20 control mutants caught
   (*Hauyne-VPU design review*, section Mutants that no run catches).
-- Supply metal past the outline. The view check fails on the GDS outline
-  because supply shapes reach up to 23 nm past the north and south edges. The
-  chip must keep its metal clear of them or abut same-net rails (see `Supply
-  metal past the outline`_).

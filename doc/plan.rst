@@ -6,12 +6,14 @@ share two multiply-add units, a shuffle unit and a load/store unit. A slot
 packer builds one issue word of up to four operations every cycle, taking the
 highest-ranked ready thread's bundle whole and filling its empty slots from
 the other threads. The block is implemented flat as one level,
-``hauyne_vpu``, at 900 MHz on ASAP7, with six SRAM macros and about 50,000
-standard cells.
+``hauyne_vpu``, at 900 MHz on ASAP7, with six memories in eight SRAM macros
+and about 50,000 standard cells.
 
 The RTL is frozen at commit ``fc1a978``, with ``THREADS`` = 4 and the
 outline of the floorplan document (351.216 x 78.030 um). A later RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. The instruction-bank
+wrapper (``hv_sram_256x128``) has changed since, for the reason given under
+Memories.
 
 The thread count is the parameter ``THREADS``. Every rule below holds for any
 value from 4 to 6. Peak rate does not depend on it: one issue word and eight
@@ -486,8 +488,8 @@ Memories
      - Macros
      - Organisation
    * - instruction banks
-     - 2 x ``fakeram_256x128``
-     - 256 bundles each; bank 0 serves even threads, bank 1 odd threads
+     - 2 x 2 ``fakeram_256x64``
+     - 256 bundles each; bank 0 serves even threads, bank 1 odd threads; bits 63:0 of a bundle in ``u_ram_low``, bits 127:64 in ``u_ram_high``
    * - local store
      - 4 x ``fakeram_256x64``
      - 1,024 words of 64 bits; word *w* lies in bank *w* mod 4 at row *w* / 4
@@ -500,6 +502,18 @@ mask, so the DMA port writes whole 128-bit words. Every access goes through a
 wrapper, and the chip enable is held low while ``scan_en`` is high. The kit's
 simulation model of these macros ORs writes into the array, so the wrappers
 are simulated with a model of the project's own.
+
+The requirements plan six SRAM macros, one for each memory. The block has six
+memories in eight macros, because the kit's 256x128 macro
+(``fakeram_256x128``) cannot be used in the strip. Standing, it is 84 um tall,
+more than the strip's core, and turned by 90 degrees its M4 pins have no legal
+access point within the kit's abstract (*Macro views and pin access of the
+turned banks*). Each instruction bank is therefore built from two
+``fakeram_256x64`` side by side, which share address, write enable and chip
+enable, and its wrapper keeps the ports of a 256x128 bank. For the static
+drop each 256x64 macro is taken as 3 mW, so an instruction bank draws 6 mW
+against the 5 mW that the requirements give for a 256x128 macro. Where the
+eight macros stand is given in the floorplan document.
 
 Clocks, resets and modes
 ------------------------

@@ -38,8 +38,9 @@ Attempts
 --------
 
 Each attempt was judged by the pin-access trial (``make pin-access``, router
-trial script ``flow/pin_access.tcl``), which routes only the macro nets
-(1,085) of the placed database with the kit's abstracts.
+trial script ``flow/pin_access.tcl``), which routes only the macro nets of
+the placed database with the kit's abstracts (1,085 nets in attempts (a) to
+(c), 1,086 in attempt (d)).
 
 .. list-table::
    :header-rows: 1
@@ -82,34 +83,63 @@ trial script ``flow/pin_access.tcl``), which routes only the macro nets
      - 67
      - 79 + 81 keep-out
      - 266 RECTONLY, 403 RIGHTWAYONGRIDONLY, 3 cut spacing
+   * - (d) each instruction bank as two standing 256x64 macros, all eight
+       macros standing
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
 
 Attempt (a) changed nothing, because the router already puts the via on the
 pin and its enclosure is what enters the obstruction. Attempt (b) halves the
 shorts but breaks the technology LEF's rectangle and on-grid rules at every
 stub, and each stub is narrower than the deck's 44 nm minimum, so it is
-worse. Attempt (c) is kept: the four local-store banks (42 um tall) stand in
-their own orientation at the east end with their pins facing west, and all
-of their 556 pins route clean. Of the 1,205 violations, 1,204 lie at the
-two instruction banks and one is a cut-spacing marker in the logic.
+worse. Attempt (c) was kept for release 1.0: the four local-store banks (42
+um tall) stand in their own orientation at the east end with their pins
+facing west, and all of their 556 pins route clean. Of the 1,205 violations,
+1,204 lie at the two instruction banks and one is a cut-spacing marker in the
+logic.
+
+Attempt (d)
+-----------
+
+Each 256x128 instruction bank is built from two ``fakeram_256x64`` side by
+side, bits 63:0 in ``u_ram_low`` and bits 127:64 in ``u_ram_high``, which
+share address, write enable and chip enable. All eight macros then stand
+with their tops on the core's north edge. The instruction banks' four form a
+row at the west end with their pins facing east (MY), and the local-store
+banks' four a row at the east end with their pins facing west (R0), with 8 um
+channels between neighbours. The core is the die inset by one row on the
+north and south edges.
+
+On the placed database of this floorplan the trial routes 1,086 macro nets
+with 0 router violations and 0 unrouted nets. The first full flow on this
+floorplan was detailed-routed with 0 router violations, and its global
+routing ended with no overflow.
+
+With every macro standing, the flow no longer accepts a pin without an
+access point. To see that it stops, one macro (``u_imem1.u_ram_high``) was
+turned by 90 degrees on the clock-tree database. The router's pin-access step
+then stopped with DRT-0073 ("139 pins have none").
 
 Decision
 --------
 
-The floorplan of attempt (c) is the block's floorplan. The 256x128
-instruction banks are 84 um tall in their own orientation against a strip of
-78.03 um, so they stay turned, and their 534 pins have no legal access
-within the kit's abstracts and rules. The global-route step of the flow
-accepts the router's DRT-0073 only while turned macros exist
-(``flow/grt_prepare.tcl``), so that the rest of the block is routed; the
-violations at those pins remain in the routed database and are judged by
-the sign-off command on the kit's views.
+The floorplan of attempt (d) is the block's floorplan, and it closes the
+macro-view item. Every macro pin has a legal access point within the kit's
+abstract and rules, which the flow and the sign-off read unchanged. The
+block then has six memories in eight macros, against the six SRAM macros
+that the requirements plan, as the specification states (*Hauyne-VPU
+specification*, section Memories).
 
-The item stays open in ``signoff/pending``. It closes only with an issued
-view of the 256x128 macro that keeps the M4 region at its pin edge free (as
-the earlier run-time copies assumed), a strip tall enough for the macro in
-its own orientation, or an instruction memory built from macros that fit
-the strip. Each of these is a change to the specification or to the memory,
-and none was made here.
+Attempt (c) was the floorplan of release 1.0. Its instruction banks stood
+turned, and the global-route step accepted the router's DRT-0073 while
+turned macros existed. That acceptance, the 1 um exclusion around turned
+macros in the routing finish, the supply grid of the turned macros and the
+escape-wire script of attempt (b) are removed, so a pin without an access
+point stops the flow.
 
 Not checked: the trials route only macro nets, so the figures above do not
 include congestion from the rest of the design, which the full runs show.
