@@ -130,7 +130,7 @@ Mutants that no run catches
 The sign-off command's mutants check changes one bit of the RTL at a time and
 counts a mutant as caught when a run of the testbench fails or hangs. Two
 control mutants of its draw (sign-off command 1.6d, default seed, RTL of
-commit ``fc1a978``) change no port of the block. The testbench judges the
+commit ``fc1a978`` and of the bank change) change no port of the block. The testbench judges the
 ports alone, so no run can catch them, and both stay listed as misses in the
 open items.
 
@@ -153,9 +153,18 @@ every register kept. The equivalence checker proved that netlist equal to the
 changed RTL and to the unchanged RTL, from a reset of four cycles with every
 input free after it and with no unknown value of the RTL relaxed. A control
 change that holds the count term of ``head_valid`` at 1 instead fails the same
-proof and fails all twelve runs of the testbench in the simulator. The
-sign-off command's own proof of this mutant ends within its time limit in some
-runs only.
+proof and fails all twelve runs of the testbench in the simulator.
+
+The sign-off command clears the thread mutant only when its own proof ends
+within a fixed limit of 23 s of processor time. Alone on the machine that
+proof takes 14 to 18 s, and with another sign-off or flow run beside it the
+same proof passes the limit. The mutant then counts as a survivor and the
+control figure reads 18 of 20 in place of 19 of 20. The draw is the same in
+every run, so this mutant is the only difference. The release 1.0 runs show
+it: the closing run, the release run and the clean-checkout ``make signoff``
+gave 19 of 20, while the clean-checkout ``make ci``, whose mutants ran beside
+its own placement flow and beside the release run, gave 18 of 20. No setting
+of the command moves the limit, and ``-j`` does not make the result repeat.
 
 For the bank mutant, the whole block was compared with bank 3 built as logic
 from the project's simulation model of the macro and the other macros compared
@@ -198,4 +207,4 @@ numbers continue those of the table above.
      - With the core inset by one row, macros placed as before (top at 78.000 um) stood 0.240 um outside the core, 32 um\ :sup:`2` in all, which added 0.12 points to the starting utilization.
      - low
      - The core is inset by one row on the north and south edges (287 rows, 77.49 um), and the macro tops stand on the core's north edge at 77.760 um (origin y 35.760 um), for about 52.05% expected.
-     - the starting utilization check on the floorplan database (52.08% measured in the first full flow on this floorplan), and the ``gds:outline`` item of the view check
+     - the starting utilization check on the floorplan database (52.08% in the closing run of release 1.1), and the ``gds:outline`` item of the view check

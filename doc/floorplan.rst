@@ -69,10 +69,11 @@ width can make. At 77.49 um of core height one row moves it by 0.18 points,
 which is the tolerance. ``scripts/utilization.py`` measures it. Placement
 repair, the clock tree and the hold buffers come after the start, so the
 utilization after placement and after routing is reported but not held to a
-limit. About 2,900 hold buffers (about 210 um\ :sup:`2`) and the clock tree
-add about one point of utilization after the start.
+limit. In the closing run placement repair, the clock tree and about 4,400
+hold buffers take the utilization from 52.08% at the start to 55.11% after
+routing.
 
-.. list-table:: Starting utilization in the first full flow on this floorplan
+.. list-table:: Starting utilization in the closing run
    :header-rows: 1
 
    * - Quantity
@@ -118,10 +119,10 @@ above its pins.
 
 The macros and pins are fixed, but the logic is not bound to its column. In
 the closing run the placer put four fifths of the load/store registers
-between 109 and 206 um, beside the register banks, and four fifths of those of
-the second multiply-add unit between 225 and 297 um, below the local-store
-row. Below the row east of 300 um the final layout holds only 285 cells, more
-than half of them hold and repair buffers.
+between 114 and 214 um, beside the register banks, four fifths of those of
+the first multiply-add unit between 234 and 308 um, partly below the
+local-store row, and four fifths of those of the second between 211 and
+256 um. Below the row east of 300 um the final layout holds 2,108 cells.
 
 Macros
 ------
@@ -471,12 +472,12 @@ the square of the landing pitch, and the landing-strap terms with the square
 of the M8 pitch.
 
 The flow's analysis (the power-grid analysis in the final report of
-``make gds``, slow corner, power without a workload) reads 24.9 mV (3.95%) on
-``VDD`` and 35.6 mV (5.65%) on ``VSS`` in the closing run. The sign-off judges
+``make gds``, slow corner, power without a workload) reads 30.0 mV (4.76%) on
+``VDD`` and 31.5 mV (4.99%) on ``VSS`` in the closing run. The sign-off judges
 the drop at the typical corner with the workload's power. In the closing run
-its ``ir`` check reads 4.94 mV (0.71%) on ``VDD``, in the channel between the
-instruction banks, and 8.71 mV (1.24%) on ``VSS``, in the logic just west of
-the local-store row, at 0.70 V and 57.2 mW.
+its ``ir`` check reads 8.69 mV (1.24%) on ``VDD``, in the logic between the
+rows at x 224 um near the north edge, and 7.70 mV (1.10%) on ``VSS``, near
+the north edge at x 130 um, at 0.70 V and 64.9 mW.
 
 The top row's ``VDD`` rail lies on the core's north edge and the bottom
 row's ``VSS`` rail on its south edge, 0.27 um inside the die. Because the pin
@@ -494,10 +495,16 @@ trunk runs north into the packer column and branches east and west from
 there.
 
 The eight SRAM clock pins are taken off the clock net before clock tree
-synthesis and joined to the register tree after it, each at the buffer whose
-arrival matches the flops that drive and take its pins. Left on the net, the
-tree builder would give them a tree of their own and clock them early, which
-costs setup time at their inputs and hold buffers on their read data.
+synthesis and joined to the register tree after it. Left on the net, the
+tree builder would give them a tree of their own and clock them early by an
+amount it chooses. Each SRAM is first matched to the leaf buffer whose
+arrival is nearest the mean of the flops that drive and take its pins, and
+its clock pin then hangs on a copy of the buffer one stage above that leaf
+(``CTS_SRAM_ADVANCE_LEVELS``). The SRAMs are so clocked about one buffer
+delay ahead of their registers, by design: their 50 ps of input hold needs
+fewer hold buffers, and their reads, whose F2 path is the tightest of the
+fetch paths, gain the same time from the input paths, which keep more than
+240 ps (``runs/eight_macros.rst``).
 
 The packer and the register banks that its issue word drives hang on one
 branch. The paths from the packer's registers into the banks then share their

@@ -12,8 +12,8 @@ inside the block, and the supply grid takes M8 and M9 as well. The abstract
 obstructs M1 to M9 over the whole outline, so the chip routes no wire across
 the block.
 
-Figures that come from a layout are those of the closing run (commit
-``9af85ec``) and are collected in `Figures of the closing run`_.
+Figures that come from a layout are those of the closing run of release 1.1
+(commit ``024ec0c``) and are collected in `Figures of the closing run`_.
 
 Pins
 ----
@@ -106,9 +106,10 @@ measures that mean with a ``BUFx4_ASAP7_75t_R`` driving the pin. The Liberty
 views give each clock pin a ``min_clock_tree_path`` and a
 ``max_clock_tree_path``, which are the earliest and latest arrival at any
 clock sink counted from the pin, without the driver and without the 5%
-derate. In the closing run the latest ``clk`` sink is the clock pin of a
-local-store bank (``u_lmem3``), so that figure is an estimate (see
-`Views`_). The mean lies between the two extremes and is not carried by the
+derate. The SRAM clock pins hang one tree stage ahead of the registers
+around them, so in the closing run the earliest ``clk`` sink is the clock pin
+of an instruction-bank macro (``u_imem1.u_ram_high``), and that figure is an
+estimate (see `Views`_). The mean lies between the two extremes and is not carried by the
 Liberty views, so the chip takes it from the table of figures.
 
 In scan shift both clocks run over the same trees at 10 ns, and every clock
@@ -284,12 +285,12 @@ stacks stay inside it. The landing straps end on the north and south edges.
 The static drop limit is 3% per rail, the specification's. The block's
 sign-off measures the drop of its own grid from ideal supplies at its M9 pins,
 at the typical corner (0.70 V, so 21 mV) with the power of the filter-chain
-workload. In the closing run the block's own drop is 1.244% (8.71 mV) on
-``VSS``, the worse rail, which is about two fifths of the limit. The figure
+workload. In the closing run the block's own drop is 1.241% (8.69 mV) on
+``VDD``, the worse rail, which is about two fifths of the limit. The figure
 rests on the estimated power of the SRAM macros. The chip's drop from its
 supply to the block's M9 pins adds to the block's own, so where the chip holds
 the whole path from its supply to a cell to the same 3%, its grid may drop the
-remainder, 1.756% (12.3 mV), to the block's pins.
+remainder, 1.759% (12.3 mV), to the block's pins.
 
 Views
 -----
@@ -389,7 +390,7 @@ These are not checked by the view check:
 Figures of the closing run
 --------------------------
 
-The run was made on commit ``9af85ec``. The clock figures are from the
+The run was made on commit ``024ec0c``. The clock figures are from the
 sign-off report with the driver on the clock pin, and from the Liberty views
 from the pin without driver or derate.
 
@@ -401,44 +402,44 @@ from the pin without driver or derate.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 184 ps
-     - 136 ps
-     - 109 ps
-   * - ``clk`` clock-tree path in the Liberty views, earliest sink
-     - 149 ps
-     - 113 ps
+     - 196 ps
+     - 147 ps
+     - 119 ps
+   * - ``clk`` clock-tree path in the Liberty views, earliest sink (an SRAM clock pin, estimate)
+     - 139 ps
+     - 108 ps
      - 91 ps
-   * - ``clk`` clock-tree path in the Liberty views, latest sink (an SRAM clock pin, estimate)
-     - 202 ps
-     - 156 ps
-     - 131 ps
+   * - ``clk`` clock-tree path in the Liberty views, latest sink
+     - 201 ps
+     - 150 ps
+     - 129 ps
    * - ``cfg_clk`` mean arrival at the registers (sign-off)
-     - 66 ps
-     - 48 ps
-     - 39 ps
+     - 64 ps
+     - 46 ps
+     - 37 ps
    * - ``cfg_clk`` clock-tree path in the Liberty views, earliest and latest
-     - 52 and 56 ps
-     - 39 and 43 ps
-     - 32 and 35 ps
+     - 43 and 48 ps
+     - 33 and 37 ps
+     - 28 and 30 ps
    * - worst setup slack, functional mode
-     - +79.7 ps
-     - +256.0 ps
-     - +313.8 ps
+     - +84.1 ps
+     - +287.3 ps
+     - +338.2 ps
    * - worst hold slack, functional mode
-     - +28.4 ps
-     - +18.6 ps
-     - +9.4 ps
+     - +27.9 ps
+     - +16.6 ps
+     - +9.0 ps
    * - static IR drop, worst rail
      -
-     - 1.244% (8.71 mV) on ``VSS``, 0.706% (4.94 mV) on ``VDD``
+     - 1.241% (8.69 mV) on ``VDD``, 1.10% (7.70 mV) on ``VSS``
      -
    * - power on the filter-chain workload
      -
-     - 57.2 mW
+     - 64.9 mW, of which 44.6 mW in the macros
      -
 
-The ``clk`` skew at the slow corner was 21.7 ps, and at every corner the
-registers on port paths stood within 6.8 ps of the mean arrival.
+The ``clk`` skew at the slow corner was 17.5 ps, and at every corner the
+registers on port paths stood within 7.4 ps of the mean arrival.
 
 .. list-table:: View check of the closing run
    :header-rows: 1
@@ -446,34 +447,38 @@ registers on port paths stood within 6.8 ps of the mean arrival.
    * - Check
      - Result
    * - LEF against the DEF
-     - pass, 473 pins and 1,457 pin shapes
+     - pass, 473 pins and 1,410 pin shapes
    * - least port slack from the Liberty views against the budgets, setup
-     - +106.6 ps at ``dma_rsp_ready`` (slow)
+     - +162.4 ps at ``dma_rsp_ready`` (slow)
    * - least port slack from the Liberty views against the budgets, hold
-     - +0.6 ps at ``scan_in[4]`` at the shift budget (slow and fast), +8.9 ps at ``cfg_addr[6]`` (fast)
+     - +25.2 ps at ``cfg_wdata[25]`` (fast), with the interface document's driver at its least delay
    * - Liberty against the netlist
-     - pass, from 11.7 ps below to 0.1 ps above (slow)
+     - pass, from 9.3 ps below to 0.0 ps above (fast), 7.7 ps below (slow)
    * - SDC views, worst setup slack against sign-off
-     - ``func`` +60.3 against +79.7 ps, ``shift`` +725.7 against +728.9 ps
+     - ``func`` +70.7 against +84.1 ps, ``shift`` +736.3 against +734.0 ps
    * - netlist against sign-off and the DEF
-     - pass, 61,574 instances and 63,755 nets
+     - pass, 62,638 instances and 64,808 nets
    * - GDS outline
-     - fail, supply shapes reach up to 23 nm past the north and south edges
+     - pass, the top cell spans the die
    * - GDS labels and SRAM cells
-     - pass, 473 labels, six empty SRAM cells
+     - pass, 473 labels, eight empty SRAM cells
 
 Open items
 ----------
 
-The sign-off verdict of the closing run is open, so the block is not signed
-off. These items are open:
+The sign-off verdict of the closing run is PASS, so the block is signed off
+by the sign-off command. These items stay open:
 
-- Macro views. The block is laid out and judged on the kit's fakeram
+- Pre-route RC correlation. The project's own check reads M7 resistance at
+  +11.1% against the 10% limit, with every other layer within its limits.
+  It concerns the flow's estimates before routing, not the hand-off views.
+- SRAM views. The block is laid out and judged on the kit's fakeram
   abstract unchanged, with empty SRAM cells in the GDS and a typical-only SRAM
   model (see `Views`_).
 - Two control mutants change no port, so no bench run catches them.
   ``running`` stuck at 1 in ``head_valid`` of the thread context is proved
   equal to the RTL from a reset. ``lm_ce[3]`` stuck at 1 in the load/store
   unit only adds reads of bank 3 that no unit uses, and its equivalence run is
-  undecided. The mutant bars are met, with 19 of 20 control mutants caught
-  (*Hauyne-VPU design review*, section Mutants that no run catches).
+  undecided. The mutant bars are met, with 18 of 20 control mutants caught in
+  the closing run (*Hauyne-VPU design review*, section Mutants that no run
+  catches).

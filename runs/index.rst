@@ -138,3 +138,43 @@ die. Records of the runs are the files named in the last column.
      - 0 judged DRC, 1,610 router violations at the instruction banks
      - 27,405
      - ``closure.rst``, ``rc_correlation.rst``, ``stage_margins.rst``
+   * - pin-access trial on the kit's abstracts, attempt (d): eight standing macros
+     - ``fc1a978`` with the two-macro banks, flow ``9abff4d``
+     - placement, macro nets routed
+     - 
+     - 
+     - 
+     - 
+     - 0 router violations on 1,086 macro nets
+     - 27,405
+     - ``macro_views.rst``
+   * - first whole sign-off on the standing floorplan (``b11`` run 1)
+     - ``cd4d34a``, flow ``9abff4d``
+     - GDS, sign-off command FAIL on a pending row with nothing under it and on the record
+     - +104.7
+     - 0
+     - +8.0
+     - 0
+     - 0 judged, 0 router violations
+     - 27,405
+     - ``eight_macros.rst``
+   * - development runs ``b11`` 2 to 10, layer RC fits and SRAM clock taps
+     - ``cd4d34a``, flow ``00a8e24`` as written
+     - global route (2, 3), GDS (4 to 10)
+     - +46.9 to +74.1 at global route
+     - 0
+     - 
+     - 1 edge (2, 3), else 0
+     - 
+     - 27,405
+     - ``rc_correlation_fits.rst``, ``eight_macros.rst``
+   * - closing run of release 1.1, ``make signoff`` from an empty build folder (``c11``)
+     - ``cd4d34a``, flow ``00a8e24``, commit ``024ec0c``
+     - GDS, sign-off command PASS
+     - +84.1
+     - 0
+     - +9.0
+     - 0
+     - 0 judged, 0 router violations
+     - 27,405
+     - ``closure_1.1.rst``, ``rc_correlation.rst``, ``stage_margins.rst``, ``eight_macros.rst``
