@@ -76,7 +76,7 @@ the placed database with the kit's abstracts (1,085 nets in attempts (a) to
      - 134 + 2 keep-out
      - 1 cut spacing
    * - (b) escape wires on (c): a wrong-way M4 stub from each turned pin
-       0.096 um past the macro edge with a via to M5 (``flow/pin_escape.tcl``)
+       0.096 um past the macro edge with a via to M5 (an escape-wire script, removed since)
      - 1,367
      - 268
      - 200
