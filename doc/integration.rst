@@ -466,8 +466,9 @@ registers on port paths stood within 7.4 ps of the mean arrival.
 Open items
 ----------
 
-The sign-off verdict of the closing run is PASS, so the block is signed off
-by the sign-off command. These items stay open:
+The sign-off command's verdict on the closing run is PASS. One of the
+project's own checks fails, so the design is not yet signed off in full.
+These items stay open:
 
 - Pre-route RC correlation. The project's own check reads M7 resistance at
   +11.1% against the 10% limit, with every other layer within its limits.

@@ -26,7 +26,8 @@ Verdict
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS hauyne_vpu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The design is signed off by the command. Of the project's own checks, stage
+The sign-off command passes the design. Sign-off in full also needs every
+own check to pass, and one fails. Of the project's own checks, stage
 margins, port skew, SLVT share, starting utilization, global route against
 sign-off, scan shift through all eight chains, the four-state reset check,
 the view check (44 items pass, 3 are skipped by intent) and the floorplan
