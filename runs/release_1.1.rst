@@ -11,7 +11,10 @@ fails on M7 resistance, so the design is not yet signed off in full.
 Commit
 ------
 
-The release is commit ``2b4ee6e``. Its RTL is the frozen RTL of commit
+The release is commit ``f4e9e01``. It differs from commit ``2b4ee6e``, which
+the clean checkout below rebuilt, only in documents: the wording of the
+sign-off status in the README, the integration notes and the closing record,
+and these notes. Its RTL is the frozen RTL of commit
 ``fc1a978`` with the instruction-bank wrapper of ``cd4d34a``, and its layout
 is that of the closing run on commit ``024ec0c``, which the later commits
 change only in documents and records (``closure_1.1.rst``). The
