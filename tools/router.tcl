@@ -14,3 +14,8 @@ proc router_mend {} {
 proc router_check { report } {
   detailed_route -check_only -output_drc $report -verbose 0
 }
+
+# keeps nets on a range of routing layers in global and detailed routing; ways into pins may leave it
+proc router_net_layers { nets layers } {
+  set_net_routing -layers $layers $nets
+}
