@@ -25,10 +25,11 @@ export CTS_SRAM_ADVANCE_LEVELS = 1
 export SETUP_SLACK_MARGIN = 45
 export PRE_GLOBAL_ROUTE_TCL = flow/grt_prepare.tcl
 export GRT_LAYER_ADJUSTMENTS = M2-M7 0.10
+export CLOCK_ROUTING_LAYERS = M6-M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 export POST_GLOBAL_ROUTE_TCL = flow/grt_report.tcl
 
-# detailed route, mended and held to violations at the turned macros' pins
+# detailed route, mended where the router leaves violations
 export POST_DETAIL_ROUTE_TCL = flow/route_finish.tcl
 
 # final report
