@@ -321,6 +321,11 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@! $(PYTHON) scripts/run_records.py rc --run $(RUN) --name bad --commit bad --signoff $(BAD)/report.json \
 	  --layer-rc flow/layer_rc.tcl --out $(BAD)/rc_correlation.rst > $(BAD)/rc_record.txt 2>&1
 	@echo "and so do fit_layer_rc (three times the extracted capacitance), rc_correlation (no net on M7) and both run records (no sign-off WNS)"
+	@sed -E 's/ hold([0-9]+) \(/ held\1 (/' $(RUN)/6_final.v > $(BAD)/no_hold.v
+	@! $(PYTHON) scripts/hold_buffers.py --netlist $(BAD)/no_hold.v --def $(RUN)/6_final.def --liberty $(TECH_LIBS_SLOW) \
+	  --macro-liberty $(TECH_MACRO_LIBS) > $(BAD)/hold_buffers.txt 2>&1
+	@grep -q '^FAIL hold_buffers: no hold buffers' $(BAD)/hold_buffers.txt || { echo "a netlist without hold buffers passed hold_buffers"; exit 1; }
+	@echo "and hold_buffers fails on a netlist whose hold buffers are renamed"
 
 # cells by origin, from the netlist through the stage databases
 STAGE_DEFS = $(addprefix $(RUN)/,2_floorplan.def 4_cts.def 5_1_grt.def)
@@ -334,6 +339,13 @@ $(RUN)/reports/cell_origins.txt: $(RUN)/synth/$(DESIGN).v $(STAGE_DEFS) $(RUN)/3
 	$(PYTHON) scripts/cell_origins.py --netlist $(RUN)/synth/$(DESIGN).v --stage 2_floorplan $(RUN)/2_floorplan.def \
 	  --stage 3_place $(RUN)/3_place.def --stage 4_cts $(RUN)/4_cts.def --stage 5_1_grt $(RUN)/5_1_grt.def \
 	  --stage 6_final $(RUN)/6_final.def --lef $(LAYOUT_LEFS) --out $@
+
+# hold buffers by the class of path they serve
+.PHONY: hold-buffers
+hold-buffers: $(RUN)/reports/hold_buffers.txt
+$(RUN)/reports/hold_buffers.txt: $(RUN)/6_final.gds scripts/hold_buffers.py scripts/cell_origins.py scripts/utilization.py
+	$(PYTHON) scripts/hold_buffers.py --netlist $(RUN)/6_final.v --def $(RUN)/6_final.def --liberty $(TECH_LIBS_SLOW) \
+	  --macro-liberty $(TECH_MACRO_LIBS) --out $@
 
 # worst slack of the fetch and DMA paths of the instruction banks and their hold buffers, at each stage
 .PHONY: macro-paths
@@ -351,6 +363,8 @@ RC_LAYOUT ?=
 # the values the layout was made with, for a refit that starts from them, and the layers it may move
 LAYER_RC_START ?=
 LAYER_RC_LAYERS ?=
+# more of the fit's options: --vias, --cap SHARE, --also NAME DB SDC DEF SPEF for each further layout
+LAYER_RC_ARGS ?=
 RC_EXTRACTED ?= $(RUN)/6_final.spef
 LAYER_RC_WORK ?= $(BUILD)/layer_rc
 LAYER_RC_FIT = --router $(PNR_EXE) --threads $(JOBS) --db $(RUN)/5_1_grt.odb --sdc $(RUN)/5_1_grt.sdc \
@@ -358,7 +372,21 @@ LAYER_RC_FIT = --router $(PNR_EXE) --threads $(JOBS) --db $(RUN)/5_1_grt.odb --s
 layer-rc:
 	@test -n "$(RC_LAYOUT)" || { echo "name the layout: make layer-rc RC_LAYOUT='COMMIT RUN'"; exit 1; }
 	$(PYTHON) scripts/fit_layer_rc.py $(LAYER_RC_FIT) --spef $(RC_EXTRACTED) --layout "$(RC_LAYOUT)" $(if $(LAYER_RC_START),--start $(LAYER_RC_START)) $(if $(LAYER_RC_LAYERS),--layers $(LAYER_RC_LAYERS)) \
-	  --work $(LAYER_RC_WORK) --report $(LAYER_RC_WORK)/fit.txt --out flow/generated/layer_rc.tcl
+	  $(LAYER_RC_ARGS) --work $(LAYER_RC_WORK) --report $(LAYER_RC_WORK)/fit.txt --out flow/generated/layer_rc.tcl
+
+# where the pre-route resistance error of one layer's nets sits: the global-route estimate taken apart by
+# layer and via layer, against the routed DEF and the kit's extraction rules
+.PHONY: rc-split
+RC_SPLIT_LAYER ?= M7
+RC_COMPONENTS = $(RUN)/rc_components
+$(RC_COMPONENTS)/scale.txt: $(RUN)/5_1_grt.odb flow/grt_components.tcl
+	@LIBS="$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" DB=$(RUN)/5_1_grt.odb SDC=$(RUN)/5_1_grt.sdc OUT=$(RC_COMPONENTS) \
+	  COMPONENT_LAYERS="M1 M2 M3 M4 M5 M6 M7" COMPONENT_VIAS="V1 V2 V3 V4 V5 V6 V7" \
+	  $(call pnr_run,flow/grt_components.tcl,$(RUN)/logs/rc_components.log)
+rc-split: $(RC_COMPONENTS)/scale.txt $(RUN)/6_final.spef
+	$(PYTHON) scripts/rc_split.py --components $(RC_COMPONENTS) --estimate $(RUN)/5_1_grt_estimate_slow.spef \
+	  --extracted $(RUN)/6_final.spef --def $(RUN)/6_final.def --values $(PLATFORM_DIR)/setRC.tcl $(RECORD_LAYER_RC) \
+	  --rules $(RCX_RULES) --layer $(RC_SPLIT_LAYER) --out $(RUN)/reports/rc_split_$(RC_SPLIT_LAYER).txt
 
 # records of the RC correlation and the stage margins of a run
 RECORDS ?= runs
@@ -373,14 +401,16 @@ records:
 	  --signoff $(SIGNOFF_REPORT) --sdc $(FUNC_SDC) --out $(RECORDS)/stage_margins.rst || failed=1; \
 	exit $$failed
 
-# every stage to GDS, the views, the sign-off command, then the own scripts; SIGNOFF_ARGS=--record renews
+# every stage to GDS, the views, the sign-off command, then the own scripts and reports; SIGNOFF_ARGS=--record renews
 # runs/signoff.csv
 SIGNOFF_ARGS ?=
 signoff: $(RUN)/3_place.def gds views
 	@signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) own-checks || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-views || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; exit $$status
+	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) hold-buffers || status=1; exit $$status
 
 # continuous integration: model tests, the bench with coverage and mutants, and the flow through placement
 CI_JOBS ?= 6

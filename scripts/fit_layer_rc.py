@@ -25,6 +25,7 @@ SETTLED = 0.005
 MAX_RATIO = 2.0
 MAX_MISSING = 0.05
 INDEX = {"resistance": 0, "capacitance": 1}
+VIAS = ["V1", "V2", "V3", "V4", "V5", "V6"]
 
 
 def read_platform(path):
@@ -40,6 +41,21 @@ def read_platform(path):
     if missing:
         raise ValueError(f"{path}: no set_layer_rc for {' '.join(missing)}")
     return layers
+
+
+def read_vias(path, required=True):
+    vias = {}
+    for line in Path(path).read_text().splitlines():
+        words = shlex.split(line, comments=True)
+        if words[:1] != ["set_layer_rc"]:
+            continue
+        options = dict(zip(words[1::2], words[2::2]))
+        if "-via" in options:
+            vias[options["-via"]] = float(options["-resistance"])
+    missing = [via for via in VIAS if via not in vias]
+    if required and missing:
+        raise ValueError(f"{path}: no set_layer_rc -via for {' '.join(missing)}")
+    return vias
 
 
 def invert(matrix):
@@ -78,19 +94,35 @@ def smallest_change(sensitivity, low, high):
     return [sum(inverse[i][j] * target[j] for j in range(size)) for i in range(size)]
 
 
-class Calibration:
-    def __init__(self, args):
-        self.args = args
-        self.platform = read_platform(args.platform)
+def capped_change(sensitivity, low, high, cap):
+    # least squares change x within |x| <= cap that brings low <= S x <= high, or as near as the cap allows:
+    # projected gradient on a heavy penalty of the band's excess plus the change's own size
+    rows, size = len(sensitivity), len(sensitivity[0])
+    cap = float("inf") if cap is None else cap
+    weight = 1e4
+    scale = sum(value * value for row in sensitivity for value in row)
+    step = 0.5 / (weight * scale + 1.0)
+    change = [0.0] * size
+    for _ in range(200000):
+        reached = [sum(sensitivity[i][j] * change[j] for j in range(size)) for i in range(rows)]
+        excess = [min(0.0, reached[i] - low[i]) + max(0.0, reached[i] - high[i]) for i in range(rows)]
+        gradient = [2.0 * weight * sum(sensitivity[i][j] * excess[i] for i in range(rows)) + 2.0 * change[j]
+                    for j in range(size)]
+        moved = 0.0
+        for j in range(size):
+            value = min(max(change[j] - step * gradient[j], -cap), cap)
+            moved = max(moved, abs(value - change[j]))
+            change[j] = value
+        if moved < 1e-9:
+            break
+    return change
 
-        # a refit starts from the values that the layout was made with, so that it moves them no further than
-        # the layout needs and the next layout stays near this one
-        self.base = read_platform(args.start) if args.start else self.platform
-        self.wiring = rc.routed_wiring(args.def_file)
-        self.extracted = rc.read_spef(args.spef)
-        self.work = Path(args.work)
-        self.work.mkdir(parents=True, exist_ok=True)
 
+class Layout:
+    def __init__(self, name, db, sdc, def_file, spef):
+        self.name, self.db, self.sdc = name, db, sdc
+        self.wiring = rc.routed_wiring(def_file)
+        self.extracted = rc.read_spef(spef)
         long_nets = [net["lengths"] for net in self.wiring.values() if sum(net["lengths"].values()) > rc.MIN_LENGTH_UM]
         self.long_nets = len(long_nets)
         self.counts = {layer: 0 for layer in rc.SIGNAL_LAYERS}
@@ -98,6 +130,28 @@ class Calibration:
             layer = rc.dominant_layer(lengths)
             if layer in self.counts:
                 self.counts[layer] += 1
+
+
+class Calibration:
+    def __init__(self, args):
+        self.args = args
+        self.platform = read_platform(args.platform)
+        self.platform_vias = read_vias(args.platform)
+
+        # a refit starts from the values that the layout was made with, so that it moves them no further than
+        # the layout needs and the next layout stays near this one
+        self.base = read_platform(args.start) if args.start else self.platform
+        self.base_vias = dict(self.platform_vias)
+        if args.start:
+            self.base_vias.update(read_vias(args.start, required=False))
+        self.layouts = [Layout(args.layout, args.db, args.sdc, args.def_file, args.spef)]
+        for name, db, sdc, def_file, spef in args.also or []:
+            self.layouts.append(Layout(name, db, sdc, def_file, spef))
+        self.work = Path(args.work)
+        self.work.mkdir(parents=True, exist_ok=True)
+
+        # a layer is fitted where every layout has enough nets on it
+        self.counts = {layer: min(layout.counts[layer] for layout in self.layouts) for layer in rc.SIGNAL_LAYERS}
         self.fitted = [layer for layer in rc.SIGNAL_LAYERS if self.counts[layer] >= MIN_NETS]
 
         # a refit of some layers moves only their values, and only their mean errors are held to the band
@@ -110,14 +164,24 @@ class Calibration:
         if not self.fitted:
             raise ValueError(f"no signal layer carries {MIN_NETS} nets over {rc.MIN_LENGTH_UM:g} um")
 
+        # the values that move: each fitted layer's resistance and capacitance, and with --vias the resistance
+        # of each via layer, which only the resistance errors see
+        self.vias = VIAS if args.vias else []
+        self.parameters = {"resistance": self.fitted + self.vias, "capacitance": list(self.fitted)}
+
     def values(self, changes):
         values = {layer: list(self.base[layer]) for layer in rc.SIGNAL_LAYERS}
+        vias = dict(self.base_vias)
         for kind, index in INDEX.items():
-            for layer, change in zip(self.fitted, changes[kind]):
-                values[layer][index] *= 1.0 + change
-        return values
+            for name, change in zip(self.parameters[kind], changes[kind]):
+                if name in vias:
+                    vias[name] *= 1.0 + change
+                else:
+                    values[name][index] *= 1.0 + change
+        return values, vias
 
     def lines(self, values):
+        layers, vias = values
         lines = []
         for layer in rc.SIGNAL_LAYERS:
             if layer in self.kept and self.args.layers and self.counts[layer] >= MIN_NETS:
@@ -125,34 +189,41 @@ class Calibration:
             elif layer in self.kept:
                 lines.append(f"# {layer} keeps the {'starting' if self.args.start else 'platform'} values: "
                              f"{self.counts[layer]} nets over {rc.MIN_LENGTH_UM:g} um, fewer than {MIN_NETS}")
-            resistance, capacitance = values[layer]
+            resistance, capacitance = layers[layer]
             lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5e} -capacitance {capacitance:.5e}")
+        for via in VIAS:
+            if via in self.vias or vias[via] != self.platform_vias[via]:
+                lines.append(f"set_layer_rc -via {via} -resistance {vias[via]:.5e}")
         return lines
 
     def estimate(self, changes, name):
         candidate = self.work / f"{name}.tcl"
         candidate.write_text("\n".join(self.lines(self.values(changes))) + "\n")
-        spef = self.work / "estimate.spef"
-        spef.unlink(missing_ok=True)
-        log = self.work / f"{name}.log"
+        result = {"name": name, "changes": {kind: list(changes[kind]) for kind in INDEX}, "layouts": []}
+        for number, layout in enumerate(self.layouts):
+            spef = self.work / f"estimate_{number}.spef"
+            spef.unlink(missing_ok=True)
+            log = self.work / f"{name}_{number}.log"
+            environment = dict(os.environ, LIBS=self.args.libs, DB=layout.db, SDC=layout.sdc,
+                               PLATFORM_RC=self.args.platform, CANDIDATE=str(candidate), SPEF=str(spef))
+            command = [self.args.router, "-threads", str(self.args.threads), "-exit", "-no_init", str(ESTIMATE_TCL)]
+            with open(log, "w") as handle:
+                status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
+            slack = re.search(r"^worst slack max (\S+)", log.read_text(), re.M)
+            if status != 0 or not slack or not spef.exists():
+                raise ValueError(f"the global-route estimate {name} of layout {layout.name} did not finish "
+                                 f"(exit {status}), see {log}")
 
-        environment = dict(os.environ, LIBS=self.args.libs, DB=self.args.db, SDC=self.args.sdc,
-                           PLATFORM_RC=self.args.platform, CANDIDATE=str(candidate), SPEF=str(spef))
-        command = [self.args.router, "-threads", str(self.args.threads), "-exit", "-no_init", str(ESTIMATE_TCL)]
-        with open(log, "w") as handle:
-            status = subprocess.run(command, env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
-        slack = re.search(r"^worst slack max (\S+)", log.read_text(), re.M)
-        if status != 0 or not slack or not spef.exists():
-            raise ValueError(f"the global-route estimate {name} did not finish (exit {status}), see {log}")
-
-        errors, skipped = rc.correlate(rc.read_spef(spef), self.extracted, self.wiring)
-        if skipped > MAX_MISSING * self.long_nets:
-            raise ValueError(f"{skipped} of {self.long_nets} nets over {rc.MIN_LENGTH_UM:g} um are missing from the "
-                             "estimate or the extraction, so the inputs are not of one layout")
-        rows = {row["layer"]: row for row in rc.summarize(errors)}
-        means = {kind: [rows[layer][kind][0] for layer in self.fitted] for kind in INDEX}
-        return {"name": name, "changes": {kind: list(changes[kind]) for kind in INDEX}, "rows": rows,
-                "means": means, "slack": float(slack.group(1))}
+            errors, skipped = rc.correlate(rc.read_spef(spef), layout.extracted, layout.wiring)
+            if skipped > MAX_MISSING * layout.long_nets:
+                raise ValueError(f"{skipped} of {layout.long_nets} nets over {rc.MIN_LENGTH_UM:g} um are missing from "
+                                 f"the estimate or the extraction of layout {layout.name}, so the inputs are not of one layout")
+            rows = {row["layer"]: row for row in rc.summarize(errors)}
+            result["layouts"].append({"rows": rows, "slack": float(slack.group(1)),
+                                      "means": {kind: [rows[layer][kind][0] for layer in self.fitted] for kind in INDEX}})
+        result["means"] = {kind: [mean for entry in result["layouts"] for mean in entry["means"][kind]] for kind in INDEX}
+        result["slack"] = result["layouts"][0]["slack"]
+        return result
 
     def outside(self, result):
         return max(abs(mean) - BAND * rc.LIMITS[kind] for kind in INDEX for mean in result["means"][kind])
@@ -160,35 +231,54 @@ class Calibration:
     def bounds(self, changes):
         beyond = []
         for kind, index in INDEX.items():
-            for layer, change in zip(self.fitted, changes[kind]):
-                value = self.base[layer][index] * (1.0 + change)
-                ratio = value / self.platform[layer][index]
+            for name, change in zip(self.parameters[kind], changes[kind]):
+                if name in self.base_vias:
+                    value = self.base_vias[name] * (1.0 + change)
+                    ratio = value / self.platform_vias[name]
+                else:
+                    value = self.base[name][index] * (1.0 + change)
+                    ratio = value / self.platform[name][index]
                 if not 1 / MAX_RATIO <= ratio <= MAX_RATIO:
-                    beyond.append(f"{layer} {kind} {value:.4e} is {ratio:.2f} times the platform's")
+                    beyond.append(f"{name} {kind} {value:.4e} is {ratio:.2f} times the platform's")
         if beyond:
             raise ValueError("; ".join(beyond))
 
+    def solve(self, kind, means, reached):
+        matrix = self.sensitivity[kind]
+        band = BAND * rc.LIMITS[kind]
+        low = [value - band for value in reached]
+        high = [value + band for value in reached]
+        if self.args.cap is None and len(matrix) == len(matrix[0]):
+            return smallest_change(matrix, low, high)
+        return capped_change(matrix, low, high, self.args.cap)
+
     def run(self):
-        size = len(self.fitted)
         first = "start" if self.args.start else "platform"
-        history = [self.estimate({kind: [0.0] * size for kind in INDEX}, first)]
+        sizes = {kind: len(self.parameters[kind]) for kind in INDEX}
+        history = [self.estimate({kind: [0.0] * sizes[kind] for kind in INDEX}, first)]
         print(f"{first} values: worst layer mean error {max(abs(v) for m in history[0]['means'].values() for v in m):.2%}, "
               f"setup WNS {history[0]['slack']:+.2f} ps", flush=True)
 
         # a layer that wants more than the bound on its own points at a unit or input fault
-        self.bounds({kind: [1.0 / (1.0 + mean) - 1.0 for mean in history[0]["means"][kind]] for kind in INDEX})
+        own = {kind: [1.0 / (1.0 + mean) - 1.0 for mean in history[0]["layouts"][0]["means"][kind]] for kind in INDEX}
+        own["resistance"] += [0.0] * len(self.vias)
+        self.bounds(own)
 
-        # the estimate is linear in the layer values, so one estimate per layer, with its resistance and
-        # capacitance raised together, gives every column of both sensitivities
-        self.sensitivity = {kind: [[0.0] * size for _ in range(size)] for kind in INDEX}
-        for column, layer in enumerate(self.fitted):
-            changes = {kind: [STEP if index == column else 0.0 for index in range(size)] for kind in INDEX}
-            result = self.estimate(changes, f"step_{layer}")
+        # the estimate is linear in the values, so one estimate per layer, with its resistance and capacitance
+        # raised together, and one per via layer, give every column of both sensitivities
+        rows = len(history[0]["means"]["resistance"])
+        self.sensitivity = {kind: [[0.0] * sizes[kind] for _ in range(rows)] for kind in INDEX}
+        for name in self.fitted + self.vias:
+            changes = {kind: [STEP if parameter == name else 0.0 for parameter in self.parameters[kind]] for kind in INDEX}
+            result = self.estimate(changes, f"step_{name}")
             for kind in INDEX:
-                for row in range(size):
+                if name not in self.parameters[kind]:
+                    continue
+                column = self.parameters[kind].index(name)
+                for row in range(rows):
                     self.sensitivity[kind][row][column] = (result["means"][kind][row] - history[0]["means"][kind][row]) / STEP
 
-        # the smallest change from the starting values that brings every layer within the band
+        # the smallest change from the starting values that brings every layer of every layout within the band
         for round_number in range(1, self.args.rounds + 1):
             last = history[-1]
             if self.outside(last) <= TOLERANCE:
@@ -196,11 +286,9 @@ class Calibration:
             changes = {}
             for kind in INDEX:
                 matrix = self.sensitivity[kind]
-                reached = [sum(matrix[row][j] * last["changes"][kind][j] for j in range(size)) - last["means"][kind][row]
-                           for row in range(size)]
-                band = BAND * rc.LIMITS[kind]
-                changes[kind] = smallest_change(matrix, [value - band for value in reached],
-                                                [value + band for value in reached])
+                reached = [sum(matrix[row][j] * last["changes"][kind][j] for j in range(sizes[kind])) - last["means"][kind][row]
+                           for row in range(rows)]
+                changes[kind] = self.solve(kind, last["means"][kind], reached)
             self.bounds(changes)
             moved = max(abs((1.0 + new) / (1.0 + old) - 1.0) for kind in INDEX
                         for new, old in zip(changes[kind], last["changes"][kind]))
@@ -217,30 +305,39 @@ class Calibration:
 
     def report(self, history):
         first, last = history[0], history[-1]
-        values = self.values(last["changes"])
-        lines = [f"{self.long_nets} nets over {rc.MIN_LENGTH_UM:g} um, each on the layer with most of its routed wire; "
-                 f"band {BAND * rc.LIMITS['capacitance']:.1%} (C) and {BAND * rc.LIMITS['resistance']:.1%} (R)", "",
+        layers, vias = self.values(last["changes"])
+        lines = [f"layouts: {', '.join(layout.name for layout in self.layouts)}; nets over {rc.MIN_LENGTH_UM:g} um, each on "
+                 f"the layer with most of its routed wire; band {BAND * rc.LIMITS['capacitance']:.1%} (C) and "
+                 f"{BAND * rc.LIMITS['resistance']:.1%} (R)"
+                 + (f"; every value within {self.args.cap:.0%} of the start" if self.args.cap is not None else ""), "",
                  f"{'estimate':<12} {'WNS ps':>8}"]
         lines += [f"{result['name']:<12} {result['slack']:>+8.2f}" for result in history]
-        lines += ["", f"{'layer':<6} {'nets':>5} {'R kohm/um':>10} {'platform':>10} {'ratio':>6} {'C fF/um':>10} "
-                  f"{'platform':>10} {'ratio':>6} {'C before':>9} {'C after':>8} {'R before':>9} {'R after':>8}"]
-        for layer in rc.SIGNAL_LAYERS:
-            resistance, capacitance = values[layer]
-            platform = self.platform[layer]
-            errors = []
-            for kind in ("capacitance", "resistance"):
-                for result in (first, last):
-                    row = result["rows"].get(layer)
-                    errors.append(f"{row[kind][0]:>+8.1%}" if row and row["nets"] else f"{'':>8}")
-            note = ("  start kept" if self.args.start else "  platform kept") if layer in self.kept else ""
-            lines.append(f"{layer:<6} {self.counts[layer]:>5} {resistance:>10.4e} {platform[0]:>10.4e} "
-                         f"{resistance / platform[0]:>6.3f} {capacitance:>10.4e} {platform[1]:>10.4e} "
-                         f"{capacitance / platform[1]:>6.3f} {errors[0]:>9} {errors[1]} {errors[2]:>9} {errors[3]}{note}")
+        for number, layout in enumerate(self.layouts):
+            lines += ["", f"layout {layout.name}",
+                      f"{'layer':<6} {'nets':>5} {'R kohm/um':>10} {'platform':>10} {'ratio':>6} {'C fF/um':>10} "
+                      f"{'platform':>10} {'ratio':>6} {'C before':>9} {'C after':>8} {'R before':>9} {'R after':>8}"]
+            for layer in rc.SIGNAL_LAYERS:
+                resistance, capacitance = layers[layer]
+                platform = self.platform[layer]
+                errors = []
+                for kind in ("capacitance", "resistance"):
+                    for result in (first, last):
+                        row = result["layouts"][number]["rows"].get(layer)
+                        errors.append(f"{row[kind][0]:>+8.1%}" if row and row["nets"] else f"{'':>8}")
+                note = ("  start kept" if self.args.start else "  platform kept") if layer in self.kept else ""
+                lines.append(f"{layer:<6} {layout.counts[layer]:>5} {resistance:>10.4e} {platform[0]:>10.4e} "
+                             f"{resistance / platform[0]:>6.3f} {capacitance:>10.4e} {platform[1]:>10.4e} "
+                             f"{capacitance / platform[1]:>6.3f} {errors[0]:>9} {errors[1]} {errors[2]:>9} {errors[3]}{note}")
+        if self.vias:
+            lines += ["", f"{'via':<6} {'kohm':>10} {'platform':>10} {'ratio':>6}"]
+            lines += [f"{via:<6} {vias[via]:>10.4e} {self.platform_vias[via]:>10.4e} {vias[via] / self.platform_vias[via]:>6.3f}"
+                      for via in self.vias]
+        labels = [f"{layer}/{number}" for number in range(len(self.layouts)) for layer in self.fitted]
         for kind in INDEX:
-            lines += ["", f"{kind} sensitivity: change of each layer's mean error per unit change of a layer's value",
-                      f"{'nets on':<8}" + "".join(f"{layer:>7}" for layer in self.fitted)]
-            lines += [f"{layer:<8}" + "".join(f"{value:>7.3f}" for value in row)
-                      for layer, row in zip(self.fitted, self.sensitivity[kind])]
+            lines += ["", f"{kind} sensitivity: change of each layer's mean error (layer/layout) per unit change of a value",
+                      f"{'nets on':<8}" + "".join(f"{name:>7}" for name in self.parameters[kind])]
+            lines += [f"{label:<8}" + "".join(f"{value:>7.3f}" for value in row)
+                      for label, row in zip(labels, self.sensitivity[kind])]
         return lines
 
 
@@ -258,6 +355,10 @@ def main():
     parser.add_argument("--layers", nargs="+", help="with --start, the only layers whose values move")
     parser.add_argument("--layout", required=True, help="commit and run of the layout, for the file's header")
     parser.add_argument("--rounds", type=int, default=MAX_ROUNDS, help="corrections before the fit gives up")
+    parser.add_argument("--also", nargs=5, action="append", metavar=("NAME", "DB", "SDC", "DEF", "SPEF"),
+                        help="another layout of the same values, fitted at once with the first")
+    parser.add_argument("--vias", action="store_true", help="fit the via layers' resistance too")
+    parser.add_argument("--cap", type=float, help="largest change of any value from the start, as a share")
     parser.add_argument("--work", required=True, help="folder for the estimates")
     parser.add_argument("--report", help="the table of the fit")
     parser.add_argument("--out", required=True)
@@ -267,7 +368,8 @@ def main():
     try:
         if not args.layout.strip() or "\n" in args.layout:
             raise ValueError("the layout name must be one line")
-        for path in (args.db, args.sdc, args.def_file, args.spef, args.platform, *args.libs.split(), *[args.start] * bool(args.start)):
+        extra = [path for entry in args.also or [] for path in entry[1:]]
+        for path in (args.db, args.sdc, args.def_file, args.spef, args.platform, *args.libs.split(), *[args.start] * bool(args.start), *extra):
             if not Path(path).is_file():
                 raise ValueError(f"{path}: no such file")
         calibration = Calibration(args)
@@ -276,14 +378,16 @@ def main():
         sys.exit(f"FAIL fit_layer_rc: {error}")
 
     lines = calibration.report(history)
-    lines += ["", f"{len(history) + len(calibration.fitted)} estimates in {time.monotonic() - start:.0f} s"]
+    count = (len(history) + len(calibration.fitted) + len(calibration.vias)) * len(calibration.layouts)
+    lines += ["", f"{count} estimates in {time.monotonic() - start:.0f} s"]
     print("\n".join(lines))
     if args.report:
         Path(args.report).write_text("\n".join(lines) + "\n")
 
     values = calibration.values(history[-1]["changes"])
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.out).write_text("\n".join([HEADER.format(args.layout)] + calibration.lines(values)) + "\n")
+    names = " and ".join([args.layout] + [entry[0] for entry in args.also or []])
+    Path(args.out).write_text("\n".join([HEADER.format(names)] + calibration.lines(values)) + "\n")
     print(f"wrote {args.out}")
 
 

@@ -70,12 +70,10 @@ def routed_wiring(path):
                 break
 
             if words[0] == "-":
-                net = {"lengths": defaultdict(float), "vias": defaultdict(int), "wide": False, "routed": False}
+                net = {"lengths": defaultdict(float), "vias": defaultdict(int), "routed": False}
                 wiring[words[1].replace("\\", "")] = net
             if net is None:
                 continue
-            if "NONDEFAULTRULE" in words:
-                net["wide"] = True
 
             # one path of the wiring: a layer, points, and perhaps a via at the last point
             if "ROUTED" in words or words[0] == "NEW":
@@ -124,7 +122,7 @@ def routed_wiring(path):
     for name, net in wiring.items():
         if net["routed"]:
             lengths = {layer: length / scale for layer, length in net["lengths"].items()}
-            routed[name] = {"lengths": lengths, "vias": dict(net["vias"]), "wide": net["wide"]}
+            routed[name] = {"lengths": lengths, "vias": dict(net["vias"])}
     if not routed:
         raise ValueError(f"{path}: no routed net")
     return routed
