@@ -132,8 +132,11 @@ Hold, func mode, fast corner (``timing/func/FF/hold.rpt``)::
       0.1296                                                      data required time
       0.0094   slack (MET)
 
-It is a scan link from one flop's QN to the next flop's SI, timed in func
-mode because scan_en is free there.
+It is a scan link from one flop's QN to the next flop's SI. It is timed in
+func mode although constraints/func.sdc holds scan_en at 0: the kit's scan
+flop has one hold check on SI against CLK with no condition, beside two with
+the condition SE, and the timer applies that one in every mode. (Corrected in
+release 1.2; this record first said that scan_en is free in func mode.)
 
 Cells by origin
 ---------------

@@ -154,8 +154,13 @@ Hold, func mode, fast corner (``timing/func/FF/hold.rpt``)::
       0.1339                                          data required time
       0.0090   slack (MET)
 
-It is a scan link between two flops of the DMA response register, timed in
-func mode because ``scan_en`` is free there.
+It is a scan link between two flops of the DMA response register. It is
+timed in func mode although ``constraints/func.sdc`` holds ``scan_en`` at 0:
+the kit's scan flop (``SDFHx1``, ``SDFHx3``) has, besides two hold checks on
+``SI`` with the condition ``SE``, one hold check on ``SI`` against ``CLK``
+with no condition, and the timer applies that one in every mode. (Corrected
+in release 1.2; this record first said that ``scan_en`` is free in func
+mode.)
 
 Not checked
 -----------
