@@ -11,6 +11,9 @@ and the thread contexts, the packer against the register banks and the
 operand network, then the multiply-add units. The fetch logic is planned
 below the west row and the load/store unit below the east row.
 
+Figures that come from a layout are those of the closing run of release 1.2
+(commit ``1f06575``).
+
 .. figure:: layout.png
    :width: 100%
    :alt: routed layout of the strip
@@ -69,8 +72,8 @@ width can make. At 77.49 um of core height one row moves it by 0.18 points,
 which is the tolerance. ``scripts/utilization.py`` measures it. Placement
 repair, the clock tree and the hold buffers come after the start, so the
 utilization after placement and after routing is reported but not held to a
-limit. In the closing run placement repair, the clock tree and about 4,400
-hold buffers take the utilization from 52.08% at the start to 55.11% after
+limit. In the closing run placement repair, the clock tree and about 4,200
+hold buffers take the utilization from 52.08% at the start to 55.06% after
 routing.
 
 .. list-table:: Starting utilization in the closing run
@@ -122,7 +125,7 @@ the closing run the placer put four fifths of the load/store registers
 between 114 and 214 um, beside the register banks, four fifths of those of
 the first multiply-add unit between 234 and 308 um, partly below the
 local-store row, and four fifths of those of the second between 211 and
-256 um. Below the row east of 300 um the final layout holds 2,108 cells.
+256 um. Below the row east of 300 um the final layout holds 2,112 cells.
 
 Macros
 ------
@@ -472,12 +475,12 @@ the square of the landing pitch, and the landing-strap terms with the square
 of the M8 pitch.
 
 The flow's analysis (the power-grid analysis in the final report of
-``make gds``, slow corner, power without a workload) reads 30.0 mV (4.76%) on
-``VDD`` and 31.5 mV (4.99%) on ``VSS`` in the closing run. The sign-off judges
+``make gds``, slow corner, power without a workload) reads 31.0 mV (4.92%) on
+``VDD`` and 31.3 mV (4.98%) on ``VSS`` in the closing run. The sign-off judges
 the drop at the typical corner with the workload's power. In the closing run
-its ``ir`` check reads 8.69 mV (1.24%) on ``VDD``, in the logic between the
-rows at x 224 um near the north edge, and 7.70 mV (1.10%) on ``VSS``, near
-the north edge at x 130 um, at 0.70 V and 64.9 mW.
+its ``ir`` check reads 8.90 mV (1.27%) on ``VDD``, in the logic between the
+rows at x 224 um near the north edge, and 7.76 mV (1.11%) on ``VSS``, near
+the north edge at x 130 um, at 0.70 V and 65.0 mW.
 
 The top row's ``VDD`` rail lies on the core's north edge and the bottom
 row's ``VSS`` rail on its south edge, 0.27 um inside the die. Because the pin
@@ -521,6 +524,14 @@ from the write-back request, has that much less time than a flop's input.
 ``cfg_clk`` drives a small tree from its pin at the west end of the register
 port for the ``hv_cfg_port`` flops, about 100 of them, all placed near the
 register-port pins.
+
+Every clock net, the leaves included, is routed on M6 and M7 in both global
+and detailed routing, and only its ways into pins leave them
+(``CLOCK_ROUTING_LAYERS``). The detailed router gives clock nets those layers
+in any case. Held to them, the global routes and the pre-route estimate
+taken from them agree with the routed clock wires, whose resistance had read
+17% high on M7 while the global routes left the leaves on M3 and M5
+(``runs/rc_correlation_fits.rst``).
 
 In scan shift both clocks run at 10 ns over the same trees, and every clock
 gate is open. Seven chains are on ``clk`` and one is on ``cfg_clk``, so no

@@ -12,8 +12,8 @@ inside the block, and the supply grid takes M8 and M9 as well. The abstract
 obstructs M1 to M9 over the whole outline, so the chip routes no wire across
 the block.
 
-Figures that come from a layout are those of the closing run of release 1.1
-(commit ``024ec0c``) and are collected in `Figures of the closing run`_.
+Figures that come from a layout are those of the closing run of release 1.2
+(commit ``1f06575``) and are collected in `Figures of the closing run`_.
 
 Pins
 ----
@@ -285,12 +285,12 @@ stacks stay inside it. The landing straps end on the north and south edges.
 The static drop limit is 3% per rail, the specification's. The block's
 sign-off measures the drop of its own grid from ideal supplies at its M9 pins,
 at the typical corner (0.70 V, so 21 mV) with the power of the filter-chain
-workload. In the closing run the block's own drop is 1.241% (8.69 mV) on
+workload. In the closing run the block's own drop is 1.271% (8.90 mV) on
 ``VDD``, the worse rail, which is about two fifths of the limit. The figure
 rests on the estimated power of the SRAM macros. The chip's drop from its
 supply to the block's M9 pins adds to the block's own, so where the chip holds
 the whole path from its supply to a cell to the same 3%, its grid may drop the
-remainder, 1.759% (12.3 mV), to the block's pins.
+remainder, 1.729% (12.1 mV), to the block's pins.
 
 Views
 -----
@@ -390,9 +390,9 @@ These are not checked by the view check:
 Figures of the closing run
 --------------------------
 
-The run was made on commit ``024ec0c``. The clock figures are from the
-sign-off report with the driver on the clock pin, and from the Liberty views
-from the pin without driver or derate.
+The run was made on commit ``1f06575`` for release 1.2. The clock figures are
+from the sign-off report with the driver on the clock pin, and from the
+Liberty views from the pin without driver or derate.
 
 .. list-table::
    :header-rows: 1
@@ -402,17 +402,17 @@ from the pin without driver or derate.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 196 ps
-     - 147 ps
-     - 119 ps
+     - 200 ps
+     - 149 ps
+     - 122 ps
    * - ``clk`` clock-tree path in the Liberty views, earliest sink (an SRAM clock pin, estimate)
-     - 139 ps
-     - 108 ps
-     - 91 ps
+     - 141 ps
+     - 110 ps
+     - 93 ps
    * - ``clk`` clock-tree path in the Liberty views, latest sink
-     - 201 ps
-     - 150 ps
-     - 129 ps
+     - 207 ps
+     - 154 ps
+     - 132 ps
    * - ``cfg_clk`` mean arrival at the registers (sign-off)
      - 64 ps
      - 46 ps
@@ -420,26 +420,26 @@ from the pin without driver or derate.
    * - ``cfg_clk`` clock-tree path in the Liberty views, earliest and latest
      - 43 and 48 ps
      - 33 and 37 ps
-     - 28 and 30 ps
+     - 28 and 31 ps
    * - worst setup slack, functional mode
-     - +84.1 ps
-     - +287.3 ps
-     - +338.2 ps
+     - +81.5 ps
+     - +233.3 ps
+     - +302.1 ps
    * - worst hold slack, functional mode
-     - +27.9 ps
-     - +16.6 ps
-     - +9.0 ps
+     - +27.7 ps
+     - +16.5 ps
+     - +7.3 ps
    * - static IR drop, worst rail
      -
-     - 1.241% (8.69 mV) on ``VDD``, 1.10% (7.70 mV) on ``VSS``
+     - 1.271% (8.90 mV) on ``VDD``, 1.11% (7.76 mV) on ``VSS``
      -
    * - power on the filter-chain workload
      -
-     - 64.9 mW, of which 44.6 mW in the macros
+     - 65.0 mW, of which 44.6 mW in the macros
      -
 
-The ``clk`` skew at the slow corner was 17.5 ps, and at every corner the
-registers on port paths stood within 7.4 ps of the mean arrival.
+The ``clk`` skew at the slow corner was 19.6 ps, and at every corner the
+registers on port paths stood within 7.6 ps of the mean arrival.
 
 .. list-table:: View check of the closing run
    :header-rows: 1
@@ -449,15 +449,15 @@ registers on port paths stood within 7.4 ps of the mean arrival.
    * - LEF against the DEF
      - pass, 473 pins and 1,410 pin shapes
    * - least port slack from the Liberty views against the budgets, setup
-     - +162.4 ps at ``dma_rsp_ready`` (slow)
+     - +74.0 ps at ``dma_rsp_ready`` (slow)
    * - least port slack from the Liberty views against the budgets, hold
-     - +25.2 ps at ``cfg_wdata[25]`` (fast), with the interface document's driver at its least delay
+     - +22.3 ps at ``cfg_wdata[25]`` (fast), with the interface document's driver at its least delay
    * - Liberty against the netlist
-     - pass, from 9.3 ps below to 0.0 ps above (fast), 7.7 ps below (slow)
+     - pass, from 12.6 ps below to 0.0 ps above (fast), from 7.9 ps below to 1.8 ps above (slow)
    * - SDC views, worst setup slack against sign-off
-     - ``func`` +70.7 against +84.1 ps, ``shift`` +736.3 against +734.0 ps
+     - ``func`` +69.7 against +81.5 ps, ``shift`` +732.7 against +730.3 ps
    * - netlist against sign-off and the DEF
-     - pass, 62,638 instances and 64,808 nets
+     - pass, 62,454 instances and 64,624 nets
    * - GDS outline
      - pass, the top cell spans the die
    * - GDS labels and SRAM cells
@@ -466,20 +466,18 @@ registers on port paths stood within 7.4 ps of the mean arrival.
 Open items
 ----------
 
-The sign-off command's verdict on the closing run is PASS. One of the
-project's own checks fails, so the design is not yet signed off in full.
-These items stay open:
+The sign-off command's verdict on the closing run is PASS, and every one of
+the project's own checks passes, so the block is signed off. These items stay
+open:
 
-- Pre-route RC correlation. The project's own check reads M7 resistance at
-  +11.1% against the 10% limit, with every other layer within its limits.
-  It concerns the flow's estimates before routing, not the hand-off views.
 - SRAM views. The block is laid out and judged on the kit's fakeram
   abstract unchanged, with empty SRAM cells in the GDS and a typical-only SRAM
   model (see `Views`_).
 - Two control mutants change no port, so no bench run catches them.
-  ``running`` stuck at 1 in ``head_valid`` of the thread context is proved
-  equal to the RTL from a reset. ``lm_ce[3]`` stuck at 1 in the load/store
-  unit only adds reads of bank 3 that no unit uses, and its equivalence run is
-  undecided. The mutant bars are met, with 18 of 20 control mutants caught in
-  the closing run (*Hauyne-VPU design review*, section Mutants that no run
-  catches).
+  ``lm_ce[3]`` stuck at 1 in the load/store unit only adds reads of bank 3
+  that no unit uses, and its equivalence run is undecided. ``running`` stuck
+  at 1 in ``head_valid`` of the thread context is proved equal to the RTL
+  from a reset. The sign-off command cleared it in the closing run, but it
+  does so only when its own proof ends within a limit of processor time. The
+  mutant bars are met, with 19 of 20 control mutants caught in the closing
+  run (*Hauyne-VPU design review*, section Mutants that no run catches).

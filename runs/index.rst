@@ -178,3 +178,23 @@ die. Records of the runs are the files named in the last column.
      - 0 judged, 0 router violations
      - 27,405
      - ``closure_1.1.rst``, ``rc_correlation.rst``, ``stage_margins.rst``, ``eight_macros.rst``
+   * - RC attempts A1, B1, C1, B2, D0 and D1 from the placement of ``c11``, and probes of the detailed router on its global routes
+     - ``cd4d34a``, flow ``024ec0c`` with the change of each run
+     - global route (A1, 2 edges of overflow), GDS (the others)
+     - +56.8 to +81.7 at global route
+     - 0
+     - 
+     - 2 edges (A1), else 0
+     - 
+     - 27,405
+     - ``rc_correlation_fits.rst``
+   * - closing run of release 1.2, ``make signoff`` from an empty build folder (``c12``)
+     - ``cd4d34a``, flow ``1f06575``
+     - GDS, sign-off command PASS, every own check passes
+     - +81.5
+     - 0
+     - +7.3
+     - 0
+     - 0 judged, 0 router violations
+     - 27,405
+     - ``closure_1.2.rst``, ``rc_correlation.rst``, ``stage_margins.rst``
