@@ -251,7 +251,7 @@ Figures outside the limits (5% C, 10% R) are in bold.
   price, so the via values were fitted with the layer values on c11 as
   asked (``make layer-rc LAYER_RC_ARGS=--vias``). On c11 the fit met the
   band (R within 8%) with every via value 0.3 to 2.4% lower, but it also
-  moved the capacitance of M5 by +35% and of M3, M6 and M7 by -14%, the
+  moved the capacitance of M5 by +35%, of M7 by -19% and of M3 by -15%, the
   repairs changed, and the global routes of A1 overflowed on two gcell
   edges, so detailed routing did not start. The via values cannot help
   M7 on their own either: their columns of the sensitivity are almost the
