@@ -12,9 +12,9 @@ brought the pre-route RC correlation within its limits on every layer
 Commit
 ------
 
-The release is the commit that adds these notes. It differs from commit ``d8375c4``,
-which the clean checkout below rebuilt, only in documents: the README and
-these notes. Its RTL is the frozen RTL of commit ``fc1a978`` with the
+The release is commit ``74aaae3``. It differs from commit ``d8375c4``,
+which the clean checkout below rebuilt, only in documents: the README, these
+notes and one sentence of ``rc_correlation_fits.rst``. Its RTL is the frozen RTL of commit ``fc1a978`` with the
 instruction-bank wrapper of ``cd4d34a``, and its layout is that of the
 closing run on commit ``1f06575`` (``closure_1.2.rst``), which the later
 commits change only in documents, records and ``signoff/pending``.
