@@ -297,9 +297,9 @@ B1, and its correlation table is in ``rc_correlation.rst``. Its split of the
     clock leaf     109   -0.9% |    -0.2    +0.2    +0.2    +0.4    -1.5 |      30.1 29.9
     clock trunk     22   -4.3% |    -0.3    +0.3    -1.5    +0.4    -3.2 |      61.5 61.2
     signal         155  +11.4% |    -0.1    -9.9    +6.1   +22.0    -6.7 |      16.8 29.7
- The signal nets
-whose detailed routes lie mostly on M7 still read about +11% on their
-own, because the detailed router moves signal wire between layers by
+
+The signal nets whose detailed routes lie mostly on M7 still read about
++11% on their own, because the detailed router moves signal wire between layers by
 slack. With the clock nets now estimated to within about 1%, the M7 mean
 is inside its limit. Those signal nets remain a weakness of the
 estimate.
