@@ -274,13 +274,14 @@ Figures outside the limits (5% C, 10% R) are in bold.
   C1 brought M7 resistance to +9.2% but M5 capacitance to -5.3%; B2 shows
   that the same values on top of B also break M5 capacitance. C does not
   help on its own, so it was not combined with B.
-* **D (probe).** The detailed router's ``-no_timing -first_nets`` keeps
+* **D (probe).** Detailed routing that takes every net first and without
+  timing (the router's own options, named in ``tools/README.rst``) keeps
   the global routes' layers on more nets (58% of long nets keep their
   main layer against 49%), and the M7 resistance comes to +4.9%, but the
   router then spaces those wires apart and the capacitance of M3 and M4
-  reads 8 to 10% high (13% with the platform's values). Without
-  ``-first_nets`` the router still changes the layers (M7 +10.9%), and
-  with it under timing the layers go by slack (M7 +11.6%). Timing in D0
+  reads 8 to 10% high (13% with the platform's values). Without timing
+  alone the router still changes the layers (M7 +10.9%), and with every
+  net first under timing the layers go by slack (M7 +11.6%). Timing in D0
   also ends 32 ps lower. D was dropped.
 
 Outcome
