@@ -425,3 +425,22 @@ test-model:
 
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/bench
+
+# switching activity of the workload run, then the same script on a trace that lacks a macro's ce_in
+ACTIVITY = $(BUILD)/activity
+ACTIVITY_JOBS ?= 2
+.PHONY: activity
+activity:
+	$(PYTHON) scripts/workload_activity.py --out $(ACTIVITY) --jobs $(ACTIVITY_JOBS)
+	@sed -e '0,/ ce_in \$$end/{/ ce_in \$$end/d}' -e '/^\$$enddefinitions/q' $(ACTIVITY)/workload.vcd > $(ACTIVITY)/no_ce_in.vcd
+	@! $(PYTHON) scripts/workload_activity.py --trace $(ACTIVITY)/no_ce_in.vcd --log $(ACTIVITY)/bench.log \
+	  --out $(ACTIVITY)/no_ce_in > $(ACTIVITY)/no_ce_in.txt 2>&1
+	@grep -q 'missing from the trace: .*\.ce_in' $(ACTIVITY)/no_ce_in.txt || { echo "a trace without a macro's ce_in passed the activity script"; exit 1; }
+	@echo "the activity script fails as it must: $$(cat $(ACTIVITY)/no_ce_in.txt)"
+
+# power of the last sign-off power check by unit and class
+POWER_INSTANCES ?= $(dir $(SIGNOFF_REPORT))power/instances.tsv
+.PHONY: power-breakdown
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_INSTANCES) --netlist $(RUN)/6_final.v \
+	  --limits signoff/$(DESIGN).limits.toml --run "$(RECORD_NAME)" --out $(RUN)/reports/power_breakdown.txt
