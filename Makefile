@@ -87,9 +87,11 @@ $(RUN)/equiv/result.txt: $(RUN)/3_place.def
 early: $(RUN)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(RUN)/3_place.def
 
+# the chains as placement stitched them, before the tree orders them again
+PLACED_CHAINS = $(if $(wildcard $(RUN)/scan_chains_3_place.tsv),$(RUN)/scan_chains_3_place.tsv,$(RUN)/scan_chains.tsv)
 check-floorplan: $(RUN)/3_place.def
 	@$(PYTHON) scripts/check_floorplan.py --def $(RUN)/3_place.def --config flow/config.mk --tech $(TECH)/tech.mk \
-	  --outline $(RUN)/reports/outline.txt --chains $(RUN)/scan_chains.tsv --limits signoff/$(DESIGN).limits.toml \
+	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(DESIGN).limits.toml \
 	  --report $(RUN)/reports/floorplan_check.txt
 
 # the floorplan check must fail on a bad placement
@@ -122,7 +124,7 @@ VIEWS = $(BUILD)/views
 
 # placement repair and clock tree
 cts: $(RUN)/4_cts.odb
-$(RUN)/4_cts.odb: $(RUN)/3_place.odb $(CLOSURE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl $(FUNC_SDC)
+$(RUN)/4_cts.odb: $(RUN)/3_place.odb $(CLOSURE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl $(FUNC_SDC)
 	$(ORFS_CLOSURE) do-4_1_cts do-4_cts
 	@$(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports --stages 3_place 4_cts --no-fail
 	@$(PYTHON) scripts/port_skew.py --arrivals $(RUN)/reports/clock_4_cts.tsv --no-fail
@@ -297,7 +299,7 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim SIM_NETLIST=$(BAD)/no_reset.v reset-xcheck > $(BAD)/reset_xcheck.txt
 	@sed -E '/^ +- u_imem1\.u_ram_high fakeram_256x64 /s/\) FN ;/) W ;/' $(RUN)/3_place.def > $(BAD)/turned_macro.def
 	@! $(PYTHON) scripts/check_floorplan.py --def $(BAD)/turned_macro.def --config flow/config.mk --tech $(TECH)/tech.mk \
-	  --outline $(RUN)/reports/outline.txt --chains $(RUN)/scan_chains.tsv --limits signoff/$(DESIGN).limits.toml \
+	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(DESIGN).limits.toml \
 	  > $(BAD)/turned_macro.txt
 	@grep -q '^FAIL  macro_orientation:u_imem1.u_ram_high' $(BAD)/turned_macro.txt || { echo "a turned macro passed the floorplan check"; exit 1; }
 	@echo "the floorplan check fails on an instruction-bank macro turned by 90 degrees"
@@ -339,6 +341,14 @@ $(RUN)/reports/cell_origins.txt: $(RUN)/synth/$(DESIGN).v $(STAGE_DEFS) $(RUN)/3
 	$(PYTHON) scripts/cell_origins.py --netlist $(RUN)/synth/$(DESIGN).v --stage 2_floorplan $(RUN)/2_floorplan.def \
 	  --stage 3_place $(RUN)/3_place.def --stage 4_cts $(RUN)/4_cts.def --stage 5_1_grt $(RUN)/5_1_grt.def \
 	  --stage 6_final $(RUN)/6_final.def --lef $(LAYOUT_LEFS) --out $@
+
+# hold at every scan link against the clock tree, at a stage after the tree
+SCAN_LINK_STAGE ?= 4_cts
+.PHONY: scan-links
+scan-links: $(RUN)/$(SCAN_LINK_STAGE).odb flow/scan_links.tcl
+	@$(LAYER_RC) STAGE=$(SCAN_LINK_STAGE) DB=$< SDC=$(FUNC_SDC) LIBS="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)" \
+	  OUT=$(RUN)/reports/scan_links_$(SCAN_LINK_STAGE).tsv $(call pnr_run,flow/scan_links.tcl,$(RUN)/logs/scan_links_$(SCAN_LINK_STAGE).log)
+	@cat $(RUN)/reports/scan_links_$(SCAN_LINK_STAGE).txt
 
 # hold buffers by the class of path they serve
 .PHONY: hold-buffers

@@ -19,7 +19,8 @@ export CTS_BRANCH_SINKS = u_packer.* gen_bank*
 export CTS_BRANCH_BUFFER = BUFx12f_ASAP7_75t_$(TECH_VT_TAG_BASE)
 export CLOCK_WIRE_LAYER = M5
 export CTS_SRAM_REACH = 30
-export CTS_SRAM_ADVANCE_LEVELS = 1
+export CTS_SRAM_ADVANCE_LEVELS = 2
+export CTS_SRAM_GATE = ICGx4_ASAP7_75t_L
 
 # global route
 export SETUP_SLACK_MARGIN = 45

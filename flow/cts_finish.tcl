@@ -2,8 +2,8 @@ source $::env(STAGE_SLACK_TCL)
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# each SRAM clock pin is joined to the register tree through a copy of the leaf buffer whose flops
-# arrive closest to the mean of the flops that drive and take the SRAM's pins
+# each SRAM clock pin, or the clock gate ahead of it, is joined to the register tree through a copy of
+# the leaf buffer whose flops arrive closest to the mean of the flops that drive and take the SRAM's pins
 proc mean_arrival { pins } {
   set times {}
   foreach pin $pins {
@@ -16,16 +16,39 @@ proc mean_arrival { pins } {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# a register behind a clock gate counts on the net that clocks its gate, so that no SRAM is clocked
+# through another unit's gate
+proc ungated_net { net } {
+  set leaf $net
+  set current $net
+  while { 1 } {
+    if { $current eq "NULL" } { utl::error FLW 958 "the clock path above [$net getName] is open" }
+    set driver [$current getFirstOutput]
+    if { $driver eq "NULL" } { return $leaf }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if { [string match ICG* $master] } {
+      set leaf [[$cell findITerm CLK] getNet]
+      set current $leaf
+    } elseif { [regexp {^(BUF|INV)} $master] } {
+      set current [[$cell findITerm A] getNet]
+    } else {
+      return $leaf
+    }
+  }
+}
+
 foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
+  lassign $entry inst_name sink_name pin_name
   set inst [$block findInst $inst_name]
+  set sink [$block findInst $sink_name]
   set inputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"]
   set outputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
   set registers {}
   foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
     if { [$pin is_top_level_port] } continue
     set cell [$pin instance]
-    if { [get_property $cell is_macro] } continue
+    if { [[[sta::sta_to_db_inst $cell] getMaster] isBlock] } continue
     foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] { dict set registers [get_full_name $clock_pin] $clock_pin }
   }
   if { ![dict size $registers] } {
@@ -37,12 +60,12 @@ foreach entry $::sram_clock_pins {
   foreach clock_pin [dict values $registers] {
     set net [[sta::sta_to_db_pin $clock_pin] getNet]
     if { $net eq "NULL" } continue
-    dict lappend leaves [$net getName] $clock_pin
+    dict lappend leaves [[ungated_net $net] getName] $clock_pin
   }
 
   # leaves within reach of the SRAM's clock pin, else the nearest
   set dbu [$block getDbUnitsPerMicron]
-  set pin_box [[$inst findITerm $pin_name] getBBox]
+  set pin_box [[$sink findITerm $pin_name] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set ranked {}
@@ -85,11 +108,18 @@ foreach entry $::sram_clock_pins {
   $copy setLocation {*}[$leaf_driver getLocation]
   $copy setPlacementStatus PLACED
   $copy_net setSigType CLOCK
-  [$inst findITerm $pin_name] connect $copy_net
-  utl::info FLW 955 "$inst_name $pin_name joins the tree beside [$leaf_driver getName], $level levels above the leaf ([dict size $registers] registers, [format %.1f $best_gap] ps from their mean, [format %.1f $best_distance] um away)"
+  [$sink findITerm $pin_name] connect $copy_net
+  set feed [[$copy findITerm A] getNet]
+  if { [ungated_net $feed] ne $feed } {
+    utl::error FLW 957 "$inst_name would be clocked through the clock gate above [$feed getName]"
+  }
+  utl::info FLW 955 "$inst_name ($sink_name $pin_name) joins the tree beside [$leaf_driver getName], $level levels above the leaf ([dict size $registers] registers, [format %.1f $best_gap] ps from their mean, [format %.1f $best_distance] um away)"
 }
 detailed_placement
 estimate_parasitics -placement
+
+# scan chains along the tree, ahead of hold repair
+source flow/scan_order.tcl
 
 # port budgets follow the tree
 set ::clock_tree_built 1

@@ -13,19 +13,30 @@ detailed_placement
 estimate_parasitics -placement
 report_stage_slack 3_place $::env(PLACE_SETUP_MARGIN)
 
-# the SRAM clock pins leave the clock net until the register tree stands, because the tree builder
-# would give them a tree of their own and clock them early
+# the SRAM clock gates leave the clock net until the register tree stands, because the tree builder
+# would give them a tree of their own and clock them early; a macro without a gate leaves it itself
 set ::sram_clock_pins {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     if { ![get_property $pin is_clock] } continue
     set iterm [$inst findITerm [get_property $pin name]]
-    lappend ::sram_clock_pins [list [$inst getName] [get_property $pin name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+      # the gate drives the macro pin alone, so it is sized up and stands beside the pin
+      set gate [$driver getInst]
+      set pin_box [$iterm getBBox]
+      $gate swapMaster [$db findMaster $::env(CTS_SRAM_GATE)]
+      $gate setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      $gate setPlacementStatus PLACED
+      [$driver getNet] setSigType CLOCK
+      set iterm [$gate findITerm CLK]
+    }
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     $iterm disconnect
   }
 }
-utl::info FLW 951 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+utl::info FLW 951 "[llength $::sram_clock_pins] SRAM clock pins or their gates taken off the clock net"
 
 # the packer and the register banks it drives hang on one branch, so that the paths between them share
 # their clock path down to its buffer
