@@ -454,3 +454,10 @@ POWER_INSTANCES ?= $(dir $(SIGNOFF_REPORT))power/instances.tsv
 power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_INSTANCES) --netlist $(RUN)/6_final.v \
 	  --limits signoff/$(DESIGN).limits.toml --run "$(RECORD_NAME)" --out $(RUN)/reports/power_breakdown.txt
+
+# wire, power and timing of the nets between the load/store unit and the local store
+.PHONY: lsu-nets
+lsu-nets:
+	$(PYTHON) scripts/lsu_nets.py $(RUN) $(dir $(POWER_INSTANCES)) --build $(BUILD)/lsu_nets --name "$(RECORD_NAME)" \
+	  > $(RUN)/reports/lsu_nets.txt
+	@cat $(RUN)/reports/lsu_nets.txt
