@@ -61,7 +61,7 @@ Modules
      - ``u_lmem0`` to ``u_lmem3``
      - local-store bank wrapper around ``fakeram_256x64`` (``u_ram``)
    * - ``hv_clock_gate``
-     - in ``hv_regbank``
+     - in ``hv_regbank``, ``hv_thread``, ``hv_mac``, ``hv_dma_port`` and the SRAM wrappers
      - ``ICGx1_ASAP7_75t_L`` with ``scan_en`` on its test enable
    * - ``hv_sync``
      - register-port handshake

@@ -13,7 +13,10 @@ The RTL is frozen at commit ``fc1a978``, with ``THREADS`` = 4 and the
 outline of the floorplan document (351.216 x 78.030 um). A later RTL change
 needs a reason from a report, a review or a failing test. The instruction-bank
 wrapper (``hv_sram_256x128``) has changed since, for the reason given under
-Memories.
+Memories. Release 1.3 gates the clocks of the macros and of the wide
+registers that load in few cycles, and stops the local-store read that an
+``LD`` does not use, for the reasons given in the power record of release
+1.3 (*Power on the filter-chain workload*).
 
 The thread count is the parameter ``THREADS``. Every rule below holds for any
 value from 4 to 6. Peak rate does not depend on it: one issue word and eight
@@ -495,11 +498,16 @@ Memories
      - 1,024 words of 64 bits; word *w* lies in bank *w* mod 4 at row *w* / 4
 
 ``LD`` and ``LDW`` use the bank pair of words *w* and *w*\ +1 (banks *w* mod
-4 and (*w*\ +1) mod 4) in E1, and ``ST`` the bank of word *w*. A DMA beat
+4 and (*w*\ +1) mod 4) in E1, and ``ST`` the bank of word *w*. An ``LD`` of
+lanes 0 to 3 of word *w* (lane offset 0) holds both banks against the DMA
+port but enables only the bank of word *w*. A DMA beat
 for the local store uses banks 0 and 1 or banks 2 and 3, and takes them in a
 cycle in which the load/store unit uses neither. The macros have no write
 mask, so the DMA port writes whole 128-bit words. Every access goes through a
-wrapper, and the chip enable is held low while ``scan_en`` is high. The kit's
+wrapper, and the chip enable is held low while ``scan_en`` is high. Each
+macro is clocked through a clock gate of its own that is open in the cycles
+of its chip enable, because the macro's view charges its clock energy at
+every edge. The kit's
 simulation model of these macros ORs writes into the array, so the wrappers
 are simulated with a model of the project's own.
 
@@ -549,3 +557,34 @@ clocks run at 10 ns. The design has full scan and clock gating. Every flop is
 a scan flop, stitched into eight chains by location, seven on ``clk`` and one
 on ``cfg_clk``, and no chain ends on the first stage of a synchronizer. Clock
 gates take ``scan_en`` on their test-enable pin.
+
+A register that loads in few cycles is clocked through a clock gate whose
+enable is its load condition, and it holds its value in every other cycle.
+The gated registers are listed below. A register without reset behind a gate
+may hold the value of an earlier operation while its stage is empty, which no
+unit reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enable
+   * - each register of a register bank
+     - 8 per bank
+     - a write from either write port, or reset
+   * - each entry of a thread's bundle queue
+     - 2 per thread
+     - a live bundle in F2 written to that entry
+   * - multiply-add E1, E2, E3 and WB data
+     - 4 per unit
+     - a multiply-add in RD, E1, E2 with a result form, and E3 with a result
+   * - multiply-add accumulator and delay register of each thread
+     - 2 per thread and unit
+     - the update of that thread's register, or reset
+   * - DMA request queue entries, bank stages and response buffer entries
+     - 8
+     - the load of that entry or stage
+   * - each SRAM macro
+     - 8
+     - the macro's chip enable

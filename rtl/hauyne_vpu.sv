@@ -86,6 +86,7 @@ module hauyne_vpu
   hv_dma_port u_dma (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .dma_req_valid      (dma_req_valid),
     .dma_req_write      (dma_req_write),
     .dma_rsp_ready      (dma_rsp_ready),
@@ -314,6 +315,7 @@ module hauyne_vpu
     ) u_thread (
       .clk           (clk),
       .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
       .fetch_req     (fetch_req[t]),
       .fetch_pc      (fetch_pc[t]),
       .fetch_grant   (fetch_grant[t]),
@@ -475,6 +477,7 @@ module hauyne_vpu
   ) u_mac0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .rd_valid  (iw_valid[SLOT_MAC0]),
     .rd_thread (iw_thread[SLOT_MAC0]),
     .rd_op     (iw_op[SLOT_MAC0]),
@@ -493,6 +496,7 @@ module hauyne_vpu
   ) u_mac1 (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .rd_valid  (iw_valid[SLOT_MAC1]),
     .rd_thread (iw_thread[SLOT_MAC1]),
     .rd_op     (iw_op[SLOT_MAC1]),

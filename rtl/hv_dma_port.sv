@@ -1,6 +1,7 @@
 module hv_dma_port (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  dma_req_valid,
   input  logic                  dma_req_write,
   input  logic                  dma_rsp_ready,
@@ -122,12 +123,29 @@ module hv_dma_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_write[queue_tail] <= in_write;
-      queue_addr[queue_tail] <= in_addr;
-      queue_wdata[queue_tail] <= in_wdata;
+  // wide registers below are clocked only when they load
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : gen_queue
+    logic         gclk;
+    logic         write;
+    logic [9:0]   addr;
+    logic [127:0] wdata;
+
+    hv_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_tail == 1'(entry)),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      write <= in_write;
+      addr <= in_addr;
+      wdata <= in_wdata;
     end
+
+    assign queue_write[entry] = write;
+    assign queue_addr[entry] = addr;
+    assign queue_wdata[entry] = wdata;
   end
 
   always_ff @(posedge clk) begin
@@ -140,26 +158,47 @@ module hv_dma_port (
 
   // instruction bank stages
   for (genvar bank = 0; bank < 2; bank++) begin : gen_im_stage
-    always_ff @(posedge clk) begin
-      if (stage_load[bank]) begin
-        im_write[bank] <= next_write;
-        im_row[bank] <= next_addr[7:0];
-        im_wdata[bank] <= next_wdata;
-      end
+    logic         gclk;
+    logic         write;
+    logic [7:0]   row;
+    logic [127:0] wdata;
+
+    hv_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stage_load[bank]),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      write <= next_write;
+      row <= next_addr[7:0];
+      wdata <= next_wdata;
     end
+
+    assign im_write[bank] = write;
+    assign im_row[bank] = row;
+    assign im_wdata[bank] = wdata;
 
     assign im_req[bank] = stage_valid[bank];
     assign stage_write[bank] = im_write[bank];
   end
 
   // local-store stage
-  always_ff @(posedge clk) begin
-    if (stage_load[2]) begin
-      dma_ls_write <= next_write;
-      dma_ls_row <= next_addr[8:1];
-      dma_ls_pair <= next_addr[0];
-      dma_ls_wdata <= next_wdata;
-    end
+  logic ls_stage_clock;
+
+  hv_clock_gate u_ls_stage_clock_gate (
+    .clk         (clk),
+    .enable      (stage_load[2]),
+    .test_enable (scan_en),
+    .gclk        (ls_stage_clock)
+  );
+
+  always_ff @(posedge ls_stage_clock) begin
+    dma_ls_write <= next_write;
+    dma_ls_row <= next_addr[8:1];
+    dma_ls_pair <= next_addr[0];
+    dma_ls_wdata <= next_wdata;
   end
 
   assign dma_ls_req = stage_valid[2];
@@ -234,12 +273,22 @@ module hv_dma_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < BUFFER_DEPTH; entry++) begin
-      if (capture_valid && buffer_tail[entry]) begin
-        buffer_data[entry] <= capture_data;
-      end
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : gen_buffer
+    logic         gclk;
+    logic [127:0] data;
+
+    hv_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (capture_valid && buffer_tail[entry]),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      data <= capture_data;
     end
+
+    assign buffer_data[entry] = data;
   end
 
   always_ff @(posedge clk) begin

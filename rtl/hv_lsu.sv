@@ -48,6 +48,7 @@ module hv_lsu
   logic        e1_store;
   logic        e1_seta;
   logic [3:0]  e1_bank_use;
+  logic [3:0]  e1_bank_read;
   logic [2:0]  e1_thread;
   logic [1:0]  e1_an;
   logic [11:0] e1_inc;
@@ -81,6 +82,7 @@ module hv_lsu
   logic [11:0] rd_addr;
   logic [1:0]  rd_word_bank;
   logic [3:0]  rd_bank_use;
+  logic [3:0]  rd_bank_read;
 
   assign addr_bypass = e1_update && e1_thread == rd_thread && e1_an == field_an(rd_op);
 
@@ -108,14 +110,24 @@ module hv_lsu
     end
   end
 
+  // an LD of lanes 0 to 3 of its word holds the pair for DMA but reads only its first bank
+  always_comb begin
+    rd_bank_read = rd_bank_use;
+    if (rd_valid && rd_load && !rd_pair && rd_addr[1:0] == 2'd0) begin
+      rd_bank_read[rd_word_bank+2'd1] = 1'b0;
+    end
+  end
+
   // unit input registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e1_valid <= 1'b0;
       e1_bank_use <= '0;
+      e1_bank_read <= '0;
     end else begin
       e1_valid <= rd_valid;
       e1_bank_use <= rd_bank_use;
+      e1_bank_read <= rd_bank_read;
     end
   end
 
@@ -165,7 +177,7 @@ module hv_lsu
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       dma_bank[b] = dma_ls_grant && dma_ls_pair == b[1];
-      lm_ce[b] = e1_bank_use[b] || dma_bank[b];
+      lm_ce[b] = e1_bank_read[b] || dma_bank[b];
       if (dma_bank[b]) begin
         lm_we[b] = dma_ls_write;
         lm_addr[b] = dma_ls_row;

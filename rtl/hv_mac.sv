@@ -5,6 +5,7 @@ module hv_mac
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        rd_valid,
   input  logic [2:0]  rd_thread,
   input  logic [31:0] rd_op,
@@ -113,7 +114,17 @@ module hv_mac
     end
   end
 
-  always_ff @(posedge clk) begin
+  // every data register below is clocked only when its stage takes an operation
+  logic e1_clock;
+
+  hv_clock_gate u_e1_clock_gate (
+    .clk         (clk),
+    .enable      (rd_mac),
+    .test_enable (scan_en),
+    .gclk        (e1_clock)
+  );
+
+  always_ff @(posedge e1_clock) begin
     e1_mac4 <= rd_code == OP_MAC4;
     e1_delay_write <= rd_op[15];
     e1_zero <= rd_op[14];
@@ -217,14 +228,26 @@ module hv_mac
   end
 
   // delay register update
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < THREADS; t++) begin
+  for (genvar t = 0; t < THREADS; t++) begin : gen_delay
+    logic        gclk;
+    logic [63:0] value;
+
+    hv_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((e1_mac && e1_delay_write && e1_thread == 3'(t)) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
       if (!rst_n) begin
-        delay[t] <= '0;
-      end else if (e1_mac && e1_delay_write && e1_thread == 3'(t)) begin
-        delay[t] <= e1_opb;
+        value <= '0;
+      end else begin
+        value <= e1_opb;
       end
     end
+
+    assign delay[t] = value;
   end
 
   // E2 registers
@@ -248,7 +271,16 @@ module hv_mac
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic e2_clock;
+
+  hv_clock_gate u_e2_clock_gate (
+    .clk         (clk),
+    .enable      (e1_mac),
+    .test_enable (scan_en),
+    .gclk        (e2_clock)
+  );
+
+  always_ff @(posedge e2_clock) begin
     e2_mac4 <= e1_mac4;
     e2_negate <= e1_negate;
     e2_form <= e1_form;
@@ -263,7 +295,7 @@ module hv_mac
   end
 
   // carry bits 0, 1, 3 and 5 are not registered because at most one input of their columns can be set
-  always_ff @(posedge clk) begin
+  always_ff @(posedge e2_clock) begin
     for (int m = 0; m < 4; m++) begin
       e2_carry[m] <= {product_carry[m][31:6], product_carry[m][4], product_carry[m][2]};
     end
@@ -324,14 +356,26 @@ module hv_mac
 
   assign acc_new = e2_mac4 ? lane_new : pair_new;
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < THREADS; t++) begin
+  for (genvar t = 0; t < THREADS; t++) begin : gen_acc
+    logic        gclk;
+    logic [63:0] value;
+
+    hv_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((e2_mac && e2_thread == 3'(t)) || !rst_n),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
       if (!rst_n) begin
-        acc[t] <= '0;
-      end else if (e2_mac && e2_thread == 3'(t)) begin
-        acc[t] <= acc_new;
+        value <= '0;
+      end else begin
+        value <= acc_new;
       end
     end
+
+    assign acc[t] = value;
   end
 
   // E3 registers
@@ -351,7 +395,16 @@ module hv_mac
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic e3_clock;
+
+  hv_clock_gate u_e3_clock_gate (
+    .clk         (clk),
+    .enable      (e2_mac && e2_form != 2'd0),
+    .test_enable (scan_en),
+    .gclk        (e3_clock)
+  );
+
+  always_ff @(posedge e3_clock) begin
     e3_form <= e2_form;
     e3_shift <= e2_shift;
     e3_reg <= e2_reg;
@@ -394,7 +447,16 @@ module hv_mac
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic wb_clock;
+
+  hv_clock_gate u_wb_clock_gate (
+    .clk         (clk),
+    .enable      (e3_valid),
+    .test_enable (scan_en),
+    .gclk        (wb_clock)
+  );
+
+  always_ff @(posedge wb_clock) begin
     wb_thread <= e3_thread;
     wb_reg <= e3_reg;
     wb_port <= e3_port;

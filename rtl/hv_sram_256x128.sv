@@ -9,13 +9,30 @@ module hv_sram_256x128 (
 );
 
   logic enable;
+  logic gclk_low;
+  logic gclk_high;
 
   // no access while scan shifts
   assign enable = ce & ~scan_en;
 
+  // one clock gate beside each macro, open only in access cycles
+  hv_clock_gate u_clock_gate_low (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (gclk_low)
+  );
+
+  hv_clock_gate u_clock_gate_high (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (gclk_high)
+  );
+
   // low and high 64 bits, side by side
   fakeram_256x64 u_ram_low (
-    .clk     (clk),
+    .clk     (gclk_low),
     .ce_in   (enable),
     .we_in   (we),
     .addr_in (addr),
@@ -24,7 +41,7 @@ module hv_sram_256x128 (
   );
 
   fakeram_256x64 u_ram_high (
-    .clk     (clk),
+    .clk     (gclk_high),
     .ce_in   (enable),
     .we_in   (we),
     .addr_in (addr),

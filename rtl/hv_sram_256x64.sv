@@ -8,9 +8,19 @@ module hv_sram_256x64 (
   output logic [63:0]  rdata
 );
 
+  logic gclk;
+
+  // clocked only in access cycles, because the macro draws its clock energy at every edge
+  hv_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
   // no access while scan shifts
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (gclk),
     .ce_in   (ce & ~scan_en),
     .we_in   (we),
     .addr_in (addr),

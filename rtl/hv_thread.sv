@@ -5,6 +5,7 @@ module hv_thread
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   output logic             fetch_req,
   output logic [7:0]       fetch_pc,
@@ -402,10 +403,22 @@ module hv_thread
   assign tail = count == 2'd1 ? !head : head;
 
   // the tail entry is free whenever a bundle is in F2, so the write needs no predecode result
-  always_ff @(posedge clk) begin
-    if (f2_live) begin
-      entry[tail] <= f2_entry;
+  for (genvar k = 0; k < 2; k++) begin : gen_entry
+    logic   gclk;
+    entry_t value;
+
+    hv_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (f2_live && tail == 1'(k)),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      value <= f2_entry;
     end
+
+    assign entry[k] = value;
   end
 
   always_ff @(posedge clk) begin
