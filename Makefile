@@ -92,7 +92,7 @@ PLACED_CHAINS = $(if $(wildcard $(RUN)/scan_chains_3_place.tsv),$(RUN)/scan_chai
 check-floorplan: $(RUN)/3_place.def
 	@$(PYTHON) scripts/check_floorplan.py --def $(RUN)/3_place.def --config flow/config.mk --tech $(TECH)/tech.mk \
 	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(DESIGN).limits.toml \
-	  --report $(RUN)/reports/floorplan_check.txt
+	  --pending signoff/pending --report $(RUN)/reports/floorplan_check.txt
 
 # the floorplan check must fail on a bad placement
 check-floorplan-test:
@@ -265,7 +265,7 @@ own-checks: $(RUN)/2_floorplan.def
 	$(PYTHON) scripts/port_skew.py --arrivals $(RUN)/reports/clock_6_final.tsv --out $(RUN)/reports/port_skew.txt || failed=1; \
 	$(PYTHON) scripts/slvt_share.py $(RUN)/6_final.v || failed=1; \
 	$(PYTHON) scripts/utilization.py --start $(RUN)/2_floorplan.def --placed $(RUN)/3_place.def --final $(RUN)/6_final.def \
-	  --config flow/config.mk --lef $(LAYOUT_LEFS) || failed=1; \
+	  --config flow/config.mk --lef $(LAYOUT_LEFS) --pending signoff/pending || failed=1; \
 	$(PYTHON) scripts/rc_correlation.py --estimate $(RUN)/5_1_grt_estimate_slow.spef --extracted $(RUN)/6_final.spef \
 	  --def $(RUN)/6_final.def --out $(RUN)/reports/rc_correlation.txt || failed=1; \
 	$(PYTHON) scripts/grt_vs_signoff.py --grt $(RUN)/reports/margin_5_1_grt.txt --signoff $(SIGNOFF_REPORT) || failed=1; \

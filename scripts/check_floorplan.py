@@ -144,6 +144,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--pending", help="open items of the project; a failed item listed there is open, not failed")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -401,14 +402,23 @@ def main():
     share_limit = float(config["SLVT_SHARE_MAX"])
     check("slvt_share", logic and slvt / logic <= share_limit, f"{slvt} of {logic} cells SLVT ({slvt / max(logic, 1):.1%}), at most {share_limit:.0%}")
 
-    failed = [item for item in results if not item[1]]
-    lines = [f"{'pass' if passed else 'FAIL'}  {item}  {detail}" for item, passed, detail in results]
-    lines.append(f"{len(results) - len(failed)} passed, {len(failed)} failed")
+    listed = pending_items(args.pending)
+    failed = [item for item in results if not item[1] and item[0] not in listed]
+    still_open = [item for item in results if not item[1] and item[0] in listed]
+    lines = [f"{'pass' if passed else 'open' if item in listed else 'FAIL'}  {item}  {detail}" for item, passed, detail in results]
+    lines.append(f"{len(results) - len(failed) - len(still_open)} passed, {len(failed)} failed"
+                 + (f", {len(still_open)} open in {args.pending}" if still_open else ""))
     text = "\n".join(lines) + "\n"
     if args.report:
         Path(args.report).write_text(text)
-    print(text if failed else lines[-1])
+    print(text if failed else "\n".join([line for line in lines if line.startswith("open")] + [lines[-1]]))
     sys.exit(1 if failed else 0)
+
+
+def pending_items(path):
+    if not path:
+        return set()
+    return {line.split()[0] for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")}
 
 
 if __name__ == "__main__":

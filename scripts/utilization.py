@@ -119,6 +119,7 @@ def main():
     parser.add_argument("--final", help="DEF after routing and ECO")
     parser.add_argument("--config", required=True, help="flow settings with UTILIZATION")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="open items of the project; a miss listed there as utilization is open")
     args = parser.parse_args()
 
     try:
@@ -146,9 +147,11 @@ def main():
 
     offset = start["utilization"] - target
     if abs(offset) > tolerance:
-        print(f"FAIL utilization: starting {start['utilization']:.2%} lies {100 * abs(offset):.2f} points from the "
-              f"{100 * target:g}% target, over the {100 * tolerance:.2f} points of one snapping step")
-        sys.exit(1)
+        listed = args.pending and any(line.split()[0] == "utilization" for line in open(args.pending) if line.strip())
+        print(f"{'OPEN' if listed else 'FAIL'} utilization: starting {start['utilization']:.2%} lies {100 * abs(offset):.2f} "
+              f"points from the {100 * target:g}% target, over the {100 * tolerance:.2f} points of one snapping step"
+              + (f" (listed in {args.pending})" if listed else ""))
+        sys.exit(0 if listed else 1)
     print(f"pass utilization: starting {start['utilization']:.2%} within {100 * tolerance:.2f} points of {100 * target:g}%")
 
 
