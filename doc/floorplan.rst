@@ -69,7 +69,10 @@ that placement starts from (after the scan swap and the taps) over the core.
 Filler cells are not counted. It must lie within one snapping step of the
 outline, the largest change that one row of height or one 0.432 um step of
 width can make. At 77.49 um of core height one row moves it by 0.18 points,
-which is the tolerance. ``scripts/utilization.py`` measures it. Placement
+which is the tolerance. The clock gates of release 1.3 took the hold
+multiplexers of the gated registers out of the netlist, and with them 4.3%
+of the synthesized area, so the frozen outline now starts at 49.99%. That
+miss is listed open in ``signoff/pending``. ``scripts/utilization.py`` measures it. Placement
 repair, the clock tree and the hold buffers come after the start, so the
 utilization after placement and after routing is reported but not held to a
 limit. In the closing run placement repair, the clock tree and about 4,200
@@ -497,17 +500,23 @@ The ``clk`` tree is rooted at the pin at the middle of the south edge. Its
 trunk runs north into the packer column and branches east and west from
 there.
 
-The eight SRAM clock pins are taken off the clock net before clock tree
-synthesis and joined to the register tree after it. Left on the net, the
-tree builder would give them a tree of their own and clock them early by an
-amount it chooses. Each SRAM is first matched to the leaf buffer whose
-arrival is nearest the mean of the flops that drive and take its pins, and
-its clock pin then hangs on a copy of the buffer one stage above that leaf
-(``CTS_SRAM_ADVANCE_LEVELS``). The SRAMs are so clocked about one buffer
-delay ahead of their registers, by design: their 50 ps of input hold needs
-fewer hold buffers, and their reads, whose F2 path is the tightest of the
-fetch paths, gain the same time from the input paths, which keep more than
-240 ps (``runs/eight_macros.rst``).
+Each SRAM is clocked through its own clock gate, which the clock-tree step
+sizes up to ``ICGx4_ASAP7_75t_L`` (``CTS_SRAM_GATE``) and places at the
+macro's clock pin, because the gate drives the pin's 25 fF alone and an x1
+gate 70 um away made the clock 190 ps later at the slow corner in run g1
+(``runs/power_1.3.rst``). The gates are taken off the clock net before clock tree synthesis and joined to the
+register tree after it. Left on the net, the tree builder would give them a
+tree of their own and clock them early by an amount it chooses. Each SRAM is
+first matched to the leaf whose arrival is nearest the mean of the flops that
+drive and take its pins, where a flop behind another clock gate counts on
+the net that clocks its gate, so that no SRAM is clocked through another
+unit's gate. Its gate then hangs on a copy of the buffer two stages above
+that leaf (``CTS_SRAM_ADVANCE_LEVELS``), one stage more than in release 1.2
+to make up for the gate's delay. The SRAMs are so clocked about as early as
+before, by design: their 50 ps of input hold needs fewer hold buffers, and
+their reads, whose F2 path is the tightest of the fetch paths, gain the same
+time from the input paths, which keep more than 240 ps
+(``runs/eight_macros.rst``).
 
 The packer and the register banks that its issue word drives hang on one
 branch. The paths from the packer's registers into the banks then share their
@@ -517,7 +526,10 @@ budgets).
 
 The register banks have one clock gate (``ICGx1_ASAP7_75t_L``) for each
 register, 32 at four threads, each on 64 flops, with ``scan_en`` on its test
-enable. Each gate is placed beside its register. Because a gate is clocked
+enable. Since release 1.3 the bundle queue entries, the multiply-add
+registers and the DMA queue, stages and buffer have gates of their own too,
+80 gates in all with those of the SRAMs. Each gate is placed beside its
+register. Because a gate is clocked
 earlier than its flops by the delay of the gated branch, its enable, decoded
 from the write-back request, has that much less time than a flop's input.
 
@@ -535,7 +547,14 @@ taken from them agree with the routed clock wires, whose resistance had read
 
 In scan shift both clocks run at 10 ns over the same trees, and every clock
 gate is open. Seven chains are on ``clk`` and one is on ``cfg_clk``, so no
-chain changes clock.
+chain changes clock. The chains are first stitched by place after global
+placement, and stitched again along the clock tree once it is built
+(``flow/scan_order.tcl``), leaf after leaf, so that 95% of the links join two
+flops of one leaf. The hold check at a scan flop's ``SI`` pin has no
+scan-enable condition and is timed in ``func`` at the fast corner. A link
+between two leaves loses 9 ps of it on average, and up to 25 ps, to the
+clock pessimism above the point where the two clock paths meet, and in
+release 1.2 such links took 2,367 hold buffers.
 
 .. list-table::
    :header-rows: 1
