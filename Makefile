@@ -426,7 +426,7 @@ signoff: $(RUN)/3_place.def gds views
 CI_JOBS ?= 6
 .PHONY: ci test-model bench-check
 ci:
-	@$(MAKE) --no-print-directory -j 2 test-model bench-check ci-flow JOBS=$(CI_JOBS)
+	@$(MAKE) --no-print-directory -j 2 test-model bench-check sram-clock-check-test ci-flow JOBS=$(CI_JOBS)
 
 test-model:
 	@mkdir -p $(BUILD)
@@ -461,3 +461,20 @@ lsu-nets:
 	$(PYTHON) scripts/lsu_nets.py $(RUN) $(dir $(POWER_INSTANCES)) --build $(BUILD)/lsu_nets --name "$(RECORD_NAME)" \
 	  > $(RUN)/reports/lsu_nets.txt
 	@cat $(RUN)/reports/lsu_nets.txt
+
+# the SRAM clock check of the extra bench must fail on wrappers that clock the macros in every cycle
+SRAM_CLOCK_BAD = $(BUILD)/sram_clock_bad
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+.PHONY: sram-clock-check-test
+sram-clock-check-test:
+	@rm -rf $(SRAM_CLOCK_BAD) && mkdir -p $(SRAM_CLOCK_BAD)/rtl
+	@cp $(RTL_FILES) $(SRAM_CLOCK_BAD)/rtl/
+	@sed -i -E 's/\.clk( +)\(gclk[a-z_]*\)/.clk\1(clk)/' $(SRAM_CLOCK_BAD)/rtl/hv_sram_256x64.sv $(SRAM_CLOCK_BAD)/rtl/hv_sram_256x128.sv
+	@! grep -q -E '\.clk +\(gclk' $(SRAM_CLOCK_BAD)/rtl/hv_sram_256x64.sv $(SRAM_CLOCK_BAD)/rtl/hv_sram_256x128.sv
+	@verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module hauyne_vpu_tb \
+	  --Mdir $(SRAM_CLOCK_BAD)/obj -o bench tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
+	  $(addprefix $(SRAM_CLOCK_BAD)/rtl/,$(notdir $(RTL_FILES))) $(BENCH_FILES) tb/hv_tb_sram_clocks.sv \
+	  > $(SRAM_CLOCK_BAD)/build.log 2>&1 || { tail -20 $(SRAM_CLOCK_BAD)/build.log; exit 1; }
+	@! $(SRAM_CLOCK_BAD)/obj/bench +test=workload +period_ns=1.111 > $(SRAM_CLOCK_BAD)/run.log 2>&1
+	@grep -q 'macro clock rose' $(SRAM_CLOCK_BAD)/run.log || { echo "the SRAM clock check passed ungated macro clocks"; exit 1; }
+	@echo "the SRAM clock check fails on ungated macro clocks: $$(grep -m1 'macro clock rose' $(SRAM_CLOCK_BAD)/run.log)"

@@ -401,4 +401,67 @@ pipeline registers (85% of the cycles empty, 0.55 mW of registers), the
 load/store pipeline and address registers, and holding the register-bank
 read selects while no slot reads (60% of the read-data toggles).
 
-MEASURED
+Measured savings
+----------------
+
+Each change was judged on a routed layout of its own build folder, with the
+sign-off power check run on it (``signoff run --only power``), at six or
+four threads. Run ``g2`` (changes 1 and 5, rebuilt from
+synthesis) and run ``g4`` (all changes, from the placement of ``g3``) came after
+``d1``. The units' rows of ``make power-breakdown`` separate the changes of
+``g4`` from each other, since each touched other units' registers.
+
+.. list-table:: Measured against expected (mW)
+   :header-rows: 1
+
+   * - Change
+     - Expected
+     - Measured
+     - From
+   * - 1 and 5, SRAM clock gates and single-bank LD
+     - 13.3 and 0.36
+     - 13.93 (macros 20.60 to 6.88, their clock branch 0.26 to 0.11, gates +0.04)
+     - d1 to g2, 65.01 to 51.08 mW
+   * - 2, bundle queue entries
+     - 3.0
+     - 2.75 (thread contexts 4.29 to 1.54)
+     - g2 to g4
+   * - 3, multiply-add registers
+     - 2.7
+     - 2.81 (both units 7.20 to 4.39)
+     - g2 to g4
+   * - 4, DMA registers
+     - 1.5
+     - 1.66 (DMA port 2.91 to 1.26)
+     - g2 to g4
+   * - 6, scan-link hold buffers
+     - 0.15
+     - 0.13 (all hold buffers 0.30 to 0.18, scan links 2,367 to 52)
+     - d1 to g4
+   * - 7, load/store placement
+     - not made
+     - 
+     - 
+
+In ``g4`` the shuffle and load/store units read 0.09 and 0.15 mW more than
+in ``g2``, within the spread that a new placement brings. Run ``g4`` draws
+43.99 mW in all and 13.10 mW outside the macros, against 65.01 and 20.42 mW
+in ``d1``. The enables of the new gates are high in these shares of the
+cycles of the whole run (``make activity`` on the release 1.3 RTL): 0.07 for
+each queue entry, 0.50 and 0.49 for the multiply-add E1 and E2 stages, 0.10
+for E3 and WB, 0.10 to 0.14 for the accumulators and delay registers, 0.01
+to 0.04 for the DMA queue entries, bank stages and buffer entries, 0.22 for
+the DMA local-store stage, and 0.26 to 0.33 for the SRAMs.
+
+Run ``g3`` is the first layout of all the changes, and it failed the
+workload on the final netlist (four retire messages missing), in the sign-off
+power check and in a four-state simulation of the netlist, while its placed
+netlist passed. The clock-tree step had joined the gates of the
+instruction-bank macros beside a buffer of the DMA stage's gated tree,
+because the leaf it chose clocked registers behind that gate, so the macros
+were clocked only when the DMA stage loaded. The step now counts a register
+behind a gate on the net that clocks the gate, and stops (FLW 957) if a
+macro's gate would still hang below another gate. Run ``g4`` is ``g3`` with
+that fix and the chain order of change 6.
+
+CLOSING

@@ -111,3 +111,12 @@ reason = "scan flops and chains are added in layout; the RTL declares the scan p
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]", "disp_launch_data[3]", "disp_launch_data[4]", "disp_launch_data[5]", "disp_launch_data[6]", "disp_launch_data[7]"]
 reason = "cfg_addr bits 1:0 are the byte offset within a 32-bit register and launch bits 7:3 are reserved; the interface document states that both are ignored"
+
+# the main bench's runs again, with the check that each SRAM macro is clocked exactly in its access
+# cycles; it binds to the macro model, which the main bench may not do
+[[extra_bench]]
+top = "hauyne_vpu_tb"
+files = ["tb/hv_tb_pkg.sv", "tb/hv_tb_dma_master.sv", "tb/hv_tb_dispatch_master.sv", "tb/hv_tb_register_master.sv",
+         "tb/hauyne_vpu_tb.sv", "tb/hv_tb_sram_clocks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload", "+test=dma", "+test=fetch", "+test=random +seed=1"]
