@@ -176,6 +176,19 @@ twelve runs. It has to be bound into the macro models, however, and the
 sign-off command's design check refuses a testbench that reaches inside the
 design, so the check is not kept.
 
+Release 1.3 changes the draw. The load/store unit now enables a bank only for
+the reads that a load uses, so the RTL lines of the bank enables moved, and
+the draw of the same seed no longer holds the bank mutant. The thread mutant
+is still drawn; in the closing run of release 1.3 its proof did not end in
+time, and it was that run's one control survivor (19 of 20). The SRAM clock
+gates of release 1.3 bring enables whose faults change only power. A check
+bound to each macro model, that the macro's clock rises exactly in the cycles
+of its chip enable, catches a gate enable held at 1 or at 0, which the
+testbench alone does not catch. It runs in an extra bench of four of the
+testbench's runs, which the sign-off command accepts and uses for coverage
+and mutants but not at a release, and ``make sram-clock-check-test`` shows it
+failing on macros clocked in every cycle.
+
 Review of the instruction-bank change
 -------------------------------------
 

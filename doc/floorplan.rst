@@ -11,8 +11,8 @@ and the thread contexts, the packer against the register banks and the
 operand network, then the multiply-add units. The fetch logic is planned
 below the west row and the load/store unit below the east row.
 
-Figures that come from a layout are those of the closing run of release 1.2
-(commit ``1f06575``).
+Figures that come from a layout are those of the closing run of release 1.3
+(commit ``9dc64f6``, run c13), unless another run is named.
 
 .. figure:: layout.png
    :width: 100%
@@ -72,12 +72,12 @@ width can make. At 77.49 um of core height one row moves it by 0.18 points,
 which is the tolerance. The clock gates of release 1.3 took the hold
 multiplexers of the gated registers out of the netlist, and with them 4.3%
 of the synthesized area, so the frozen outline now starts at 49.99%. That
-miss is listed open in ``signoff/pending``. ``scripts/utilization.py`` measures it. Placement
-repair, the clock tree and the hold buffers come after the start, so the
-utilization after placement and after routing is reported but not held to a
-limit. In the closing run placement repair, the clock tree and about 4,200
-hold buffers take the utilization from 52.08% at the start to 55.06% after
-routing.
+miss is listed open in ``signoff/pending``. ``scripts/utilization.py``
+measures it. Placement repair, the clock tree and the hold buffers come after
+the start, so the utilization after placement and after routing is reported
+but not held to a limit. In the closing run placement repair, the clock tree
+and about 1,500 hold buffers take the utilization from 49.99% at the start to
+52.52% after routing.
 
 .. list-table:: Starting utilization in the closing run
    :header-rows: 1
@@ -85,7 +85,7 @@ routing.
    * - Quantity
      - Value
    * - standard cells, flops at scan-flop area
-     - 8,497.6 um\ :sup:`2`
+     - 7,930.5 um\ :sup:`2`
    * - taps
      - 57.2 um\ :sup:`2`
    * - macros
@@ -93,7 +93,7 @@ routing.
    * - core
      - 27,215.7 um\ :sup:`2`
    * - starting utilization
-     - 52.08% (about 52.05% expected)
+     - 49.99% (52.08% in release 1.2, 52.05% expected at the freeze)
 
 Columns
 -------
@@ -124,7 +124,7 @@ north edge under their pins. The register port lies along the south edge
 above its pins.
 
 The macros and pins are fixed, but the logic is not bound to its column. In
-the closing run the placer put four fifths of the load/store registers
+the closing run of release 1.2 the placer put four fifths of the load/store registers
 between 114 and 214 um, beside the register banks, four fifths of those of
 the first multiply-add unit between 234 and 308 um, partly below the
 local-store row, and four fifths of those of the second between 211 and
@@ -478,12 +478,11 @@ the square of the landing pitch, and the landing-strap terms with the square
 of the M8 pitch.
 
 The flow's analysis (the power-grid analysis in the final report of
-``make gds``, slow corner, power without a workload) reads 31.0 mV (4.92%) on
-``VDD`` and 31.3 mV (4.98%) on ``VSS`` in the closing run. The sign-off judges
+``make gds``, slow corner, power without a workload) reads 19.3 mV (3.06%) on
+``VDD`` and 13.3 mV (2.11%) on ``VSS`` in the closing run. The sign-off judges
 the drop at the typical corner with the workload's power. In the closing run
-its ``ir`` check reads 8.90 mV (1.27%) on ``VDD``, in the logic between the
-rows at x 224 um near the north edge, and 7.76 mV (1.11%) on ``VSS``, near
-the north edge at x 130 um, at 0.70 V and 65.0 mW.
+its ``ir`` check reads 4.37 mV (0.62%) on ``VDD`` and 6.85 mV (0.98%) on
+``VSS``, at 0.70 V and 44.0 mW.
 
 The top row's ``VDD`` rail lies on the core's north edge and the bottom
 row's ``VSS`` rail on its south edge, 0.27 um inside the die. Because the pin

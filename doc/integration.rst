@@ -12,8 +12,8 @@ inside the block, and the supply grid takes M8 and M9 as well. The abstract
 obstructs M1 to M9 over the whole outline, so the chip routes no wire across
 the block.
 
-Figures that come from a layout are those of the closing run of release 1.2
-(commit ``1f06575``) and are collected in `Figures of the closing run`_.
+Figures that come from a layout are those of the closing run of release 1.3
+(commit ``9dc64f6``) and are collected in `Figures of the closing run`_.
 
 Pins
 ----
@@ -106,9 +106,9 @@ measures that mean with a ``BUFx4_ASAP7_75t_R`` driving the pin. The Liberty
 views give each clock pin a ``min_clock_tree_path`` and a
 ``max_clock_tree_path``, which are the earliest and latest arrival at any
 clock sink counted from the pin, without the driver and without the 5%
-derate. The SRAM clock pins hang one tree stage ahead of the registers
-around them, so in the closing run the earliest ``clk`` sink is the clock pin
-of an instruction-bank macro (``u_imem1.u_ram_high``), and that figure is an
+derate. The SRAM clock gates hang two tree stages above the leaves of the
+registers around them, so in the closing run the earliest ``clk`` sink is the
+clock pin of an instruction-bank macro (``u_imem0.u_ram_high``), and that figure is an
 estimate (see `Views`_). The mean lies between the two extremes and is not carried by the
 Liberty views, so the chip takes it from the table of figures.
 
@@ -216,7 +216,8 @@ There are eight chains. Chain *i* runs from ``scan_in[i]`` to
 so no chain changes clock. The kit's scan flop (``SDFHx1``) has only an
 inverted output, so every flop of a chain inverts, and a chain of odd length
 inverts from input to output. The chains are stitched by location after the
-first global placement, so their lengths belong to a layout. They are listed
+first global placement and again along the clock tree once it is built, so
+their lengths and order belong to a layout. They are listed
 with the hand-off netlist in the chain file of the run.
 
 .. list-table:: Scan chains of the closing run
@@ -285,12 +286,12 @@ stacks stay inside it. The landing straps end on the north and south edges.
 The static drop limit is 3% per rail, the specification's. The block's
 sign-off measures the drop of its own grid from ideal supplies at its M9 pins,
 at the typical corner (0.70 V, so 21 mV) with the power of the filter-chain
-workload. In the closing run the block's own drop is 1.271% (8.90 mV) on
-``VDD``, the worse rail, which is about two fifths of the limit. The figure
-rests on the estimated power of the SRAM macros. The chip's drop from its
-supply to the block's M9 pins adds to the block's own, so where the chip holds
-the whole path from its supply to a cell to the same 3%, its grid may drop the
-remainder, 1.729% (12.1 mV), to the block's pins.
+workload. In the closing run the block's own drop is 0.979% (6.85 mV) on
+the worse rail, about a third of the limit. The figure rests on the estimated
+power of the SRAM macros. The chip's drop from its supply to the block's M9
+pins adds to the block's own, so where the chip holds the whole path from its
+supply to a cell to the same 3%, its grid may drop the remainder, 2.021%
+(14.15 mV), to the block's pins.
 
 Views
 -----
@@ -390,9 +391,10 @@ These are not checked by the view check:
 Figures of the closing run
 --------------------------
 
-The run was made on commit ``1f06575`` for release 1.2. The clock figures are
-from the sign-off report with the driver on the clock pin, and from the
-Liberty views from the pin without driver or derate.
+The run was made on commit ``9dc64f6`` for release 1.3 (run c13). The
+arrivals are from the sign-off report with the driver on the clock pin, and
+the clock-tree paths are those of the Liberty views from the pin, without
+driver or derate, as the view check reads them.
 
 .. list-table::
    :header-rows: 1
@@ -402,44 +404,40 @@ Liberty views from the pin without driver or derate.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 200 ps
-     - 149 ps
-     - 122 ps
-   * - ``clk`` clock-tree path in the Liberty views, earliest sink (an SRAM clock pin, estimate)
-     - 141 ps
-     - 110 ps
-     - 93 ps
-   * - ``clk`` clock-tree path in the Liberty views, latest sink
-     - 207 ps
-     - 154 ps
-     - 132 ps
+     - 220 ps
+     - 161 ps
+     - 129 ps
+   * - ``clk`` clock-tree path in the Liberty views
+     - latest 222.3 ps
+     -
+     - earliest 102.8 ps (an SRAM clock pin, estimate)
    * - ``cfg_clk`` mean arrival at the registers (sign-off)
-     - 64 ps
-     - 46 ps
-     - 37 ps
-   * - ``cfg_clk`` clock-tree path in the Liberty views, earliest and latest
-     - 43 and 48 ps
-     - 33 and 37 ps
-     - 28 and 31 ps
+     - 70 ps
+     - 50 ps
+     - 40 ps
+   * - ``cfg_clk`` clock-tree path in the Liberty views
+     - latest 52.8 ps
+     -
+     - earliest 30.4 ps
    * - worst setup slack, functional mode
-     - +81.5 ps
-     - +233.3 ps
-     - +302.1 ps
+     - +84.1 ps
+     - +263.1 ps
+     - +319.1 ps
    * - worst hold slack, functional mode
-     - +27.7 ps
-     - +16.5 ps
-     - +7.3 ps
+     - +28.8 ps
+     - +16.9 ps
+     - +9.2 ps
    * - static IR drop, worst rail
      -
-     - 1.271% (8.90 mV) on ``VDD``, 1.11% (7.76 mV) on ``VSS``
+     - 0.979% (6.85 mV)
      -
    * - power on the filter-chain workload
      -
-     - 65.0 mW, of which 44.6 mW in the macros
+     - 44.0 mW, of which 30.9 mW in the macros
      -
 
-The ``clk`` skew at the slow corner was 19.6 ps, and at every corner the
-registers on port paths stood within 7.6 ps of the mean arrival.
+The ``clk`` skew at the slow corner was 22.8 ps, and at every corner the
+registers on port paths stood within 6.8 ps of the mean arrival.
 
 .. list-table:: View check of the closing run
    :header-rows: 1
@@ -449,35 +447,42 @@ registers on port paths stood within 7.6 ps of the mean arrival.
    * - LEF against the DEF
      - pass, 473 pins and 1,410 pin shapes
    * - least port slack from the Liberty views against the budgets, setup
-     - +74.0 ps at ``dma_rsp_ready`` (slow)
+     - +126.2 ps at ``dma_rsp_ready`` (slow)
    * - least port slack from the Liberty views against the budgets, hold
-     - +22.3 ps at ``cfg_wdata[25]`` (fast), with the interface document's driver at its least delay
+     - +25.8 ps at ``cfg_wdata[27]`` (fast), with the interface document's driver at its least delay
    * - Liberty against the netlist
-     - pass, from 12.6 ps below to 0.0 ps above (fast), from 7.9 ps below to 1.8 ps above (slow)
+     - fails at the slow corner, from 27.2 ps below (hold at ``scan_out[5]``) to 0.4 ps above, against 20 ps allowed; passes at the fast corner, from 14.2 ps below to 0.4 ps above
    * - SDC views, worst setup slack against sign-off
-     - ``func`` +69.7 against +81.5 ps, ``shift`` +732.7 against +730.3 ps
+     - ``func`` +73.5 against +84.1 ps, ``shift`` +705.6 against +704.3 ps
    * - netlist against sign-off and the DEF
-     - pass, 62,454 instances and 64,624 nets
-   * - GDS outline
-     - pass, the top cell spans the die
-   * - GDS labels and SRAM cells
-     - pass, 473 labels, eight empty SRAM cells
+     - pass, 53,494 instances and 55,635 nets
+   * - GDS outline, labels and SRAM cells
+     - pass
+
+The view's hold at ``scan_out[5]`` is 27.2 ps more pessimistic than flat
+timing. The port budgets take as reference the register whose clock arrives
+nearest the mean, which in this layout sits behind a multiply-add clock
+gate, and the last flop of chain 5 hangs behind the same gate. Flat timing
+credits the clock path that the two share, while the view cannot. A chip
+that times the block from its views sees that port's hold 27.2 ps worse than
+it is.
 
 Open items
 ----------
 
-The sign-off command's verdict on the closing run is PASS, and every one of
-the project's own checks passes, so the block is signed off. These items stay
+The sign-off command's verdict on the closing run is PASS. These items stay
 open:
 
 - SRAM views. The block is laid out and judged on the kit's fakeram
   abstract unchanged, with empty SRAM cells in the GDS and a typical-only SRAM
-  model (see `Views`_).
-- Two control mutants change no port, so no bench run catches them.
-  ``lm_ce[3]`` stuck at 1 in the load/store unit only adds reads of bank 3
-  that no unit uses, and its equivalence run is undecided. ``running`` stuck
-  at 1 in ``head_valid`` of the thread context is proved equal to the RTL
-  from a reset. The sign-off command cleared it in the closing run, but it
-  does so only when its own proof ends within a limit of processor time. The
-  mutant bars are met, with 19 of 20 control mutants caught in the closing
-  run (*Hauyne-VPU design review*, section Mutants that no run catches).
+  model (see `Views`_). The power saved by the SRAM clock gates rests on that
+  model, which charges its clock energy at every edge.
+- The starting utilization of the frozen outline reads 49.99% against 52%,
+  since the clock gates of release 1.3 removed 4.3% of the cell area.
+- The slow timing view is 27.2 ps pessimistic at ``scan_out[5]`` (above).
+- A control mutant changes no port, so no bench run catches it. ``running``
+  stuck at 1 in ``head_valid`` of the thread context is proved equal to the
+  RTL from a reset, but the sign-off command clears it only when its own
+  proof ends within a limit of processor time; it survived in the closing
+  run, and the mutant bars are met with 19 of 20 control mutants caught
+  (*Hauyne-VPU design review*, section Mutants that no run catches).

@@ -198,3 +198,53 @@ die. Records of the runs are the files named in the last column.
      - 0 judged, 0 router violations
      - 27,405
      - ``closure_1.2.rst``, ``rc_correlation.rst``, ``stage_margins.rst``
+   * - power baseline ``d1``, the flow to GDS of release 1.2's files and the sign-off power check
+     - ``cd4d34a``, flow ``04ec607``
+     - GDS, power 65.0 mW (equal to ``c12``)
+     - +69.7 (flow)
+     - 0
+     - +7.4 (flow)
+     - 0
+     - 
+     - 27,405
+     - ``power_1.3.rst``
+   * - power runs ``g1`` and ``g2``: SRAM clock gates and the single-bank load
+     - ``453ab29`` in part, flow as it grew
+     - clock tree (``g1``, SRAM gates 70 um from their macros, clock-tree stage margin +33.7 ps), GDS and power (``g2``, 51.1 mW)
+     - +33.7 (``g1``), +66.5 (``g2``) at the clock tree and global route
+     - 0
+     - 
+     - 0
+     - 
+     - 27,405
+     - ``power_1.3.rst``
+   * - power runs ``g3`` and ``g4``: all clock gates, chains along the tree
+     - ``453ab29``, flow ``f359596`` (``g4``)
+     - GDS; ``g3`` failed the workload on its final netlist (an SRAM clocked through a DMA gate), ``g4`` power 44.0 mW
+     - +84.1 (``g4``, sign-off command)
+     - 0
+     - +9.2 (``g4``, sign-off command)
+     - 0
+     - 
+     - 27,405
+     - ``power_1.3.rst``
+   * - chain-end trials ``g5`` and ``g6`` from the placement of ``c13``
+     - ``453ab29``, flow ``9dc64f6`` with the trial change
+     - global route (``g5``, 1 edge of overflow), GDS and views (``g6``, view check at ``scan_out[6]`` 26.2 ps)
+     - +71.7 (``g5``), +58.4 (``g6``) at global route
+     - 0
+     - 
+     - 1 edge (``g5``), 0 (``g6``)
+     - 
+     - 27,405
+     - ``closure_1.3.rst``
+   * - closing run of release 1.3, ``make signoff`` from an empty build folder (``c13``)
+     - ``453ab29``, flow ``9dc64f6``
+     - GDS, sign-off command PASS, own checks pass but the starting utilization (open) and the slow view at ``scan_out[5]``
+     - +84.1
+     - 0
+     - +9.2
+     - 0
+     - 0 judged, 0 router violations
+     - 27,405
+     - ``closure_1.3.rst``, ``power_1.3.rst``, ``rc_correlation.rst``, ``stage_margins.rst``

@@ -29,7 +29,7 @@ to each ``fakeram_256x64`` for the static drop. No change of the design
 moves that part. The rest, 41.0 mW, is what Liberty gives the cells and
 macros on the workload's activity.
 
-.. list-table:: Power by class, run d1 (mW)
+.. list-table:: Power by class, run d1 (mW), and closing run c13 of release 1.3
    :header-rows: 1
 
    * - Class
@@ -38,54 +38,76 @@ macros on the workload's activity.
      - Switching
      - Leakage
      - Total
+     - c13 cells
+     - c13 total
    * - macros (Liberty)
      - 8
      - 19.416
      - 0.151
      - 1.031
      - 20.598
+     - 8
+     - 6.889
+
    * - clock tree
      - 551
      - 1.294
      - 2.918
      - 0.002
      - 4.215
+     - 621
+     - 2.402
+
    * - clock gates
      - 32
      - 0.013
      - 0.001
      - 0.000
      - 0.015
+     - 80
+     - 0.085
+
    * - registers
      - 10,155
      - 9.716
      - 0.636
      - 0.027
      - 10.379
+     - 10,159
+     - 5.740
+
    * - hold buffers
      - 4,161
      - 0.211
      - 0.093
      - 0.001
      - 0.304
+     - 1,471
+     - 0.178
+
    * - combinational
      - 47,547
      - 1.662
      - 3.824
      - 0.018
      - 5.504
+     - 41,155
+     - 4.698
+
    * - total
      - 62,454
      - 32.313
      - 7.622
      - 1.079
      - 41.014
+     - 53,494
+     - 19.992
 
 Power outside the macros is 20.4 mW, and half of it is the internal power
 of the registers, nearly all of it drawn at the clock pin in every cycle,
 whether the register loads or not.
 
-.. list-table:: Power by unit, run d1 (mW)
+.. list-table:: Power by unit, run d1 (mW), and closing run c13 of release 1.3
    :header-rows: 1
 
    * - Unit
@@ -93,66 +115,90 @@ whether the register loads or not.
      - Registers
      - Combinational and other
      - Total
+     - c13 total
    * - thread contexts
      - 1.098
      - 2.771
      - 0.350
      - 4.219
+     - 1.542
+
    * - multiply-add 0 and 1
      - 0.955
      - 3.200
      - 2.955
      - 7.109
+     - 4.387
+
    * - DMA port
      - 0.656
      - 1.645
      - 0.671
      - 2.972
+     - 1.257
+
    * - load/store
      - 0.244
      - 0.830
      - 0.232
      - 1.307
+     - 1.419
+
    * - shuffle
      - 0.225
      - 0.546
      - 0.200
      - 0.971
+     - 1.057
+
    * - slot packer
      - 0.295
      - 0.430
      - 0.242
      - 0.967
+     - 0.917
+
    * - register banks
      - 0.202
      - 0.214
      - 0.542
      - 0.958
+     - 0.760
+
    * - dispatch
      - 0.182
      - 0.512
      - 0.102
      - 0.796
+     - 0.803
+
    * - register port and fetch
      - 0.100
      - 0.230
      - 0.010
      - 0.340
+     - 0.334
+
    * - instruction banks (macros, their clock branch)
      - 0.124
      - 
      - 10.286
      - 10.410
+     - 3.855
+
    * - local store (macros, their clock branch)
      - 0.135
      - 
      - 10.336
      - 10.471
+     - 3.216
+
    * - layout buffers and logic of no unit
      - 
      - 
      - 0.495
      - 0.495
+     - 0.445
 
 The macros
 ~~~~~~~~~~
@@ -174,6 +220,7 @@ in a third of the cycles and the local-store banks in under 30%.
      - Other inputs
      - Output switching
      - Leakage
+     - c13 internal
    * - ``u_imem0.u_ram_low``, ``_high``
      - 0.332
      - 1,852
@@ -182,6 +229,8 @@ in a third of the cycles and the local-store banks in under 30%.
      - 0.005
      - 0.016, 0.010
      - 0.129
+     - 0.810
+
    * - ``u_imem1.u_ram_low``, ``_high``
      - 0.325
      - 1,802
@@ -190,6 +239,8 @@ in a third of the cycles and the local-store banks in under 30%.
      - 0.005
      - 0.020, 0.012
      - 0.129
+     - 0.791
+
    * - ``u_lmem0.u_ram``
      - 0.295
      - 1,383
@@ -198,6 +249,8 @@ in a third of the cycles and the local-store banks in under 30%.
      - 0.007
      - 0.017
      - 0.129
+     - 0.630
+
    * - ``u_lmem1.u_ram``
      - 0.295
      - 1,380
@@ -206,6 +259,8 @@ in a third of the cycles and the local-store banks in under 30%.
      - 0.006
      - 0.022
      - 0.129
+     - 0.628
+
    * - ``u_lmem2.u_ram``
      - 0.293
      - 1,369
@@ -214,6 +269,8 @@ in a third of the cycles and the local-store banks in under 30%.
      - 0.007
      - 0.027
      - 0.129
+     - 0.626
+
    * - ``u_lmem3.u_ram``
      - 0.293
      - 1,372
@@ -222,6 +279,7 @@ in a third of the cycles and the local-store banks in under 30%.
      - 0.007
      - 0.028
      - 0.129
+     - 0.626
 
 Within the workload window the instruction banks are read in 51 to 53% of
 the cycles and the local-store banks accessed in 38%. No instruction-bank
@@ -464,4 +522,36 @@ behind a gate on the net that clocks the gate, and stops (FLW 957) if a
 macro's gate would still hang below another gate. Run ``g4`` is ``g3`` with
 that fix and the chain order of change 6.
 
-CLOSING
+Closing run
+-----------
+
+The closing run of release 1.3 (``c13``, commit ``9dc64f6``, ``closure_1.3.rst``)
+made the same final layout as ``g4``, and its power check reads the same.
+
+.. list-table:: Targets of release 1.3, closing run c13
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2 (c12)
+     - Required
+     - c13
+   * - ``power_mw`` on the workload
+     - 65.0 mW
+     - at most 52.0 mW
+     - 44.0 mW
+   * - ``power_mw`` less ``macro_power_mw``
+     - 20.4 mW
+     - at most 18.5 mW
+     - 13.1 mW
+   * - hold buffers on scan links (``make hold-buffers``)
+     - 2,367
+     - at most 900
+     - 52
+   * - ``bench_cycles``, ``bench_ops_per_cycle``
+     - 3,523, 2.812
+     - 3,523, at least 2.8
+     - 3,523, 2.812
+
+Of the 44.0 mW, 24.0 mW is the fixed 3 mW per macro of the sign-off limits,
+so the power that the design itself moves fell from 41.0 to 20.0 mW. The
+gates are 80 ``ICG`` cells drawing 0.085 mW in all.
