@@ -13,7 +13,7 @@ buffers on scan links in place of 2,367 (``power_1.3.rst``,
 Commit
 ------
 
-The release is the commit that adds these notes. Its design files are those of
+The release is commit ``dcf4bb8``, the commit that added these notes. Its design files are those of
 commit ``9dc64f6``, on which the closing run was made (``closure_1.3.rst``).
 The later commits change documents, records and ``signoff/pending`` only.
 The clean checkout below rebuilt commit ``24b8263``, which differs from the
