@@ -271,6 +271,7 @@ own-checks: $(RUN)/2_floorplan.def
 	$(PYTHON) scripts/grt_vs_signoff.py --grt $(RUN)/reports/margin_5_1_grt.txt --signoff $(SIGNOFF_REPORT) || failed=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) scan-shift || failed=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) reset-xcheck || failed=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) sram-clocks || failed=1; \
 	exit $$failed
 
 # each own script must fail on a bad copy of its input
@@ -328,6 +329,7 @@ own-checks-test: $(RUN)/2_floorplan.def
 	  --macro-liberty $(TECH_MACRO_LIBS) > $(BAD)/hold_buffers.txt 2>&1
 	@grep -q '^FAIL hold_buffers: no hold buffers' $(BAD)/hold_buffers.txt || { echo "a netlist without hold buffers passed hold_buffers"; exit 1; }
 	@echo "and hold_buffers fails on a netlist whose hold buffers are renamed"
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) sram-clocks-test
 
 # cells by origin, from the netlist through the stage databases
 STAGE_DEFS = $(addprefix $(RUN)/,2_floorplan.def 4_cts.def 5_1_grt.def)
@@ -461,6 +463,50 @@ lsu-nets:
 	$(PYTHON) scripts/lsu_nets.py $(RUN) $(dir $(POWER_INSTANCES)) --build $(BUILD)/lsu_nets --name "$(RECORD_NAME)" \
 	  > $(RUN)/reports/lsu_nets.txt
 	@cat $(RUN)/reports/lsu_nets.txt
+
+# the SRAM clock check on the final netlist: the main bench with the checker bound to every macro, in the
+# runs that access the macros
+SRAM_CLOCKS ?= $(SIM)/sram_clocks
+SRAM_CLOCK_RUNS ?= test=workload test=dma test=fetch test=random,seed=1 test=core_reset
+SRAM_CLOCK_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SRAM_CLOCK_SECONDS ?= 600
+
+.PHONY: sram-clocks sram-clocks-test
+sram-clocks: $(SIM)/asap7_cells.v $(SIM_NETLIST) tb/hv_tb_sram_clocks.sv
+	@mkdir -p $(SRAM_CLOCKS)
+	@printf '%s\n' $(abspath $(BENCH_FILES) tb/hv_tb_sram_clocks.sv) $(SIM_FILES) > $(SRAM_CLOCKS)/bench.f
+	@macros=$$(grep -c '^ *fakeram_256x64 ' $(SIM_NETLIST)); \
+	test "$$macros" -gt 0 || { echo "sram clocks: no fakeram_256x64 in $(SIM_NETLIST)"; exit 1; }; \
+	passed=0; failed=0; \
+	for run in $(SRAM_CLOCK_RUNS); do \
+	  log=$(SRAM_CLOCKS)/$$run.log; plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(SRAM_CLOCK_PERIOD)"; \
+	  start=$$(date +%s.%N); \
+	  timeout $(SRAM_CLOCK_SECONDS) $(call sim_bench,$(SRAM_CLOCKS)/bench.f,hauyne_vpu_tb,$$plusargs,$$log); \
+	  status=$$?; seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); printf 'sram clocks %-20s pass %6s s\n' $$run $$seconds; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    reason=$$(grep -m1 'BENCH FAIL' $$log || { [ $$status -eq 124 ] && echo "stopped after $(SRAM_CLOCK_SECONDS) s"; } || echo "exit $$status, no verdict"); \
+	    printf 'sram clocks %-20s FAIL %6s s  %s\n' $$run $$seconds "$$reason"; \
+	  fi; \
+	done; \
+	echo "sram clocks on $$macros macros of $(SIM_NETLIST): $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# the same check on a copy of the netlist in which one macro takes its clock straight from the clk port
+SRAM_CLOCK_UNGATED ?= u_lmem0.u_ram
+sram-clocks-test: $(SIM)/asap7_cells.v $(SIM_NETLIST)
+	@rm -rf $(BAD)/sram_clocks && mkdir -p $(BAD)/sram_clocks
+	@sed -E '/^ *fakeram_256x64 \\$(subst .,\.,$(SRAM_CLOCK_UNGATED)) /,/\.clk\(/s/\.clk\([^)]*\)/.clk(clk)/' \
+	  $(SIM_NETLIST) > $(BAD)/sram_clocks/ungated.v
+	@test "$$(diff $(SIM_NETLIST) $(BAD)/sram_clocks/ungated.v | grep -c '^> *\.clk(clk))')" = 1 \
+	  || { echo "sram clocks: no clock pin of $(SRAM_CLOCK_UNGATED) found to take off its gate"; exit 1; }
+	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM_NETLIST=$(BAD)/sram_clocks/ungated.v SRAM_CLOCKS=$(BAD)/sram_clocks \
+	  sram-clocks > $(BAD)/sram_clocks/check.txt 2>&1
+	@test "$$(grep ' FAIL .*macro clock rose' $(BAD)/sram_clocks/check.txt | grep -c -F '$(SRAM_CLOCK_UNGATED)')" = $(words $(SRAM_CLOCK_RUNS)) \
+	  || { cat $(BAD)/sram_clocks/check.txt; echo "the SRAM clock check passed a macro clocked straight from clk"; exit 1; }
+	@echo "the SRAM clock check fails in every run on $(SRAM_CLOCK_UNGATED) clocked straight from clk: $$(grep -m1 -o 'macro clock rose.*' $(BAD)/sram_clocks/check.txt)"
 
 # the SRAM clock check of the extra bench must fail on wrappers that clock the macros in every cycle
 SRAM_CLOCK_BAD = $(BUILD)/sram_clock_bad
