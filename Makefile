@@ -31,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(TECH_DONT_USE)"
 
 FLOORPLAN_SCRIPTS = flow/node.mk flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/node.mk flow/config.mk flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/node.mk flow/config.mk flow/global_place_finish.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 .PHONY: all tech tech-update synth floorplan place place-check pin-access equiv early check-floorplan check-floorplan-test ci-flow clean
 all: ci-flow
@@ -330,6 +330,40 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@grep -q '^FAIL hold_buffers: no hold buffers' $(BAD)/hold_buffers.txt || { echo "a netlist without hold buffers passed hold_buffers"; exit 1; }
 	@echo "and hold_buffers fails on a netlist whose hold buffers are renamed"
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) sram-clocks-test
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) spares-test
+
+# spare cells of the final layout against the plan of the placement stage
+SPARES_REPORT = $(RUN)/reports/spares.txt
+SPARES_CHECK = $(PYTHON) scripts/check_spares.py --lef $(LAYOUT_LEFS) --plan $(RUN)/spare_plan.tsv \
+  --config flow/config.mk --tech $(TECH)/tech.mk --chains $(RUN)/scan_chains.tsv
+
+.PHONY: spares spares-test
+spares: $(RUN)/6_final.gds
+	@mkdir -p $(dir $(SPARES_REPORT)) && rm -f $(SPARES_REPORT)
+	@$(SPARES_CHECK) --def $(RUN)/6_final.def --report $(SPARES_REPORT) > /dev/null; status=$$?; \
+	  grep -E '^FAIL|^pass (share|reach):|^spread:|passed, [0-9]+ failed' $(SPARES_REPORT); exit $$status
+
+# the spare check must fail on a layout without one cluster and on a spare input taken off its tie net
+SPARES_BAD = $(BUILD)/bad_spares
+SPARES_BAD_CLUSTER = spare_c010
+SPARES_BAD_CELL = spare_c010_nand2_0
+SPARES_BAD_INPUT = B
+spares-test:
+	@rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	@awk -v prefix='    - $(SPARES_BAD_CLUSTER)_' -v pin=' [(] $(SPARES_BAD_CLUSTER)_[a-z0-9_]+ [A-Z0-9]+ [)]' \
+	  '/^COMPONENTS / { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  NR == FNR { removed += inside && index($$0, prefix) == 1; next } \
+	  /^COMPONENTS / { $$2 -= removed } inside && index($$0, prefix) == 1 { next } { gsub(pin, ""); print }' \
+	  $(RUN)/6_final.def $(RUN)/6_final.def > $(SPARES_BAD)/no_cluster.def
+	@! $(SPARES_CHECK) --def $(SPARES_BAD)/no_cluster.def --report $(SPARES_BAD)/no_cluster.txt > /dev/null
+	@grep -q '^FAIL clusters: .*missing from the layout: $(SPARES_BAD_CLUSTER)' $(SPARES_BAD)/no_cluster.txt \
+	  || { echo "a layout without $(SPARES_BAD_CLUSTER) passed the spare check"; exit 1; }
+	@echo "the spare check fails on a layout without $(SPARES_BAD_CLUSTER): $$(grep '^FAIL clusters' $(SPARES_BAD)/no_cluster.txt)"
+	@sed 's/ ( $(SPARES_BAD_CELL) $(SPARES_BAD_INPUT) )//' $(RUN)/6_final.def > $(SPARES_BAD)/floating_input.def
+	@! $(SPARES_CHECK) --def $(SPARES_BAD)/floating_input.def --report $(SPARES_BAD)/floating_input.txt > /dev/null
+	@grep -q '^FAIL floating: .*$(SPARES_BAD_CELL)/$(SPARES_BAD_INPUT)' $(SPARES_BAD)/floating_input.txt \
+	  || { echo "a floating input of $(SPARES_BAD_CELL) passed the spare check"; exit 1; }
+	@echo "the spare check fails on $(SPARES_BAD_CELL)/$(SPARES_BAD_INPUT) taken off its tie net: $$(grep '^FAIL floating' $(SPARES_BAD)/floating_input.txt)"
 
 # cells by origin, from the netlist through the stage databases
 STAGE_DEFS = $(addprefix $(RUN)/,2_floorplan.def 4_cts.def 5_1_grt.def)
@@ -422,7 +456,8 @@ signoff: $(RUN)/3_place.def gds views
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-views || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) hold-buffers || status=1; exit $$status
+	$(MAKE) --no-print-directory BUILD=$(BUILD) hold-buffers || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) spares || status=1; exit $$status
 
 # continuous integration: model tests, the bench with coverage and mutants, and the flow through placement
 CI_JOBS ?= 6

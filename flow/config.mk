@@ -54,7 +54,8 @@ export PLACE_DENSITY = 0.60
 # the placer makes room for wires until the global routes' demand reaches 90% of capacity, the share that
 # global routing leaves after its 10% adjustment
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place_finish.tcl
+export SCAN_STITCH_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_CORE_CLOCK = clk
 export SCAN_PORT_CLOCK = cfg_clk
@@ -66,6 +67,19 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_$(TECH_VT_TAG_BASE)
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_BUFFER = BUFx2_ASAP7_75t_$(TECH_VT_TAG_BASE)
 export SCAN_CHAIN_FILE = $(RESULTS_DIR)/scan_chains.tsv
+
+# spare cells, in clusters of one mix on a staggered pattern of tiles; the mix and the pattern are
+# derived in the floorplan document
+export SPARE_TCL = flow/spares.tcl
+export SPARE_MIX = dff:SDFHx1_ASAP7_75t_L:1 inv:INVx2_ASAP7_75t_R:2 \
+  nand2:NAND2x1_ASAP7_75t_R:2 nor2:NOR2x1_ASAP7_75t_R:1 \
+  ao22:AO22x1_ASAP7_75t_R:1 xor2:XOR2x2_ASAP7_75t_R:1 buf:BUFx4_ASAP7_75t_R:1
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_PITCH = 18.0 19.44
+export SPARE_MACRO_CLEARANCE = 6.0
+export SPARE_PIN_CLEARANCE = 12.0
+export SPARE_CORE_CLEARANCE = 2.0
+export SPARE_PLAN = $(RESULTS_DIR)/spare_plan.tsv
 
 # placed checks
 export PLACED_UTILIZATION_GROWTH = 0.10

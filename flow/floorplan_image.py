@@ -17,6 +17,8 @@ UNITS = [
 ]
 LOGIC_COLOR = "#7f7f7f"
 MACRO_COLOR = "#c9c9c9"
+SPARE_COLOR = "#000000"
+SPARE_CLUSTER = re.compile(r"spare_c(\d+)_")
 
 
 def lef_sizes(paths):
@@ -70,9 +72,10 @@ def main():
     def box(x0, y0, x1, y1):
         return db.DBox(x0, y0, x1, y1)
 
-    # die, then macros and cells; fill and taps are left out
+    # die, then macros and cells; fill and taps are left out, and each spare cluster is drawn as one box
     top.shapes(layer("die")).insert(db.DPath([db.DPoint(die[0], die[1]), db.DPoint(die[2], die[1]), db.DPoint(die[2], die[3]),
                                               db.DPoint(die[0], die[3]), db.DPoint(die[0], die[1])], 0.3))
+    clusters = {}
     for name, master, x, y, orient in components:
         if master not in sizes or classes.get(master) == "CORE" and master.startswith(("FILLER", "TAPCELL", "DECAP")):
             continue
@@ -82,8 +85,15 @@ def main():
         if classes.get(master) == "BLOCK":
             top.shapes(layer("macro")).insert(box(x, y, x + width, y + height))
             continue
+        cluster = SPARE_CLUSTER.match(name)
+        if cluster:
+            x0, y0, x1, y1 = clusters.get(cluster.group(1), (x, y, x + width, y + height))
+            clusters[cluster.group(1)] = (min(x0, x), min(y0, y), max(x1, x + width), max(y1, y + height))
+            continue
         unit = next((label for label, prefixes, _ in UNITS if name.startswith(prefixes)), None)
         top.shapes(layer(unit or "logic")).insert(box(x, y, x + width, y + height))
+    for x0, y0, x1, y1 in clusters.values():
+        top.shapes(layer("spares")).insert(box(x0 - 0.8, y0 - 0.8, x1 + 0.8, y1 + 0.8))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -92,7 +102,7 @@ def main():
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    colors = {"die": "#000000", "macro": MACRO_COLOR, "logic": LOGIC_COLOR}
+    colors = {"die": "#000000", "macro": MACRO_COLOR, "logic": LOGIC_COLOR, "spares": SPARE_COLOR}
     colors.update({label: color for label, _, color in UNITS})
     for name in layers:
         properties = lay.LayerPropertiesNode()

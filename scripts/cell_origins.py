@@ -6,7 +6,7 @@ from pathlib import Path
 
 from utilization import lef_views, read_def
 
-REPAIR = (r"(rebuffer|remap|load_slew)\d+", "rebufferN, remapN, load_slewN")
+REPAIR = (r"(rebuffer|remap|load_slew|max_cap)\d+", "rebufferN, remapN, load_slewN, max_capN")
 HOLD = (r"hold\d+", "holdN")
 
 # a cell takes its origin from the first stage database that holds its name, and from the way that
@@ -19,6 +19,7 @@ RULES = {
     ],
     "3_place": [
         ("port buffers", r"(input|output)\d+", "inputN, outputN", None),
+        ("spare cells", r"spare_c\d+_(tie|[a-z0-9]+_\d+)", "spare_cNNN_KIND_N, spare_cNNN_tie", None),
         ("scan chains", r"scan_(in|out)_buffer_\d+|scan_enable_\d+_\d+_buffer",
          "scan_in_buffer_N, scan_out_buffer_N, scan_enable_L_N_buffer", None),
         ("placement repair", *REPAIR, None),
@@ -34,10 +35,10 @@ RULES = {
         ("global-route repair", *REPAIR, None),
     ],
     "6_final": [
-        ("ECO", r"(hold|rebuffer|remap|load_slew)\d+", "holdN, rebufferN, remapN, load_slewN", None),
+        ("ECO", r"(hold|rebuffer|remap|load_slew|max_cap)\d+", "holdN, rebufferN, remapN, load_slewN, max_capN", None),
     ],
 }
-ORIGINS = ["synthesis", "scan swap", "floorplan repair", "taps", "port buffers", "scan chains", "placement repair",
+ORIGINS = ["synthesis", "scan swap", "floorplan repair", "taps", "port buffers", "spare cells", "scan chains", "placement repair",
            "clock tree", "clock-tree stage repair", "hold repair", "global-route repair", "ECO"]
 NAMING = {"synthesis": ["names of the netlist"], "scan swap": ["flop names of the netlist, DFFHQN now SDFH"]}
 for rules in RULES.values():

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -78,7 +79,7 @@ def kind_of(view):
     return "cells"
 
 
-def measure(path, views):
+def measure(path, views, spares="spare_c*"):
     layout = read_def(path)
     scale = layout["scale"]
     rows = layout["rows"]
@@ -93,12 +94,14 @@ def measure(path, views):
     width = (max(x + count * step for x, _, count, step in rows) - min(x for x, _, _, _ in rows)) / scale
     height = heights[-1] / scale + row_height - heights[0] / scale
 
-    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0}
+    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0, "fill": 0.0, "spares": 0.0}
     missing = sorted({master for _, master in layout["components"] if master not in views})
     if missing:
         raise ValueError(f"{path}: no LEF view of {' '.join(missing[:10])}")
-    for _, master in layout["components"]:
+    for name, master in layout["components"]:
         areas[kind_of(views[master])] += views[master]["area"]
+        if fnmatch.fnmatchcase(name, spares):
+            areas["spares"] += views[master]["area"]
     used = areas["cells"] + areas["taps"] + areas["macros"]
     return {"path": path, "areas": areas, "utilization": used / (width * height),
             "width": width, "height": height, "row_height": row_height, "site": site}
@@ -120,13 +123,14 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings with UTILIZATION")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pending", help="open items of the project; a miss listed there as utilization is open")
+    parser.add_argument("--spares", default="spare_c*", help="names of the spare cells and their ties, which placement adds")
     args = parser.parse_args()
 
     try:
         target = config_value(args.config, "UTILIZATION")
         views = lef_views(args.lef)
         start = measure(args.start, views)
-        later = [(label, measure(path, views)) for label, path in (("placed", args.placed), ("final", args.final)) if path]
+        later = [(label, measure(path, views, args.spares)) for label, path in (("placed", args.placed), ("final", args.final)) if path]
     except (OSError, ValueError) as error:
         sys.exit(f"FAIL utilization: {error}")
 
@@ -145,14 +149,23 @@ def main():
     for label, figures in later:
         print(f"{label:<7} {figures['path']}: {figures['utilization']:.2%} with fill left out (reported, not judged)")
 
-    offset = start["utilization"] - target
+    # the spare cells join after global placement, and count into the starting figure as cells of the base
+    utilization = start["utilization"]
+    if later:
+        label, figures = later[0]
+        spares = figures["areas"]["spares"]
+        utilization += spares / (start["width"] * start["height"])
+        print(f"spares  {figures['path']}: {spares:.1f} um2 of spare and tie cells, starting {start['utilization']:.2%} "
+              f"without them and {utilization:.2%} with them")
+
+    offset = utilization - target
     if abs(offset) > tolerance:
         listed = args.pending and any(line.split()[0] == "utilization" for line in open(args.pending) if line.strip())
-        print(f"{'OPEN' if listed else 'FAIL'} utilization: starting {start['utilization']:.2%} lies {100 * abs(offset):.2f} "
+        print(f"{'OPEN' if listed else 'FAIL'} utilization: starting {utilization:.2%} with spares lies {100 * abs(offset):.2f} "
               f"points from the {100 * target:g}% target, over the {100 * tolerance:.2f} points of one snapping step"
               + (f" (listed in {args.pending})" if listed else ""))
         sys.exit(0 if listed else 1)
-    print(f"pass utilization: starting {start['utilization']:.2%} within {100 * tolerance:.2f} points of {100 * target:g}%")
+    print(f"pass utilization: starting {utilization:.2%} with spares within {100 * tolerance:.2f} points of {100 * target:g}%")
 
 
 if __name__ == "__main__":
