@@ -1,5 +1,6 @@
 source /opt/signoff/sdc.tcl
 source flow/generated/derates.sdc
+source constraints/port_reference.tcl
 
 set core_period 1111
 set port_period 10000
@@ -22,7 +23,7 @@ set_load 4 [all_outputs]
 set_case_analysis 0 [get_ports scan_en]
 
 # dispatch port
-set core_edge [at_mean_arrival clk]
+set core_edge [port_reference clk]
 set dispatch_in [get_ports {disp_launch_valid disp_launch_data[*] disp_retire_ready}]
 set dispatch_out [get_ports {disp_launch_ready disp_retire_valid disp_retire_data[*]}]
 set_input_delay {*}$core_edge -max 450 $dispatch_in
@@ -39,7 +40,7 @@ set_output_delay {*}$core_edge -max 560 $dma_out
 set_output_delay {*}$core_edge -min 0 $dma_out
 
 # register port
-set port_edge [at_mean_arrival cfg_clk]
+set port_edge [port_reference cfg_clk]
 set register_in [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
 set register_out [get_ports {cfg_ack cfg_rdata[*]}]
 set_input_delay {*}$port_edge -max 4500 $register_in

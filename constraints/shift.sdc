@@ -1,5 +1,6 @@
 source /opt/signoff/sdc.tcl
 source flow/generated/derates.sdc
+source constraints/port_reference.tcl
 
 set shift_period 10000
 
@@ -21,8 +22,8 @@ set_load 4 [all_outputs]
 set_case_analysis 1 [get_ports scan_en]
 
 # every port at half the shift period of its clock
-set core_edge [at_mean_arrival clk]
-set port_edge [at_mean_arrival cfg_clk]
+set core_edge [port_reference clk]
+set port_edge [port_reference cfg_clk]
 set half_period [expr {0.5 * $shift_period}]
 
 # scan chains, seven on clk and the last on cfg_clk
