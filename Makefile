@@ -164,6 +164,78 @@ $(RUN)/5_route.odb: $(RUN)/5_3_fillcell.odb flow/eco.tcl flow/extract.tcl flow/l
 	@grep -E 'FLW-096' $(RUN)/logs/5_4_eco.log
 	cp $(RUN)/5_1_grt.sdc $(RUN)/5_route.sdc
 
+# metal-only ECO rounds on the routed base: eco/NAME.patch applied to $(RUN)/6_final.odb, then the final
+# report, DEF, netlist, SPEF and GDS of the result as a flow variant of its own in $(BUILD)/eco_NAME
+ECO ?=
+ECO_RUN = $(BUILD)/eco_$(ECO)/$(DESIGN)
+ECO_FINAL = $(ORFS_CLOSURE) FLOW_VARIANT=eco_$(ECO) RESULTS_DIR=$(ECO_RUN) LOG_DIR=$(ECO_RUN)/logs \
+  REPORTS_DIR=$(ECO_RUN)/reports OBJECTS_DIR=$(ECO_RUN)/objects
+ECO_BASE_TIMING = DB=$(RUN)/6_final.odb SDC=$(RUN)/6_final.sdc SPEF_SLOW=$(RUN)/6_final.spef SPEF_FAST=$(RUN)/6_final.spef \
+  LIBS_SLOW="$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" LIBS_FAST="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)"
+
+# settings of a round: the patch and the folder of its results
+eco_round_env = $(LAYER_RC) $(ECO_BASE_TIMING) PATCH=$(1) OUT=$(2)/6_1_fill.odb SPEF_OUT=$(2)/eco_round.spef \
+  REPORT=$(2)/reports/eco_round.txt REPORTS_DIR=$(2)/reports RCX_RULES=$(RCX_RULES) THREADS=$(JOBS) \
+  MIN_ROUTING_LAYER=$(TECH_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TECH_MAX_ROUTING_LAYER)
+
+.PHONY: eco-round eco-round-test eco-patch-rehearsal
+eco-round:
+	@test -n "$(ECO)" || { echo "name the patch: make eco-round ECO=NAME for eco/NAME.patch"; exit 1; }
+	@test -f eco/$(ECO).patch || { echo "no patch eco/$(ECO).patch"; exit 1; }
+	@test -f $(RUN)/6_final.odb || { echo "no routed base in $(RUN): make gds first"; exit 1; }
+	rm -rf $(BUILD)/eco_$(ECO) && mkdir -p $(ECO_RUN)/logs $(ECO_RUN)/reports $(ECO_RUN)/synth
+	cp $(RUN)/synth/$(DESIGN).v $(ECO_RUN)/synth/
+	@$(call eco_round_env,eco/$(ECO).patch,$(ECO_RUN)) $(call pnr_run,flow/eco_round.tcl,$(ECO_RUN)/logs/6_0_eco_round.log)
+	cp $(RUN)/6_final.sdc $(ECO_RUN)/5_route.sdc
+	$(ECO_FINAL) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO_FINAL) do-gds
+	$(PYTHON) flow/gds_pins.py --gds $(ECO_RUN)/6_final.gds --def $(ECO_RUN)/6_final.def
+	@cat $(ECO_RUN)/reports/eco_round.txt
+
+# the rehearsal's patch, picked on the base: spares within ECO_RADIUS um, paths with ECO_SETUP_MIN and
+# ECO_HOLD_MIN ps of slack, clusters in the outer ECO_END_SHARE of the core's width at either end
+ECO_RADIUS ?= 12
+ECO_SETUP_MIN ?= 250
+ECO_HOLD_MIN ?= 40
+ECO_END_SHARE ?= 0.25
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+eco-patch-rehearsal:
+	@test -f $(RUN)/6_final.odb || { echo "no routed base in $(RUN): make gds first"; exit 1; }
+	@$(LAYER_RC) $(ECO_BASE_TIMING) SYNTH_NETLIST=$(RUN)/synth/$(DESIGN).v OUT=eco/rehearsal.patch \
+	  ECO_RADIUS=$(ECO_RADIUS) ECO_SETUP_MIN=$(ECO_SETUP_MIN) ECO_HOLD_MIN=$(ECO_HOLD_MIN) ECO_END_SHARE=$(ECO_END_SHARE) \
+	  ECO_CLOCK=$(call flow_setting,SCAN_CORE_CLOCK) ECO_SYNC_PATTERN='$(call flow_setting,SCAN_SYNC_PATTERN)' \
+	  $(call pnr_run,flow/eco_patch_rehearsal.tcl,$(BUILD)/eco_patch_rehearsal.log)
+	@grep -E 'FLW-197[019]' $(BUILD)/eco_patch_rehearsal.log
+
+# the round must refuse each bad patch, with its own message; lines of a case are separated by ';'
+ECO_TEST = $(BUILD)/eco_test
+ECO_BAD_CASES = syntax unknown_cell tap_cell unknown_pin connected unknown_net second_driver undriven
+ECO_BAD_syntax = join spare_c000_nand2_0/Y spare_c000_tie_lo
+ECO_SAYS_syntax = is none of
+ECO_BAD_unknown_cell = disconnect no_such_cell/A
+ECO_SAYS_unknown_cell = no cell no_such_cell in the base
+ECO_BAD_tap_cell = disconnect PHY_EDGE_ROW_0_Left_0/VDD
+ECO_SAYS_tap_cell = is a CORE_WELLTAP cell
+ECO_BAD_unknown_pin = disconnect spare_c000_nand2_0/Z
+ECO_SAYS_unknown_pin = has no pin Z
+ECO_BAD_connected = connect spare_c000_nand2_0/A spare_c000_tie_lo
+ECO_SAYS_connected = is connected to spare_c000_tie_lo already
+ECO_BAD_unknown_net = connect spare_c000_nand2_0/Y no_such_net
+ECO_SAYS_unknown_net = no net no_such_net in the base
+ECO_BAD_second_driver = connect spare_c000_nand2_0/Y spare_c000_tie_lo
+ECO_SAYS_second_driver = has a driver already
+ECO_BAD_undriven = net loose;disconnect spare_c000_inv_0/A;connect spare_c000_inv_0/A loose
+ECO_SAYS_undriven = net loose has 0 drivers and 1 loads
+eco-round-test:
+	@test -f $(RUN)/6_final.odb || { echo "no routed base in $(RUN): make gds first"; exit 1; }
+	@rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)
+	@$(foreach case,$(ECO_BAD_CASES),mkdir -p $(ECO_TEST)/$(case)/reports; \
+	  echo '$(ECO_BAD_$(case))' | tr ';' '\n' > $(ECO_TEST)/$(case).patch; \
+	  ! $(call eco_round_env,$(ECO_TEST)/$(case).patch,$(ECO_TEST)/$(case)) \
+	    $(PNR_EXE) -exit -no_init flow/eco_round.tcl > $(ECO_TEST)/$(case).log 2>&1 || { echo "bad patch $(case) passed"; exit 1; }; \
+	  grep -q '$(ECO_SAYS_$(case))' $(ECO_TEST)/$(case).log || { echo "bad patch $(case) failed, but not on its fault"; exit 1; };)
+	@echo "the ECO round refuses every bad patch: $(ECO_BAD_CASES)"
+
 # final report, DEF, GDS and the layout picture
 gds: $(RUN)/6_final.gds image
 $(RUN)/6_final.gds: $(RUN)/5_route.odb flow/final_prepare.tcl flow/final_slack.tcl
