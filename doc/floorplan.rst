@@ -734,7 +734,18 @@ figures below are estimates made before synthesis. The placed figures are in
 The SRAM figures rest on the macros' typical-only model and are estimates at
 every stage.
 
-Port budgets count from the mean clock arrival at the registers. An input
+Port budgets count from the mean clock arrival at the registers. The
+constraints name a reference register for it, chosen from the registers
+whose clock arrives within 2 ps of the mean at every corner
+(``constraints/port_reference.tcl``). Of those, the one is taken whose clock
+path shares the fewest tree levels with the clock paths of the registers on
+port paths. Flat timing credits a port register with the part of its clock
+path that it shares with the reference, which a neighbour's clock never
+shares, and the timing views cannot give that credit. With the register
+nearest the mean as reference, which in release 1.3 sat behind a
+multiply-add clock gate with the last flop of chain 5, the slow view read
+that port's hold 27.2 ps below flat timing. With the chosen reference every
+port register shares only the root and one trunk buffer with it. An input
 keeps the period less its input delay, the uncertainty, the setup, 30 ps for
 a capture register that is clocked before the mean, and 5% of the capture
 clock path (15 ps on ``clk``, 7.5 ps on ``cfg_clk``), all divided by 1.05. An
@@ -779,3 +790,116 @@ within 35% of all cells. Those units hold about 17,000 cells, about 32% of the r
 cells with hold buffers, so SLVT is given to their cells by slack and not to
 whole units. The share is measured at every stage by the project's own
 script.
+
+Spare cells
+-----------
+
+Spare cells let a late fix be taken on the metal and via layers alone.
+They stand in clusters of one mix, and every cluster holds the cells for the
+small changes that this design's logic is made of.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Serves
+   * - ``dff``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - a new state bit, a counter bit, a register cloned to split a load
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - an inversion, a changed polarity of an enable or select
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - an added enable or qualifying term (with an inverter, an AND)
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 1
+     - an added OR term or a second enable
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a changed select, a 2:1 multiplexer with one inverter
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - a compare bit, a counter bit's sum (its carry from a ``nand2``)
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - a repowered net or a split fanout
+
+Each kind is a cell that the netlist already uses in the same flavour:
+flops in LVT like every register, logic in RVT like most of the logic. No
+spare is SLVT, so the SLVT share does not rise. With a ``nand2`` and an
+inverter, any two-input function of the cluster's signals can be built, and
+the ``ao22`` and ``xor2`` save two levels where a select or a compare is
+changed.
+
+The clusters stand on a pattern of tiles 18.0 um wide and 19.44 um high
+(72 rows), four rows of tiles over the 77.49 um of core height, and every
+other row of tiles shifted by half a tile. After global placement each tile
+that holds at least one register gets a cluster at its centre. Where the
+tile's cell area is above the mean of those tiles, two clusters take its
+place, a quarter of a tile to either side, so the clusters are densest over
+the packer, the register banks and the multiply-add units. A tile gets none
+where the cluster would come within 6 um of a macro, 12 um on the macro's
+pin side, or 2 um of the core's edge. The 6 um keeps the clusters out of the
+1 um macro halos and the channels between the banks. The 12 um keeps the
+gcells at the local-store banks' pins free, where the global routes of a
+trial with 6 um on every side overflowed one gcell edge at the north end of
+the first bank, 25 wires on 24 tracks (run s1, ``runs/closure_1.4.rst``). With these rules the core holds 78
+clusters on 48 tiles, 30 of them doubled, that is 702 spares and 78 tie
+cells. In the closing run of release 1.4 (run c14) they are 1.30% of the
+53,862 placed standard cells without taps, fill and spares, and the
+farthest register is 28.0 um from a complete cluster, measured to the
+cluster's farthest cell, against 30 um. The global routes of that run have
+no overflow.
+
+Each cluster is placed on two rows at the tile's centre, on the site grid,
+and is held there while the logic is legalized around it, so that a
+cluster stays 2.4 um wide. Left free, legalization spread the clusters up
+to 3.6 um and moved cells of six of them into the keep-out under the macros
+(run s3). A tie cell of its own (``TIELOx1_ASAP7_75t_L``,
+net ``spare_cNNN_tie_lo``) holds every input of the cluster's logic spares
+low, and their outputs are left open. The logic spares, the tie cell and
+its net are marked ``dont_touch``, so no repair or resizing step changes
+them. The spare flop is left free, because the clock-tree builder refuses a
+sink that may not be touched. It is clocked by the ungated ``clk`` tree, its
+``D`` is tied low and its ``SE`` is on ``scan_en``, and the stitching after
+global placement puts it into a scan chain like every flop. A flop that an
+ECO takes over is so already clocked and tested: the ECO moves ``D`` from
+the tie to its new logic and adds loads to ``QN``, which keeps its scan link.
+A new bit behind a clock gate needs the flop's ``CLK`` moved to that gate's
+leaf net.
+
+.. list-table:: Cost of the spares
+   :header-rows: 1
+
+   * - Figure (run c14)
+     - Value
+   * - cell area
+     - 92.1 um2, 0.34 points of the core
+   * - starting utilization
+     - 50.33% with the spares, 49.99% without them
+   * - leakage at TT, the power corner of sign-off
+     - 0.27 uW (0.08 uW the logic spares and ties, 0.20 uW the flops), 0.03% of the block's 1.08 mW
+   * - clock power on the workload
+     - 0.089 mW in the 78 spare flops, whose clock is all that switches in them
+
+The spares are part of the base layers, so every check sees them.
+Equivalence with the RTL and the RTL check compare the netlist register by
+register in functional mode, with ``scan_en`` low. The logic spares drive
+nothing and fall out as unobservable. A spare flop loads a constant 0 and
+drives only scan links, which functional mode does not read, so neither
+check has a point for it. Gate-level simulation runs the spares like any
+cell. The scan shift test flushes every chain with the 78 spare flops in
+it. ``make spares`` checks the final layout against the plan that the
+placement stage writes (``spare_plan.tsv``): the mix of every cluster, the
+ties, open outputs, the spare flops' clock, enable and chain, the place of
+every cell, the share and the reach.

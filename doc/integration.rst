@@ -12,8 +12,9 @@ inside the block, and the supply grid takes M8 and M9 as well. The abstract
 obstructs M1 to M9 over the whole outline, so the chip routes no wire across
 the block.
 
-Figures that come from a layout are those of the closing run of release 1.3
-(commit ``9dc64f6``) and are collected in `Figures of the closing run`_.
+Figures that come from a layout are those of the closing run of release 1.4
+(commit ``b48904c``, run c14) and are collected in `Figures of the closing
+run`_.
 
 Pins
 ----
@@ -391,7 +392,7 @@ These are not checked by the view check:
 Figures of the closing run
 --------------------------
 
-The run was made on commit ``9dc64f6`` for release 1.3 (run c13). The
+The run was made on commit ``b48904c`` for release 1.4 (run c14). The
 arrivals are from the sign-off report with the driver on the clock pin, and
 the clock-tree paths are those of the Liberty views from the pin, without
 driver or derate, as the view check reads them.
@@ -404,40 +405,40 @@ driver or derate, as the view check reads them.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 220 ps
-     - 161 ps
-     - 129 ps
+     - 214 ps
+     - 157 ps
+     - 126 ps
    * - ``clk`` clock-tree path in the Liberty views
-     - latest 222.3 ps
+     - latest 216.7 ps
      -
-     - earliest 102.8 ps (an SRAM clock pin, estimate)
+     - earliest 99.6 ps (an SRAM clock pin, estimate)
    * - ``cfg_clk`` mean arrival at the registers (sign-off)
-     - 70 ps
-     - 50 ps
-     - 40 ps
+     - 65 ps
+     - 47 ps
+     - 38 ps
    * - ``cfg_clk`` clock-tree path in the Liberty views
-     - latest 52.8 ps
+     - latest 48.4 ps
      -
-     - earliest 30.4 ps
+     - earliest 28.4 ps
    * - worst setup slack, functional mode
-     - +84.1 ps
-     - +263.1 ps
-     - +319.1 ps
+     - +66.6 ps
+     - +289.9 ps
+     - +342.0 ps
    * - worst hold slack, functional mode
-     - +28.8 ps
+     - +29.0 ps
      - +16.9 ps
-     - +9.2 ps
+     - +9.1 ps
    * - static IR drop, worst rail
      -
-     - 0.979% (6.85 mV)
+     - 0.738% (5.17 mV)
      -
    * - power on the filter-chain workload
      -
-     - 44.0 mW, of which 30.9 mW in the macros
+     - 44.1 mW, of which 30.9 mW in the macros
      -
 
-The ``clk`` skew at the slow corner was 22.8 ps, and at every corner the
-registers on port paths stood within 6.8 ps of the mean arrival.
+The ``clk`` skew at the slow corner was 25.8 ps, and at every corner the
+registers on port paths stood within 7.9 ps of the mean arrival.
 
 .. list-table:: View check of the closing run
    :header-rows: 1
@@ -447,25 +448,25 @@ registers on port paths stood within 6.8 ps of the mean arrival.
    * - LEF against the DEF
      - pass, 473 pins and 1,410 pin shapes
    * - least port slack from the Liberty views against the budgets, setup
-     - +126.2 ps at ``dma_rsp_ready`` (slow)
+     - +162.1 ps at ``dma_rsp_ready`` (slow)
    * - least port slack from the Liberty views against the budgets, hold
-     - +25.8 ps at ``cfg_wdata[27]`` (fast), with the interface document's driver at its least delay
+     - +25.1 ps at ``cfg_wdata[17]`` (fast), with the interface document's driver at its least delay
    * - Liberty against the netlist
-     - fails at the slow corner, from 27.2 ps below (hold at ``scan_out[5]``) to 0.4 ps above, against 20 ps allowed; passes at the fast corner, from 14.2 ps below to 0.4 ps above
+     - pass, from 7.9 ps below (hold at ``cfg_rdata[24]``) to 0.8 ps above at the slow corner, and from 4.7 ps below to 0.2 ps above at the fast corner, against 20 ps allowed
    * - SDC views, worst setup slack against sign-off
-     - ``func`` +73.5 against +84.1 ps, ``shift`` +705.6 against +704.3 ps
+     - ``func`` +58.4 against +66.6 ps, ``shift`` +715.3 against +710.4 ps
    * - netlist against sign-off and the DEF
-     - pass, 53,494 instances and 55,635 nets
+     - pass, 54,650 instances and 56,233 nets
    * - GDS outline, labels and SRAM cells
      - pass
 
-The view's hold at ``scan_out[5]`` is 27.2 ps more pessimistic than flat
-timing. The port budgets take as reference the register whose clock arrives
-nearest the mean, which in this layout sits behind a multiply-add clock
-gate, and the last flop of chain 5 hangs behind the same gate. Flat timing
-credits the clock path that the two share, while the view cannot. A chip
-that times the block from its views sees that port's hold 27.2 ps worse than
-it is.
+Flat timing credits a port register with the clock path that it shares with
+the reference register of the port budgets, and the views cannot. In release
+1.3 that reference sat behind a multiply-add clock gate with the last flop of
+chain 5, and the slow view read that port's hold 27.2 ps below flat timing.
+The constraints now take as reference a register near the mean whose clock
+path shares only the root buffer and the one below it with the port
+registers (*Hauyne-VPU floorplan*, section Timing budgets).
 
 Open items
 ----------
@@ -477,12 +478,13 @@ open:
   abstract unchanged, with empty SRAM cells in the GDS and a typical-only SRAM
   model (see `Views`_). The power saved by the SRAM clock gates rests on that
   model, which charges its clock energy at every edge.
-- The starting utilization of the frozen outline reads 49.99% against 52%,
-  since the clock gates of release 1.3 removed 4.3% of the cell area.
-- The slow timing view is 27.2 ps pessimistic at ``scan_out[5]`` (above).
+- The starting utilization of the frozen outline reads 50.33% with the spare
+  cells and 49.99% without them, against 52%, since the clock gates of
+  release 1.3 removed 4.3% of the cell area.
 - A control mutant changes no port, so no bench run catches it. ``running``
   stuck at 1 in ``head_valid`` of the thread context is proved equal to the
   RTL from a reset, but the sign-off command clears it only when its own
-  proof ends within a limit of processor time; it survived in the closing
-  run, and the mutant bars are met with 19 of 20 control mutants caught
+  proof ends within a limit of processor time. It survived in the closing
+  run of release 1.3 (19 of 20 control mutants caught) and was cleared in
+  that of release 1.4 (20 of 20). The mutant bars are met either way
   (*Hauyne-VPU design review*, section Mutants that no run catches).

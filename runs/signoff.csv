@@ -3,16 +3,16 @@ hauyne_vpu,bench_cycles,3523
 hauyne_vpu,bench_ops_per_cycle,2.812
 hauyne_vpu,bench_workload_end_ns,5438.3
 hauyne_vpu,bench_workload_start_ns,1524.3
-hauyne_vpu,cell_area_um2,8618.7
+hauyne_vpu,cell_area_um2,8729.63
 hauyne_vpu,core_area_um2,27215.7
 hauyne_vpu,die_area_um2,27405.4
 hauyne_vpu,excepted_endpoints,320
 hauyne_vpu,exceptions,16
-hauyne_vpu,hold_slack_ns,0.009244
+hauyne_vpu,hold_slack_ns,0.009066
 hauyne_vpu,max_delays_ns,12.5
 hauyne_vpu,period_ns,1.111
-hauyne_vpu,power_mw,43.9916
-hauyne_vpu,setup_slack_ns,0.084126
+hauyne_vpu,power_mw,44.1214
+hauyne_vpu,setup_slack_ns,0.066603
 hauyne_vpu,synth_cells,46588
-hauyne_vpu,timed_endpoints,42318
-hauyne_vpu,wire_length_um,541782
+hauyne_vpu,timed_endpoints,42474
+hauyne_vpu,wire_length_um,538257
