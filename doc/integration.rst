@@ -219,7 +219,8 @@ inverted output, so every flop of a chain inverts, and a chain of odd length
 inverts from input to output. The chains are stitched by location after the
 first global placement and again along the clock tree once it is built, so
 their lengths and order belong to a layout. They are listed
-with the hand-off netlist in the chain file of the run.
+with the hand-off netlist in the chain file of the run. The 78 spare flops
+are chain members like every other flop.
 
 .. list-table:: Scan chains of the closing run
    :header-rows: 1
@@ -228,18 +229,48 @@ with the hand-off netlist in the chain file of the run.
      - Clock
      - Flops
      - Output
-   * - 0
+   * - 0 to 5
      - ``clk``
-     - 1,440
-     - equal to the input
-   * - 1 to 6
-     - ``clk``
-     - 1,439 each
+     - 1,451 each
      - inverted
+   * - 6
+     - ``clk``
+     - 1,450
+     - equal to the input
    * - 7
      - ``cfg_clk``
      - 81
      - inverted
+
+Spare cells and ECOs
+--------------------
+
+The base layers hold 78 clusters of spare cells, so that a change found
+after the base masks can be taken on the metal and via layers alone
+(*Hauyne-VPU floorplan*, section Spare cells). Each cluster holds a scan
+flop, two ``INVx2``, two ``NAND2x1``, a ``NOR2x1``, an ``AO22x1``, an
+``XOR2x2`` and a ``BUFx4``, with a ``TIELOx1`` of its own that holds every
+input of the logic spares low. The cells are named ``spare_cNNN_KIND_N``
+and ``spare_cNNN_tie``. The logic spares' outputs are open. The spare flops
+are on the ``clk`` tree and in the scan chains with ``D`` tied low, so the
+netlist view and the chain file hold them. At the chip they are part of the
+block's netlist for LVS, and an equivalence check at the chip sees logic that
+drives no output.
+
+An ECO is taken by the block owner as a round on the release's routed
+database. A patch ``eco/NAME.patch`` lists pin disconnects, connects and new
+nets, one to a line. ``make eco-round ECO=NAME`` applies it, destroys the
+wires of the touched nets only and routes them again, checks that no cell,
+fill or tap cell has moved, and writes the DEF, netlist, SPEF and GDS in
+``build/eco_NAME``. ``signoff/hauyne_vpu_eco.toml`` judges the round with
+every check of the block and a ``[frozen]`` table against the base's final
+DEF: cells with fill and taps, placement, clock tree, pins, pin order,
+outline and ports must stand, as must M8, M9, V7 and V8. M1 to M7 and V1 to
+V6 may change. Since pins and outline stand, the abstract does not change.
+The GDS, netlist and SPEF of the round replace the block's, and the timing
+views must be written again from them.
+A rehearsal round on release 1.4 took 12 spares of 7 kinds at both ends of
+the core (``runs/eco_rehearsal_1.4.rst``).
 
 Power
 -----

@@ -248,3 +248,43 @@ die. Records of the runs are the files named in the last column.
      - 0 judged, 0 router violations
      - 27,405
      - ``closure_1.3.rst``, ``power_1.3.rst``, ``rc_correlation.rst``, ``stage_margins.rst``
+   * - spare-cell trials ``s1`` to ``s4``: keep-out and holding of the clusters
+     - ``453ab29``, flow ``b48904c`` with the trial settings
+     - global route (``s1``, 6 um keep-out, 1 edge of overflow), GDS (``s2``, 10 um, 65 clusters; ``s3``, 6 and 12 um, 17 spare cells legalized into the keep-out; ``s4``, clusters held, every spare item passes)
+     - 
+     - 
+     - 
+     - 1 edge (``s1``), 0 (``s2`` to ``s4``)
+     - 
+     - 27,405
+     - ``closure_1.4.rst``
+   * - trial sign-off ``t1`` of the spare cells (layout ``s3``) and the new port reference
+     - ``453ab29``, flow as in ``s3``
+     - GDS, sign-off command PASS, view check passes (slow view within 10.5 ps of flat timing)
+     - +80.3 (flow's final report)
+     - 0
+     - +10.1 (flow's final report)
+     - 0
+     - 0 router violations
+     - 27,405
+     - ``closure_1.4.rst``
+   * - closing run of release 1.4, ``make signoff`` from an empty build folder (``c14``)
+     - ``453ab29``, flow ``b48904c``
+     - GDS, sign-off command PASS, own checks pass but the starting utilization (open)
+     - +66.6
+     - 0
+     - +9.1
+     - 0
+     - 0 judged, 0 router violations
+     - 27,405
+     - ``closure_1.4.rst``, ``rc_correlation.rst``, ``stage_margins.rst``
+   * - ECO rehearsal ``e1`` on the base of ``c14``
+     - ``453ab29``, flow ``675731b``
+     - metal-only round, 12 spares, 30 nets rerouted; sign-off of the round on its own configuration
+     - +58.4 (round's own timing)
+     - 
+     - +9.3 (round's own timing)
+     - 
+     - 
+     - 27,405
+     - ``eco_rehearsal_1.4.rst``
