@@ -12,7 +12,8 @@ operand network, then the multiply-add units. The fetch logic is planned
 below the west row and the load/store unit below the east row.
 
 Figures that come from a layout are those of the closing run of release 1.3
-(commit ``9dc64f6``, run c13), unless another run is named.
+(commit ``9dc64f6``, run c13), unless another run is named. The picture is
+that of the closing run of release 1.4 (commit ``b48904c``, run c14).
 
 .. figure:: layout.png
    :width: 100%
