@@ -14,7 +14,7 @@ verdict is PASS on the closing run and on the release bars
 Commit
 ------
 
-The release is the commit that adds these notes. Its design files are
+The release is commit ``ccb4203``, the commit that added these notes. Its design files are
 those of commit ``b48904c``, on which the closing run was made, together
 with the ECO round of commit ``675731b``, which adds targets and files that
 ``make signoff`` does not run. The later commits change documents, records,
