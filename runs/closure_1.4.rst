@@ -44,6 +44,13 @@ count of cells by origin, the hold buffers by class and the new spare check::
     pass share: 702 spare cells, 780 with the 78 tie cells, against 53862 placed standard cells without taps, fill and spares: 1.30%, limits 1% to 2%
     pass reach: worst register u_dma.gen_im_stage\[0\].wdata\[68\]$_DFF_P_ is 27.972 um from spare_c067, limit 30 um (10159 registers, 78 complete clusters)
 
+``make own-checks-test`` on the build of c14 shows every own check failing
+on a bad copy of its input, the two new ones among them::
+
+    the SRAM clock check fails in every run on u_lmem0.u_ram clocked straight from clk: macro clock rose 1 times in the cycle of the clk edge at 57.217 ns, with ce_in 0 (at 57.772 ns)
+    the spare check fails on a layout without spare_c010: FAIL clusters: 78 clusters in the plan, 77 in the layout, missing from the layout: spare_c010
+    the spare check fails on spare_c010_nand2_0/B taken off its tie net: FAIL floating: 1 spare or tie inputs on no net: spare_c010_nand2_0/B
+
 Spare cells
 -----------
 
