@@ -249,7 +249,7 @@ Dispatch port
    * - 2:0
      - thread
    * - 3
-     - reserved, 0
+     - SAT, saturation seen (revision 1.5); reserved, 0 in revision 1.4
    * - 7:4
      - status: 0 ended, 1 illegal bundle, 2 launch refused (thread busy), 3 launch refused (no such thread)
    * - 15:8
@@ -262,6 +262,17 @@ and ``a1`` to bits 27:16. A launch to a thread that is not idle, or to a
 thread number at or above ``THREADS``, changes nothing and is answered by a
 retire message with status 2 or 3. A thread is idle again once its retire
 message has been taken.
+
+In revision 1.5, SAT is 1 when at least one multiply-add operation of the
+thread has clamped a value that its form keeps, since the launch that started
+the thread. Such a value is a 16-bit lane of the accumulator in ``MAC4``,
+whether or not the operation writes a register, or an output of result form 1
+(both lanes) or 2 (the lane sum). A value that a form computes and then drops
+does not count. SAT is 0 otherwise, and always 0 in a message with status 2
+or 3. A message with status 1 carries it as one with status 0 does, for the
+operations of the bundles before the illegal one. A launch that starts a
+thread clears its flag, a refused launch changes no flag, and the core reset
+clears every flag. Nothing else differs from revision 1.4.
 
 Register port
 -------------

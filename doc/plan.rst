@@ -158,6 +158,13 @@ otherwise, and *v* is computed without overflow:
    * - 3
      - the 64-bit accumulator
 
+In revision 1.5 a clamp counts toward the thread's saturation status (SAT in
+the retire message) where the form keeps the clamped value: a lane of the
+``MAC4`` update, and the outputs S of forms 1 and 2. The lane sums that
+``MACP`` and ``MACD`` compute for the ``MAC4`` path, and the second output
+that form 2 computes, do not count. Threads and fetch gives the pipeline of
+the flag.
+
 Shuffle and control slot (2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -343,6 +350,50 @@ bank in issue order.
 An operation is ready when every register it reads is free, its unit takes
 it, and no operation of its bundle that reads a register it writes is still
 waiting.
+
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+Revision 1.5 keeps one saturation flag per thread in the dispatch unit, and
+each multiply-add unit registers its clamps beside its pipeline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loaded at the end of
+     - Value
+   * - ``e2_clamped[t]``, one per thread in each unit
+     - every cycle
+     - ``MAC4`` in E2 with a lane that clamps, and the accumulator write enable of thread *t*, (``e2_mac`` and ``e2_thread`` = *t*, three bits compared) or the core reset
+   * - ``e3_clamped``, one in each unit
+     - every cycle
+     - form 1 in E3 with either output clamping, or form 2 with its output clamping; not qualified by ``e3_valid``
+   * - ``sat_flag[t]``, one per thread
+     - every cycle
+     - 0 in reset, else set by either unit and otherwise held, unless a launch of thread *t* was started in the cycle before
+
+A unit sets the flag of thread *t* when ``e2_clamped[t]`` is 1, or when
+``e3_clamped``, ``wb_valid`` and ``wb_thread`` = *t* (three bits compared)
+are all 1 in WB. The set wins over the clear. The clear is ``launched_now``
+of the dispatch unit, the registered start of a launch, so a refused launch
+never reaches it. The retire message takes the flag of the picked thread when
+it is loaded, and 0 for a refusal.
+
+A multiply-add issued in cycle *t* is in E2 in *t*\ +3 and in E3 in *t*\ +4.
+An E2 clamp is in ``e2_clamped`` from *t*\ +4 and in the flag from *t*\ +5,
+and an E3 clamp in ``e3_clamped`` from *t*\ +5 and in the flag from *t*\ +6.
+The tightest case is a clamping multiply-add in the bundle directly before an
+illegal bundle, or in the ``END`` bundle. Either way the thread's drain counter
+holds its retire request until *t*\ +6, so the message is loaded at the end
+of *t*\ +6 at the earliest and sees the flag. No second register fits
+between an E3 clamp and the flag. A ``MAC4`` with form 0 never reaches E3,
+and its E2 clamp reaches the flag one cycle earlier than an E3 clamp.
+
+A launch can start a thread only after its retire message has been taken, so
+the message already holds the flag when the clear comes, and every operation
+of the earlier run has passed WB. The flags are 0 from the first clock edge
+in reset, and ``e2_clamped`` is 0 after reset because ``e2_mac`` is.
 
 Slot packer
 -----------
