@@ -631,3 +631,44 @@ sram-clock-check-test:
 	@! $(SRAM_CLOCK_BAD)/obj/bench +test=workload +period_ns=1.111 > $(SRAM_CLOCK_BAD)/run.log 2>&1
 	@grep -q 'macro clock rose' $(SRAM_CLOCK_BAD)/run.log || { echo "the SRAM clock check passed ungated macro clocks"; exit 1; }
 	@echo "the SRAM clock check fails on ungated macro clocks: $$(grep -m1 'macro clock rose' $(SRAM_CLOCK_BAD)/run.log)"
+
+# revision sources of a functional ECO: the base's RTL, bench, model and cases copied to $(BUILD)/eco_NAME/src,
+# eco/NAME/rtl.diff and eco/NAME/bench.diff applied, and the case images made again by the patched model
+ECO_SRC = $(BUILD)/eco_$(ECO)/src
+ECO_BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",").replace("+", "") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+.PHONY: eco-sources eco-bench eco-taps
+eco-sources:
+	@test -n "$(ECO)" || { echo "name the change: make eco-sources ECO=NAME for eco/NAME/"; exit 1; }
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb model tests $(ECO_SRC)/
+	@for diff in rtl bench; do test ! -f eco/$(ECO)/$$diff.diff || patch -s -d $(ECO_SRC) -p1 < eco/$(ECO)/$$diff.diff || exit 1; done
+	@cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py > gen_cases.log
+	@echo "revision sources of $(ECO) in $(ECO_SRC), with $(notdir $(wildcard eco/$(ECO)/*.diff))"
+
+# the patched bench on the patched RTL (and, with ECO_RTL=rtl, on the base RTL), every run of design.json
+ECO_RTL ?= $(ECO_SRC)/rtl
+ECO_BENCH = $(BUILD)/eco_$(ECO)/bench_$(notdir $(ECO_RTL))
+eco-bench:
+	@rm -rf $(ECO_BENCH) && mkdir -p $(ECO_BENCH)
+	@verilator --binary --timing -j $(JOBS) -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module hauyne_vpu_tb --Mdir $(ECO_BENCH)/obj -o bench tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v \
+	  $(addprefix $(ECO_RTL)/,$(notdir $(RTL_FILES))) $(addprefix $(ECO_SRC)/,$(BENCH_FILES)) \
+	  > $(ECO_BENCH)/build.log 2>&1 || { tail -20 $(ECO_BENCH)/build.log; exit 1; }
+	@failed=0; for run in $(ECO_BENCH_RUNS); do \
+	  $(ECO_BENCH)/obj/bench $$(echo +$$run | sed 's/,/ +/g') +cases=$(ECO_SRC)/tests/cases/ +period_ns=1.111 > $(ECO_BENCH)/$$run.log 2>&1; \
+	  if grep -q '^BENCH PASS$$' $(ECO_BENCH)/$$run.log && ! grep -q 'BENCH FAIL' $(ECO_BENCH)/$$run.log; then echo "bench $$run pass"; \
+	  else failed=1; echo "bench $$run FAIL $$(grep -m1 'BENCH FAIL' $(ECO_BENCH)/$$run.log)"; fi; done; exit $$failed
+
+# nets of the routed base that carry the signals of eco/NAME/taps.tsv: the base RTL beside the final netlist in
+# every run of the main bench
+ECO_TAPS = $(BUILD)/eco_$(ECO)/taps
+eco-taps: $(SIM)/asap7_cells.v
+	@test -f eco/$(ECO)/taps.tsv || { echo "no eco/$(ECO)/taps.tsv"; exit 1; }
+	@rm -rf $(ECO_TAPS) && mkdir -p $(ECO_TAPS)
+	@$(PYTHON) scripts/eco_taps.py write --netlist $(RUN)/6_final.v --targets eco/$(ECO)/taps.tsv --rtl $(RTL_FILES) --out $(ECO_TAPS)
+	@printf '%s\n' $(abspath $(BENCH_FILES)) $(SIM_FILES) $(abspath $(addprefix $(ECO_TAPS)/rtl/,$(notdir $(RTL_FILES)))) \
+	  $(abspath $(ECO_TAPS)/monitor.sv) > $(ECO_TAPS)/bench.f
+	@for run in $(ECO_BENCH_RUNS); do \
+	  $(call sim_bench,$(ECO_TAPS)/bench.f,hauyne_vpu_tb,$$(echo +$$run | sed 's/,/ +/g') +period_ns=1.111,$(ECO_TAPS)/$$run.log) \
+	  || { echo "eco taps: run $$run failed"; exit 1; }; done
+	@$(PYTHON) scripts/eco_taps.py report --targets eco/$(ECO)/taps.tsv --logs $(ECO_TAPS)/test=*.log --out $(ECO_TAPS)/report.txt
