@@ -173,9 +173,11 @@ ECO_FINAL = $(ORFS_CLOSURE) FLOW_VARIANT=eco_$(ECO) RESULTS_DIR=$(ECO_RUN) LOG_D
 ECO_BASE_TIMING = DB=$(RUN)/6_final.odb SDC=$(RUN)/6_final.sdc SPEF_SLOW=$(RUN)/6_final.spef SPEF_FAST=$(RUN)/6_final.spef \
   LIBS_SLOW="$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" LIBS_FAST="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)"
 
-# settings of a round: the patch and the folder of its results
+# settings of a round: the patch and the folder of its results; ECO_NEW_CELLS=1 lets the patch add cells, placed
+# among the held base cells (an all-layer round)
+ECO_NEW_CELLS ?= 0
 eco_round_env = $(LAYER_RC) $(ECO_BASE_TIMING) PATCH=$(1) OUT=$(2)/6_1_fill.odb SPEF_OUT=$(2)/eco_round.spef \
-  REPORT=$(2)/reports/eco_round.txt REPORTS_DIR=$(2)/reports RCX_RULES=$(RCX_RULES) THREADS=$(JOBS) \
+  REPORT=$(2)/reports/eco_round.txt REPORTS_DIR=$(2)/reports RCX_RULES=$(RCX_RULES) THREADS=$(JOBS) NEW_CELLS=$(ECO_NEW_CELLS) \
   MIN_ROUTING_LAYER=$(TECH_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TECH_MAX_ROUTING_LAYER)
 
 .PHONY: eco-round eco-round-test eco-patch-rehearsal
@@ -183,7 +185,7 @@ eco-round:
 	@test -n "$(ECO)" || { echo "name the patch: make eco-round ECO=NAME for eco/NAME.patch"; exit 1; }
 	@test -f eco/$(ECO).patch || { echo "no patch eco/$(ECO).patch"; exit 1; }
 	@test -f $(RUN)/6_final.odb || { echo "no routed base in $(RUN): make gds first"; exit 1; }
-	rm -rf $(BUILD)/eco_$(ECO) && mkdir -p $(ECO_RUN)/logs $(ECO_RUN)/reports $(ECO_RUN)/synth
+	rm -rf $(ECO_RUN) && mkdir -p $(ECO_RUN)/logs $(ECO_RUN)/reports $(ECO_RUN)/synth
 	cp $(RUN)/synth/$(DESIGN).v $(ECO_RUN)/synth/
 	@$(call eco_round_env,eco/$(ECO).patch,$(ECO_RUN)) $(call pnr_run,flow/eco_round.tcl,$(ECO_RUN)/logs/6_0_eco_round.log)
 	cp $(RUN)/6_final.sdc $(ECO_RUN)/5_route.sdc
@@ -323,9 +325,11 @@ scan-shift: $(SIM)/asap7_cells.v $(SIM_NETLIST) tb/scan/hv_scan_shift_tb.sv
 	@printf '%s\n' $(SIM_FILES) $(abspath tb/scan/hv_scan_shift_tb.sv) > $(SIM)/scan_shift.f
 	@$(call sim_run,$(SIM),scan_shift.f,hv_scan_shift_tb,+chains=$(abspath $(RUN)/scan_chains.tsv),scan_shift.log)
 
-reset-xcheck: $(SIM)/asap7_cells.v $(SIM_NETLIST) tb/scan/hv_reset_xcheck_tb.sv
-	@printf '%s\n' $(SIM_FILES) $(abspath tb/scan/hv_reset_xcheck_tb.sv) > $(SIM)/reset_xcheck.f
-	@$(call sim_run,$(SIM),reset_xcheck.f,hv_reset_xcheck_tb,,reset_xcheck.log)
+RESET_XCHECK_TB ?= tb/scan/hv_reset_xcheck_tb.sv
+reset-xcheck: $(SIM)/asap7_cells.v $(SIM_NETLIST) $(RESET_XCHECK_TB)
+	@mkdir -p $(SIM)
+	@printf '%s\n' $(SIM_FILES) $(abspath $(RESET_XCHECK_TB)) > $(SIM)/reset_xcheck.f
+	@$(call sim_run,$(SIM),reset_xcheck.f,$(basename $(notdir $(RESET_XCHECK_TB))),,reset_xcheck.log)
 
 # the project's own sign-off scripts
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
@@ -579,14 +583,16 @@ SRAM_CLOCK_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("des
 SRAM_CLOCK_SECONDS ?= 600
 
 .PHONY: sram-clocks sram-clocks-test
-sram-clocks: $(SIM)/asap7_cells.v $(SIM_NETLIST) tb/hv_tb_sram_clocks.sv
+SRAM_CLOCK_BENCH ?= $(BENCH_FILES) tb/hv_tb_sram_clocks.sv
+SRAM_CLOCK_ARGS ?=
+sram-clocks: $(SIM)/asap7_cells.v $(SIM_NETLIST) $(SRAM_CLOCK_BENCH)
 	@mkdir -p $(SRAM_CLOCKS)
-	@printf '%s\n' $(abspath $(BENCH_FILES) tb/hv_tb_sram_clocks.sv) $(SIM_FILES) > $(SRAM_CLOCKS)/bench.f
+	@printf '%s\n' $(abspath $(SRAM_CLOCK_BENCH)) $(SIM_FILES) > $(SRAM_CLOCKS)/bench.f
 	@macros=$$(grep -c '^ *fakeram_256x64 ' $(SIM_NETLIST)); \
 	test "$$macros" -gt 0 || { echo "sram clocks: no fakeram_256x64 in $(SIM_NETLIST)"; exit 1; }; \
 	passed=0; failed=0; \
 	for run in $(SRAM_CLOCK_RUNS); do \
-	  log=$(SRAM_CLOCKS)/$$run.log; plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(SRAM_CLOCK_PERIOD)"; \
+	  log=$(SRAM_CLOCKS)/$$run.log; plusargs="+$$(echo $$run | sed 's/,/ +/g') $(SRAM_CLOCK_ARGS) +period_ns=$(SRAM_CLOCK_PERIOD)"; \
 	  start=$$(date +%s.%N); \
 	  timeout $(SRAM_CLOCK_SECONDS) $(call sim_bench,$(SRAM_CLOCKS)/bench.f,hauyne_vpu_tb,$$plusargs,$$log); \
 	  status=$$?; seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
@@ -672,3 +678,48 @@ eco-taps: $(SIM)/asap7_cells.v
 	  $(call sim_bench,$(ECO_TAPS)/bench.f,hauyne_vpu_tb,$$(echo +$$run | sed 's/,/ +/g') +period_ns=1.111,$(ECO_TAPS)/$$run.log) \
 	  || { echo "eco taps: run $$run failed"; exit 1; }; done
 	@$(PYTHON) scripts/eco_taps.py report --targets eco/$(ECO)/taps.tsv --logs $(ECO_TAPS)/test=*.log --out $(ECO_TAPS)/report.txt
+
+# the revision's reference netlist: the patched RTL through the base's synthesis script, unchanged
+.PHONY: eco-golden
+eco-golden:
+	@test -d $(ECO_SRC)/rtl || { echo "no revision sources: make eco-sources ECO=$(ECO) first"; exit 1; }
+	@$(MAKE) --no-print-directory synth RUN=$(BUILD)/eco_$(ECO)/golden RTL_FILES="$(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES)))"
+
+# the logic that a functional ECO adds around the spare flops, synthesized on its own from eco/NAME/logic.sv
+ECO_LOGIC = $(BUILD)/eco_$(ECO)/logic
+.PHONY: eco-logic
+eco-logic: $(TECH)/tech.mk
+	@test -f eco/$(ECO)/logic.sv || { echo "no eco/$(ECO)/logic.sv"; exit 1; }
+	$(call eco_logic_synth,eco/$(ECO)/logic.sv,$(ECO_LOGIC),hv_sat_eco,eco/$(ECO)/logic.sdc)
+
+# the patch of a functional ECO from its synthesized logic and port map, on the routed base
+.PHONY: eco-patch
+eco-patch: eco-logic
+	$(PYTHON) scripts/eco_cells.py --logic $(ECO_LOGIC)/hv_sat_eco.v --source eco/$(ECO)/logic.sv --ports eco/$(ECO)/ports.tsv \
+	  --def $(RUN)/6_final.def --base-netlist $(RUN)/6_final.v --out eco/$(ECO).patch
+
+# the revision's design file for its sign-off: the base's, with sources, bench, cases and model of the copy
+.PHONY: eco-design
+eco-design:
+	@$(PYTHON) scripts/eco_design.py --sources $(ECO_SRC) --out $(BUILD)/eco_$(ECO)/design.json
+
+# the revision's netlist checks: its bench in every run, the SRAM clock check, the scan shift through every chain
+# and the four-state reset check with the saturation bit, on the round's final netlist
+ECO_NETLIST = $(ECO_RUN)/6_final.v
+ECO_SIM = $(BUILD)/eco_$(ECO)/sim
+.PHONY: eco-netlist-checks
+eco-netlist-checks: $(SIM)/asap7_cells.v
+	@mkdir -p $(ECO_SIM)/bench
+	@printf '%s\n' $(abspath $(addprefix $(ECO_SRC)/,$(BENCH_FILES))) $(abspath $(SIM)/asap7_cells.v) \
+	  $(abspath $(wildcard tb/models/fakeram_*.v)) $(abspath $(ECO_NETLIST)) > $(ECO_SIM)/bench/bench.f
+	@failed=0; for run in $(ECO_BENCH_RUNS); do \
+	  $(call sim_bench,$(ECO_SIM)/bench/bench.f,hauyne_vpu_tb,$$(echo +$$run | sed 's/,/ +/g') +cases=$(ECO_SRC)/tests/cases/ +period_ns=1.111,$(ECO_SIM)/bench/$$run.log); \
+	  if grep -q '^BENCH PASS$$' $(ECO_SIM)/bench/$$run.log && ! grep -q 'BENCH FAIL' $(ECO_SIM)/bench/$$run.log; then echo "netlist bench $$run pass"; \
+	  else failed=1; echo "netlist bench $$run FAIL $$(grep -m1 'BENCH FAIL' $(ECO_SIM)/bench/$$run.log)"; fi; done; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) SIM_NETLIST=$(ECO_NETLIST) SRAM_CLOCKS=$(ECO_SIM)/sram_clocks \
+	  SRAM_CLOCK_BENCH="$(addprefix $(ECO_SRC)/,$(BENCH_FILES)) $(ECO_SRC)/tb/hv_tb_sram_clocks.sv" \
+	  SRAM_CLOCK_ARGS=+cases=$(ECO_SRC)/tests/cases/ sram-clocks || failed=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(ECO_SIM) SIM_NETLIST=$(ECO_NETLIST) scan-shift || failed=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(ECO_SIM) SIM_NETLIST=$(ECO_NETLIST) \
+	  RESET_XCHECK_TB=$(ECO_SRC)/tb/scan/hv_reset_xcheck_sat_tb.sv reset-xcheck || failed=1; \
+	exit $$failed

@@ -21,9 +21,9 @@ read_spef -corner fast $::env(SPEF_FAST)
 set block [ord::get_db_block]
 step_done "load base" $started
 
-# patch lines: net NAME, disconnect CELL/PIN, connect CELL/PIN NET
+# patch lines: net NAME, disconnect CELL/PIN, connect CELL/PIN NET, and in a round that may add cells, cell NAME MASTER
 set started [clock milliseconds]
-set arity [dict create net 2 disconnect 2 connect 3]
+set arity [dict create net 2 disconnect 2 connect 3 cell 3]
 set commands {}
 set handle [open $::env(PATCH)]
 set number 0
@@ -34,7 +34,7 @@ while { [gets $handle line] >= 0 } {
   if { ![llength $words] } continue
   set verb [lindex $words 0]
   if { ![dict exists $arity $verb] || [llength $words] != [dict get $arity $verb] } {
-    utl::error FLW 1980 "$::env(PATCH):$number: '[string trim $line]' is none of: net NAME, disconnect CELL/PIN, connect CELL/PIN NET"
+    utl::error FLW 1980 "$::env(PATCH):$number: '[string trim $line]' is none of: net NAME, disconnect CELL/PIN, connect CELL/PIN NET, cell NAME MASTER"
   }
   lappend commands [list $number {*}$words]
 }
@@ -43,6 +43,43 @@ if { ![llength $commands] } { utl::error FLW 1981 "$::env(PATCH) holds no change
 
 proc patch_error { number message } {
   utl::error FLW 1982 "$::env(PATCH):$number: $message"
+}
+
+# cells and wires of the base, before anything is added
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $places
+}
+proc wire_marks {} {
+  set marks [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if { $wire eq "NULL" } continue
+    set box [$wire getBBox]
+    dict set marks [$net getName] [list [$wire length] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $marks
+}
+set places_before [cell_places]
+set wires_before [wire_marks]
+
+# New cells exist from here, unplaced, so that the lines below check their pins as any other. Only a round
+# that keeps placement but not the base layers may add them.
+set new_cells {}
+set adds_cells [expr {[info exists ::env(NEW_CELLS)] && $::env(NEW_CELLS)}]
+foreach command $commands {
+  lassign $command number verb first second
+  if { $verb ne "cell" } continue
+  if { !$adds_cells } { patch_error $number "a metal-only round adds no cell: run it with NEW_CELLS=1 as an all-layer round" }
+  if { [$block findInst $first] ne "NULL" } { patch_error $number "cell $first exists already" }
+  set master [[ord::get_db] findMaster $second]
+  if { $master eq "NULL" } { patch_error $number "no master $second in the libraries" }
+  if { [$master getType] ne "CORE" } { patch_error $number "$second is a [$master getType] cell, not a logic cell" }
+  odb::dbInst_create $block $master $first
+  lappend new_cells $first
 }
 
 # pins of logic cells and spares only
@@ -89,6 +126,7 @@ proc driver_count { name } {
 foreach command $commands {
   lassign $command number verb first second
   switch $verb {
+    cell {}
     net {
       if { [dict exists $declared $first] || [$block findNet $first] ne "NULL" } { patch_error $number "net $first exists already" }
       dict set declared $first 1
@@ -165,26 +203,6 @@ set before [dict create]
 foreach name $touched_nets { dict set before $name [net_timing $name] }
 set design_before [design_timing]
 
-# cells and wires before the edits
-proc cell_places {} {
-  set places [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-  }
-  return $places
-}
-proc wire_marks {} {
-  set marks [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if { $wire eq "NULL" } continue
-    set box [$wire getBBox]
-    dict set marks [$net getName] [list [$wire length] [$wire getLength] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return $marks
-}
-set places_before [cell_places]
-set wires_before [wire_marks]
 
 # The database refuses to rewire dont_touch spares and tie nets, so dont_touch is lifted for each edit
 # and set again after it.
@@ -199,6 +217,7 @@ proc with_touch_lifted { objects script } {
 foreach command $commands {
   lassign $command number verb first second
   switch $verb {
+    cell {}
     net {
       odb::dbNet_create $block $first
     }
@@ -214,6 +233,79 @@ foreach command $commands {
   }
 }
 step_done "patch" $started
+
+# New cells start at the mean of the cells they connect, those that reach only new cells following them, and
+# are legalized with every base cell held; fill is taken out for it and put back after.
+if { [llength $new_cells] } {
+  set started [clock milliseconds]
+  proc cell_center { inst } {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set neighbours [dict create]
+  set anchored [dict create]
+  foreach name $new_cells {
+    set inst [$block findInst $name]
+    set points {}
+    set peers {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } continue
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if { $peer eq $inst } continue
+        if { [lsearch -exact $new_cells [$peer getName]] >= 0 } { lappend peers [$peer getName] } else { lappend points [cell_center $peer] }
+      }
+    }
+    dict set neighbours $name $peers
+    dict set anchored $name $points
+  }
+  set core [$block getCoreArea]
+  set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+  set position [dict create]
+  foreach name $new_cells { dict set position $name $middle }
+  for { set round 0 } { $round < 40 } { incr round } {
+    foreach name $new_cells {
+      set points [dict get $anchored $name]
+      foreach peer [dict get $neighbours $name] { lappend points [dict get $position $peer] }
+      if { ![llength $points] } continue
+      set x 0
+      set y 0
+      foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
+      dict set position $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+  }
+  foreach name $new_cells {
+    set inst [$block findInst $name]
+    lassign [dict get $position $name] x y
+    $inst setLocation [expr {int($x - [[$inst getMaster] getWidth] / 2)}] [expr {int($y - [[$inst getMaster] getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+  }
+  set fillers [lsort -unique [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? [[$inst getMaster] getName] : [continue]}
+  }]]
+  remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells [$inst getName]] < 0 } {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  set shift 0.0
+  foreach name $new_cells {
+    lassign [dict get $position $name] x y
+    lassign [cell_center [$block findInst $name]] legal_x legal_y
+    set shift [expr {max($shift, hypot($legal_x - $x, $legal_y - $y) / [$block getDbUnitsPerMicron])}]
+  }
+  utl::info FLW 1989 "[llength $new_cells] new cells placed among the held base cells, at most [format %.1f $shift] um from their mean places"
+  step_done "new cells" $started
+}
 
 # rip-up of the touched nets
 set started [clock milliseconds]
@@ -242,20 +334,28 @@ step_done "detailed route" $started
 # cells, fill and taps as in the base
 set places_after [cell_places]
 set moved {}
+set fill_changes 0
+proc is_fill { place } {
+  expr {[[[ord::get_db] findMaster [lindex $place 0]] getType] eq "CORE_SPACER"}
+}
 dict for {name place} $places_before {
   if { ![dict exists $places_after $name] } {
+    if { [llength $new_cells] && [is_fill $place] } { incr fill_changes; continue }
     lappend moved "$name removed"
   } elseif { [dict get $places_after $name] ne $place } {
+    if { [llength $new_cells] && [is_fill $place] && [is_fill [dict get $places_after $name]] } { incr fill_changes; continue }
     lappend moved "$name ($place) now ([dict get $places_after $name])"
   }
 }
 dict for {name place} $places_after {
-  if { ![dict exists $places_before $name] } { lappend moved "$name added" }
+  if { [dict exists $places_before $name] || [lsearch -exact $new_cells $name] >= 0 } continue
+  if { [llength $new_cells] && [is_fill $place] } { incr fill_changes; continue }
+  lappend moved "$name added"
 }
 if { [llength $moved] } {
   utl::error FLW 1986 "[llength $moved] cells differ from the base: [join [lrange $moved 0 9] {; }]"
 }
-utl::info FLW 1987 "[dict size $places_after] cells compared with the base: master, place, orientation and status unchanged"
+utl::info FLW 1987 "[dict size $places_before] cells of the base compared: master, place, orientation and status unchanged but for $fill_changes fill cells; [llength $new_cells] cells added"
 
 set wires_after [wire_marks]
 set rerouted {}
@@ -323,7 +423,7 @@ foreach name $touched_nets {
 }
 puts $handle [format "%-44s %9s %9s %9s %9s" "whole design" {*}$design_before {*}$design_after]
 puts $handle ""
-puts $handle "cells: [dict size $places_after] compared with the base (master, place, orientation, status), none changed"
+puts $handle "cells: [dict size $places_before] of the base compared (master, place, orientation, status), none changed; [llength $new_cells] added, $fill_changes fill cells taken out or put back"
 puts $handle ""
 puts $handle "steps (wall seconds)"
 foreach step $steps { puts $handle [format "  %-16s %7.1f" {*}$step] }
