@@ -355,34 +355,45 @@ Saturation status
 ~~~~~~~~~~~~~~~~~
 
 Revision 1.5 keeps one saturation flag per thread in the dispatch unit, and
-each multiply-add unit registers its clamps beside its pipeline:
+each multiply-add unit registers its clamps beside its pipeline. None of these
+registers has an enable, and only the flags have a reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Register
-     - Loaded at the end of
-     - Value
-   * - ``e2_clamped[t]``, one per thread in each unit
-     - every cycle
-     - ``MAC4`` in E2 with a lane that clamps, and the accumulator write enable of thread *t*, (``e2_mac`` and ``e2_thread`` = *t*, three bits compared) or the core reset
-   * - ``e3_clamped``, one in each unit
-     - every cycle
-     - form 1 in E3 with either output clamping, or form 2 with its output clamping; not qualified by ``e3_valid``
-   * - ``sat_flag[t]``, one per thread
-     - every cycle
-     - 0 in reset, else set by either unit and otherwise held, unless a launch of thread *t* was started in the cycle before
+     - Per unit
+     - Loaded with
+   * - ``e2_lane_clamped[j]``
+     - 4, one per lane
+     - ``e2_mac`` and ``e2_mac4`` and lane *j* of the update clamping
+   * - ``e2_written[t]``
+     - 4, one per thread
+     - the accumulator write enable of thread *t*: ``e2_mac`` and ``e2_thread`` = *t* (three bits compared), or the core reset
+   * - ``e3_clamped[0]``
+     - 1
+     - form 1 or 2 in E3 and the low output clamping
+   * - ``e3_clamped[1]``
+     - 1
+     - form 1 in E3 and the high output clamping
+   * - ``sat_flag[t]``
+     - one per thread, in the dispatch unit
+     - 0 in reset, else set by either unit, otherwise held unless a launch of thread *t* was started in the cycle before
 
-A unit sets the flag of thread *t* when ``e2_clamped[t]`` is 1, or when
-``e3_clamped``, ``wb_valid`` and ``wb_thread`` = *t* (three bits compared)
-are all 1 in WB. The set wins over the clear. The clear is ``launched_now``
-of the dispatch unit, the registered start of a launch, so a refused launch
-never reaches it. The retire message takes the flag of the picked thread when
-it is loaded, and 0 for a refusal.
+A unit sets the flag of thread *t* when any ``e2_lane_clamped`` bit and
+``e2_written[t]`` are 1, or when any ``e3_clamped`` bit, ``wb_valid`` and
+``wb_thread`` = *t* (three bits compared) are 1 in WB. ``e3_clamped`` is not
+qualified by ``e3_valid``, since ``wb_valid`` does that. The set wins over the
+clear. The clear is ``launched_now`` of the dispatch unit, the registered
+start of a launch, so a refused launch never reaches it. The retire message
+takes the flag of the picked thread when it is loaded, and 0 otherwise, so a
+refusal carries 0. Bit 3 of ``refusal_data`` is no longer read, because that
+register has no reset.
 
 A multiply-add issued in cycle *t* is in E2 in *t*\ +3 and in E3 in *t*\ +4.
-An E2 clamp is in ``e2_clamped`` from *t*\ +4 and in the flag from *t*\ +5,
-and an E3 clamp in ``e3_clamped`` from *t*\ +5 and in the flag from *t*\ +6.
+An E2 clamp is in ``e2_lane_clamped`` from *t*\ +4 and in the flag from
+*t*\ +5, and an E3 clamp in ``e3_clamped`` from *t*\ +5 and in the flag from
+*t*\ +6.
 The tightest case is a clamping multiply-add in the bundle directly before an
 illegal bundle, or in the ``END`` bundle. Either way the thread's drain counter
 holds its retire request until *t*\ +6, so the message is loaded at the end
@@ -393,7 +404,7 @@ and its E2 clamp reaches the flag one cycle earlier than an E3 clamp.
 A launch can start a thread only after its retire message has been taken, so
 the message already holds the flag when the clear comes, and every operation
 of the earlier run has passed WB. The flags are 0 from the first clock edge
-in reset, and ``e2_clamped`` is 0 after reset because ``e2_mac`` is.
+in reset, and ``e2_lane_clamped`` is 0 after reset because ``e2_mac`` is.
 
 Slot packer
 -----------

@@ -1,4 +1,3 @@
-diff -ru a/rtl/hauyne_vpu.sv b/rtl/hauyne_vpu.sv
 --- a/rtl/hauyne_vpu.sv
 +++ b/rtl/hauyne_vpu.sv
 @@ -123,6 +123,7 @@
@@ -37,7 +36,6 @@ diff -ru a/rtl/hauyne_vpu.sv b/rtl/hauyne_vpu.sv
    );
  
    hv_shuffle #(
-diff -ru a/rtl/hv_dispatch.sv b/rtl/hv_dispatch.sv
 --- a/rtl/hv_dispatch.sv
 +++ b/rtl/hv_dispatch.sv
 @@ -21,6 +21,7 @@
@@ -66,8 +64,14 @@ diff -ru a/rtl/hv_dispatch.sv b/rtl/hv_dispatch.sv
    // retire message selection: the refusal first, then by thread number
    logic               output_load;
    logic [THREADS-1:0] pick;
-@@ -206,7 +218,7 @@
-     message = refusal_data;
+@@ -202,11 +214,12 @@
+     end
+   end
+ 
++  // bit 3 is taken from the flags alone, since refusal_data has no reset
+   always_comb begin
+-    message = refusal_data;
++    message = {refusal_data[47:4], 1'b0, refusal_data[2:0]};
      for (int t = 0; t < THREADS; t++) begin
        if (pick[t]) begin
 -        message = {thread_arg[t], retire_pc[t], retire_status[t], 1'b0, 3'(t)};
@@ -75,7 +79,6 @@ diff -ru a/rtl/hv_dispatch.sv b/rtl/hv_dispatch.sv
        end
      end
    end
-diff -ru a/rtl/hv_mac.sv b/rtl/hv_mac.sv
 --- a/rtl/hv_mac.sv
 +++ b/rtl/hv_mac.sv
 @@ -16,7 +16,8 @@
@@ -118,14 +121,14 @@ diff -ru a/rtl/hv_mac.sv b/rtl/hv_mac.sv
        .test_enable (scan_en),
        .gclk        (gclk)
      );
-@@ -378,6 +387,23 @@
+@@ -378,6 +387,22 @@
      assign acc[t] = value;
    end
  
-+  // four-lane clamps, registered by thread with the accumulator write
++  // four-lane clamps, each registered beside its lane, and the accumulator write enables beside them
 +  logic [3:0]         lane_clamp;
-+  logic               e2_clamp;
-+  logic [THREADS-1:0] e2_clamped;
++  logic [3:0]         e2_lane_clamped;
++  logic [THREADS-1:0] e2_written;
 +
 +  always_comb begin
 +    for (int j = 0; j < 4; j++) begin
@@ -133,29 +136,29 @@ diff -ru a/rtl/hv_mac.sv b/rtl/hv_mac.sv
 +    end
 +  end
 +
-+  assign e2_clamp = e2_mac && e2_mac4 && |lane_clamp;
-+
 +  always_ff @(posedge clk) begin
-+    e2_clamped <= {THREADS{e2_clamp}} & acc_write;
++    e2_lane_clamped <= {4{e2_mac && e2_mac4}} & lane_clamp;
++    e2_written <= acc_write;
 +  end
 +
    // E3 registers
    logic        e3_valid;
    logic [1:0]  e3_form;
-@@ -431,6 +457,18 @@
+@@ -431,6 +456,19 @@
    assign result_low = saturate(sum_low >>> e3_shift);
    assign result_high = saturate(sum_high >>> e3_shift);
  
-+  // output clamps of the rounding forms, registered beside wb_data and taken with the WB thread
-+  logic        clamp_low;
-+  logic        clamp_high;
-+  logic        e3_clamped;
++  // output clamps of the rounding forms, low and high, registered beside wb_data and taken with the WB thread
++  logic       clamp_low;
++  logic       clamp_high;
++  logic [1:0] e3_clamped;
 +
 +  assign clamp_low = overflows(sum_low >>> e3_shift);
 +  assign clamp_high = overflows(sum_high >>> e3_shift);
 +
 +  always_ff @(posedge clk) begin
-+    e3_clamped <= (e3_form == 2'd1 && (clamp_low || clamp_high)) || (e3_form == 2'd2 && clamp_low);
++    e3_clamped[0] <= (e3_form == 2'd1 || e3_form == 2'd2) && clamp_low;
++    e3_clamped[1] <= e3_form == 2'd1 && clamp_high;
 +  end
 +
    always_comb begin
@@ -166,7 +169,7 @@ diff -ru a/rtl/hv_mac.sv b/rtl/hv_mac.sv
    end
  
 +  for (genvar t = 0; t < THREADS; t++) begin : gen_sat
-+    assign sat_set[t] = e2_clamped[t] || (e3_clamped && wb_valid && wb_thread == 3'(t));
++    assign sat_set[t] = (|e2_lane_clamped && e2_written[t]) || (|e3_clamped && wb_valid && wb_thread == 3'(t));
 +  end
 +
  endmodule
