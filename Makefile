@@ -175,7 +175,7 @@ ECO_BASE_TIMING = DB=$(RUN)/6_final.odb SDC=$(RUN)/6_final.sdc SPEF_SLOW=$(RUN)/
 
 # settings of a round: the patch and the folder of its results; ECO_NEW_CELLS=1 lets the patch add cells, placed
 # among the held base cells (an all-layer round)
-ECO_NEW_CELLS ?= 0
+ECO_NEW_CELLS ?= $(if $(wildcard eco/$(ECO)/logic.sv),1,0)
 eco_round_env = $(LAYER_RC) $(ECO_BASE_TIMING) PATCH=$(1) OUT=$(2)/6_1_fill.odb SPEF_OUT=$(2)/eco_round.spef \
   REPORT=$(2)/reports/eco_round.txt REPORTS_DIR=$(2)/reports RCX_RULES=$(RCX_RULES) THREADS=$(JOBS) NEW_CELLS=$(ECO_NEW_CELLS) \
   MIN_ROUTING_LAYER=$(TECH_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TECH_MAX_ROUTING_LAYER)
@@ -295,7 +295,7 @@ VIEW_CHECK_ARGS = --def $(RUN)/6_final.def --gds $(VIEWS)/$(DESIGN).gds --netlis
   --sdc func=$(VIEWS)/$(DESIGN)_func.sdc shift=$(VIEWS)/$(DESIGN)_shift.sdc model=$(VIEW_CHECK)/model.sdc \
   --timing $(foreach session,func_slow shift_slow model_slow model_fast,$(session)=$(VIEW_CHECK)/$(session).txt) \
   --interface doc/interface.rst --clock-report $(RUN)/reports/clock_6_final.tsv \
-  --signoff-report $(SIGNOFF_REPORT) --signoff-config signoff/$(DESIGN).toml \
+  --signoff-report $(SIGNOFF_REPORT) --signoff-config $(SIGNOFF_CONFIG) \
   --signoff-netlist $(dir $(SIGNOFF_REPORT))layout/final.v --tech $(TECH)/tech.mk --flow-home $(FLOW_HOME)
 
 check-views:
@@ -333,6 +333,7 @@ reset-xcheck: $(SIM)/asap7_cells.v $(SIM_NETLIST) $(RESET_XCHECK_TB)
 
 # the project's own sign-off scripts
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 LAYOUT_LEFS = $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
 
 own-checks: $(RUN)/2_floorplan.def
@@ -533,13 +534,22 @@ signoff: $(RUN)/3_place.def gds views
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-views || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) hold-buffers || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) spares || status=1; exit $$status
+	$(MAKE) --no-print-directory BUILD=$(BUILD) spares || status=1; \
+	for revision in $(ECO_REVISIONS); do $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$revision eco-signoff || status=1; done; \
+	exit $$status
 
 # continuous integration: model tests, the bench with coverage and mutants, and the flow through placement
 CI_JOBS ?= 6
 .PHONY: ci test-model bench-check
 ci:
-	@$(MAKE) --no-print-directory -j 2 test-model bench-check sram-clock-check-test ci-flow JOBS=$(CI_JOBS)
+	@$(MAKE) --no-print-directory -j 3 test-model bench-check sram-clock-check-test ci-flow eco-ci JOBS=$(CI_JOBS)
+
+# each revision's model tests and its bench on its RTL
+.PHONY: eco-ci
+eco-ci:
+	@for revision in $(ECO_REVISIONS); do \
+	  for step in eco-sources eco-test-model eco-bench; do \
+	    $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$revision $$step || exit 1; done; done
 
 test-model:
 	@mkdir -p $(BUILD)
@@ -667,17 +677,25 @@ eco-bench:
 
 # nets of the routed base that carry the signals of eco/NAME/taps.tsv: the base RTL beside the final netlist in
 # every run of the main bench
-ECO_TAPS = $(BUILD)/eco_$(ECO)/taps
+# (TAPS_ON=revision: the revision's RTL beside the round's netlist in the revision's bench, for taps in base logic
+# that the base bench never toggles)
+TAPS_ON ?= base
+ECO_TAPS = $(BUILD)/eco_$(ECO)/taps_$(TAPS_ON)
+TAP_NETLIST = $(if $(filter revision,$(TAPS_ON)),$(ECO_RUN)/6_final.v,$(RUN)/6_final.v)
+TAP_RTL = $(if $(filter revision,$(TAPS_ON)),$(addprefix $(ECO_SRC)/rtl/,$(notdir $(RTL_FILES))),$(RTL_FILES))
+TAP_BENCH = $(if $(filter revision,$(TAPS_ON)),$(addprefix $(ECO_SRC)/,$(BENCH_FILES)),$(BENCH_FILES))
+TAP_ARGS = $(if $(filter revision,$(TAPS_ON)),+cases=$(ECO_SRC)/tests/cases/)
+TAP_TARGETS ?= eco/$(ECO)/taps.tsv
 eco-taps: $(SIM)/asap7_cells.v
-	@test -f eco/$(ECO)/taps.tsv || { echo "no eco/$(ECO)/taps.tsv"; exit 1; }
+	@test -f $(TAP_TARGETS) || { echo "no $(TAP_TARGETS)"; exit 1; }
 	@rm -rf $(ECO_TAPS) && mkdir -p $(ECO_TAPS)
-	@$(PYTHON) scripts/eco_taps.py write --netlist $(RUN)/6_final.v --targets eco/$(ECO)/taps.tsv --rtl $(RTL_FILES) --out $(ECO_TAPS)
-	@printf '%s\n' $(abspath $(BENCH_FILES)) $(SIM_FILES) $(abspath $(addprefix $(ECO_TAPS)/rtl/,$(notdir $(RTL_FILES)))) \
-	  $(abspath $(ECO_TAPS)/monitor.sv) > $(ECO_TAPS)/bench.f
+	@$(PYTHON) scripts/eco_taps.py write --netlist $(TAP_NETLIST) --targets $(TAP_TARGETS) --rtl $(TAP_RTL) --out $(ECO_TAPS)
+	@printf '%s\n' $(abspath $(TAP_BENCH)) $(abspath $(SIM)/asap7_cells.v) $(abspath $(wildcard tb/models/fakeram_*.v)) \
+	  $(abspath $(TAP_NETLIST)) $(abspath $(addprefix $(ECO_TAPS)/rtl/,$(notdir $(TAP_RTL)))) $(abspath $(ECO_TAPS)/monitor.sv) > $(ECO_TAPS)/bench.f
 	@for run in $(ECO_BENCH_RUNS); do \
-	  $(call sim_bench,$(ECO_TAPS)/bench.f,hauyne_vpu_tb,$$(echo +$$run | sed 's/,/ +/g') +period_ns=1.111,$(ECO_TAPS)/$$run.log) \
+	  $(call sim_bench,$(ECO_TAPS)/bench.f,hauyne_vpu_tb,$$(echo +$$run | sed 's/,/ +/g') $(TAP_ARGS) +period_ns=1.111,$(ECO_TAPS)/$$run.log) \
 	  || { echo "eco taps: run $$run failed"; exit 1; }; done
-	@$(PYTHON) scripts/eco_taps.py report --targets eco/$(ECO)/taps.tsv --logs $(ECO_TAPS)/test=*.log --out $(ECO_TAPS)/report.txt
+	@$(PYTHON) scripts/eco_taps.py report --targets $(TAP_TARGETS) --logs $(ECO_TAPS)/test=*.log --out $(ECO_TAPS)/report.txt
 
 # the revision's reference netlist: the patched RTL through the base's synthesis script, unchanged
 .PHONY: eco-golden
@@ -723,3 +741,60 @@ eco-netlist-checks: $(SIM)/asap7_cells.v
 	$(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(ECO_SIM) SIM_NETLIST=$(ECO_NETLIST) \
 	  RESET_XCHECK_TB=$(ECO_SRC)/tb/scan/hv_reset_xcheck_sat_tb.sv reset-xcheck || failed=1; \
 	exit $$failed
+
+# the revision's hand-off views from the round, read back by the view check against its own sign-off
+ECO_SIGNOFF = $(BUILD)/signoff_$(ECO)
+ECO_VIEW_SETTINGS = RUN=$(ECO_RUN) VIEWS=$(BUILD)/eco_$(ECO)/views VIEW_CHECK=$(BUILD)/eco_$(ECO)/view_check \
+  SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json SIGNOFF_CONFIG=signoff/$(DESIGN)_$(ECO).toml -o $(ECO_RUN)/6_final.gds
+.PHONY: eco-views eco-check-views
+eco-views:
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) $(ECO_VIEW_SETTINGS) views
+eco-check-views:
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) $(ECO_VIEW_SETTINGS) check-views
+
+# the revision's hand-off against the base's: the abstract byte for byte, and the GDS layer by layer
+.PHONY: eco-compare
+eco-compare:
+	@cmp -s $(VIEWS)/$(DESIGN).lef $(BUILD)/eco_$(ECO)/views/$(DESIGN).lef \
+	  && echo "LEF of $(ECO) equal to the base's: $(BUILD)/eco_$(ECO)/views/$(DESIGN).lef" \
+	  || { echo "LEF of $(ECO) differs from the base's"; exit 1; }
+	@$(LAYOUT_PYTHON) scripts/gds_layers.py --before $(VIEWS)/$(DESIGN).gds --after $(BUILD)/eco_$(ECO)/views/$(DESIGN).gds \
+	  --names $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(BUILD)/eco_$(ECO)/reports_gds_layers.txt
+
+# a revision on the routed base, from its committed patch: sources, reference netlist, design file, round, views,
+# then its sign-off and its own checks; make signoff runs it for every revision in ECO_REVISIONS
+ECO_REVISIONS ?= saturation
+.PHONY: eco-revision eco-signoff eco-checks-test eco-test-model
+eco-revision:
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) eco-sources
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) eco-golden
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) eco-design
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) eco-round
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) eco-views
+
+eco-signoff: eco-revision
+	@signoff run signoff/$(DESIGN)_$(ECO).toml --out $(ECO_SIGNOFF) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) eco-netlist-checks || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) eco-check-views || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) eco-compare || status=1; exit $$status
+
+# the revision's model tests, and its checks seen to fail: its bench on the base RTL, its reset check on the base
+# netlist, and the tap report on a target given a wrong net
+ECO_BAD = $(BUILD)/eco_$(ECO)/bad
+eco-test-model:
+	@cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py && $(PYTHON) model/gen_cases.py --check > gen_cases_check.txt
+
+eco-checks-test:
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
+	@! $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) ECO_RTL=rtl eco-bench > $(ECO_BAD)/bench_base_rtl.txt 2>&1
+	@grep -q 'FAIL.*expected thread .* sat 1' $(ECO_BAD)/bench_base_rtl.txt || { echo "the revision's bench passed the base RTL"; exit 1; }
+	@echo "the revision's bench fails on the base RTL in $$(grep -c ' FAIL ' $(ECO_BAD)/bench_base_rtl.txt) runs: $$(grep -m1 -o 'retire thread.*sat 1' $(ECO_BAD)/bench_base_rtl.txt)"
+	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(ECO_BAD)/sim SIM_NETLIST=$(RUN)/6_final.v \
+	  RESET_XCHECK_TB=$(ECO_SRC)/tb/scan/hv_reset_xcheck_sat_tb.sv reset-xcheck > $(ECO_BAD)/reset_base.txt 2>&1
+	@grep -q 'saturation bit is unknown' $(ECO_BAD)/sim/reset_xcheck.log || { echo "the revision's reset check passed the base netlist"; exit 1; }
+	@echo "the revision's reset check fails on the base netlist: $$(grep -m1 -o 'reset: .*' $(ECO_BAD)/sim/reset_xcheck.log)"
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "mac0_acc_write0" { $$5 = "_011965_" } { print }' eco/$(ECO)/taps.tsv > $(ECO_BAD)/taps.tsv
+	@! $(PYTHON) scripts/eco_taps.py report --targets $(ECO_BAD)/taps.tsv --logs $(BUILD)/eco_$(ECO)/taps_base/test=*.log \
+	  --out $(ECO_BAD)/taps_report.txt > /dev/null
+	@grep -q '^  FAIL chosen net _011965_' $(ECO_BAD)/taps_report.txt || { echo "the tap report passed a wrong net"; exit 1; }
+	@echo "the tap report fails on mac0_acc_write0 given the enable of thread 1 (_011965_)"
