@@ -221,3 +221,53 @@ numbers continue those of the table above.
      - low
      - The core is inset by one row on the north and south edges (287 rows, 77.49 um), and the macro tops stand on the core's north edge at 77.760 um (origin y 35.760 um), for about 52.05% expected.
      - the starting utilization check on the floorplan database (52.08% in the closing run of release 1.1), and the ``gds:outline`` item of the view check
+
+Review of the saturation change
+-------------------------------
+
+The change request of revision 1.5 (retire bit 3 becomes SAT) and its work
+order were reviewed once against the requirements, the documents, the RTL and
+the rehearsal record of release 1.4. The specification (interface document,
+section Dispatch port, and the plan, section Saturation status) adopts every
+fix below. Rows 20 to 24 are that review's five findings, and row 25 was found
+by the revision's own reset bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - A ``MAC4`` whose accumulate clamps lane 0 in E2 (``lane_total[0]`` = 0x7ffe0001) writes the clamped lane through E3 unchanged, so taps on the E3 clamps alone give SAT 0. A ``MAC4`` that writes no register never reaches E3.
+     - serious
+     - E2 lane clamps count, qualified by ``e2_mac4``, registered per lane and taken with the registered accumulator write enable of E2.
+     - ``test=ops`` (case ``sat_forms``: every lane up and down in form 0 and form 3, in both units)
+   * - 21
+     - A launch taken on the port and refused with status 2 to a running thread that has clamped would clear its flag if the clear used the port's take, and a model written from the same words would agree.
+     - serious
+     - The flag clears only on ``launched_now``, the registered start of a launch that is not refused.
+     - ``test=dispatch`` (case ``sat_dispatch`` and the bench's own refusals: the later ``END`` message of the busy thread carries SAT 1)
+   * - 22
+     - A multiply-add in the bundle before an illegal bundle writes back at the end of *t*\ +5 and the status 1 message loads at the end of *t*\ +6, so a second register between clamp and flag misses it while every ``END`` case passes.
+     - serious
+     - The plan fixes one register between each clamp and the flag and works this case.
+     - ``test=control`` (case ``sat_control``: clamps directly before an illegal bundle and in the ``END`` bundle), on the RTL and on the round's netlist
+   * - 23
+     - The base's four-state reset bench leaves ``disp_retire_data`` unconnected, so it would pass with retire bit 3 unknown after reset on spare flops that have no reset pin.
+     - medium
+     - The revision's reset bench checks bit 3 known from the release of reset on, on the round's netlist.
+     - ``make eco-netlist-checks ECO=saturation``
+   * - 24
+     - A golden netlist synthesized before the patch is settled has no counterpart for a stage added on the spares, and a two-bit decode differs from the RTL's three-bit compare in the state ``wb_thread`` = 4.
+     - medium
+     - The plan fixes the stages and the three-bit compares first. The RTL patch, the ECO logic and the reference netlist were redone together when the E2 stage changed from a register per thread to a register per lane.
+     - ``equiv`` and ``rtl`` of the revision's sign-off, against the patched RTL resynthesized
+   * - 25
+     - With no thread picked the message takes ``refusal_data``, whose bit 3 has no reset, so SAT is unknown after reset until the first refusal.
+     - medium
+     - With no thread picked, bit 3 of the message is that of ``refusal_data`` only while ``refusal_valid`` is 1, which is 0 after reset. Dropping the bit from the message instead left ``refusal_data[3]`` unread, so synthesis removed it from the reference netlist while the layout keeps the cell, and the equivalence check could not decide it.
+     - the revision's reset bench, which fails on the 1.4 RTL and netlist and passes on the revision

@@ -386,9 +386,9 @@ A unit sets the flag of thread *t* when any ``e2_lane_clamped`` bit and
 qualified by ``e3_valid``, since ``wb_valid`` does that. The set wins over the
 clear. The clear is ``launched_now`` of the dispatch unit, the registered
 start of a launch, so a refused launch never reaches it. The retire message
-takes the flag of the picked thread when it is loaded, and 0 otherwise, so a
-refusal carries 0. Bit 3 of ``refusal_data`` is no longer read, because that
-register has no reset.
+takes the flag of the picked thread when it is loaded. With no thread picked
+it takes bit 3 of ``refusal_data`` only while ``refusal_valid`` is 1, because
+that register has no reset. A refusal writes 0 there, so a refusal carries 0.
 
 A multiply-add issued in cycle *t* is in E2 in *t*\ +3 and in E3 in *t*\ +4.
 An E2 clamp is in ``e2_lane_clamped`` from *t*\ +4 and in the flag from

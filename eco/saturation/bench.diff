@@ -541,10 +541,10 @@ index 0000000..6fe90da
 +    st r6, a1, 0 | end
 diff --git a/tests/cases/src/sat_forms.s b/tests/cases/src/sat_forms.s
 new file mode 100644
-index 0000000..4bd0663
+index 0000000..7195959
 --- /dev/null
 +++ b/tests/cases/src/sat_forms.s
-@@ -0,0 +1,170 @@
+@@ -0,0 +1,189 @@
 +# saturation flag of each multiply-add form, with a0 on a table and a1 on the results
 +# of one launch. A table either clamps one value or leaves every value on its bound.
 +.launch 0, mac4_lanes, 0x04000100, 0
@@ -594,10 +594,16 @@ index 0000000..4bd0663
 +.launch 0, form_two, 0x06300220, 9
 +.launch 3, unkept, 0x06400300, 9
 +
++.launch 0, mac4_swapped, 0x065003c0, 10
++
 +# MAC4 lanes, unit 0 then unit 1: a first step near the bounds (0x7fff x 0x7fff is 32766,
 +# 0x8000 x 0x7fff is -32767), then a second step of 1 or 2 toward the bound
 +.data 0x0c0, 0x7fff, 0x8000, 0x7fff, 0x8000,  0x7fff, 0x7fff, 0x7fff, 0x7fff
 +.data 0x0c8, 0x8000, 0x7fff, 0x8000, 0x7fff,  0x7fff, 0x7fff, 0x7fff, 0x7fff
++
++# the same with the signs of the lanes swapped, so that lane 2 of unit 0 can clamp down
++.data 0x0d0, 0x8000, 0x7fff, 0x8000, 0x7fff,  0x7fff, 0x7fff, 0x7fff, 0x7fff
++.data 0x0d8, 0x7fff, 0x8000, 0x7fff, 0x8000,  0x7fff, 0x7fff, 0x7fff, 0x7fff
 +
 +# second steps: every lane on its bound, then one lane one past it
 +.data 0x100, 0x4000, 0x4000, 0x4000, 0x4000,  2, -2, 2, -2
@@ -618,6 +624,8 @@ index 0000000..4bd0663
 +.data 0x178, 0x4000, 0x4000, 0x4000, 0x4000,  -2, 2, -4, 2
 +.data 0x180, 0x4000, 0x4000, 0x4000, 0x4000,  2, -2, 2, -2
 +.data 0x188, 0x4000, 0x4000, 0x4000, 0x4000,  -2, 2, -2, 4
++.data 0x3c0, 0x4000, 0x4000, 0x4000, 0x4000,  -2, 2, -4, 2
++.data 0x3c8, 0x4000, 0x4000, 0x4000, 0x4000,  2, -2, 2, -2
 +
 +# MAC4 lanes read as 32-bit pairs by forms 1 and 2: a lane 0 of -1 is 65535,
 +# and 0x8000 x 0x8001 gives 32767
@@ -683,6 +691,17 @@ index 0000000..4bd0663
 +    mac4 r4, r4, rd=r6, rf=3 | st r7, a1, 4
 +    st r6, a1, 4 | end
 +
++mac4_swapped:
++    seta a2, 0x0d0
++    ldw r0, a2, 8
++    ldw r2, a2, 8
++    mac4 r0, r1, z | mac4.1 r2, r3, z
++    ldw r0, a0, 8
++    ldw r2, a0, 8
++    mac4 r0, r1 | mac4.1 r2, r3, rd=r7, rf=3
++    shuf r4, r0, r0, [z, z, z, z]
++    mac4 r4, r4, rd=r6, rf=3 | st r7, a1, 4
++    st r6, a1, 4 | end
 +mac4_output:
 +    ldw r0, a0, 8
 +    ldw r2, a0, 8

@@ -16,6 +16,8 @@ module hv_sat_eco (
   input  logic [1:0][2:0]  wb_thread_n,
   input  logic [3:0]       launched,
   input  logic [3:0]       pick,
+  input  logic             refusal_valid_n,
+  input  logic             refusal_bit_n,
   input  logic             reset_n,
   input  logic [1:0][3:0]  e2_lane_clamped_n,
   input  logic [1:0][3:0]  e2_written_n,
@@ -25,7 +27,8 @@ module hv_sat_eco (
   output logic [1:0][3:0]  e2_written_next,
   output logic [1:0][1:0]  e3_clamped_next,
   output logic [3:0]       sat_flag_next,
-  output logic             message_sat
+  output logic             message_valid_term,
+  output logic             message_data_term
 );
 
   logic [1:0]       e2_clamp;
@@ -35,6 +38,7 @@ module hv_sat_eco (
   logic [1:0]       high_negative;
   logic [1:0][3:0]  wb_select;
   logic [3:0]       sat_flag;
+  logic             message_sat;
 
   for (genvar u = 0; u < 2; u++) begin : gen_unit
     logic signed [33:0] round;
@@ -66,7 +70,7 @@ module hv_sat_eco (
     end
   end
 
-  // flags, set over clear, and the flag of the picked thread for the retire message
+  // flags, set over clear
   assign sat_flag = ~sat_flag_n;
 
   for (genvar t = 0; t < 4; t++) begin : gen_flag
@@ -75,6 +79,10 @@ module hv_sat_eco (
                               || (e3_clamp[0] && wb_select[0][t]) || (e3_clamp[1] && wb_select[1][t]));
   end
 
+  // the load term of the message register ANDs both, which gives the flag of the picked thread or the valid
+  // refusal's bit 3, because no thread is picked while a refusal is valid
   assign message_sat = |(pick & sat_flag);
+  assign message_valid_term = !refusal_valid_n || message_sat;
+  assign message_data_term = !refusal_bit_n || message_sat;
 
 endmodule

@@ -134,7 +134,6 @@ sat_flag_n[2]	FLOP:u_dispatch.sat_flag[2]	spare flop output
 sat_flag_next[2]	FLOP:u_dispatch.sat_flag[2]	spare flop input
 sat_flag_n[3]	FLOP:u_dispatch.sat_flag[3]	spare flop output
 sat_flag_next[3]	FLOP:u_dispatch.sat_flag[3]	spare flop input
-message_sat	PINS:u_dispatch.disp_retire_data[3]:A1,A3	the two inputs of the message register's load term
 e2_lane_clamped_n[0][0]	FLOP:u_mac0.e2_lane_clamped[0]	spare flop output
 e2_lane_clamped_next[0][0]	FLOP:u_mac0.e2_lane_clamped[0]	spare flop input
 e2_lane_clamped_n[0][1]	FLOP:u_mac0.e2_lane_clamped[1]	spare flop output
@@ -175,3 +174,7 @@ e3_clamped_n[1][0]	FLOP:u_mac1.e3_clamped[0]	spare flop output
 e3_clamped_next[1][0]	FLOP:u_mac1.e3_clamped[0]	spare flop input
 e3_clamped_n[1][1]	FLOP:u_mac1.e3_clamped[1]	spare flop output
 e3_clamped_next[1][1]	FLOP:u_mac1.e3_clamped[1]	spare flop input
+refusal_valid_n	REG:u_dispatch.refusal_valid	register output
+refusal_bit_n	REG:u_dispatch.refusal_data[3]	register output
+message_valid_term	PINS:u_dispatch.disp_retire_data[3]:A1	one data input of the load term of the message register
+message_data_term	PINS:u_dispatch.disp_retire_data[3]:A3	the other

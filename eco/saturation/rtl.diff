@@ -64,14 +64,14 @@
    // retire message selection: the refusal first, then by thread number
    logic               output_load;
    logic [THREADS-1:0] pick;
-@@ -202,11 +214,12 @@
+@@ -202,11 +214,13 @@
      end
    end
  
-+  // bit 3 is taken from the flags alone, since refusal_data has no reset
++  // bit 3 of a refusal only while it is valid, since refusal_data has no reset
    always_comb begin
--    message = refusal_data;
-+    message = {refusal_data[47:4], 1'b0, refusal_data[2:0]};
+     message = refusal_data;
++    message[3] = refusal_valid && refusal_data[3];
      for (int t = 0; t < THREADS; t++) begin
        if (pick[t]) begin
 -        message = {thread_arg[t], retire_pc[t], retire_status[t], 1'b0, 3'(t)};
