@@ -748,6 +748,7 @@ ECO_VIEW_SETTINGS = RUN=$(ECO_RUN) VIEWS=$(BUILD)/eco_$(ECO)/views VIEW_CHECK=$(
   SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json SIGNOFF_CONFIG=signoff/$(DESIGN)_$(ECO).toml -o $(ECO_RUN)/6_final.gds
 .PHONY: eco-views eco-check-views
 eco-views:
+	@rm -rf $(BUILD)/eco_$(ECO)/views
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) $(ECO_VIEW_SETTINGS) views
 eco-check-views:
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) $(ECO_VIEW_SETTINGS) check-views
@@ -760,6 +761,9 @@ eco-compare:
 	  || { echo "LEF of $(ECO) differs from the base's"; exit 1; }
 	@$(LAYOUT_PYTHON) scripts/gds_layers.py --before $(VIEWS)/$(DESIGN).gds --after $(BUILD)/eco_$(ECO)/views/$(DESIGN).gds \
 	  --names $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(BUILD)/eco_$(ECO)/reports_gds_layers.txt
+	@$(PYTHON) scripts/port_arcs.py --pin 'disp_retire_data[3]' $(foreach corner,slow typical fast,\
+	  --corner $(corner) $(VIEWS)/$(DESIGN)_$(corner).lib $(BUILD)/eco_$(ECO)/views/$(DESIGN)_$(corner).lib) \
+	  | tee $(BUILD)/eco_$(ECO)/reports_port_arcs.txt
 
 # a revision on the routed base, from its committed patch: sources, reference netlist, design file, round, views,
 # then its sign-off and its own checks; make signoff runs it for every revision in ECO_REVISIONS
