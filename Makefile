@@ -802,3 +802,14 @@ eco-checks-test:
 	  --out $(ECO_BAD)/taps_report.txt > /dev/null
 	@grep -q '^  FAIL chosen net _011965_' $(ECO_BAD)/taps_report.txt || { echo "the tap report passed a wrong net"; exit 1; }
 	@echo "the tap report fails on mac0_acc_write0 given the enable of thread 1 (_011965_)"
+
+# the same logic mapped onto the kinds of the logic spares alone, against the clusters of the base
+ECO_SPARE_FIT = $(BUILD)/eco_$(ECO)/spare_fit
+.PHONY: eco-spare-fit
+$(ECO_SPARE_FIT)/dont_use.txt: $(TECH)/tech.mk flow/config.mk scripts/spare_fit.py
+	@mkdir -p $(ECO_SPARE_FIT)
+	@$(PYTHON) scripts/spare_fit.py dont-use --libs $(TECH_LIBS_SLOW) --config flow/config.mk > $@
+eco-spare-fit: $(ECO_SPARE_FIT)/dont_use.txt
+	$(call eco_logic_synth,eco/$(ECO)/logic.sv,$(ECO_SPARE_FIT),hv_sat_eco,eco/$(ECO)/logic.sdc,$(file <$(ECO_SPARE_FIT)/dont_use.txt))
+	@$(PYTHON) scripts/spare_fit.py report --netlist $(ECO_SPARE_FIT)/hv_sat_eco.v --config flow/config.mk \
+	  --plan $(RUN)/spare_plan.tsv --flops $$(grep -c 'spare flop output' eco/$(ECO)/ports.tsv) | tee $(ECO_SPARE_FIT)/report.txt

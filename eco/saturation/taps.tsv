@@ -19,6 +19,26 @@ mac0_high_form1_not_positive	rtl.u_mac0.e3_form == 2'd1 && !positive((rtl.u_mac0
 mac0_high_form1_negative	rtl.u_mac0.e3_form == 2'd1 && negative((rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift))	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
 mac0_high_form1_not_negative	rtl.u_mac0.e3_form == 2'd1 && !negative((rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift))	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
 mac0_high_negative	negative((rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift))	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_all_ones	&(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[32:15]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted15	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[15]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted16	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[16]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted17	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[17]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted18	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[18]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted19	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[19]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted20	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[20]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted21	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[21]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted22	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[22]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted23	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[23]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted24	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[24]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted25	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[25]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted26	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[26]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted27	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[27]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted28	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[28]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted29	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[29]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted30	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[30]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted31	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[31]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted32	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[32]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac0_high_shifted33	(rtl.u_mac0.sum_high >>> rtl.u_mac0.e3_shift)[33]	rtl.u_mac0.e3_valid	D:^u_mac0\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
 mac0_acc_write0	(rtl.u_mac0.e2_mac && rtl.u_mac0.e2_thread == 3'd0) || !rtl.core_rst_n	1'b1	PIN:^u_mac0\.gen_acc\[0\]\.u_clock_gate:ENA	_011966_
 mac0_acc_write1	(rtl.u_mac0.e2_mac && rtl.u_mac0.e2_thread == 3'd1) || !rtl.core_rst_n	1'b1	PIN:^u_mac0\.gen_acc\[1\]\.u_clock_gate:ENA	_011965_
 mac0_acc_write2	(rtl.u_mac0.e2_mac && rtl.u_mac0.e2_thread == 3'd2) || !rtl.core_rst_n	1'b1	PIN:^u_mac0\.gen_acc\[2\]\.u_clock_gate:ENA	_011963_
@@ -47,6 +67,26 @@ mac1_high_form1_not_positive	rtl.u_mac1.e3_form == 2'd1 && !positive((rtl.u_mac1
 mac1_high_form1_negative	rtl.u_mac1.e3_form == 2'd1 && negative((rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift))	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
 mac1_high_form1_not_negative	rtl.u_mac1.e3_form == 2'd1 && !negative((rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift))	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
 mac1_high_negative	negative((rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift))	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_all_ones	&(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[32:15]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted15	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[15]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted16	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[16]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted17	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[17]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted18	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[18]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted19	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[19]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted20	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[20]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted21	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[21]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted22	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[22]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted23	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[23]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted24	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[24]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted25	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[25]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted26	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[26]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted27	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[27]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted28	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[28]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted29	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[29]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted30	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[30]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted31	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[31]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted32	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[32]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
+mac1_high_shifted33	(rtl.u_mac1.sum_high >>> rtl.u_mac1.e3_shift)[33]	rtl.u_mac1.e3_valid	D:^u_mac1\.wb_data\[(1[6-9]|2[0-9]|3[01])\]\$:12	-
 mac1_acc_write0	(rtl.u_mac1.e2_mac && rtl.u_mac1.e2_thread == 3'd0) || !rtl.core_rst_n	1'b1	PIN:^u_mac1\.gen_acc\[0\]\.u_clock_gate:ENA	_011975_
 mac1_acc_write1	(rtl.u_mac1.e2_mac && rtl.u_mac1.e2_thread == 3'd1) || !rtl.core_rst_n	1'b1	PIN:^u_mac1\.gen_acc\[1\]\.u_clock_gate:ENA	_011974_
 mac1_acc_write2	(rtl.u_mac1.e2_mac && rtl.u_mac1.e2_thread == 3'd2) || !rtl.core_rst_n	1'b1	PIN:^u_mac1\.gen_acc\[2\]\.u_clock_gate:ENA	_011972_
