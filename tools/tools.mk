@@ -52,10 +52,11 @@ endef
 # the router's own bound on clock skew, which its tree builder otherwise spends on timing
 export CTS_TOOL_ARGS = -max_skew 30
 
-# the logic of a revision's ECO as a netlist of its own, at the slow corner with the flow's barred cells
+# the logic of a revision's ECO as a netlist of its own, at the slow corner with the flow's barred cells or the
+# cells given as the fifth argument
 define eco_logic_synth
 	mkdir -p $(2)
-	@$(SYNTH_EXE) --top $(3) $(addprefix --lib ,$(TECH_LIBS_SLOW)) $(addprefix --dont-use ,$(TECH_DONT_USE)) \
+	@$(SYNTH_EXE) --top $(3) $(addprefix --lib ,$(TECH_LIBS_SLOW)) $(addprefix --dont-use ,$(or $(5),$(TECH_DONT_USE))) \
 	  --sdc $(4) --same-polarity --threads $(JOBS) -o $(2)/$(3).v $(1) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 	@grep -E 'FLOW-040' $(2)/synth.log
 endef
