@@ -761,7 +761,7 @@ eco-compare:
 	  || { echo "LEF of $(ECO) differs from the base's"; exit 1; }
 	@$(LAYOUT_PYTHON) scripts/gds_layers.py --before $(VIEWS)/$(DESIGN).gds --after $(BUILD)/eco_$(ECO)/views/$(DESIGN).gds \
 	  --names $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(BUILD)/eco_$(ECO)/reports_gds_layers.txt
-	@$(PYTHON) scripts/port_arcs.py --pin 'disp_retire_data[3]' $(foreach corner,slow typical fast,\
+	@$(PYTHON) scripts/port_arcs.py --others --pin 'disp_retire_data[3]' $(foreach corner,slow typical fast,\
 	  --corner $(corner) $(VIEWS)/$(DESIGN)_$(corner).lib $(BUILD)/eco_$(ECO)/views/$(DESIGN)_$(corner).lib) \
 	  | tee $(BUILD)/eco_$(ECO)/reports_port_arcs.txt
 
