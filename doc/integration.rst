@@ -272,6 +272,37 @@ views must be written again from them.
 A rehearsal round on release 1.4 took 12 spares of 7 kinds at both ends of
 the core (``runs/eco_rehearsal_1.4.rst``).
 
+Revision 1.5
+------------
+
+Revision 1.5 differs from release 1.4 in retire bit 3 alone, which carries
+the saturation status SAT (section Dispatch port of the interface document).
+It is an all-layer ECO on the routed base of release 1.4: every base cell,
+tap and pin stands where it was, 234 cells were added in rows freed from
+fill, and 24 spare flops were wired in (``runs/eco_saturation_1.5.rst``). Its
+LEF is that of release 1.4 byte for byte, so the revision is pin-compatible.
+The GDS differs on these mask layers, by a comparison layer by layer of the
+two GDS files (``make eco-compare``):
+
+* front end: GCut, Active, SDT (the new cells, and fill put back around them);
+* the Vt layers SLVT and LVT (the new cells' flavours);
+* LIG, LISD and V0, and M1 to M7 with V1 to V6 (cells and routing).
+
+Well, fin, gate, the N and P selects, M8, V7, V8, M9 and the boundary are
+unchanged. In the timing views, the clock-to-output arcs of
+``disp_retire_data[3]`` from ``clk`` are later by 0.26 to 0.31 ps in the slow
+view, 0.19 to 0.21 ps in the typical view and 0.14 to 0.16 ps in the fast
+view, and its transitions by at most 0.01 ps. No arc of another port moves by
+more than 1.30 ps (slow), 0.82 ps (typical) or 0.57 ps (fast), the largest at
+``disp_retire_data[2]``. The revision's timing views read every port within
+7.9 ps of flat timing, as those of release 1.4 do. These figures come from
+the closing run c15.
+
+``make gds views`` builds release 1.4 in ``build/hauyne_vpu`` and
+``build/views``. ``make eco-revision ECO=saturation`` then builds revision 1.5
+from that base in ``build/eco_saturation``, with its views in
+``build/eco_saturation/views``. ``make signoff`` builds and signs off both.
+
 Power
 -----
 

@@ -288,3 +288,23 @@ die. Records of the runs are the files named in the last column.
      - 
      - 27,405
      - ``eco_rehearsal_1.4.rst``
+   * - revision 1.5 trials on the base of ``c14``: all-layer rounds A to D of the saturation change
+     - ``453ab29`` with ``eco/saturation/rtl.diff``, flow ``fc9ac33`` to ``ee84179``
+     - all-layer round, 250 to 234 new cells; sign-off of round C fails equivalence on ``refusal_data[3]``, round D passes 29 checks but the record
+     - -158.6 (A), -39.8 (B), +30.8 (C), +21.1 (D), round's own timing; +36.0 sign-off (D)
+     - 
+     - +9.3 (round's own timing)
+     - 
+     - 0 router violations
+     - 27,405
+     - ``eco_saturation_1.5.rst``
+   * - closing run ``c15``: release 1.4 rebuilt and revision 1.5 on it, ``make signoff`` from an empty build folder
+     - ``453ab29`` and ``eco/saturation/rtl.diff``, flow ``745df8d``
+     - GDS and views of both; sign-off command PASS for both (28 and 29 checks); own checks pass but the starting utilization and the metal-only item (open)
+     - +66.6 (base), +36.0 (revision)
+     - 0
+     - +9.1, +9.1
+     - 0
+     - 0 router violations
+     - 27,405
+     - ``eco_saturation_1.5.rst``, ``release_1.5.rst``
