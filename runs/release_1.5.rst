@@ -13,10 +13,11 @@ is PASS for both configurations, on the closing run and on the release bars.
 Commit
 ------
 
-The release is the commit that added these notes. Its design files are those
-of commit ``745df8d``, on which the closing run c15 was made. The later
-commits before the release change documents, records and the comparison of
-timing arcs, which ``make signoff`` runs after both sign-offs.
+The release is commit ``1a395df``, the commit that added these notes. Its
+design files are those of commit ``745df8d``, on which the closing run c15
+was made. The commits between them change documents, records and the
+comparison of timing arcs, which ``make signoff`` runs after both sign-offs.
+The clean checkout below rebuilt ``1a395df`` itself.
 
 Sign-off
 --------
@@ -46,6 +47,28 @@ Sign-off
      - each fails as it must: the revision's bench on the 1.4 RTL (9 of 12
        runs), its reset check on the 1.4 netlist (``disp_retire_data[3]``
        unknown), the tap report on a wrong net
+   * - clean checkout of ``1a395df``
+     - ``.ci/run``, then ``make signoff``, in a fresh clone with an empty
+       build folder and an empty HOME, eight threads
+     - ``.ci/run`` passes in 4.1 minutes; ``make signoff`` takes 33.0
+       minutes and gives SIGNOFF PASS for the base (28 checks) and revision
+       1.5 (29 checks), ``lock`` not applicable outside the project's
+       workspace; every own check gives the closing run's verdict
+
+The clean checkout was cloned from the repository into a folder of its own,
+and both commands ran there with ``HOME`` set to a new empty folder::
+
+    git clone REPOSITORY repo && cd repo && git checkout 1a395df
+    HOME=EMPTY .ci/run
+    HOME=EMPTY make signoff
+
+Both final DEF files, the base's and the revision's, are the same files as
+the closing run's. Of the sign-off figures, 100 for the base and 105 for the
+revision, all equal those of the closing run except the wall time of the
+RTL simulation (0.599 s against 0.727 s, and 0.799 s against 0.913 s). The
+LEF comparison, the 21 changed GDS layers and the arcs at
+``disp_retire_data[3]`` came out as in the closing run. The README's figures
+were printed as it gives them, so it needed no correction.
 
 The two release-bar runs ran side by side and ended their last checks after
 18.6 (base) and 17.8 minutes (revision).
