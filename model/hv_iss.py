@@ -44,10 +44,11 @@ class ThreadRun:
     writes: set = field(default_factory=set)
     kinds: dict = field(default_factory=dict)
     trace: list = None
+    saturated: bool = False
 
     @property
     def message(self):
-        return ((self.thread & 7) | (self.status << 4) | ((self.pc & 0xFF) << 8)
+        return ((self.thread & 7) | (int(self.saturated) << 3) | (self.status << 4) | ((self.pc & 0xFF) << 8)
                 | ((self.argument & isa.MASK32) << 16))
 
 
@@ -64,11 +65,16 @@ class Conflict:
                 % (self.group, self.threads[0], self.threads[1], shown, more))
 
 
-def scaled(value, shift):
+def rounded(value, shift):
     rounding = (1 << (shift - 1)) if shift else 0
-    return sat16((value + rounding) >> shift)
+    return (value + rounding) >> shift
 
 
+def clamps(values):
+    return any(sat16(value) != value for value in values)
+
+
+# the last item is true when a value that the form keeps was clamped to its bound
 def multiply_add(op, a_word, b_word, accumulator, delay):
     a = lanes16(a_word)
     window_lanes = lanes16(delay) + lanes16(b_word)
@@ -76,9 +82,12 @@ def multiply_add(op, a_word, b_word, accumulator, delay):
     if op.zero:
         accumulator = 0
 
+    saturated = False
     if op.name == "mac4":
         acc = lanes16(accumulator)
-        accumulator = pack16([sat16(acc[j] + ((a[j] * w[j]) >> 15)) for j in range(4)])
+        sums = [acc[j] + ((a[j] * w[j]) >> 15) for j in range(4)]
+        accumulator = pack16([sat16(value) for value in sums])
+        saturated = clamps(sums)
     elif op.name == "macp":
         acc = lanes32(accumulator)
         accumulator = pack32([acc[k] + a[2 * k] * w[2 * k] + a[2 * k + 1] * w[2 * k + 1] for k in range(2)])
@@ -91,13 +100,17 @@ def multiply_add(op, a_word, b_word, accumulator, delay):
     result = None
     if op.form == 1:
         acc = lanes32(accumulator)
-        result = pack16([scaled(acc[0], op.shift), scaled(acc[1], op.shift), 0, 0])
+        outputs = [rounded(acc[0], op.shift), rounded(acc[1], op.shift)]
+        result = pack16([sat16(value) for value in outputs] + [0, 0])
+        saturated = saturated or clamps(outputs)
     elif op.form == 2:
         acc = lanes32(accumulator)
-        result = pack16([scaled(acc[0] + acc[1], op.shift), 0, 0, 0])
+        outputs = [rounded(acc[0] + acc[1], op.shift)]
+        result = pack16([sat16(outputs[0]), 0, 0, 0])
+        saturated = saturated or clamps(outputs)
     elif op.form == 3:
         result = accumulator
-    return accumulator, (b_word if op.delay else delay), result
+    return accumulator, (b_word if op.delay else delay), result, saturated
 
 
 def shuffle(op, a_word, b_word):
@@ -190,10 +203,11 @@ class Machine:
             run.kinds[name] = run.kinds.get(name, 0) + 1
             if name in ("mac4", "macp", "macd"):
                 unit = op.slot
-                accumulator, delay, result = multiply_add(op, registers[op.ra], registers[op.rb],
-                                                          state.accumulators[unit], state.delays[unit])
+                accumulator, delay, result, saturated = multiply_add(op, registers[op.ra], registers[op.rb],
+                                                                     state.accumulators[unit], state.delays[unit])
                 state.accumulators[unit] = accumulator
                 state.delays[unit] = delay
+                run.saturated = run.saturated or saturated
                 if result is not None:
                     register_writes.append((op.rd, result))
             elif name == "shuf":
@@ -310,8 +324,8 @@ def main():
         print(error, file=sys.stderr)
         return 1
     for launch, run in zip(program.launches, result.runs):
-        print("launch line %d thread %d: status %d pc %d bundles %d ops %d retire %012x"
-              % (launch.line, run.thread, run.status, run.pc, run.bundles, run.ops, run.message))
+        print("launch line %d thread %d: status %d sat %d pc %d bundles %d ops %d retire %012x"
+              % (launch.line, run.thread, run.status, int(run.saturated), run.pc, run.bundles, run.ops, run.message))
     print("counted operations %d" % result.ops)
     if arguments.registers:
         for thread, state in enumerate(result.machine.threads):

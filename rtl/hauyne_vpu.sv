@@ -123,6 +123,7 @@ module hauyne_vpu
   logic [THREADS-1:0]      retire_taken;
   logic [THREADS-1:0]      thread_error;
   logic                    launch_refused;
+  logic [1:0][THREADS-1:0] mac_sat_set;
 
   hv_dispatch #(
     .THREADS (THREADS)
@@ -145,6 +146,7 @@ module hauyne_vpu
     .retire_pc          (retire_pc),
     .retire_taken       (retire_taken),
     .dma_writes_pending (dma_writes_pending),
+    .sat_set            (mac_sat_set[0] | mac_sat_set[1]),
     .launch_refused     (launch_refused)
   );
 
@@ -488,7 +490,8 @@ module hauyne_vpu
     .wb_thread (res_thread[0]),
     .wb_reg    (res_reg[0]),
     .wb_port   (res_port[0]),
-    .wb_data   (res_data[0])
+    .wb_data   (res_data[0]),
+    .sat_set   (mac_sat_set[0])
   );
 
   hv_mac #(
@@ -507,7 +510,8 @@ module hauyne_vpu
     .wb_thread (res_thread[1]),
     .wb_reg    (res_reg[1]),
     .wb_port   (res_port[1]),
-    .wb_data   (res_data[1])
+    .wb_data   (res_data[1]),
+    .sat_set   (mac_sat_set[1])
   );
 
   hv_shuffle #(

@@ -21,6 +21,7 @@ module hv_dispatch
   input  logic [THREADS-1:0][7:0]  retire_pc,
   output logic [THREADS-1:0]       retire_taken,
   input  logic                     dma_writes_pending,
+  input  logic [THREADS-1:0]       sat_set,
   output logic                     launch_refused
 );
 
@@ -110,7 +111,8 @@ module hv_dispatch
 
   // launch or refusal
   logic        refusal_valid;
-  logic [47:0] refusal_data;
+  logic [43:0] refusal_word;
+  logic [2:0]  refusal_thread;
   logic        refuse;
   logic        take;
   logic        start;
@@ -180,6 +182,17 @@ module hv_dispatch
     end
   end
 
+  // saturation seen by each thread since the launch that started it
+  logic [THREADS-1:0] sat_flag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sat_flag <= '0;
+    end else begin
+      sat_flag <= (sat_flag & ~launched_now) | sat_set;
+    end
+  end
+
   // retire message selection: the refusal first, then by thread number
   logic               output_load;
   logic [THREADS-1:0] pick;
@@ -202,11 +215,12 @@ module hv_dispatch
     end
   end
 
+  // a refusal carries SAT 0: its argument, PC and status are held, its bit 3 is the constant
   always_comb begin
-    message = refusal_data;
+    message = {refusal_word, 1'b0, refusal_thread};
     for (int t = 0; t < THREADS; t++) begin
       if (pick[t]) begin
-        message = {thread_arg[t], retire_pc[t], retire_status[t], 1'b0, 3'(t)};
+        message = {thread_arg[t], retire_pc[t], retire_status[t], sat_flag[t], 3'(t)};
       end
     end
   end
@@ -254,7 +268,8 @@ module hv_dispatch
 
   always_ff @(posedge clk) begin
     if (reject) begin
-      refusal_data <= {next_arg, next_pc, next_exists ? STATUS_BUSY : STATUS_NO_THREAD, 1'b0, next_thread};
+      refusal_word <= {next_arg, next_pc, next_exists ? STATUS_BUSY : STATUS_NO_THREAD};
+      refusal_thread <= next_thread;
     end
   end
 

@@ -16,7 +16,8 @@ module hv_mac
   output logic [2:0]  wb_thread,
   output logic [2:0]  wb_reg,
   output logic        wb_port,
-  output logic [63:0] wb_data
+  output logic [63:0] wb_data,
+  output logic [THREADS-1:0] sat_set
 );
 
   function automatic logic [15:0] saturate(input logic signed [33:0] value);
@@ -27,6 +28,10 @@ module hv_mac
     end else begin
       return value[15:0];
     end
+  endfunction
+
+  function automatic logic overflows(input logic signed [33:0] value);
+    return (!value[33] && |value[32:15]) || (value[33] && !(&value[32:15]));
   endfunction
 
   function automatic logic [31:0] csa_sum(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
@@ -378,6 +383,24 @@ module hv_mac
     assign acc[t] = value;
   end
 
+  // four-lane clamps, each registered beside its lane, and the thread of the accumulate beside them
+  logic [3:0]         lane_clamp;
+  logic [3:0]         e2_lane_clamped;
+  logic [THREADS-1:0] e2_written;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      lane_clamp[j] = overflows(34'($signed(lane_total[j][31:15])));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e2_lane_clamped <= {4{e2_mac && e2_mac4}} & lane_clamp;
+    for (int t = 0; t < THREADS; t++) begin
+      e2_written[t] <= e2_mac && e2_thread == 3'(t);
+    end
+  end
+
   // E3 registers
   logic        e3_valid;
   logic [1:0]  e3_form;
@@ -431,6 +454,19 @@ module hv_mac
   assign result_low = saturate(sum_low >>> e3_shift);
   assign result_high = saturate(sum_high >>> e3_shift);
 
+  // output clamps of the rounding forms, low and high, registered beside wb_data and taken with the WB thread
+  logic       clamp_low;
+  logic       clamp_high;
+  logic [1:0] e3_clamped;
+
+  assign clamp_low = overflows(sum_low >>> e3_shift);
+  assign clamp_high = overflows(sum_high >>> e3_shift);
+
+  always_ff @(posedge clk) begin
+    e3_clamped[0] <= (e3_form == 2'd1 || e3_form == 2'd2) && clamp_low;
+    e3_clamped[1] <= e3_form == 2'd1 && clamp_high;
+  end
+
   always_comb begin
     case (e3_form)
       2'd1:    result = {32'd0, result_high, result_low};
@@ -461,6 +497,10 @@ module hv_mac
     wb_reg <= e3_reg;
     wb_port <= e3_port;
     wb_data <= result;
+  end
+
+  for (genvar t = 0; t < THREADS; t++) begin : gen_sat
+    assign sat_set[t] = (|e2_lane_clamped && e2_written[t]) || (|e3_clamped && wb_valid && wb_thread == 3'(t));
   end
 
 endmodule

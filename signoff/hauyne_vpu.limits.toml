@@ -63,8 +63,9 @@ output_ns = [0.0, 4.5]
 figure = "bench_ops_per_cycle"
 min = 2.8
 
-# outline fixed at RTL freeze: the frozen netlist at 52% starting utilization, 351.216 x 78.030 um
+# outline fixed at the RTL freeze of release 1.6: the frozen netlist at 52% starting utilization, about
+# 346 x 77 um; the project's utilization check judges the 52%
 [[goal]]
 figure = "die_area_um2"
-min = 27405.0
-max = 27406.0
+min = 26000.0
+max = 27200.0

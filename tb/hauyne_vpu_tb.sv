@@ -173,6 +173,7 @@ module hauyne_vpu_tb;
 
   // state of the current case
 
+  string case_folder = "tests/cases/";
   string case_name;
   logic [127:0] case_imem[512];
   logic [127:0] case_lmem[512];
@@ -200,8 +201,8 @@ module hauyne_vpu_tb;
   int acknowledged_before_reset = 0;
 
   function automatic string retire_text(input logic [47:0] message);
-    return $sformatf("thread %0d status %0d pc 0x%02h argument 0x%08h",
-                     message[2:0], message[7:4], message[15:8], message[47:16]);
+    return $sformatf("thread %0d status %0d sat %0d pc 0x%02h argument 0x%08h",
+                     message[2:0], message[7:4], message[3], message[15:8], message[47:16]);
   endfunction
 
   function automatic int launch_group(input int index);
@@ -317,7 +318,7 @@ module hauyne_vpu_tb;
   task automatic case_read(input string name);
     string folder;
 
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_folder, name, "/"};
     hex_file_check({folder, "meta.hex"}, 16);
     $readmemh({folder, "meta.hex"}, case_meta);
     case_launches = int'(case_meta[0]);
@@ -486,11 +487,13 @@ module hauyne_vpu_tb;
     end
   endtask
 
-  task automatic wait_extra_retires(input longint unsigned limit);
+  task automatic wait_extra_retires(input longint unsigned limit, input int group = -1);
     longint unsigned start;
     dispatch_message_t message;
     logic of_case;
 
+    if (group < 0)
+      group = case_groups[$];
     start = cycle;
     while (extra_expected.size() != 0) begin
       while (dispatch.retired.size() == 0) begin
@@ -500,7 +503,7 @@ module hauyne_vpu_tb;
                                extra_expected.size(), retire_text(extra_expected[0])));
       end
       message = dispatch.retired.pop_front();
-      match_retire(message.data, case_groups[$], of_case);
+      match_retire(message.data, group, of_case);
     end
   endtask
 
@@ -638,6 +641,7 @@ module hauyne_vpu_tb;
   task automatic run_ops();
     run_case("ops_mac", 20_000);
     run_case("ops_ls", 20_000);
+    run_case("sat_forms", 20_000);
   endtask
 
   task automatic run_packer();
@@ -655,6 +659,7 @@ module hauyne_vpu_tb;
 
   task automatic run_control();
     run_case("control", 20_000);
+    run_case("sat_control", 20_000);
   endtask
 
   task automatic run_random(input int unsigned seed);
@@ -959,6 +964,37 @@ module hauyne_vpu_tb;
     first_launch_cycle = group_first_launch[case_groups[0]];
     last_retire_cycle = group_last_retire[case_groups[$]];
     case_finish();
+
+    dispatch_saturation();
+  endtask
+
+  // refusals while threads run with their saturation flag set. The refusals carry a clear flag,
+  // and the threads' own messages keep theirs.
+  task automatic dispatch_saturation();
+    int refused[] = '{6, 7, 0, 1, 2, 3};
+    logic [47:0] message;
+
+    case_prepare("sat_dispatch");
+    dispatch.configure(READY_ALWAYS, 100);
+    case_launch_group(case_groups[0], 1'b0);
+
+    // every thread has passed its first multiply-add by now and is still in its loop
+    repeat (40) @(posedge clk);
+    foreach (refused[i]) begin
+      message = {32'h0e50_0000 | 32'(refused[i]), 8'h40 + 8'(refused[i]),
+                 refused[i] < 4 ? STATUS_BUSY : STATUS_NO_THREAD, 1'b0, 3'(refused[i])};
+      extra_expected.push_back(message);
+      dispatch.launch({message[47:8], 5'b0, message[2:0]});
+    end
+    wait_extra_retires(1_000, case_groups[0]);
+    reg_check(REG_THREAD_STATE, 32'h55, 32'hffff_ffff, "sat_dispatch: threads running after the refusals");
+    case_collect_group(case_groups[0], 20_000);
+
+    case_launch_group(case_groups[1], 1'b0);
+    case_collect_group(case_groups[1], 20_000);
+    first_launch_cycle = group_first_launch[case_groups[0]];
+    last_retire_cycle = group_last_retire[case_groups[1]];
+    case_finish();
   endtask
 
   // every register of the map
@@ -1236,8 +1272,38 @@ module hauyne_vpu_tb;
     $display("core_reset: %0d of %0d register accesses acknowledged before the reset",
              acknowledged_before_reset, 2 * 23);
 
+    core_reset_saturation();
+
     // and the block still runs a whole case
     run_case("traffic", 20_000);
+  endtask
+
+  // a core reset while threads clamp, with the next group's launches waiting through it. Only
+  // those launches retire, and the model's count of operations includes the group cut by the reset,
+  // so OPS is not checked.
+  task automatic core_reset_saturation();
+    case_prepare("sat_reset");
+    case_launch_group(case_groups[0], 1'b0);
+    repeat (100) @(posedge clk);
+    if (dispatch.retired.size() != 0)
+      bench_fail("sat_reset: a thread retired before the core reset, so the test proves nothing");
+
+    @(posedge clk);
+    #(clk_period * 0.37);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    for (int i = 0; i < case_launches; i++)
+      if (launch_group(i) == case_groups[1])
+        dispatch.launch(case_launch[i][47:0]);
+    repeat (3) @(posedge clk);
+    if (dispatch.launch_valid !== 1'b1)
+      bench_fail("sat_reset: launch not waiting during the core reset");
+    #(clk_period * 0.41);
+    rst_n = 1'b1;
+
+    case_collect_group(case_groups[1], 2_000);
+    lmem_check(case_name);
+    case_status_check();
   endtask
 
   // register-port resets beside a running core
@@ -1307,6 +1373,9 @@ module hauyne_vpu_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("cases=%s", case_folder));
+    if (case_folder.len() != 0 && case_folder.getc(case_folder.len() - 1) != "/")
+      case_folder = {case_folder, "/"};
     dma.seed(seed * 32'h9e37_79b9);
     dispatch.seed(seed * 32'h85eb_ca6b);
     foreach (shadow_known[i])

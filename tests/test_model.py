@@ -160,6 +160,75 @@ def test_order_dependent_case_is_refused():
         gen_cases.case_files("conflict", program)
 
 
+# saturation flag of the retire message
+def saturates(name, a, b, accumulator=0, **fields):
+    op = isa.decode_slot(isa.SLOT_MAC0, isa.encode_mac(name, 0, 1, **fields))
+    return hv_iss.multiply_add(op, isa.pack16(a), isa.pack16(b), accumulator, 0)[3]
+
+
+def test_saturation_of_mac4_lanes():
+    for j in range(4):
+        a, b = [0] * 4, [0] * 4
+        a[j], b[j] = -32768, -32768
+        assert saturates("mac4", a, b, zero=True)
+        b[j] = -32767
+        assert not saturates("mac4", a, b, zero=True)
+    low = isa.pack16([-32767, -32768, 32767, 0])
+    assert saturates("mac4", [0x4000, 0, 0, 0], [-4, 0, 0, 0], low)
+    assert not saturates("mac4", [0x4000, 0, 0, 0], [-2, 0, 0, 0], low)
+    assert saturates("mac4", [0, 0, 0x4000, 0], [0, 0, 2, 0], low, form=3)
+    assert not saturates("mac4", [0, 0x4000, 0, 0], [0, -2, 0, 0], isa.pack16([0, -32767, 0, 0]), form=3)
+
+
+def test_saturation_of_rounding_forms():
+    assert saturates("macp", [16, 1, 0, 0], [32767, 8, 0, 0], zero=True, form=1, shift=4)
+    assert not saturates("macp", [16, 1, 0, 0], [32767, 7, 0, 0], zero=True, form=1, shift=4)
+    assert saturates("macp", [0, 0, 16, 1], [0, 0, -32768, -9], zero=True, form=1, shift=4)
+    assert not saturates("macp", [0, 0, 16, 1], [0, 0, -32768, -8], zero=True, form=1, shift=4)
+    assert saturates("macd", [1, 1, 0, 0], [-1, 1, 32767, 0], zero=True, form=1)
+    assert not saturates("macd", [1, 1, 0, 0], [0, 0, 32767, 0], zero=True, form=1)
+    assert saturates("macp", [1, 0, 1, 0], [20000, 0, 12768, 0], zero=True, form=2)
+    assert not saturates("macp", [1, 0, 1, 0], [20000, 0, 12767, 0], zero=True, form=2)
+    assert saturates("macd", [4, 1, 0, 0], [-32768, 1, 0, 0], zero=True, negate=True, form=2, shift=2)
+    assert not saturates("macd", [4, 1, 0, 0], [-32768, 0, 2, 0], zero=True, negate=True, form=2, shift=2)
+
+
+def test_saturation_ignores_values_that_are_not_kept():
+    extremes = [-32768] * 4
+    for name in ("macp", "macd"):
+        assert not saturates(name, extremes, extremes, zero=True)
+    assert not saturates("macp", [-10, 1, 10, 0], [10000, 12345, 10000, 0], zero=True, form=2)
+    assert not saturates("macp", [1, 0, 0, 0], [0, 0, 0, 0], isa.pack32([65536, -65536]), form=3)
+
+
+def test_saturation_flag_in_retire_messages():
+    program, result = run("""
+        .data 0x100, 0x8000, 0, 0, 0,  0x8000, 0, 0, 0
+        .data 0x108, 0x8000, 0, 0, 0,  0x8001, 0, 0, 0
+        .launch 0, once, 0x00000100
+        .launch 0, once, 0x00000100
+        .launch 7, 0, 0x0
+        .launch 1, before_illegal, 0x00000100
+        .launch 0, once, 0x00000108, 1
+        .launch 1, inside_illegal, 0x00000100, 1
+        once:
+            ldw r0, a0, 8
+            mac4 r0, r1, z | end
+        .bank 1
+        before_illegal:
+            ldw r0, a0, 8
+            mac4.1 r0, r1, z
+        ! ldw r3, a0, 0
+        inside_illegal:
+            ldw r0, a0, 8
+        ! mac4 r0, r1, z | ldw r3, a0, 0
+    """)
+    statuses = [run.status for run in result.runs]
+    assert statuses == [isa.STATUS_ENDED, isa.STATUS_BUSY, isa.STATUS_NO_THREAD, isa.STATUS_ILLEGAL,
+                        isa.STATUS_ENDED, isa.STATUS_ILLEGAL]
+    assert [run.message >> 3 & 1 for run in result.runs] == [1, 0, 0, 1, 0, 0]
+
+
 # throughput workload against the golden chain
 def test_workload_matches_golden_chain():
     text, samples, demod, decim = gen_workload.build_source()
