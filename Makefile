@@ -325,11 +325,15 @@ scan-shift: $(SIM)/asap7_cells.v $(SIM_NETLIST) tb/scan/hv_scan_shift_tb.sv
 	@printf '%s\n' $(SIM_FILES) $(abspath tb/scan/hv_scan_shift_tb.sv) > $(SIM)/scan_shift.f
 	@$(call sim_run,$(SIM),scan_shift.f,hv_scan_shift_tb,+chains=$(abspath $(RUN)/scan_chains.tsv),scan_shift.log)
 
-RESET_XCHECK_TB ?= tb/scan/hv_reset_xcheck_tb.sv
+RESET_XCHECK_TB ?= tb/scan/hv_reset_xcheck_sat_tb.sv
 reset-xcheck: $(SIM)/asap7_cells.v $(SIM_NETLIST) $(RESET_XCHECK_TB)
 	@mkdir -p $(SIM)
 	@printf '%s\n' $(SIM_FILES) $(abspath $(RESET_XCHECK_TB)) > $(SIM)/reset_xcheck.f
 	@$(call sim_run,$(SIM),reset_xcheck.f,$(basename $(notdir $(RESET_XCHECK_TB))),,reset_xcheck.log)
+
+# the bad case of the reset check: the retire register's bit 3 loaded from the refusal status, which has no reset
+RESET_BAD_FLOP = u_dispatch.disp_retire_data[3]
+RESET_BAD_SOURCE = u_dispatch.refusal_word[0]
 
 # the project's own sign-off scripts
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
@@ -375,6 +379,11 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim SIM_NETLIST=$(BAD)/broken_chain.v scan-shift > $(BAD)/scan_shift.txt
 	@sed -E "s/\(rst_n\)/(1'b1)/g" $(RUN)/6_final.v > $(BAD)/no_reset.v
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim SIM_NETLIST=$(BAD)/no_reset.v reset-xcheck > $(BAD)/reset_xcheck.txt
+	@$(PYTHON) scripts/unreset_bit.py --netlist $(RUN)/6_final.v --flop '$(RESET_BAD_FLOP)' --from '$(RESET_BAD_SOURCE)' \
+	  --out $(BAD)/unreset_sat.v
+	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim_sat SIM_NETLIST=$(BAD)/unreset_sat.v reset-xcheck > $(BAD)/reset_sat.txt
+	@grep -q 'disp_retire_data\[3\] x' $(BAD)/sim_sat/reset_xcheck.log || { echo "the reset check passed retire bit 3 loaded from a register without reset"; exit 1; }
+	@echo "the four-state reset check fails on a netlist whose retire bit 3 is loaded from a register without reset"
 	@sed -E '/^ +- u_imem1\.u_ram_high fakeram_256x64 /s/\) FN ;/) W ;/' $(RUN)/3_place.def > $(BAD)/turned_macro.def
 	@! $(PYTHON) scripts/check_floorplan.py --def $(BAD)/turned_macro.def --config flow/config.mk --tech $(TECH)/tech.mk \
 	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(DESIGN).limits.toml \
@@ -705,15 +714,16 @@ eco-golden:
 
 # the logic that a functional ECO adds around the spare flops, synthesized on its own from eco/NAME/logic.sv
 ECO_LOGIC = $(BUILD)/eco_$(ECO)/logic
+ECO_LOGIC_TOP = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' eco/$(ECO)/logic.sv 2>/dev/null | head -1)
 .PHONY: eco-logic
 eco-logic: $(TECH)/tech.mk
 	@test -f eco/$(ECO)/logic.sv || { echo "no eco/$(ECO)/logic.sv"; exit 1; }
-	$(call eco_logic_synth,eco/$(ECO)/logic.sv,$(ECO_LOGIC),hv_sat_eco,eco/$(ECO)/logic.sdc)
+	$(call eco_logic_synth,eco/$(ECO)/logic.sv,$(ECO_LOGIC),$(ECO_LOGIC_TOP),eco/$(ECO)/logic.sdc)
 
 # the patch of a functional ECO from its synthesized logic and port map, on the routed base
 .PHONY: eco-patch
 eco-patch: eco-logic
-	$(PYTHON) scripts/eco_cells.py --logic $(ECO_LOGIC)/hv_sat_eco.v --source eco/$(ECO)/logic.sv --ports eco/$(ECO)/ports.tsv \
+	$(PYTHON) scripts/eco_cells.py --logic $(ECO_LOGIC)/$(ECO_LOGIC_TOP).v --source eco/$(ECO)/logic.sv --ports eco/$(ECO)/ports.tsv \
 	  --def $(RUN)/6_final.def --base-netlist $(RUN)/6_final.v --out eco/$(ECO).patch
 
 # the revision's design file for its sign-off: the base's, with sources, bench, cases and model of the copy
@@ -722,7 +732,7 @@ eco-design:
 	@$(PYTHON) scripts/eco_design.py --sources $(ECO_SRC) --out $(BUILD)/eco_$(ECO)/design.json
 
 # the revision's netlist checks: its bench in every run, the SRAM clock check, the scan shift through every chain
-# and the four-state reset check with the saturation bit, on the round's final netlist
+# and the four-state reset check, on the round's final netlist
 ECO_NETLIST = $(ECO_RUN)/6_final.v
 ECO_SIM = $(BUILD)/eco_$(ECO)/sim
 .PHONY: eco-netlist-checks
@@ -739,7 +749,7 @@ eco-netlist-checks: $(SIM)/asap7_cells.v
 	  SRAM_CLOCK_ARGS=+cases=$(ECO_SRC)/tests/cases/ sram-clocks || failed=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(ECO_SIM) SIM_NETLIST=$(ECO_NETLIST) scan-shift || failed=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(ECO_SIM) SIM_NETLIST=$(ECO_NETLIST) \
-	  RESET_XCHECK_TB=$(ECO_SRC)/tb/scan/hv_reset_xcheck_sat_tb.sv reset-xcheck || failed=1; \
+	  RESET_XCHECK_TB=$(ECO_SRC)/$(RESET_XCHECK_TB) reset-xcheck || failed=1; \
 	exit $$failed
 
 # the revision's hand-off views from the round, read back by the view check against its own sign-off
@@ -767,7 +777,7 @@ eco-compare:
 
 # a revision on the routed base, from its committed patch: sources, reference netlist, design file, round, views,
 # then its sign-off and its own checks; make signoff runs it for every revision in ECO_REVISIONS
-ECO_REVISIONS ?= saturation
+ECO_REVISIONS ?=
 .PHONY: eco-revision eco-signoff eco-checks-test eco-test-model
 eco-revision:
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) eco-sources
@@ -783,25 +793,28 @@ eco-signoff: eco-revision
 	$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) eco-compare || status=1; exit $$status
 
 # the revision's model tests, and its checks seen to fail: its bench on the base RTL, its reset check on the base
-# netlist, and the tap report on a target given a wrong net
+# netlist, and the tap report on a target given a wrong net. A revision states in eco/NAME/checks.mk what each
+# must say (ECO_BENCH_SAYS, ECO_RESET_TB, ECO_RESET_SAYS) and which tap it breaks (ECO_TAP_TARGET, ECO_TAP_WRONG).
 ECO_BAD = $(BUILD)/eco_$(ECO)/bad
+-include eco/$(ECO)/checks.mk
 eco-test-model:
 	@cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py && $(PYTHON) model/gen_cases.py --check > gen_cases_check.txt
 
 eco-checks-test:
+	@test -f eco/$(ECO)/checks.mk || { echo "no eco/$(ECO)/checks.mk, which names what the revision's checks must say"; exit 1; }
 	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO) ECO_RTL=rtl eco-bench > $(ECO_BAD)/bench_base_rtl.txt 2>&1
-	@grep -q 'FAIL.*expected thread .* sat 1' $(ECO_BAD)/bench_base_rtl.txt || { echo "the revision's bench passed the base RTL"; exit 1; }
-	@echo "the revision's bench fails on the base RTL in $$(grep -c ' FAIL ' $(ECO_BAD)/bench_base_rtl.txt) runs: $$(grep -m1 -o 'retire thread.*sat 1' $(ECO_BAD)/bench_base_rtl.txt)"
+	@grep -q '$(ECO_BENCH_SAYS)' $(ECO_BAD)/bench_base_rtl.txt || { echo "the revision's bench passed the base RTL"; exit 1; }
+	@echo "the revision's bench fails on the base RTL in $$(grep -c ' FAIL ' $(ECO_BAD)/bench_base_rtl.txt) runs: $$(grep -m1 -o '$(ECO_BENCH_SAYS)' $(ECO_BAD)/bench_base_rtl.txt)"
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(ECO_BAD)/sim SIM_NETLIST=$(RUN)/6_final.v \
-	  RESET_XCHECK_TB=$(ECO_SRC)/tb/scan/hv_reset_xcheck_sat_tb.sv reset-xcheck > $(ECO_BAD)/reset_base.txt 2>&1
-	@grep -q 'saturation bit is unknown' $(ECO_BAD)/sim/reset_xcheck.log || { echo "the revision's reset check passed the base netlist"; exit 1; }
+	  RESET_XCHECK_TB=$(ECO_SRC)/$(ECO_RESET_TB) reset-xcheck > $(ECO_BAD)/reset_base.txt 2>&1
+	@grep -q '$(ECO_RESET_SAYS)' $(ECO_BAD)/sim/reset_xcheck.log || { echo "the revision's reset check passed the base netlist"; exit 1; }
 	@echo "the revision's reset check fails on the base netlist: $$(grep -m1 -o 'reset: .*' $(ECO_BAD)/sim/reset_xcheck.log)"
-	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "mac0_acc_write0" { $$5 = "_011965_" } { print }' eco/$(ECO)/taps.tsv > $(ECO_BAD)/taps.tsv
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == "$(ECO_TAP_TARGET)" { $$5 = "$(ECO_TAP_WRONG)" } { print }' eco/$(ECO)/taps.tsv > $(ECO_BAD)/taps.tsv
 	@! $(PYTHON) scripts/eco_taps.py report --targets $(ECO_BAD)/taps.tsv --logs $(BUILD)/eco_$(ECO)/taps_base/test=*.log \
 	  --out $(ECO_BAD)/taps_report.txt > /dev/null
-	@grep -q '^  FAIL chosen net _011965_' $(ECO_BAD)/taps_report.txt || { echo "the tap report passed a wrong net"; exit 1; }
-	@echo "the tap report fails on mac0_acc_write0 given the enable of thread 1 (_011965_)"
+	@grep -q '^  FAIL chosen net $(ECO_TAP_WRONG)' $(ECO_BAD)/taps_report.txt || { echo "the tap report passed a wrong net"; exit 1; }
+	@echo "the tap report fails on $(ECO_TAP_TARGET) given net $(ECO_TAP_WRONG)"
 
 # the same logic mapped onto the kinds of the logic spares alone, against the clusters of the base
 ECO_SPARE_FIT = $(BUILD)/eco_$(ECO)/spare_fit
@@ -810,6 +823,6 @@ $(ECO_SPARE_FIT)/dont_use.txt: $(TECH)/tech.mk flow/config.mk scripts/spare_fit.
 	@mkdir -p $(ECO_SPARE_FIT)
 	@$(PYTHON) scripts/spare_fit.py dont-use --libs $(TECH_LIBS_SLOW) --config flow/config.mk > $@
 eco-spare-fit: $(ECO_SPARE_FIT)/dont_use.txt
-	$(call eco_logic_synth,eco/$(ECO)/logic.sv,$(ECO_SPARE_FIT),hv_sat_eco,eco/$(ECO)/logic.sdc,$(file <$(ECO_SPARE_FIT)/dont_use.txt))
-	@$(PYTHON) scripts/spare_fit.py report --netlist $(ECO_SPARE_FIT)/hv_sat_eco.v --config flow/config.mk \
+	$(call eco_logic_synth,eco/$(ECO)/logic.sv,$(ECO_SPARE_FIT),$(ECO_LOGIC_TOP),eco/$(ECO)/logic.sdc,$(file <$(ECO_SPARE_FIT)/dont_use.txt))
+	@$(PYTHON) scripts/spare_fit.py report --netlist $(ECO_SPARE_FIT)/$(ECO_LOGIC_TOP).v --config flow/config.mk \
 	  --plan $(RUN)/spare_plan.tsv --flops $$(grep -c 'spare flop output' eco/$(ECO)/ports.tsv) | tee $(ECO_SPARE_FIT)/report.txt

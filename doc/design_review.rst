@@ -244,7 +244,7 @@ by the revision's own reset bench.
    * - 20
      - A ``MAC4`` whose accumulate clamps lane 0 in E2 (``lane_total[0]`` = 0x7ffe0001) writes the clamped lane through E3 unchanged, so taps on the E3 clamps alone give SAT 0. A ``MAC4`` that writes no register never reaches E3.
      - serious
-     - E2 lane clamps count, qualified by ``e2_mac4``, registered per lane and taken with the registered accumulator write enable of E2.
+     - E2 lane clamps count, qualified by ``e2_mac4``, registered per lane and taken with the registered accumulator write of E2 (``e2_mac`` and the thread).
      - ``test=ops`` (case ``sat_forms``: every lane up and down in form 0 and form 3, in both units)
    * - 21
      - A launch taken on the port and refused with status 2 to a running thread that has clamped would clear its flag if the clear used the port's take, and a model written from the same words would agree.
@@ -255,19 +255,64 @@ by the revision's own reset bench.
      - A multiply-add in the bundle before an illegal bundle writes back at the end of *t*\ +5 and the status 1 message loads at the end of *t*\ +6, so a second register between clamp and flag misses it while every ``END`` case passes.
      - serious
      - The plan fixes one register between each clamp and the flag and works this case.
-     - ``test=control`` (case ``sat_control``: clamps directly before an illegal bundle and in the ``END`` bundle), on the RTL and on the round's netlist
+     - ``test=control`` (case ``sat_control``: clamps directly before an illegal bundle and in the ``END`` bundle), on the RTL and on the final netlist in the sign-off's gate-level simulation
    * - 23
      - The base's four-state reset bench leaves ``disp_retire_data`` unconnected, so it would pass with retire bit 3 unknown after reset on spare flops that have no reset pin.
      - medium
-     - The revision's reset bench checks bit 3 known from the release of reset on, on the round's netlist.
-     - ``make eco-netlist-checks ECO=saturation``
+     - The reset bench checks bit 3 known from the release of reset on. From release 1.6 it is the four-state reset check of the final netlist.
+     - ``make reset-xcheck`` in ``make signoff``, seen to fail on a netlist whose bit 3 is loaded from the refusal status, which has no reset (``make own-checks-test``)
    * - 24
      - A golden netlist synthesized before the patch is settled has no counterpart for a stage added on the spares, and a two-bit decode differs from the RTL's three-bit compare in the state ``wb_thread`` = 4.
      - medium
      - The plan fixes the stages and the three-bit compares first. The RTL patch, the ECO logic and the reference netlist were redone together when the E2 stage changed from a register per thread to a register per lane.
-     - ``equiv`` and ``rtl`` of the revision's sign-off, against the patched RTL resynthesized
+     - ``equiv`` and ``rtl`` of the sign-off (in revision 1.5, against the patched RTL resynthesized)
    * - 25
      - With no thread picked the message takes ``refusal_data``, whose bit 3 has no reset, so SAT is unknown after reset until the first refusal.
      - medium
-     - With no thread picked, bit 3 of the message is that of ``refusal_data`` only while ``refusal_valid`` is 1, which is 0 after reset. Dropping the bit from the message instead left ``refusal_data[3]`` unread, so synthesis removed it from the reference netlist while the layout keeps the cell, and the equivalence check could not decide it.
-     - the revision's reset bench, which fails on the 1.4 RTL and netlist and passes on the revision
+     - In revision 1.5, bit 3 of the message with no thread picked is that of ``refusal_data`` only while ``refusal_valid`` is 1, which is 0 after reset, because dropping the bit left a cell of the routed base that the reference netlist did not have. From release 1.6 the held refusal has no bit 3 and a refusal carries the constant 0.
+     - the four-state reset check in ``make signoff``
+
+Review of the next full build
+-----------------------------
+
+Release 1.6 folds the saturation status into the RTL, freezes the RTL again
+and fixes the outline again from the frozen netlist at 52% starting
+utilization. One review read the requirements, the plan, the changed limits,
+the records of release 1.5 and the outline, floorplan, spare and utilization
+scripts, and worked the cases below from the figures of release 1.4. The
+floorplan document, the scripts and their checks adopt every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - A macro's M4 pins lie at 0.060 + *k* x 0.048 um above its south edge and the M4 tracks at 0.012 + *m* x 0.048 um, so a macro whose top stands on the core edge has its pins on the tracks only at 279 or 287 rows. The 1.6 netlist gives about 284 rows, and macro placement stops.
+     - serious
+     - Each macro's south edge stands on the highest multiple of 0.048 um that keeps its top inside the core, less than one pitch below the core edge.
+     - the floorplan check (items ``macro_track`` and ``macro_top``) on the 1.6 floorplan, seen to fail on a local-store macro 0.024 um off the tracks (``make own-checks-test``)
+   * - 27
+     - Spare tile rows counted from the core's south edge put the highest row of clusters into the macros' 6 um keep-out at about 284 rows, so about 11 clusters under both macro rows are refused and registers under the instruction banks lie about 50 um from a complete cluster.
+     - serious
+     - The spare tile rows are laid out from the macros' south edge downwards, and the spare plan runs on a trial placement of the 1.6 outline before the outline is frozen.
+     - ``make spares`` on the 1.6 final layout (reach at most 30 um, share 1 to 2%), and the trial placements in ``runs/closure_1.6.rst``
+   * - 28
+     - The 1.6 limits (die 26,000 to 27,200 um\ :sup:`2`, the patched bench and images) differ from those that releases 1.4 and 1.5 were signed off under, so a run of their commits against the 1.6 limits fails.
+     - medium
+     - Releases 1.4 and 1.5 stand on their recorded closing and release runs and rebuild from their release commits with their own committed limits. A later metal-only ECO on their silicon would need its own set of limits.
+     - the release notes of 1.6 (``runs/release_1.6.rst``)
+   * - 29
+     - The outline counted taps over full-width rows (about 74 um\ :sup:`2`) while the tap step places about 56 um\ :sup:`2` beside the macros, and it could count the spare area of 1.4 while 1.6 places another number of clusters. With rounding the figure could land outside one snapping step of 52%.
+     - medium
+     - The outline counts taps as the tap step places them and the spares of the trial spare plan, and its predicted starting figure is compared with the utilization check before the die is set.
+     - the utilization check on the 1.6 closing run, within one snapping step of 52%
+   * - 30
+     - The default four-state reset bench leaves ``disp_retire_data`` unconnected, and the bench that checks bit 3 ran only in the revision's targets, which leave with the revision. The revision's RTL patch would also fail in CI on RTL that already holds it.
+     - medium
+     - The bench that checks bit 3 is the default four-state check of ``make signoff``, with its bad-input case, and the revision's configuration and patches leave the tree.
+     - the four-state reset check in ``make signoff``, and ``.ci/run``

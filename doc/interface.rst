@@ -249,7 +249,7 @@ Dispatch port
    * - 2:0
      - thread
    * - 3
-     - SAT, saturation seen (revision 1.5); reserved, 0 in revision 1.4
+     - SAT, saturation seen (from release 1.6, and in revision 1.5); reserved, 0 in release 1.4
    * - 7:4
      - status: 0 ended, 1 illegal bundle, 2 launch refused (thread busy), 3 launch refused (no such thread)
    * - 15:8
@@ -263,7 +263,7 @@ thread number at or above ``THREADS``, changes nothing and is answered by a
 retire message with status 2 or 3. A thread is idle again once its retire
 message has been taken.
 
-In revision 1.5, SAT is 1 when at least one multiply-add operation of the
+SAT is 1 when at least one multiply-add operation of the
 thread has clamped a value that its form keeps, since the launch that started
 the thread. Such a value is a 16-bit lane of the accumulator in ``MAC4``,
 whether or not the operation writes a register, or an output of result form 1
@@ -272,7 +272,8 @@ does not count. SAT is 0 otherwise, and always 0 in a message with status 2
 or 3. A message with status 1 carries it as one with status 0 does, for the
 operations of the bundles before the illegal one. A launch that starts a
 thread clears its flag, a refused launch changes no flag, and the core reset
-clears every flag. Nothing else differs from revision 1.4.
+clears every flag. Release 1.4 gives 0 in bit 3, and nothing else of the
+port differs from it.
 
 Register port
 -------------

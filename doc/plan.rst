@@ -158,7 +158,7 @@ otherwise, and *v* is computed without overflow:
    * - 3
      - the 64-bit accumulator
 
-In revision 1.5 a clamp counts toward the thread's saturation status (SAT in
+A clamp counts toward the thread's saturation status (SAT in
 the retire message) where the form keeps the clamped value: a lane of the
 ``MAC4`` update, and the outputs S of forms 1 and 2. The lane sums that
 ``MACP`` and ``MACD`` compute for the ``MAC4`` path, and the second output
@@ -354,7 +354,7 @@ waiting.
 Saturation status
 ~~~~~~~~~~~~~~~~~
 
-Revision 1.5 keeps one saturation flag per thread in the dispatch unit, and
+The dispatch unit keeps one saturation flag per thread, and
 each multiply-add unit registers its clamps beside its pipeline. None of these
 registers has an enable, and only the flags have a reset.
 
@@ -369,7 +369,7 @@ registers has an enable, and only the flags have a reset.
      - ``e2_mac`` and ``e2_mac4`` and lane *j* of the update clamping
    * - ``e2_written[t]``
      - 4, one per thread
-     - the accumulator write enable of thread *t*: ``e2_mac`` and ``e2_thread`` = *t* (three bits compared), or the core reset
+     - ``e2_mac`` and ``e2_thread`` = *t* (three bits compared), the accumulator write of thread *t*
    * - ``e3_clamped[0]``
      - 1
      - form 1 or 2 in E3 and the low output clamping
@@ -387,8 +387,8 @@ qualified by ``e3_valid``, since ``wb_valid`` does that. The set wins over the
 clear. The clear is ``launched_now`` of the dispatch unit, the registered
 start of a launch, so a refused launch never reaches it. The retire message
 takes the flag of the picked thread when it is loaded. With no thread picked
-it takes bit 3 of ``refusal_data`` only while ``refusal_valid`` is 1, because
-that register has no reset. A refusal writes 0 there, so a refusal carries 0.
+it takes the held refusal, whose bit 3 is the constant 0, so no register
+without reset reaches bit 3.
 
 A multiply-add issued in cycle *t* is in E2 in *t*\ +3 and in E3 in *t*\ +4.
 An E2 clamp is in ``e2_lane_clamped`` from *t*\ +4 and in the flag from

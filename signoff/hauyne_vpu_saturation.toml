@@ -1,145 +1,0 @@
-include = "signoff/hauyne_vpu.limits.toml"
-design = "$build/eco_$eco/design.json"
-
-# revision 1.5: the base's build folder and the round of the saturation change, whose sources, reference
-# netlist and layout make eco-revision ECO=saturation writes in build/eco_saturation
-[vars]
-build = "build"
-eco = "saturation"
-
-# the kit's abstracts as installed, which the flow reads too
-[[macro]]
-name = "fakeram_256x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
-model = ["tb/models/fakeram_256x64.v"]
-
-# the patched RTL through the base's synthesis script is the reference of the changed function
-[files]
-synth = "$build/eco_$eco/golden/synth/hauyne_vpu.v"
-def = "$build/eco_$eco/hauyne_vpu/6_final.def"
-gds = "$build/eco_$eco/hauyne_vpu/6_final.gds"
-
-# The round adds the flag logic as new cells, placed among the base cells, which all keep their places, and
-# wires them with the spare flops and the taps on M1 to M7; fill is taken out where the new cells go and put
-# back. The supply straps on M8 and M9 and the cuts V7 and V8 stand (layers names the held layers). The
-# metal-only kinds (base_layers) and logic are not kept: equiv and rtl judge the function.
-[frozen]
-start = "$build/hauyne_vpu/6_final.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["M8", "M9", "V7", "V8", "Pad"]
-reason = "an all-layer ECO on the base layout: new cells in the free rows and spare flops wired anew, with no base cell moved or removed"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# drivers and loads of the interface document, every port group in both modes
-[[timing.port]]
-name = "disp_*"
-modes = ["func", "shift"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "dma_*"
-modes = ["func", "shift"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func", "shift"]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# scan ports at half the period of their clock: clk for chains 0 to 6, cfg_clk for chain 7
-[[timing.port]]
-name = "scan_*"
-modes = ["func", "shift"]
-input_pct = [0, 50]
-output_pct = [0, 50]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-[[timing.port]]
-name = "clk"
-modes = ["func", "shift"]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func", "shift"]
-driver = "BUFx4_ASAP7_75t_R"
-
-# scan shift, every port at half the 10 ns period
-[[timing.port]]
-name = "disp_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "dma_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-reason = "asynchronous reset inputs, each taken into its clocks through a two-flop reset synchronizer and applied synchronously"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_cfg_side_reset_sync.rst_out_n"]
-reason = "cfg_rst_n, once synchronized in cfg_clk, is taken into clk by the core-side reset synchronizer of the handshake"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_cfg_port.request", "u_cfg_port.acknowledge"]
-reason = "request and acknowledge levels of the register-port four-phase handshake, each through a two-flop hv_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_cfg_port.request_write", "u_cfg_port.request_addr", "u_cfg_port.request_wdata", "u_cfg_port.read_hold"]
-reason = "held from the request until the acknowledge returns, and taken on the far side only once the synchronized level is seen"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are added in layout; the RTL declares the scan ports and ties scan_out low"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_addr[0]", "cfg_addr[1]", "disp_launch_data[3]", "disp_launch_data[4]", "disp_launch_data[5]", "disp_launch_data[6]", "disp_launch_data[7]"]
-reason = "cfg_addr bits 1:0 are the byte offset within a 32-bit register and launch bits 7:3 are reserved; the interface document states that both are ignored"
-
-# the main bench's runs again, with the check that each SRAM macro is clocked exactly in its access
-# cycles; it binds to the macro model, which the main bench may not do
-[[extra_bench]]
-top = "hauyne_vpu_tb"
-files = ["$build/eco_$eco/src/tb/hv_tb_pkg.sv", "$build/eco_$eco/src/tb/hv_tb_dma_master.sv",
-         "$build/eco_$eco/src/tb/hv_tb_dispatch_master.sv", "$build/eco_$eco/src/tb/hv_tb_register_master.sv",
-         "$build/eco_$eco/src/tb/hauyne_vpu_tb.sv", "$build/eco_$eco/src/tb/hv_tb_sram_clocks.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload +cases=$build/eco_$eco/src/tests/cases/", "+test=dma +cases=$build/eco_$eco/src/tests/cases/",
-            "+test=fetch +cases=$build/eco_$eco/src/tests/cases/", "+test=random +seed=1 +cases=$build/eco_$eco/src/tests/cases/"]
