@@ -390,6 +390,12 @@ own-checks-test: $(RUN)/2_floorplan.def
 	  > $(BAD)/turned_macro.txt
 	@grep -q '^FAIL  macro_orientation:u_imem1.u_ram_high' $(BAD)/turned_macro.txt || { echo "a turned macro passed the floorplan check"; exit 1; }
 	@echo "the floorplan check fails on an instruction-bank macro turned by 90 degrees"
+	@awk '$$1 == "-" && $$2 == "u_lmem0.u_ram" && $$3 == "fakeram_256x64" { $$8 += 24 } { print }' $(RUN)/3_place.def > $(BAD)/off_track.def
+	@! $(PYTHON) scripts/check_floorplan.py --def $(BAD)/off_track.def --config flow/config.mk --tech $(TECH)/tech.mk \
+	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(DESIGN).limits.toml \
+	  > $(BAD)/off_track.txt
+	@grep -q '^FAIL  macro_track:u_lmem0.u_ram' $(BAD)/off_track.txt || { echo "a macro off the M4 tracks passed the floorplan check"; exit 1; }
+	@echo "the floorplan check fails on a local-store macro 0.024 um off the M4 tracks"
 	@echo "every own script fails on its bad input: stage_margins port_skew slvt_share utilization rc_correlation grt_vs_signoff scan-shift reset-xcheck"
 	@awk '/^  PIN dma_req_valid$$/ { moved = 1 } moved && $$1 == "RECT" { $$2 += 1; $$4 += 1; moved = 0 } { print }' \
 	  $(VIEWS)/$(DESIGN).lef > $(BAD)/moved_pin.lef

@@ -5,10 +5,11 @@ export DESIGN_NICKNAME = hauyne_vpu
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE = constraints/func.sdc
 
-# floorplan, with the outline frozen at RTL freeze: 8,492.8 um2 of cells at their scan-flop area,
-# 5,617.9 um2 of macros and 135.2 um2 of taps at 52%. The core is inset by one row on the north and south
-# edges, so that the edge rails and their via stacks stay inside the die.
-export DIE_AREA = 0 0 351.216 78.030
+# floorplan, with the outline fixed at the RTL freeze of release 1.6: 7,920.8 um2 of cells at their
+# scan-flop area, 5,617.9 um2 of macros, 54.1 um2 of taps as the tap step places them and 81 spare clusters
+# (95.7 um2) at 52% and 1:4.5. The core is inset by one row on the north and south edges, so that the edge
+# rails and their via stacks stay inside the die.
+export DIE_AREA = 0 0 344.304 76.950
 export CORE_INSET_ROWS = 1
 export UTILIZATION = 0.52
 export ASPECT = 4.5
@@ -24,8 +25,8 @@ export FOOTPRINT_TCL = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
 export DMA_PINS = 100 220
 export DISPATCH_PINS = 88 125
-export REGISTER_PINS = 170 205
-export SCAN_PINS = 208 220
+export REGISTER_PINS = 180 215
+export SCAN_PINS = 218 230
 export PIN_STRAP_MARGIN = 0.4
 
 # keep-out around the macros
@@ -80,6 +81,8 @@ export SPARE_MACRO_CLEARANCE = 6.0
 export SPARE_PIN_CLEARANCE = 12.0
 export SPARE_CORE_CLEARANCE = 2.0
 export SPARE_PLAN = $(RESULTS_DIR)/spare_plan.tsv
+# clusters that the spare plan placed on a trial placement of the outline, which the outline counts
+export SPARE_CLUSTERS = 81
 
 # placed checks
 export PLACED_UTILIZATION_GROWTH = 0.10

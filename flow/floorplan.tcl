@@ -8,9 +8,11 @@ set ::die_height [expr {double([$die yMax]) / $dbu}]
 set core [$block getCoreArea]
 set ::core_top [expr {double([$core yMax]) / $dbu}]
 
-# every macro stands with its top on the core's north edge and its pin edge facing east (MY) or west (R0).
-# The pin edge goes onto the M5 track grid, moved away from the die edge, and the pins must then lie on
-# the M4 tracks, which the core's north edge gives.
+# every macro stands with its top inside the core's north edge and its pin edge facing east (MY) or west
+# (R0). The pin edge goes onto the M5 track grid, moved away from the die edge. The pins lie a whole number
+# of M4 pitches above the macro's south edge, so the macro steps down from the core edge to the highest
+# place whose pins are on the M4 tracks: less than one pitch, since the edge no longer falls on the track
+# grid at every row count.
 proc place_standing { name x orientation } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -32,14 +34,21 @@ proc place_standing { name x orientation } {
     set x_offset [expr {$x_offset - $x_step}]
   }
   set x [expr {$x + double($x_offset) / $dbu}]
+  set y_offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $y_origin) % $y_step}]
+  set y [expr {double([[$inst getBBox] yMin] - $y_offset) / $dbu}]
   $inst setPlacementStatus PLACED
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 
   set pin [[$inst findITerm clk] getBBox]
   if { (($y_origin - ([$pin yMin] + [$pin yMax]) / 2) % $y_step) != 0 } {
-    utl::error FLW 914 "pins of $name are off the M4 tracks with the macro top on the core edge at [format %.3f $::core_top] um"
+    utl::error FLW 914 "pins of $name are off the M4 tracks with the macro's south edge at [format %.3f $y] um"
   }
+  set top [expr {double([[$inst getBBox] yMax]) / $dbu}]
+  if { $top > $::core_top + 1e-6 || $::core_top - $top >= double($y_step) / $dbu } {
+    utl::error FLW 915 "top of $name at [format %.3f $top] um is not within one M4 pitch below the core edge at [format %.3f $::core_top] um"
+  }
+  utl::info FLW 916 "$name: south edge [format %.3f $y] um, top [format %.3f [expr {$::core_top - $top}]] um below the core edge"
   return [expr {double([[$inst getBBox] xMax]) / $dbu}]
 }
 

@@ -35,22 +35,66 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
 
-# core at the target utilization, taps counted from the rows it holds. The tap step staggers the taps of
-# neighbouring rows, so each row holds one every twice the tap distance, plus its two end caps.
-set tap_area [area_um2 [$db findMaster $::env(TAP_CELL_NAME)]]
+# spare cells: the clusters of the trial spare plan on this outline (SPARE_CLUSTERS), each of the mix of
+# SPARE_MIX and a tie cell. They join after global placement and count into the starting figure.
+set cluster_area [area_um2 [$db findMaster $::env(SPARE_TIE)]]
+foreach item $::env(SPARE_MIX) {
+  lassign [split $item :] kind cell count
+  set cluster_area [expr {$cluster_area + $count * [area_um2 [$db findMaster $cell]]}]
+}
+set spare_total [expr {$::env(SPARE_CLUSTERS) * $cluster_area}]
+
+# taps as the tap step places them: an end cap at each end of a row piece, and taps on a pitch of twice
+# the tap distance, offset by one distance on every other row, with the first and last row of the core
+# taking one every distance. Rows beside the macros keep only the middle piece between the two macro rows;
+# the pieces in the channels and at the die edges are shorter than ROW_MIN_WIDTH and go.
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area [area_um2 $tap_master]
+set tap_width [expr {double([$tap_master getWidth]) / $dbu}]
+set distance [expr {floor($::env(TAP_DISTANCE) / $site_width) * $site_width}]
+proc taps_in_piece { length row rows distance tap_width } {
+  set room [expr {$length - $tap_width - 1e-6}]
+  if { $row == 0 || $row == $rows - 1 } {
+    set inner [expr {int(floor($room / $distance))}]
+  } else {
+    set offset [expr {$row % 2 ? 2 * $distance : $distance}]
+    set inner [expr {$room > $offset ? int(floor(($room - $offset) / (2 * $distance))) + 1 : 0}]
+  }
+  return [expr {$inner + 2}]
+}
+proc taps_in_core { width height } {
+  upvar #0 outline_model model
+  dict with model {
+    set rows [expr {int(round($height / $row_height))}]
+    set band_floor [expr {$height - $macro_height - $halo_y}]
+    set middle [expr {$width - $row_length + 2 * $channel - 2 * $halo_x}]
+    set taps 0
+    for { set row 0 } { $row < $rows } { incr row } {
+      if { ($row + 1) * $row_height > $band_floor } {
+        if { $middle >= $row_min } { incr taps [taps_in_piece $middle $row $rows $distance $tap_width] }
+      } else {
+        incr taps [taps_in_piece $width $row $rows $distance $tap_width]
+      }
+    }
+  }
+  return $taps
+}
+set ::outline_model [dict create row_height $row_height macro_height $macro_height halo_y $::env(MACRO_ROWS_HALO_Y) \
+  halo_x $::env(MACRO_ROWS_HALO_X) row_length $row_length channel $::env(MACRO_CHANNEL) row_min $::env(ROW_MIN_WIDTH) \
+  distance $distance tap_width $tap_width]
+
+# core at the target utilization with the taps and spares, on a width of both the site and the M5 track
+# grid and a whole number of rows
+set grid [expr {8 * $site_width}]
 set tap_total 0.0
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set core [expr {($cell_area + $macro_area + $tap_total) / $::env(UTILIZATION)}]
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set core [expr {($cell_area + $macro_area + $tap_total + $spare_total) / $::env(UTILIZATION)}]
   set height [expr {sqrt($core / $::env(ASPECT))}]
   set width [expr {$height * $::env(ASPECT)}]
-  set rows [expr {$height / $row_height}]
-  set tap_total [expr {$rows * ($width / (2 * $::env(TAP_DISTANCE)) + 2) * $tap_area}]
+  set height [expr {round($height / $row_height) * $row_height}]
+  set width [expr {round($width / $grid) * $grid}]
+  set tap_total [expr {[taps_in_core $width $height] * $tap_area}]
 }
-
-# core rows and a width on both the site and the M5 track grid
-set grid [expr {8 * $site_width}]
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {round($width / $grid) * $grid}]
 
 # the macros stand in one row at each end, with rows below them and the middle columns between
 set least_height [expr {$macro_height + $::env(ROWS_BELOW_MACROS_MIN)}]
@@ -69,15 +113,23 @@ if { ![env_var_exists_and_non_empty DIE_AREA] } {
 lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $die_x0 [expr {$die_y0 + $inset}] $die_x1 [expr {$die_y1 - $inset}]]
 
+# the starting figure this outline gives, as the utilization check counts it from the floorplan
+lassign [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0 - 2 * $inset}]] core_width core_height
+set core_taps [expr {[taps_in_core $core_width $core_height] * $tap_area}]
+set predicted [expr {($cell_area + $macro_area + $core_taps + $spare_total) / ($core_width * $core_height)}]
+
 set report [open $::env(REPORTS_DIR)/outline.txt w]
 puts $report "cells_um2 [format %.1f $cell_area]"
 puts $report "flops_counted_as_scan $flops"
 puts $report "macros_um2 [format %.1f $macro_area]"
-puts $report "taps_um2 [format %.1f $tap_total]"
+puts $report "taps_um2 [format %.1f $core_taps]"
+puts $report "spare_clusters $::env(SPARE_CLUSTERS)"
+puts $report "spares_um2 [format %.1f $spare_total]"
 puts $report "utilization_target $::env(UTILIZATION)"
+puts $report "utilization_predicted [format %.4f $predicted]"
 puts $report "aspect $::env(ASPECT)"
 puts $report "outline_measured_um $measured"
 puts $report "die_area_um $::env(DIE_AREA)"
 puts $report "core_area_um $::env(CORE_AREA)"
 close $report
-utl::info FLW 902 "outline from [format %.1f $cell_area] um2 of cells and [format %.1f $macro_area] um2 of macros: die $::env(DIE_AREA)"
+utl::info FLW 902 "outline from [format %.1f $cell_area] um2 of cells, [format %.1f $macro_area] um2 of macros, [format %.1f $core_taps] um2 of taps and [format %.1f $spare_total] um2 of spares: die $::env(DIE_AREA), starting utilization [format %.2f [expr {100 * $predicted}]]%"

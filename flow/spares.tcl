@@ -76,7 +76,20 @@ proc spare_tile { x y } {
   set shift [expr {$row % 2 ? $pitch_x / 2 : 0}]
   list [expr {int(floor(double($x - $x0 - $shift) / $pitch_x))}] $row
 }
-set ::spare_grid [list [$core xMin] [$core yMin] $pitch_x $pitch_y]
+# the tile rows are laid out from the macros' south edge down: the highest row of sites stands on the
+# highest row boundary whose cluster clears the macros' keep-out, so that the registers under the macros are
+# served whatever the core's height, and the pattern runs on below it to the core's south edge
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set macro_south [$core yMax]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } { set macro_south [expr {min($macro_south, [[$inst getBBox] yMin])}] }
+}
+set top_site [expr {[$core yMin] + (($macro_south - $clearance - $footprint_y / 2 - [$core yMin]) / $row_height) * $row_height}]
+set grid_y0 [expr {$top_site - $pitch_y / 2}]
+set grid_y0 [expr {$grid_y0 - int(ceil(double($grid_y0 - [$core yMin]) / $pitch_y)) * $pitch_y}]
+if { ($pitch_y / 2) % $row_height != 0 } { utl::error FLW 985 "half the spare pitch [expr {$pitch_y / 2}] is not a whole number of rows" }
+set ::spare_grid [list [$core xMin] $grid_y0 $pitch_x $pitch_y]
+utl::info FLW 984 "spare tile rows from [format %.3f [expr {double($grid_y0) / $dbu}]] um, highest sites at [format %.3f [expr {double($top_site) / $dbu}]] um under the macros' south edge at [format %.3f [expr {double($macro_south) / $dbu}]] um"
 set tiles [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -90,31 +103,48 @@ foreach inst [$block getInsts] {
 # a site at each tile centre serves its tile where the tile holds registers; where the tile's cells are
 # denser than the mean of the served tiles, two clusters a quarter pitch to either side take its place
 set columns [expr {int(ceil(double([$core dx]) / $pitch_x)) + 1}]
-set rows [expr {int(ceil(double([$core dy]) / $pitch_y))}]
+set rows [expr {int(ceil(double([$core yMax] - $grid_y0) / $pitch_y))}]
 set served {}
 for { set row 0 } { $row < $rows } { incr row } {
-  set y [expr {[$core yMin] + $row * $pitch_y + $pitch_y / 2}]
+  set y [expr {$grid_y0 + $row * $pitch_y + $pitch_y / 2}]
   set shift [expr {$row % 2 ? $pitch_x / 2 : 0}]
   for { set column -1 } { $column < $columns } { incr column } {
     set x [expr {[$core xMin] + $column * $pitch_x + $pitch_x / 2 + $shift}]
-    if { ![spare_allowed $x $y] } continue
     if { ![dict exists $tiles "$column,$row,registers"] } continue
+
+    # a tile whose centre lies in a keep-out is served a quarter pitch towards the core's middle, or away
+    # from it, so that the registers beside a macro's pin side keep a cluster within reach
+    set reason site
+    if { ![spare_allowed $x $y] } {
+      set towards [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? 1 : -1}]
+      set reason NULL
+      foreach step [list $towards [expr {-$towards}]] {
+        if { [spare_allowed [expr {$x + $step * $pitch_x / 4}] $y] } {
+          set x [expr {$x + $step * $pitch_x / 4}]
+          set reason shifted
+          break
+        }
+      }
+      if { $reason eq "NULL" } continue
+    }
     set area [dict get $tiles "$column,$row,area"]
-    lappend served [list $x $y [expr {double($area) / (double($pitch_x) * $pitch_y)}] [dict get $tiles "$column,$row,registers"]]
+    lappend served [list $x $y [expr {double($area) / (double($pitch_x) * $pitch_y)}] [dict get $tiles "$column,$row,registers"] $reason]
   }
 }
 if { ![llength $served] } { utl::error FLW 987 "no site for a spare cluster" }
 set mean [expr {[tcl::mathop::+ {*}[lmap site $served { lindex $site 2 }]] / [llength $served]}]
 set clusters {}
 set doubled 0
+set shifted 0
 foreach site $served {
-  lassign $site x y density registers
+  lassign $site x y density registers reason
   set pair [list [expr {$x - $pitch_x / 4}] [expr {$x + $pitch_x / 4}]]
-  if { $density > $mean && [spare_allowed [lindex $pair 0] $y] && [spare_allowed [lindex $pair 1] $y] } {
+  if { $reason eq "site" && $density > $mean && [spare_allowed [lindex $pair 0] $y] && [spare_allowed [lindex $pair 1] $y] } {
     foreach at $pair { lappend clusters [list $at $y $density $registers dense] }
     incr doubled
   } else {
-    lappend clusters [list $x $y $density $registers site]
+    lappend clusters [list $x $y $density $registers $reason]
+    if { $reason eq "shifted" } { incr shifted }
   }
 }
 
@@ -233,4 +263,4 @@ foreach cluster $clusters {
   incr index
 }
 close $plan
-utl::info FLW 988 "[llength $clusters] spare clusters on [llength $served] sites, $doubled of them doubled above the mean density [format %.3f $mean]: $spare_count spare cells and [llength $clusters] tie cells"
+utl::info FLW 988 "[llength $clusters] spare clusters on [llength $served] sites, $doubled of them doubled above the mean density [format %.3f $mean] and $shifted shifted out of a keep-out: $spare_count spare cells and [llength $clusters] tie cells"

@@ -74,9 +74,11 @@ def read_def(path):
             nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
     rows = [(int(y) / scale, int(count) * int(step) / scale + int(x) / scale, int(x) / scale) for x, y, count, step in
             re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
+    tracks = {layer: (int(origin) / scale, int(step) / scale) for origin, step, layer in
+              re.findall(r"^TRACKS Y (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M)}
     special_layers = set(re.findall(r"\+ (?:ROUTED|FIXED|SHAPE \w+)?\s*(M\d+|Pad)\b", section("SPECIALNETS")))
     special_layers |= set(re.findall(r"NEW (M\d+)", section("SPECIALNETS")))
-    return die, components, pins, nets, special_layers, rows
+    return die, components, pins, nets, special_layers, rows, tracks
 
 
 def read_rails(path):
@@ -151,7 +153,7 @@ def main():
     config = make_settings(args.config, flow_home)
     tech = make_settings(args.tech, flow_home)
     limits = tomllib.loads(Path(args.limits).read_text())
-    die, components, pins, nets, special_layers, rows = read_def(args.def_file)
+    die, components, pins, nets, special_layers, rows, tracks = read_def(args.def_file)
     macros = lef_macros(tech["TECH_CELL_LEFS"].split() + tech["TECH_MACRO_LEFS"].split())
     width, height = die[2] - die[0], die[3] - die[1]
     results = []
@@ -174,9 +176,10 @@ def main():
     target = float(config["UTILIZATION"])
     aspect = float(config["ASPECT"])
     core_area = (core[2] - core[0]) * core_height
-    measured = (float(outline["cells_um2"]) + float(outline["macros_um2"]) + float(outline["taps_um2"])) / core_area
+    measured = (float(outline["cells_um2"]) + float(outline["macros_um2"]) + float(outline["taps_um2"])
+                + float(outline.get("spares_um2", 0.0))) / core_area
     check("utilization", abs(measured - target) <= 0.01,
-          f"synthesized cells with scan flops, taps and macros fill {measured:.1%} of the core, target {target:.0%}")
+          f"synthesized cells with scan flops, taps, spares and macros fill {measured:.1%} of the core, target {target:.0%}")
     inset = round(float(config["CORE_INSET_ROWS"]) * row_height, 3)
     check("core_inset", rows and abs(core[1] - die[1] - inset) <= 1e-3 and abs(die[3] - core[3] - inset) <= 1e-3,
           f"core {core[1]:.3f} to {core[3]:.3f} um in a die of {die[1]:.3f} to {die[3]:.3f} um, inset {inset} um expected")
@@ -233,8 +236,19 @@ def main():
                     for other_name, other in boxes.items() if other_name != name)
                 detail = f"pins face the logic, {room:.1f} um to the die edge"
             check(f"macro_channel:{name}", ok, detail)
-            check(f"macro_top:{name}", abs(box[3] - core[3]) <= TOLERANCE and box[1] >= core[1] - 1e-6,
+            check(f"macro_top:{name}", core[3] - TOLERANCE <= box[3] <= core[3] + 1e-6 and box[1] >= core[1] - 1e-6,
                   f"top at {box[3]:.3f} um, core's north edge at {core[3]:.3f} um")
+
+            # the pins lie a whole number of M4 pitches above the south edge, so that edge sets them on the tracks
+            pin = macros[master]["pins"]["clk"]
+            pin_y = transform(((pin[0] + pin[2]) / 2, (pin[1] + pin[3]) / 2), size, (x, y), orient)[1]
+            origin, pitch = tracks.get("M4", (None, None))
+            offset = None if origin is None else (pin_y - origin) % pitch
+            on_track = offset is not None and min(offset, pitch - offset) <= 1e-4
+            check(f"macro_track:{name}", on_track,
+                  f"no M4 tracks in the DEF" if origin is None else
+                  f"south edge {box[1]:.3f} um, clk pin at {pin_y:.3f} um, "
+                  + ("on the M4 tracks" if on_track else f"{offset:.3f} um off the M4 tracks ({origin:.3f} + k x {pitch:.3f} um)"))
             end = box[0] if row == "instruction" else width - box[2]
             in_row = (box[2] <= width / 2 if row == "instruction" else box[0] >= width / 2) and (
                 index > 0 or end <= 0.25)
@@ -280,6 +294,12 @@ def main():
     pin_rule("rst_n", "south")
     clock_x = pins.get("clk", (None,))[0]
     check("pins:clk_middle", clock_x is not None and abs(clock_x - width / 2) <= 1.0, f"clk at x {clock_x}, middle {width / 2:.2f}")
+    register_x = [pins[name][0] for name in pins if name.startswith("cfg_") and pins[name][0] is not None]
+    central = [pins[name][0] for name in ("clk", "rst_n") if pins.get(name, (None,))[0] is not None]
+    clear = register_x and len(central) == 2 and not any(min(central) - 1.0 <= x <= max(central) + 1.0 for x in register_x)
+    check("pins:clk_clear", clear,
+          f"clk and rst_n from {min(central, default=0):.3f} to {max(central, default=0):.3f} um, register-port pins from "
+          f"{min(register_x, default=0):.3f} to {max(register_x, default=0):.3f} um, at least 1 um apart expected")
     placed_pins = [name for name, value in pins.items() if value[0] is not None]
     check("pins:all", len(placed_pins) == len(pins), f"{len(placed_pins)} of {len(pins)} pins placed")
 

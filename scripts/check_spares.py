@@ -275,7 +275,7 @@ def read_plan(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 7 or not re.fullmatch(r"spare_c\d{3}", fields[0]) or fields[5] not in ("site", "dense"):
+        if len(fields) != 7 or not re.fullmatch(r"spare_c\d{3}", fields[0]) or fields[5] not in ("site", "dense", "shifted"):
             raise CheckError(f"{path}:{number}: plan line does not parse")
         try:
             plan[fields[0]] = {"x": float(fields[1]), "y": float(fields[2]), "density": float(fields[3]),
