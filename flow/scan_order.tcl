@@ -18,6 +18,15 @@ proc so_single_input { inst } {
   return [lindex $found 0]
 }
 
+# input pins and ports that a net drives
+proc so_sinks { net } {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { incr count }
+  }
+  return $count
+}
+
 # back from a net through single-input cells (buffers and inverters) to a scan flop or an input port:
 # {kind name inverters cells}, where kind is flop, port or none and cells are the ones passed
 proc so_source { net } {
@@ -86,6 +95,7 @@ close $handle
 set old_chains {}
 set heads {}
 set tails {}
+set scan_out_cells {}
 for { set index 0 } { $index < $chain_count } { incr index } {
   if { ![dict exists $first $index] } {
     utl::error FLW 975 "scan_in\[$index\] reaches no scan flop"
@@ -97,11 +107,17 @@ for { set index 0 } { $index < $chain_count } { incr index } {
   }
   lappend old_chains $chain
 
-  # the net that takes scan_in to the first SI, and the pin that takes the last QN towards scan_out
+  # the net that takes scan_in to the first SI, and the pin that takes the last QN towards scan_out. That
+  # pin is the input of the cell nearest the flop whose output, and every net from there to the port, has
+  # no other load, because repair may have hung functional loads of the last flop on a buffer of the
+  # scan-out path, and those must stay with the flop when the path is moved to the new last flop.
   lappend heads [[[$block findInst [lindex $chain 0]] findITerm SI] getNet]
   set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set net $port_net
   set tail NULL
+  set path_cells {}
+  set exclusive [expr {[so_sinks $net] == 1}]
+  set reached 0
   set inverters 0
   for { set depth 0 } { $depth < 64 } { incr depth } {
     set driver [$net getFirstOutput]
@@ -110,20 +126,29 @@ for { set index 0 } { $index < $chain_count } { incr index } {
     set input [so_single_input $inst]
     if { $input eq "NULL" || [so_is_scan_flop $inst] } break
     if { [so_is_inverter $inst] } { incr inverters }
-    set upper [[$input getNet] getFirstOutput]
+    if { $exclusive } {
+      set tail $input
+      lappend path_cells [$inst getName]
+    }
+    set net [$input getNet]
+    set exclusive [expr {$exclusive && [so_sinks $net] == 1}]
+    set upper [$net getFirstOutput]
     if { $upper ne "NULL" && [so_is_scan_flop [$upper getInst]] } {
       if { [[$upper getInst] getName] ne [lindex $chain end] } {
         utl::error FLW 977 "scan_out\[$index\] comes from [[$upper getInst] getName], not from the chain's last flop [lindex $chain end]"
       }
-      set tail $input
+      set reached 1
       break
     }
-    set net [$input getNet]
   }
-  if { $tail eq "NULL" || $inverters % 2 } {
+  if { !$reached || $inverters % 2 } {
     utl::error FLW 978 "scan_out\[$index\] is not reached from its chain's last flop through buffers"
   }
+  if { $tail eq "NULL" } {
+    utl::error FLW 993 "scan_out\[$index\] shares its net with other loads of [lindex $chain end], so no pin of its path can move"
+  }
   lappend tails $tail
+  lappend scan_out_cells {*}$path_cells
 }
 set listed [tcl::mathop::+ {*}[lmap chain $old_chains { llength $chain }]]
 if { $listed != [dict size $::so_stage_of] } {
@@ -407,6 +432,36 @@ proc so_measures { chains } {
 lassign [so_measures $old_chains] links same_before length_before
 lassign [so_measures $chains] links same_after length_after
 
+# the source of every functional input before the wiring, back through buffers and inverters, to hold
+# the rest of the netlist to it after the wiring; only the cells of the scan-out paths may change it
+proc so_source_of { iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } { return "" }
+  set inverters 0
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } { return "[lmap bterm [$net getBTerms] { $bterm getName }] $inverters" }
+    set inst [$driver getInst]
+    set input [so_single_input $inst]
+    if { $input eq "NULL" || [[$inst getMaster] isSequential] || [so_is_scan_flop $inst] } {
+      return "[$inst getName]/[[$driver getMTerm] getName] $inverters"
+    }
+    if { [so_is_inverter $inst] } { incr inverters }
+    set net [$input getNet]
+  }
+  return "deep $inverters"
+}
+set sources_before [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getName] in $scan_out_cells } continue
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] } continue
+    set pin [[$iterm getMTerm] getName]
+    if { [so_is_scan_flop $inst] && $pin eq "SI" } continue
+    dict set sources_before "[$inst getName] $pin" [so_source_of $iterm]
+  }
+}
+
 # wiring: every SI anew, the scan-in nets onto the new first flops, the scan-out pins onto the new last
 foreach chain $old_chains {
   foreach name $chain { [[$block findInst $name] findITerm SI] disconnect }
@@ -457,6 +512,19 @@ while { $again } {
     incr removed
     set again 1
   }
+}
+
+# every functional input keeps its source
+set moved {}
+dict for {key source} $sources_before {
+  lassign $key name pin
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } continue
+  set now [so_source_of [$inst findITerm $pin]]
+  if { $now ne $source } { lappend moved "$name/$pin from $source to $now" }
+}
+if { [llength $moved] } {
+  utl::error FLW 994 "the new chains moved [llength $moved] functional inputs, such as [lindex $moved 0]"
 }
 
 so_write_chains $::env(SCAN_CHAIN_FILE) $chains

@@ -87,9 +87,9 @@ foreach inst [$block getInsts] {
 set top_site [expr {[$core yMin] + (($macro_south - $clearance - $footprint_y / 2 - [$core yMin]) / $row_height) * $row_height}]
 set grid_y0 [expr {$top_site - $pitch_y / 2}]
 set grid_y0 [expr {$grid_y0 - int(ceil(double($grid_y0 - [$core yMin]) / $pitch_y)) * $pitch_y}]
-if { ($pitch_y / 2) % $row_height != 0 } { utl::error FLW 985 "half the spare pitch [expr {$pitch_y / 2}] is not a whole number of rows" }
+if { ($pitch_y / 2) % $row_height != 0 } { utl::error FLW 992 "half the spare pitch [expr {$pitch_y / 2}] is not a whole number of rows" }
 set ::spare_grid [list [$core xMin] $grid_y0 $pitch_x $pitch_y]
-utl::info FLW 984 "spare tile rows from [format %.3f [expr {double($grid_y0) / $dbu}]] um, highest sites at [format %.3f [expr {double($top_site) / $dbu}]] um under the macros' south edge at [format %.3f [expr {double($macro_south) / $dbu}]] um"
+utl::info FLW 991 "spare tile rows from [format %.3f [expr {double($grid_y0) / $dbu}]] um, highest sites at [format %.3f [expr {double($top_site) / $dbu}]] um under the macros' south edge at [format %.3f [expr {double($macro_south) / $dbu}]] um"
 set tiles [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
