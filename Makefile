@@ -553,11 +553,12 @@ signoff: $(RUN)/3_place.def gds views
 	for revision in $(ECO_REVISIONS); do $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$revision eco-signoff || status=1; done; \
 	exit $$status
 
-# continuous integration: model tests, the bench with coverage and mutants, and the flow through placement
+# continuous integration: model tests, the bench with coverage and mutants, the flag's own mutants, and the flow
+# through placement
 CI_JOBS ?= 6
 .PHONY: ci test-model bench-check
 ci:
-	@$(MAKE) --no-print-directory -j 3 test-model bench-check sram-clock-check-test ci-flow eco-ci JOBS=$(CI_JOBS)
+	@$(MAKE) --no-print-directory -j 3 test-model bench-check sram-clock-check-test flag-mutants ci-flow eco-ci JOBS=$(CI_JOBS)
 
 # each revision's model tests and its bench on its RTL
 .PHONY: eco-ci
@@ -662,6 +663,24 @@ sram-clock-check-test:
 	@! $(SRAM_CLOCK_BAD)/obj/bench +test=workload +period_ns=1.111 > $(SRAM_CLOCK_BAD)/run.log 2>&1
 	@grep -q 'macro clock rose' $(SRAM_CLOCK_BAD)/run.log || { echo "the SRAM clock check passed ungated macro clocks"; exit 1; }
 	@echo "the SRAM clock check fails on ungated macro clocks: $$(grep -m1 'macro clock rose' $(SRAM_CLOCK_BAD)/run.log)"
+
+# targeted mutants of the saturation flag, survivors checked against the listed ones
+FLAG_MUTANTS = $(BUILD)/flag_mutants
+FLAG_MUTANTS_JOBS ?= 3
+FLAG_MUTANTS_EXPECTED ?= tests/flag_mutants_expected.txt
+.PHONY: flag-mutants flag-mutants-test
+flag-mutants:
+	@$(PYTHON) scripts/flag_mutants.py --out $(FLAG_MUTANTS) --jobs $(FLAG_MUTANTS_JOBS) --expected $(FLAG_MUTANTS_EXPECTED)
+
+# a comment edit must survive and fail the run with exit 1, and an edit with no match must be refused
+FLAG_MUTANTS_BAD = $(BUILD)/flag_mutants_bad
+flag-mutants-test:
+	@rm -rf $(FLAG_MUTANTS_BAD) && mkdir -p $(FLAG_MUTANTS_BAD)
+	@$(PYTHON) scripts/flag_mutants.py --self-test --jobs 1 --out $(FLAG_MUTANTS_BAD) > $(FLAG_MUTANTS_BAD)/run.log 2>&1; \
+	  status=$$?; test $$status = 1 || { tail -20 $(FLAG_MUTANTS_BAD)/run.log; echo "flag mutants: exit $$status on a comment edit, expected 1"; exit 1; }
+	@grep -q '^self-test: stale edit refused' $(FLAG_MUTANTS_BAD)/run.log || { echo "flag mutants: an edit with no match was not refused"; exit 1; }
+	@grep -q -E '^comment_only +- +survived$$' $(FLAG_MUTANTS_BAD)/report.txt || { echo "flag mutants: the comment edit was not reported as a survivor"; exit 1; }
+	@echo "flag mutants fail on a comment edit: $$(grep -m1 '^comment_only:' $(FLAG_MUTANTS_BAD)/run.log)"
 
 # revision sources of a functional ECO: the base's RTL, bench, model and cases copied to $(BUILD)/eco_NAME/src,
 # eco/NAME/rtl.diff and eco/NAME/bench.diff applied, and the case images made again by the patched model
