@@ -636,29 +636,37 @@ def main():
           f"and reaches {enabled} SE pins of other registers" + (f", {len(faults)} faults: {faults[0]}" if faults else ""),
           faults)
 
-    # scan links: through buffers to the previous flop's QN, and from QN to the next flop's SI or a scan-out port
-    def source(net, depth=0):
+    # scan links: through buffers and pairs of inverters to the previous flop's QN, and from QN to the next
+    # flop's SI or a scan-out port; repair may rebuffer a link with inverters, and an odd count inverts it
+    def passes(component):
+        return component != "PIN" and master_of[component].startswith(BUFFER_PREFIXES + INVERTER_PREFIXES)
+
+    def inverts(component):
+        return master_of[component].startswith(INVERTER_PREFIXES)
+
+    def source(net, depth=0, inverted=False):
         found = drivers(net)
         if len(found) != 1 or depth > 64:
             return None
         component, pin = found[0]
-        if component != "PIN" and master_of[component].startswith(BUFFER_PREFIXES):
+        if passes(component):
             inputs = input_pins(component)
             upstream = pin_net.get((component, inputs[0])) if len(inputs) == 1 else None
-            return source(upstream, depth + 1) if upstream else None
-        return found[0]
+            return source(upstream, depth + 1, inverted != inverts(component)) if upstream else None
+        return (component, pin + " inverted") if inverted else found[0]
 
-    def sinks(net, depth=0):
+    def sinks(net, depth=0, inverted=False):
         found = []
         for component, pin in nets[net]:
             if direction((component, pin)) != "INPUT":
                 continue
-            if component != "PIN" and master_of[component].startswith(BUFFER_PREFIXES) and depth < 64:
+            if passes(component) and depth < 64:
                 outputs = output_pins(component)
                 downstream = pin_net.get((component, outputs[0])) if len(outputs) == 1 else None
-                found.extend(sinks(downstream, depth + 1) if downstream else [(component, f"{pin}, a buffer with no load")])
+                found.extend(sinks(downstream, depth + 1, inverted != inverts(component)) if downstream
+                             else [(component, f"{pin}, a buffer with no load")])
             else:
-                found.append((component, pin))
+                found.append((component, pin + " inverted" if inverted else pin))
         return found
 
     faults, qn_faults = [], []
