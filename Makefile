@@ -196,7 +196,7 @@ eco-round:
 
 # the rehearsal's patch, picked on the base: spares within ECO_RADIUS um, paths with ECO_SETUP_MIN and
 # ECO_HOLD_MIN ps of slack, clusters in the outer ECO_END_SHARE of the core's width at either end
-ECO_RADIUS ?= 12
+ECO_RADIUS ?= 16
 ECO_SETUP_MIN ?= 250
 ECO_HOLD_MIN ?= 40
 ECO_END_SHARE ?= 0.25
@@ -208,6 +208,17 @@ eco-patch-rehearsal:
 	  ECO_CLOCK=$(call flow_setting,SCAN_CORE_CLOCK) ECO_SYNC_PATTERN='$(call flow_setting,SCAN_SYNC_PATTERN)' \
 	  $(call pnr_run,flow/eco_patch_rehearsal.tcl,$(BUILD)/eco_patch_rehearsal.log)
 	@grep -E 'FLW-197[019]' $(BUILD)/eco_patch_rehearsal.log
+
+# the rehearsal of a metal-only round on the base: its round, its own sign-off with the base layers held, and the
+# round's refusal of bad patches
+ECO_REHEARSAL ?= rehearsal
+.PHONY: eco-rehearsal
+eco-rehearsal:
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO_REHEARSAL) eco-round > $(BUILD)/eco_$(ECO_REHEARSAL).log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_$(ECO_REHEARSAL).log; exit 1; }
+	@sed -n '/^cells:/p' $(BUILD)/eco_$(ECO_REHEARSAL).log
+	@signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -D eco=$(ECO_REHEARSAL) --out $(BUILD)/signoff_eco $(SIGNOFF_ARGS); \
+	  status=$$?; $(MAKE) --no-print-directory BUILD=$(BUILD) eco-round-test || status=1; exit $$status
 
 # the round must refuse each bad patch, with its own message; lines of a case are separated by ';'
 ECO_TEST = $(BUILD)/eco_test
@@ -282,6 +293,16 @@ $(VIEWS)/func_no_driver.sdc: $(FUNC_SDC)
 $(VIEWS)/$(DESIGN)_%.lib: $(RUN)/6_final.gds flow/views.tcl $(VIEWS)/func_no_driver.sdc
 	@$(LAYER_RC) VIEW=lib LIBS="$(VIEW_LIBS_$*)" DB=$(RUN)/6_final.odb SDC=$(VIEWS)/func_no_driver.sdc SPEF=$(RUN)/6_final.spef \
 	  LIBRARY=$(DESIGN)_$* DESIGN=$(DESIGN) OUT=$@ $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_lib_$*.log)
+
+# the abstract against another release's (LEF_BEFORE, for example the views of a rebuild of its release commit),
+# by size and pin group
+LEF_BEFORE ?=
+LEF_LABELS ?= before after
+.PHONY: lef-compare
+lef-compare: $(VIEWS)/$(DESIGN).lef
+	@test -n "$(LEF_BEFORE)" || { echo "name the other abstract: make lef-compare LEF_BEFORE=FILE"; exit 1; }
+	@$(PYTHON) scripts/lef_compare.py --before $(LEF_BEFORE) --after $(VIEWS)/$(DESIGN).lef --labels $(LEF_LABELS) \
+	  > $(RUN)/reports/lef_compare.txt 2>&1; status=$$?; cat $(RUN)/reports/lef_compare.txt; exit $$status
 
 # hand-off views read as the chip will read them: the abstract and GDS against the layout, the timing models
 # against the interface budgets and the netlist, the constraints against the sign-off slacks
@@ -550,6 +571,7 @@ signoff: $(RUN)/3_place.def gds views
 	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) hold-buffers || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) spares || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) eco-rehearsal || status=1; \
 	for revision in $(ECO_REVISIONS); do $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$revision eco-signoff || status=1; done; \
 	exit $$status
 
