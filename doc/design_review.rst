@@ -295,12 +295,12 @@ floorplan document, the scripts and their checks adopt every fix.
      - A macro's M4 pins lie at 0.060 + *k* x 0.048 um above its south edge and the M4 tracks at 0.012 + *m* x 0.048 um, so a macro whose top stands on the core edge has its pins on the tracks only at 279 or 287 rows. The 1.6 netlist gives about 284 rows, and macro placement stops.
      - serious
      - Each macro's south edge stands on the highest multiple of 0.048 um that keeps its top inside the core, less than one pitch below the core edge.
-     - the floorplan check (items ``macro_track`` and ``macro_top``) on the 1.6 floorplan, seen to fail on a local-store macro 0.024 um off the tracks (``make own-checks-test``)
+     - the floorplan check (items ``macro_track`` and ``macro_top``) on the 1.6 floorplan, every macro on the tracks with its top 0.024 um below the core edge in run c16, and seen to fail on a local-store macro 0.024 um off the tracks (``make own-checks-test``)
    * - 27
      - Spare tile rows counted from the core's south edge put the highest row of clusters into the macros' 6 um keep-out at about 284 rows, so about 11 clusters under both macro rows are refused and registers under the instruction banks lie about 50 um from a complete cluster.
      - serious
      - The spare tile rows are laid out from the macros' south edge downwards, and the spare plan runs on a trial placement of the 1.6 outline before the outline is frozen.
-     - ``make spares`` on the 1.6 final layout (reach at most 30 um, share 1 to 2%), and the trial placements in ``runs/closure_1.6.rst``
+     - ``make spares`` on the 1.6 final layout (run c16: 81 clusters, share 1.36%, reach 28.7 um against 30 um), and the trial placements in ``runs/closure_1.6.rst``
    * - 28
      - The 1.6 limits (die 26,000 to 27,200 um\ :sup:`2`, the patched bench and images) differ from those that releases 1.4 and 1.5 were signed off under, so a run of their commits against the 1.6 limits fails.
      - medium
@@ -310,9 +310,9 @@ floorplan document, the scripts and their checks adopt every fix.
      - The outline counted taps over full-width rows (about 74 um\ :sup:`2`) while the tap step places about 56 um\ :sup:`2` beside the macros, and it could count the spare area of 1.4 while 1.6 places another number of clusters. With rounding the figure could land outside one snapping step of 52%.
      - medium
      - The outline counts taps as the tap step places them and the spares of the trial spare plan, and its predicted starting figure is compared with the utilization check before the die is set.
-     - the utilization check on the 1.6 closing run, within one snapping step of 52%
+     - the utilization check on the 1.6 closing run (run c16: 52.04% with the spares against 52.03% predicted, within the 0.18 points of one snapping step)
    * - 30
      - The default four-state reset bench leaves ``disp_retire_data`` unconnected, and the bench that checks bit 3 ran only in the revision's targets, which leave with the revision. The revision's RTL patch would also fail in CI on RTL that already holds it.
      - medium
      - The bench that checks bit 3 is the default four-state check of ``make signoff``, with its bad-input case, and the revision's configuration and patches leave the tree.
-     - the four-state reset check in ``make signoff``, and ``.ci/run``
+     - the four-state reset check in ``make signoff`` (run c16: bit 3 known for 200 cycles after reset), and ``.ci/run``

@@ -12,8 +12,10 @@ operand network, then the multiply-add units. The fetch logic is planned
 below the west row and the load/store unit below the east row.
 
 Figures that come from a layout are those of the closing run of release 1.3
-(commit ``9dc64f6``, run c13), unless another run is named. The picture is
-that of the closing run of release 1.4 (commit ``b48904c``, run c14).
+(commit ``9dc64f6``, run c13), unless another run is named. Under Outline,
+Columns, Macros, Pins and Spare cells they come from the closing run of
+release 1.6 (commit ``f9e05df``, run c16), unless another run is named. The
+picture is that of run c16.
 
 .. figure:: layout.png
    :width: 100%
@@ -26,11 +28,12 @@ that of the closing run of release 1.4 (commit ``b48904c``, run c14).
 Outline
 -------
 
-The die is 351.216 x 78.030 um. It was set from the synthesized area at RTL
-freeze (commit ``fc1a978``) and is locked in ``flow/config.mk``. The core is
-the die inset by one row (0.27 um) on the north and south edges, so that the
-edge rails and the pads of their via stacks stay inside the die.
-``flow/outline.tcl`` derives the core from the die and ``CORE_INSET_ROWS``.
+The die is 344.304 x 76.950 um. It was set from the synthesized area at the
+RTL freeze of release 1.6 (commit ``c3f5848``) and is locked in
+``flow/config.mk``. The core is the die inset by one row (0.27 um) on the
+north and south edges, so that the edge rails and the pads of their via
+stacks stay inside the die. ``flow/outline.tcl`` derives the core from the die
+and ``CORE_INSET_ROWS``.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +41,9 @@ edge rails and the pads of their via stacks stay inside the die.
    * - Quantity
      - Value
    * - die
-     - 351.216 x 78.030 um (27,405 um\ :sup:`2`)
+     - 344.304 x 76.950 um (26,494 um\ :sup:`2`)
    * - core
-     - x 0 to 351.216 um, y 0.270 to 77.760 um, 287 rows, 351.216 x 77.490 um (27,215.7 um\ :sup:`2`)
+     - x 0 to 344.304 um, y 0.270 to 76.680 um, 283 rows, 344.304 x 76.410 um (26,308.3 um\ :sup:`2`)
    * - macros, 8 x 16.72 x 42 um
      - 5,617.9 um\ :sup:`2`
    * - target starting utilization
@@ -49,11 +52,16 @@ edge rails and the pads of their via stacks stay inside the die.
 The outline is sized for the target utilization. The standard-cell area is
 the synthesized area with every flop counted at the area of its scan twin
 (``SDFHx1`` is 0.3645 um\ :sup:`2`, ``DFFHQNx1`` 0.2916 um\ :sup:`2`) plus the
-tap cells (``TAPCELL`` 0.0292 um\ :sup:`2`). The tap step staggers the taps of
-neighbouring rows, so a row holds one tap every 50 um, twice the 25 um tap
-distance, and an end cap at each end::
+tap cells and the spare cells. The taps (``TAPCELL`` 0.0292 um\ :sup:`2`) are
+counted as the tap step places them. Each row piece gets an end cap at each
+end and a tap every 50 um, twice the 25 um tap distance, offset by one
+distance on alternate rows, and the first and last rows get one every 25 um.
+Beside the macros only the piece between the two macro rows is counted. The
+spares are counted as the 81 clusters (``SPARE_CLUSTERS``) that the spare
+plan placed on a trial placement of the outline, each of the mix given under
+Spare cells and a tie cell::
 
-    A_cells = A_synth + N_flop x (0.3645 - 0.2916) + N_tap x 0.0292   [um2]
+    A_cells = A_synth + N_flop x (0.3645 - 0.2916) + A_tap + N_cluster x A_cluster   [um2]
     A_core  = (A_cells + A_macro) / 0.52
     height  = sqrt(A_core / 4.5)
     width   = 4.5 x height
@@ -61,45 +69,48 @@ distance, and an end cap at each end::
 The height is snapped to the row height (0.27 um) and the width to eight
 placement sites (0.432 um), and the die adds the inset rows to the height of
 the core. Until RTL freeze the script set the outline from the measured area
-at every run. With the die locked it only reports the measured area and the
-outline that this area would give.
+at every run. With the die locked it reports the measured area, the outline
+that this area would give and the starting utilization that it predicts for
+the locked outline (52.03% in run c16).
 
 The utilization held to the target is the starting utilization, which is the
 area of the standard cells, tap cells and macros in the floorplan database
-that placement starts from (after the scan swap and the taps) over the core.
-Filler cells are not counted. It must lie within one snapping step of the
-outline, the largest change that one row of height or one 0.432 um step of
-width can make. At 77.49 um of core height one row moves it by 0.18 points,
-which is the tolerance. The clock gates of release 1.3 took the hold
-multiplexers of the gated registers out of the netlist, and with them 4.3%
-of the synthesized area, so the frozen outline now starts at 49.99%. That
-miss is listed open in ``signoff/pending``. ``scripts/utilization.py``
-measures it. Placement repair, the clock tree and the hold buffers come after
-the start, so the utilization after placement and after routing is reported
-but not held to a limit. In the closing run placement repair, the clock tree
-and about 1,500 hold buffers take the utilization from 49.99% at the start to
-52.52% after routing.
+that placement starts from (after the scan swap and the taps), with the spare
+cells that join after global placement, over the core. Filler cells are not
+counted. It must lie within one snapping step of the outline, the largest
+change that one row of height or one 0.432 um step of width can make. At
+76.41 um of core height one row moves it by 0.18 points, which is the
+tolerance. The outline of release 1.6 was fixed from a netlist that already
+had the clock gates of release 1.3, so the start is at the target again.
+``scripts/utilization.py`` measures it, and the utilization item of the
+floorplan check counts the spares too. Placement repair, the clock tree and the
+hold buffers come after the start, so the utilization after placement and
+after routing is reported but not held to a limit. In run c16 they take the
+utilization from 52.04% at the start to 53.47% after placement and 54.80%
+after routing.
 
-.. list-table:: Starting utilization in the closing run
+.. list-table:: Starting utilization in run c16
    :header-rows: 1
 
    * - Quantity
      - Value
    * - standard cells, flops at scan-flop area
-     - 7,930.5 um\ :sup:`2`
+     - 7,922.9 um\ :sup:`2`
    * - taps
-     - 57.2 um\ :sup:`2`
+     - 54.3 um\ :sup:`2`
+   * - spare and tie cells, 81 clusters
+     - 95.7 um\ :sup:`2`
    * - macros
      - 5,617.9 um\ :sup:`2`
    * - core
-     - 27,215.7 um\ :sup:`2`
+     - 26,308.3 um\ :sup:`2`
    * - starting utilization
-     - 49.99% (52.08% in release 1.2, 52.05% expected at the freeze)
+     - 52.04% with the spares, 51.68% without them
 
 Columns
 -------
 
-The columns below are those of the locked width of 351.216 um. The macro
+The columns below are those of the locked width of 344.304 um. The macro
 positions follow from the macro rows and the channel set in
 ``flow/config.mk``, as given under Macros, and the pin ranges are set in the
 same file.
@@ -113,23 +124,25 @@ same file.
      - the instruction banks' four macros in one row against the core's north edge (0.044 to 90.924 um), with the fetch logic, the DMA register stage of the instruction banks and their hold buffers below the row
    * - 91 to 125 um
      - thread contexts (about 95 to 125 um) beside the high halves of the instruction banks, with the dispatch port and its pins below them
-   * - 125 to 205 um
-     - packer against the register banks, and the operand network, with the clock pin at the middle of the south edge (175.6 um) and the register port between 170 and 205 um below them
-   * - 205 to 259 um
+   * - 125 to 215 um
+     - packer against the register banks, and the operand network, with the clock pin at the middle of the south edge (172.2 um) and the register port between 180 and 215 um below them
+   * - 215 to 252 um
      - ``hv_mac`` 0 to the north, ``hv_mac`` 1 to the south, shuffle unit between them
-   * - 259 to 351.216 um
-     - local-store banks 0 to 3 in one row against the core's north edge from 260.172 um to 351.196 um, with ``hv_lsu``, the DMA register stage of the local store and the hold buffers below the row
+   * - 252 to 344.304 um
+     - local-store banks 0 to 3 in one row against the core's north edge from 253.260 um to 344.284 um, with ``hv_lsu``, the DMA register stage of the local store and the hold buffers below the row
 
 The DMA port's edge registers and its read response buffer lie along the
 north edge under their pins. The register port lies along the south edge
 above its pins.
 
 The macros and pins are fixed, but the logic is not bound to its column. In
-the closing run of release 1.2 the placer put four fifths of the load/store registers
-between 114 and 214 um, beside the register banks, four fifths of those of
-the first multiply-add unit between 234 and 308 um, partly below the
-local-store row, and four fifths of those of the second between 211 and
-256 um. Below the row east of 300 um the final layout holds 2,112 cells.
+the final layout of run c16 four fifths of the load/store registers lie
+between 113 and 209 um, beside the register banks (145 to 220 um). Four
+fifths of those of the first multiply-add unit lie between 197 and 297 um,
+along the south edge and partly below the local-store row, and four fifths
+of those of the second lie between 218 and 258 um, north of the first. Below
+the local-store row east of 300 um the final layout holds 403 cells besides
+taps, fill and decaps.
 
 Macros
 ------
@@ -137,8 +150,8 @@ Macros
 Every macro is a ``fakeram_256x64``, 16.72 um wide and 42 um tall, standing
 upright. Each instruction bank is two of them, its low half (bits 63:0,
 ``u_ram_low``) and its high half (bits 127:64, ``u_ram_high``), as the
-specification gives (section Memories). Every macro has its top on the
-core's north edge at 77.760 um and spans y = 35.760 to 77.760 um.
+specification gives (section Memories). Every macro spans y = 34.656 to
+76.656 um, its top 0.024 um below the core's north edge at 76.680 um.
 
 .. list-table::
    :header-rows: 1
@@ -170,22 +183,22 @@ core's north edge at 77.760 um and spans y = 35.760 to 77.760 um.
      - east
    * - ``u_lmem0.u_ram``
      - local-store bank 0
-     - 260.172 to 276.892
+     - 253.260 to 269.980
      - R0
      - west
    * - ``u_lmem1.u_ram``
      - local-store bank 1
-     - 284.940 to 301.660
+     - 278.028 to 294.748
      - R0
      - west
    * - ``u_lmem2.u_ram``
      - local-store bank 2
-     - 309.708 to 326.428
+     - 302.796 to 319.516
      - R0
      - west
    * - ``u_lmem3.u_ram``
      - local-store bank 3
-     - 334.476 to 351.196
+     - 327.564 to 344.284
      - R0
      - west
 
@@ -208,10 +221,13 @@ west. The low half of bank 0 is the furthest macro.
 Every signal pin is a 24 nm square of M4 on the pin edge. The pin centres lie
 at 0.060 um plus multiples of 0.048 um above the macro's south edge, 0.288 um
 apart within each bus, and the M4 tracks lie at 0.012 um plus multiples of
-0.048 um. With its top on the core's north edge, a macro's south edge lies at
-35.760 um, a multiple of 0.048 um, so its pins lie on the M4 tracks. The
-floorplan script stops if they do not. The macros obstruct M1 to M4 only, so
-signals and the landing straps of the power grid may cross them on M5 and
+0.048 um, so the pins lie on the M4 tracks only where the macro's south edge
+is a multiple of 0.048 um. The core's north edge does not fall on that grid
+at every row count, so each macro stands at the highest such position below
+it. With the core edge at 76.680 um the south edge lies at 34.656 um. The
+floorplan script stops if the pins are off the M4 tracks or the top is not
+within one M4 pitch below the core edge. The macros obstruct M1 to M4 only,
+so signals and the landing straps of the power grid may cross them on M5 and
 above.
 
 A pin on a vertical edge is left by a horizontal M4 wire, M4's preferred
@@ -233,10 +249,13 @@ rules:
   R0 with the pins on the west edge in the local-store row;
 - an 8 um channel to the next macro on the pin side, or else the logic, and
   never the die edge;
-- every top on the core's north edge, and the core inset by one row on the
-  north and south edges.
+- every top within 0.05 um below the core's north edge, and the core inset
+  by one row on the north and south edges;
+- the clock pin of every macro, and with it every other pin, on the M4
+  tracks (``macro_track``).
 
-A macro turned by 90 degrees fails the check.
+A macro turned by 90 degrees fails the check, and so does a local-store macro
+moved 0.024 um off the M4 tracks (``make own-checks-test``).
 
 A ``fakeram_256x64`` has 74 inputs besides its clock (64 data, 8 address,
 write and chip enables). The two halves of an instruction bank share their
@@ -260,7 +279,7 @@ Pins
 
 Signal pins lie on the north and south edges only, on the vertical layers M5
 (pitch 0.048 um) and M7 (pitch 0.064 um), taking the two layers in turn. They
-stand between 88 and 220 um. On the north edge that is between the two macro
+stand between 88 and 230 um. On the north edge that is between the two macro
 rows, and no macro stands at the south edge.
 
 The rails along the core's north and south edges rise to the landing straps
@@ -306,36 +325,41 @@ those slots.
      - 50
      - 228
      - 21.9%
+   * - ``rst_n``, ``clk``
+     - south
+     - 172.140, 172.176
+     - 2
+     -
+     -
    * - ``cfg_rst_n``, ``cfg_clk``
      - south
-     - 167.820, 169.936
+     - 177.756, 179.728
      - 2
      -
      -
    * - register port (``cfg_*``)
      - south
-     - 170 to 205
+     - 180 to 215
      - 79
-     - 444
-     - 17.8%
-   * - ``rst_n``, ``clk``
-     - south
-     - 175.596, 175.632
-     - 2
-     -
-     -
+     - 450
+     - 17.6%
    * - scan (``scan_*``)
      - south
-     - 208 to 220
+     - 218 to 230
      - 17
      - 159
      - 10.7%
 
-The north edge carries 271 pins in 120 um and the south edge 200 pins in 132
+The north edge carries 271 pins in 120 um and the south edge 200 pins in 142
 um. ``clk`` takes the first slot east of the middle of the south edge, on M7,
 and ``rst_n`` the last slot west of it, on M5. ``cfg_clk`` (M7) and
 ``cfg_rst_n`` (M5) take the last and the first slot of the 3 um west of the
-register port. The supply pins are the M9 straps of the power grid.
+register port. The register port starts east of the middle, so that ``clk``
+and ``rst_n`` stay clear of its pins. The floorplan check holds every
+``cfg_*`` pin at least 1 um from both (``pins:clk_clear``), and in run c16
+the nearest, ``cfg_rst_n``, stands 5.580 um east of ``clk``. The pin
+positions in the table are those of run c16. The supply pins are the M9
+straps of the power grid.
 
 Power grid
 ----------
@@ -398,8 +422,7 @@ check holds the largest gap between stacks on any rail, the edge rails
 included, to one landing pitch and a strap width, 13.752 um (``rail_stacks``).
 It holds the length of a rail past its last stack to 19.168 um
 (``rail_ends``), which is one landing pitch with the M9 offset and the strap
-width. In the closing run the largest gap is 13.25 um and the longest end
-11.84 um.
+width. In run c16 the largest gap is 13.25 um and the longest end 8.24 um.
 
 One macro grid serves all eight macros. A macro's M4 supply stripes run east
 to west, and one landing strap of each net would feed a 16.7 um wide macro
@@ -843,24 +866,32 @@ the ``ao22`` and ``xor2`` save two levels where a select or a compare is
 changed.
 
 The clusters stand on a pattern of tiles 18.0 um wide and 19.44 um high
-(72 rows), four rows of tiles over the 77.49 um of core height, and every
-other row of tiles shifted by half a tile. After global placement each tile
-that holds at least one register gets a cluster at its centre. Where the
-tile's cell area is above the mean of those tiles, two clusters take its
-place, a quarter of a tile to either side, so the clusters are densest over
-the packer, the register banks and the multiply-add units. A tile gets none
-where the cluster would come within 6 um of a macro, 12 um on the macro's
-pin side, or 2 um of the core's edge. The 6 um keeps the clusters out of the
-1 um macro halos and the channels between the banks. The 12 um keeps the
-gcells at the local-store banks' pins free, where the global routes of a
-trial with 6 um on every side overflowed one gcell edge at the north end of
-the first bank, 25 wires on 24 tracks (run s1, ``runs/closure_1.4.rst``). With these rules the core holds 78
-clusters on 48 tiles, 30 of them doubled, that is 702 spares and 78 tie
-cells. In the closing run of release 1.4 (run c14) they are 1.30% of the
-53,862 placed standard cells without taps, fill and spares, and the
-farthest register is 28.0 um from a complete cluster, measured to the
-cluster's farthest cell, against 30 um. The global routes of that run have
-no overflow.
+(72 rows), four rows of tiles over the 76.41 um of core height, and every
+other row of tiles shifted by half a tile. The rows of tiles are laid out
+from the macros' south edge downwards, so that whatever the core's height the
+highest cluster sites stand on the highest row that clears the keep-out under
+the macros (at 28.350 um, below the south edge at 34.656 um). After global
+placement each tile that holds at least one register gets a cluster at its
+centre. Where the tile's cell area is above the mean of those tiles, two
+clusters take its place, a quarter of a tile to either side, so the clusters
+are densest over the packer, the register banks and the multiply-add units.
+No cluster may come within 6 um of a macro, 12 um on the macro's pin side, or
+2 um of the core's edge. The 6 um keeps the clusters out of the 1 um macro
+halos and the channels between the banks. The 12 um keeps the gcells at the
+local-store banks' pins free, where the global routes of a trial with 6 um on
+every side overflowed one gcell edge at the north end of the first bank, 25
+wires on 24 tracks (run s1, ``runs/closure_1.4.rst``). A tile whose centre is
+refused is served a quarter of a tile towards the core's middle, or else away
+from it (``shifted`` in the plan), and gets none only where both are refused.
+The shift keeps a cluster within reach of the registers beside a macro's pin
+side.
+
+With these rules the core holds 81 clusters on 49 tiles in run c16, 32 of
+the tiles doubled and one shifted, that is 729 spares and 81 tie cells. The
+spares are 1.36% of the 53,681 placed standard cells without taps, fill and
+spares, and the farthest register is 28.728 um from a complete cluster,
+measured to the cluster's farthest cell, against 30 um. The global routes of
+run c14, with 78 clusters on the outline of release 1.4, have no overflow.
 
 Each cluster is placed on two rows at the tile's centre, on the site grid,
 and is held there while the logic is legalized around it, so that a
@@ -882,15 +913,15 @@ leaf net.
 .. list-table:: Cost of the spares
    :header-rows: 1
 
-   * - Figure (run c14)
+   * - Figure
      - Value
-   * - cell area
-     - 92.1 um2, 0.34 points of the core
-   * - starting utilization
-     - 50.33% with the spares, 49.99% without them
-   * - leakage at TT, the power corner of sign-off
+   * - cell area (run c16)
+     - 95.7 um2, 0.36 points of the core
+   * - starting utilization (run c16)
+     - 52.04% with the spares, 51.68% without them
+   * - leakage at TT, the power corner of sign-off (run c14)
      - 0.27 uW (0.08 uW the logic spares and ties, 0.20 uW the flops), 0.03% of the block's 1.08 mW
-   * - clock power on the workload
+   * - clock power on the workload (run c14)
      - 0.089 mW in the 78 spare flops, whose clock is all that switches in them
 
 The spares are part of the base layers, so every check sees them.
@@ -899,8 +930,8 @@ register in functional mode, with ``scan_en`` low. The logic spares drive
 nothing and fall out as unobservable. A spare flop loads a constant 0 and
 drives only scan links, which functional mode does not read, so neither
 check has a point for it. Gate-level simulation runs the spares like any
-cell. The scan shift test flushes every chain with the 78 spare flops in
-it. ``make spares`` checks the final layout against the plan that the
-placement stage writes (``spare_plan.tsv``): the mix of every cluster, the
+cell. The scan shift test flushes every chain with its spare flops in it.
+``make spares`` checks the final layout against the plan that the placement
+stage writes (``spare_plan.tsv``): the mix of every cluster, the
 ties, open outputs, the spare flops' clock, enable and chain, the place of
 every cell, the share and the reach.

@@ -2,8 +2,10 @@ Hauyne-VPU integration notes
 ============================
 
 Hauyne-VPU is delivered as one flat hard block, ``hauyne_vpu``, with a frozen
-outline of 351.216 x 78.030 um (27,405 um\ :sup:`2`). Its core is the die
-inset by one row (0.27 um) on the north and south edges. The strip is placed
+outline of 344.304 x 76.950 um (26,494 um\ :sup:`2`). Its core is the die
+inset by one row (0.27 um) on the north and south edges and holds 283 rows.
+Release 1.6 is a full build from the RTL frozen at commit ``c3f5848``, in
+which retire bit 3 carries the saturation status SAT. The strip is placed
 with its north edge against the cluster's interconnect tile and its south edge
 against the cluster's control core. The DMA port faces north. The dispatch
 port, the register port, scan, both clocks and both resets face south. The
@@ -12,9 +14,8 @@ inside the block, and the supply grid takes M8 and M9 as well. The abstract
 obstructs M1 to M9 over the whole outline, so the chip routes no wire across
 the block.
 
-Figures that come from a layout are those of the closing run of release 1.4
-(commit ``b48904c``, run c14) and are collected in `Figures of the closing
-run`_.
+Figures that come from a layout are those of the closing run c16 of release
+1.6 (commit ``f9e05df``) and are collected in `Figures of the closing run`_.
 
 Pins
 ----
@@ -53,28 +54,116 @@ of the LEF view.
      - 106.5 to 125
      - 50
      - M5, M7
+   * - ``rst_n``, ``clk``
+     - south
+     - at the middle (172.152)
+     - 2
+     - M5, M7
    * - ``cfg_rst_n``, ``cfg_clk``
      - south
-     - within 3 um west of 170
+     - within 3 um west of 180
      - 2
      - M5, M7
    * - register port (``cfg_*``)
      - south
-     - 170 to 205
+     - 180 to 215
      - 79
-     - M5, M7
-   * - ``rst_n``, ``clk``
-     - south
-     - within 2 um of the middle (175.608)
-     - 2
      - M5, M7
    * - scan (``scan_en``, ``scan_in``, ``scan_out``)
      - south
-     - 208 to 220
+     - 218 to 230
      - 17
      - M5, M7
 
 The supply pins are described under `Power`_.
+
+Release 1.6 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract of run c16 was compared with that of the closing build of
+release 1.4 by ``make lef-compare``. The die shrinks from 351.216 x 78.030 um
+(27,405 um\ :sup:`2`) to 344.304 x 76.950 um (26,494 um\ :sup:`2`). No pin
+changed edge or layer, and the supply pins stay on M1, M2, M5, M8 and M9.
+Positions are counted from the west edge, and the shift of a group runs from
+the least to the greatest shift of its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - 1.4 x (um)
+     - 1.6 x (um)
+     - Shift (um)
+   * - ``dma_req_*``
+     - north
+     - 100.140 to 159.852
+     - 100.140 to 159.852
+     - 0
+   * - ``dma_rsp_*``
+     - north
+     - 160.140 to 219.344
+     - 160.140 to 219.344
+     - 0
+   * - ``disp_launch_*``
+     - south
+     - 88.524 to 105.872
+     - 88.524 to 105.872
+     - 0
+   * - ``disp_retire_*``
+     - south
+     - 106.140 to 124.816
+     - 106.140 to 124.816
+     - 0
+   * - ``clk``
+     - south
+     - 175.632
+     - 172.176
+     - -3.456
+   * - ``rst_n``
+     - south
+     - 175.596
+     - 172.140
+     - -3.456
+   * - ``cfg_clk``
+     - south
+     - 169.936
+     - 179.728
+     - +9.792
+   * - ``cfg_rst_n``
+     - south
+     - 167.820
+     - 177.756
+     - +9.936
+   * - register port (``cfg_*``)
+     - south
+     - 170.124 to 204.828
+     - 181.212 to 214.812
+     - +8.512 to +11.328
+   * - scan (``scan_*``)
+     - south
+     - 208.236 to 219.180
+     - 218.268 to 229.116
+     - +9.920 to +11.280
+
+The chip must therefore change the following when it takes release 1.6:
+
+- The block's footprint and placement. The block is 6.912 um narrower and
+  1.080 um lower.
+- The channel routes to the control pins of the south edge. ``clk`` and
+  ``rst_n`` moved 3.456 um west, ``cfg_clk``, ``cfg_rst_n`` and the register
+  port about 8.5 to 11.3 um east, and scan about 9.9 to 11.3 um east. The DMA
+  and dispatch pins did not move relative to the west edge.
+- The connection of the chip's power grid to the block. The M9 straps keep
+  their pitch and their offset from the west edge, but they are shorter and
+  there are 51 ``VDD`` and 52 ``VSS`` straps, one of each fewer than in
+  release 1.4.
+- Every view. The abstract and the timing views are new and replace those of
+  release 1.4. The GDS is a new full mask set and not an ECO of release 1.4,
+  so every layer changes, the outline included.
+
+Retire bit 3 carries SAT, as in revision 1.5 (*Hauyne-VPU interface*,
+section Dispatch port).
 
 Clocks
 ------
@@ -108,8 +197,8 @@ views give each clock pin a ``min_clock_tree_path`` and a
 ``max_clock_tree_path``, which are the earliest and latest arrival at any
 clock sink counted from the pin, without the driver and without the 5%
 derate. The SRAM clock gates hang two tree stages above the leaves of the
-registers around them, so in the closing run the earliest ``clk`` sink is the
-clock pin of an instruction-bank macro (``u_imem0.u_ram_high``), and that figure is an
+registers around them, so in run c16 the earliest ``clk`` sink is the
+clock pin of an instruction-bank macro (``u_imem1.u_ram_high``), and that figure is an
 estimate (see `Views`_). The mean lies between the two extremes and is not carried by the
 Liberty views, so the chip takes it from the table of figures.
 
@@ -219,23 +308,23 @@ inverted output, so every flop of a chain inverts, and a chain of odd length
 inverts from input to output. The chains are stitched by location after the
 first global placement and again along the clock tree once it is built, so
 their lengths and order belong to a layout. They are listed
-with the hand-off netlist in the chain file of the run. The 78 spare flops
+with the hand-off netlist in the chain file of the run. The 81 spare flops
 are chain members like every other flop.
 
-.. list-table:: Scan chains of the closing run
+.. list-table:: Scan chains of run c16
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - Output
-   * - 0 to 5
+   * - 0, 1, 3, 5
      - ``clk``
-     - 1,451 each
+     - 1,455 each
      - inverted
-   * - 6
+   * - 2, 4, 6
      - ``clk``
-     - 1,450
+     - 1,454 each
      - equal to the input
    * - 7
      - ``cfg_clk``
@@ -245,7 +334,7 @@ are chain members like every other flop.
 Spare cells and ECOs
 --------------------
 
-The base layers hold 78 clusters of spare cells, so that a change found
+The base layers hold 81 clusters of spare cells, so that a change found
 after the base masks can be taken on the metal and via layers alone
 (*Hauyne-VPU floorplan*, section Spare cells). Each cluster holds a scan
 flop, two ``INVx2``, two ``NAND2x1``, a ``NOR2x1``, an ``AO22x1``, an
@@ -269,39 +358,57 @@ outline and ports must stand, as must M8, M9, V7 and V8. M1 to M7 and V1 to
 V6 may change. Since pins and outline stand, the abstract does not change.
 The GDS, netlist and SPEF of the round replace the block's, and the timing
 views must be written again from them.
-A rehearsal round on release 1.4 took 12 spares of 7 kinds at both ends of
-the core (``runs/eco_rehearsal_1.4.rst``).
 
-Revision 1.5
-------------
+In run c16 the 729 spare cells come to 1.36% of the other placed standard
+cells, taps and fill aside, and no register lies farther than 28.728 um from
+a complete cluster.
 
-Revision 1.5 differs from release 1.4 in retire bit 3 alone, which carries
-the saturation status SAT (section Dispatch port of the interface document).
-It is an all-layer ECO on the routed base of release 1.4: every base cell,
-tap and pin stands where it was, 234 cells were added in rows freed from
-fill, and 24 spare flops were wired in (``runs/eco_saturation_1.5.rst``). Its
-LEF is that of release 1.4 byte for byte, so the revision is pin-compatible.
-The GDS differs on these mask layers, by a comparison layer by layer of the
-two GDS files (``make eco-compare``):
+``make eco-rehearsal`` takes a rehearsal round on the release's own base. It
+applies ``eco/rehearsal.patch``, signs the round off with the ECO
+configuration into ``build/signoff_eco`` and checks that the round refuses
+each of a set of bad patches. ``make signoff`` runs it. The patch keeps the
+function and is generated from the routed base, so it must be generated again
+(``make eco-patch-rehearsal``) whenever the base is rebuilt. On run c16 it
+takes 12 spares of 7 kinds in two clusters, one in each outer quarter of the
+core's width:
 
-* front end: GCut, Active, SDT (the new cells, and fill put back around them);
-* the Vt layers SLVT and LVT (the new cells' flavours);
-* LIG, LISD and V0, and M1 to M7 with V1 to V6 (cells and routing).
+- ``spare_c024``, near the east end of the core. Two AND2 gates and an OR2
+  are rebuilt on its ``NAND2``, ``NOR2``, ``AO22`` and both inverters, and its
+  ``BUFx4`` takes 4 of the 9 loads of one net.
+- ``spare_c031``, near the west end. A thread register is cloned onto its
+  spare flop, an OR2, an AND2 and an XOR2 are rebuilt on its ``NOR2``, an
+  inverter, the ``AO22`` and the ``XOR2``, and its ``BUFx4`` takes 4 of the 13
+  loads of one net.
 
-Well, fin, gate, the N and P selects, M8, V7, V8, M9 and the boundary are
-unchanged. In the timing views, the clock-to-output arcs of
-``disp_retire_data[3]`` from ``clk`` are later by 0.26 to 0.31 ps in the slow
-view, 0.19 to 0.21 ps in the typical view and 0.14 to 0.16 ps in the fast
-view, and its transitions by at most 0.01 ps. No arc of another port moves by
-more than 1.30 ps (slow), 0.82 ps (typical) or 0.57 ps (fast), the largest at
-``disp_retire_data[2]``. The revision's timing views read every port within
-7.9 ps of flat timing, as those of release 1.4 do. These figures come from
-the closing run c15.
+The patch makes 78 changes (39 connects, 34 disconnects and 5 new nets). The
+round removed and routed again the wires of the 30 touched nets, the router
+changed no other net, and none of the 128,102 cells of the base was changed,
+added or moved. On the round's extraction the worst slack of the design
+stayed at +56.3 ps for setup and +9.8 ps for hold, the worse of the slow and
+fast corners. The round's sign-off gave SIGNOFF PASS over 29 checks, the
+frozen check among them with no change to any held item, at a worst setup
+slack of +70.7 ps and a worst hold slack of +9.5 ps. The round refused
+each of the eight bad patches of its test.
 
-``make gds views`` builds release 1.4 in ``build/hauyne_vpu`` and
-``build/views``. ``make eco-revision ECO=saturation`` then builds revision 1.5
-from that base in ``build/eco_saturation``, with its views in
-``build/eco_saturation/views``. ``make signoff`` builds and signs off both.
+Releases 1.4 and 1.5
+--------------------
+
+Release 1.4 has the outline 351.216 x 78.030 um and closed on run c14.
+Release 1.5 is revision 1.5, an all-layer ECO on the routed base of release
+1.4 that adds SAT on retire bit 3 and keeps the abstract of release 1.4. Both
+releases stand on their recorded closing and release runs (*Release 1.4* and
+*Release 1.5*). Since SAT is now in the RTL, the configuration, patches and
+targets of revision 1.5 have left the tree.
+
+Either release is rebuilt from its release commit, ``ccb4203`` for release
+1.4 and ``1a395df`` for release 1.5, with the limits committed there. At
+``ccb4203``, ``make signoff`` builds and signs off release 1.4. At
+``1a395df`` it builds release 1.4 and revision 1.5 on that base and signs off
+both. The locked limits of release 1.6 differ (die area 26,000 to
+27,200 um\ :sup:`2` and the bench with SAT), so a run of either commit
+against them fails the lock and the die-area goal. A later metal-only ECO on
+silicon of release 1.4 or 1.5 would need its own locked set of limits
+(*Hauyne-VPU design review*, section Review of the next full build).
 
 Power
 -----
@@ -331,7 +438,7 @@ supply.
    * - M5, vertical landing straps under every second pair of M9 straps
      - 0.504 um
      - 13.248 um, ``VDD`` 3.312 um east of ``VSS``
-     - north edge from 18 to 283 um, south edge from 5 to 350 um
+     - north edge from 18 to 326 um, south edge from 5 to 340 um
    * - M5, vertical straps over each SRAM macro
      - 0.504 um
      - 6.624 um, ``VDD`` 3.312 um east of ``VSS``
@@ -349,12 +456,12 @@ stacks stay inside it. The landing straps end on the north and south edges.
 The static drop limit is 3% per rail, the specification's. The block's
 sign-off measures the drop of its own grid from ideal supplies at its M9 pins,
 at the typical corner (0.70 V, so 21 mV) with the power of the filter-chain
-workload. In the closing run the block's own drop is 0.979% (6.85 mV) on
-the worse rail, about a third of the limit. The figure rests on the estimated
-power of the SRAM macros. The chip's drop from its supply to the block's M9
+workload. In run c16 the block's own drop is 0.571% (4.00 mV) on the
+worse rail (``VSS``), about a fifth of the limit. The figure rests on the
+estimated power of the SRAM macros. The chip's drop from its supply to the block's M9
 pins adds to the block's own, so where the chip holds the whole path from its
-supply to a cell to the same 3%, its grid may drop the remainder, 2.021%
-(14.15 mV), to the block's pins.
+supply to a cell to the same 3%, its grid may drop the remainder, 2.429%
+(17.00 mV), to the block's pins.
 
 Views
 -----
@@ -454,10 +561,10 @@ These are not checked by the view check:
 Figures of the closing run
 --------------------------
 
-The run was made on commit ``b48904c`` for release 1.4 (run c14). The
-arrivals are from the sign-off report with the driver on the clock pin, and
-the clock-tree paths are those of the Liberty views from the pin, without
-driver or derate, as the view check reads them.
+The figures are those of the closing run c16, made on commit ``f9e05df`` for
+release 1.6. The arrivals are from the sign-off report with the driver on the clock
+pin, and the clock-tree paths are those of the Liberty views from the pin,
+without driver or derate, as the view check reads them.
 
 .. list-table::
    :header-rows: 1
@@ -467,58 +574,58 @@ driver or derate, as the view check reads them.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 214 ps
-     - 157 ps
-     - 126 ps
+     - 223 ps
+     - 164 ps
+     - 132 ps
    * - ``clk`` clock-tree path in the Liberty views
-     - latest 216.7 ps
+     - latest 228.4 ps
      -
-     - earliest 99.6 ps (an SRAM clock pin, estimate)
+     - earliest 105.5 ps (an SRAM clock pin, estimate)
    * - ``cfg_clk`` mean arrival at the registers (sign-off)
-     - 65 ps
-     - 47 ps
-     - 38 ps
+     - 60 ps
+     - 44 ps
+     - 36 ps
    * - ``cfg_clk`` clock-tree path in the Liberty views
-     - latest 48.4 ps
+     - latest 50.3 ps
      -
      - earliest 28.4 ps
    * - worst setup slack, functional mode
-     - +66.6 ps
-     - +289.9 ps
-     - +342.0 ps
+     - +70.7 ps
+     - +289.7 ps
+     - +344.5 ps
    * - worst hold slack, functional mode
-     - +29.0 ps
-     - +16.9 ps
-     - +9.1 ps
+     - +30.8 ps
+     - +17.2 ps
+     - +9.5 ps
    * - static IR drop, worst rail
      -
-     - 0.738% (5.17 mV)
+     - 0.571% (4.00 mV)
      -
    * - power on the filter-chain workload
      -
-     - 44.1 mW, of which 30.9 mW in the macros
+     - 44.36 mW, of which 30.88 mW in the macros
      -
 
-The ``clk`` skew at the slow corner was 25.8 ps, and at every corner the
-registers on port paths stood within 7.9 ps of the mean arrival.
+The ``clk`` skew at the slow corner was 27.6 ps, and at every corner the
+registers on port paths stood within 5.9 ps of the mean arrival.
 
-.. list-table:: View check of the closing run
+.. list-table:: View check of run c16
    :header-rows: 1
 
    * - Check
      - Result
    * - LEF against the DEF
-     - pass, 473 pins and 1,410 pin shapes
+     - pass, 473 pins and 1,390 pin shapes
    * - least port slack from the Liberty views against the budgets, setup
-     - +162.1 ps at ``dma_rsp_ready`` (slow)
+     - +152.2 ps at ``dma_rsp_ready`` (slow)
    * - least port slack from the Liberty views against the budgets, hold
-     - +25.1 ps at ``cfg_wdata[17]`` (fast), with the interface document's driver at its least delay
+     - +24.2 ps at ``cfg_wdata[20]`` (fast), with the interface document's driver at its least delay
    * - Liberty against the netlist
-     - pass, from 7.9 ps below (hold at ``cfg_rdata[24]``) to 0.8 ps above at the slow corner, and from 4.7 ps below to 0.2 ps above at the fast corner, against 20 ps allowed
+     - pass, from 10.6 ps below (hold at ``scan_out[6]``) to 0.1 ps above at the slow corner, and from 6.5 ps below to 0.0 ps above at the fast corner, against 20 ps allowed
    * - SDC views, worst setup slack against sign-off
-     - ``func`` +58.4 against +66.6 ps, ``shift`` +715.3 against +710.4 ps
+     - ``func`` +56.3 against +70.7 ps, ``shift`` +690.6 against +692.2 ps
    * - netlist against sign-off and the DEF
-     - pass, 54,650 instances and 56,233 nets
+     - pass, 54,499 instances and 55,942 nets
    * - GDS outline, labels and SRAM cells
      - pass
 
@@ -533,20 +640,27 @@ registers (*Hauyne-VPU floorplan*, section Timing budgets).
 Open items
 ----------
 
-The sign-off command's verdict on the closing run is PASS. These items stay
-open:
+The sign-off command's verdict on the closing run is SIGNOFF PASS, over 28
+checks for the block and 29 for the rehearsal round. These items stay open:
 
 - SRAM views. The block is laid out and judged on the kit's fakeram
   abstract unchanged, with empty SRAM cells in the GDS and a typical-only SRAM
   model (see `Views`_). The power saved by the SRAM clock gates rests on that
   model, which charges its clock energy at every edge.
-- The starting utilization of the frozen outline reads 50.33% with the spare
-  cells and 49.99% without them, against 52%, since the clock gates of
-  release 1.3 removed 4.3% of the cell area.
 - A control mutant changes no port, so no bench run catches it. ``running``
   stuck at 1 in ``head_valid`` of the thread context is proved equal to the
   RTL from a reset, but the sign-off command clears it only when its own
-  proof ends within a limit of processor time. It survived in the closing
-  run of release 1.3 (19 of 20 control mutants caught) and was cleared in
-  that of release 1.4 (20 of 20). The mutant bars are met either way
-  (*Hauyne-VPU design review*, section Mutants that no run catches).
+  proof ends within a limit of processor time. It was cleared in run c16 and
+  in the run made at the RTL freeze of release 1.6 (20 of 20 control mutants
+  caught both times). The mutant bars are met either way (*Hauyne-VPU design
+  review*, section Mutants that no run catches).
+- Four targeted mutants of the saturation flag's set and clear logic
+  (``make flag-mutants``) change nothing that a port can show, so no test at
+  the block's ports can catch them. They are ``clear_wins``,
+  ``reset_removed``, ``lane_without_mac`` and ``written_two_bits``, listed
+  with the reason for each in ``tests/flag_mutants_expected.txt``
+  (*Hauyne-VPU specification*, section Saturation status).
+
+The starting utilization, open in release 1.4, reads 52.04% with the spare
+cells and 51.68% without them in run c16, against 52%, so that item is
+closed.

@@ -308,3 +308,53 @@ die. Records of the runs are the files named in the last column.
      - 0 router violations
      - 27,405
      - ``eco_saturation_1.5.rst``, ``release_1.5.rst``
+   * - fold-in of the saturation status, bench checks of the sign-off command
+     - ``c3f5848``
+     - RTL: lock, design, bench 16 of 16, coverage 100%, mutants 30 of 30 and 20 of 20; flag mutants 13 caught, 4 listed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``closure_1.6.rst``
+   * - outline trials ``p16a`` and ``p16b``, placement on the computed outline
+     - ``c3f5848``, flow ``69e79c2``
+     - placement; 81 spare clusters, reach 30.186 um (``p16a``) and 28.728 um (``p16b``); starting utilization 52.04% against 52.03% predicted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26,494
+     - ``closure_1.6.rst``
+   * - first layout ``r16a`` of release 1.6
+     - ``c3f5848``, flow ``69e79c2``
+     - GDS; sign-off fails equiv, rtl and gatesim: the scan reorder moved two adder inputs of ``u_mac0``
+     - +76.0
+     - 0
+     - +9.6
+     - 0
+     - 0 router violations
+     - 26,494
+     - ``closure_1.6.rst``
+   * - second layout ``r16b``, and the ECO rehearsal on it
+     - ``c3f5848``, flow ``39e91ff``
+     - GDS; sign-off passes all but record; spare chain item fails on inverter pairs; rehearsal round passes all but record
+     - +70.7
+     - 0
+     - +9.5
+     - 0
+     - 0 router violations
+     - 26,494
+     - ``closure_1.6.rst``
+   * - closing run ``c16``: release 1.6, ``make signoff`` from an empty build folder
+     - ``c3f5848``, flow ``f9e05df``
+     - GDS and views; sign-off command PASS (28 checks) and PASS for the ECO rehearsal (29 checks); every own check passes
+     - +70.7
+     - 0
+     - +9.5
+     - 0
+     - 0 router violations
+     - 26,494
+     - ``closure_1.6.rst``, ``release_1.6.rst``
