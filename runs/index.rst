@@ -358,3 +358,13 @@ die. Records of the runs are the files named in the last column.
      - 0 router violations
      - 26,494
      - ``closure_1.6.rst``, ``release_1.6.rst``
+   * - clean checkout of release 1.6 (``3858e41``), ``.ci/run`` and ``make signoff``
+     - ``c3f5848``, flow ``3858e41``
+     - ``.ci/run`` passes; sign-off command PASS for the block (28 checks) and the ECO rehearsal (29); the DEF files and every figure of c16 but the RTL simulation time
+     - +70.7
+     - 0
+     - +9.5
+     - 0
+     - 0 router violations
+     - 26,494
+     - ``release_1.6.rst``

@@ -13,8 +13,9 @@ release bars, and no item of the project's own is open
 Commit
 ------
 
-The release is the commit that added these notes. Its design files are those
-of commit ``f9e05df``, on which the closing run c16 was made. The commits
+The release is commit ``3858e41``, the commit that added these notes. Its
+design files are those of commit ``f9e05df``, on which the closing run c16
+was made. The commits
 between them change documents and records only. The README names the
 release commit, and the section Clean checkout below, added after it, gives
 the rebuild of that commit.
@@ -117,3 +118,23 @@ None is open in ``signoff/pending``. Known weaknesses, listed in the README:
 the SRAM timing and power rest on typical-only fakeram views; one control
 mutant of the sign-off command's draw is cleared only when its proof ends in
 time; four mutants of the saturation flag cannot be seen at the ports.
+
+Clean checkout
+--------------
+
+The release commit ``3858e41`` was cloned into a folder of its own, and both
+commands ran there with ``HOME`` set to a new empty folder and an empty
+build folder, eight threads::
+
+    git clone REPOSITORY repo && cd repo && git checkout 3858e41
+    HOME=EMPTY .ci/run
+    HOME=EMPTY make signoff
+
+``.ci/run`` passed in 5.4 minutes. ``make signoff`` took 28.1 minutes and
+gave SIGNOFF PASS for the block (28 checks) and for the ECO rehearsal (29
+checks), with ``lock`` not applicable outside the project's workspace, and
+every own check gave the closing run's verdict. Both final DEF files, the
+block's and the round's, are the same files as those of c16. Of the sign-off
+figures, 100 for the block and 105 for the round, all equal those of c16
+except the wall time of the RTL simulation (0.828 s against 0.769 s, and
+0.899 s against 0.589 s).
