@@ -19,3 +19,14 @@ proc router_check { report } {
 proc router_net_layers { nets layers } {
   set_net_routing -layers $layers $nets
 }
+
+# writes the global routes in memory, segment by segment, so that a later session times the stage on the
+# routes the router left and not on the guides that the database keeps
+proc router_save_routes { file } {
+  write_global_route_segments $file
+}
+
+# reads the global routes that router_save_routes wrote
+proc router_load_routes { file } {
+  read_global_route_segments $file
+}
