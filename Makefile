@@ -8,8 +8,31 @@ TECH = $(BUILD)/tech
 JOBS ?= 8
 EQUIV_WALL ?= 1200
 EQUIV_DIR = $(RUN)/equiv
-FUNC_SDC = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
+
+# speed grades: one layout, closed at the fast grade's clock and signed off under each grade's limits. A grade
+# has its functional constraints (they differ only in the period of clk), its sign-off configuration and limits,
+# the period of clk in ps, and the folder of its sign-off run.
+GRADES = 900 1ghz
+FLOW_GRADE = 1ghz
+GRADE_SDC_900 = constraints/func.sdc
+GRADE_SDC_1ghz = constraints/func_1ghz.sdc
+GRADE_NAME_900 = $(DESIGN)
+GRADE_NAME_1ghz = $(DESIGN)_1ghz
+GRADE_PERIOD_900 = 1111
+GRADE_PERIOD_1ghz = 1000
+GRADE_SUFFIX_900 =
+GRADE_SUFFIX_1ghz = _1ghz
+# workload power outside the macros, at most, in mW
+GRADE_OUTSIDE_MW_900 = 18.5
+GRADE_OUTSIDE_MW_1ghz = 20.6
+grade_signoff = $(BUILD)/signoff/$(GRADE_NAME_$(1))
+# the functional constraints that the flow closes the layout with
+FUNC_SDC = $(GRADE_SDC_$(FLOW_GRADE))
+# the grade of the checks that depend on the clock, one at a time
+GRADE ?= $(FLOW_GRADE)
+# the stage reports of a grade (flow/stage_timing.tcl)
+stage_timing_files = $(foreach stage,$(2),$(RUN)/reports/grade_$(1)/margin_$(stage).txt)
 
 include tools/tools.mk
 -include $(TECH)/tech.mk
@@ -84,8 +107,10 @@ equiv: $(RUN)/equiv/result.txt
 $(RUN)/equiv/result.txt: $(RUN)/3_place.def
 	@$(call equiv_run,$(RUN)/3_place.v)
 
+# the early check of the placed database under each grade's configuration
 early: $(RUN)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $(RUN)/3_place.def
+	$(foreach grade,$(GRADES),signoff run signoff/$(GRADE_NAME_$(grade)).toml --early $(RUN)/3_place.def \
+	  --out $(BUILD)/signoff/early_$(grade) &&) true
 
 # the chains as placement stitched them, before the tree orders them again
 PLACED_CHAINS = $(if $(wildcard $(RUN)/scan_chains_3_place.tsv),$(RUN)/scan_chains_3_place.tsv,$(RUN)/scan_chains.tsv)
@@ -122,18 +147,45 @@ VIEWS = $(BUILD)/views
 
 .PHONY: cts grt route eco gds image views own-checks own-checks-test signoff
 
-# placement repair and clock tree
-cts: $(RUN)/4_cts.odb
+# clock tree
+cts: $(RUN)/4_cts.odb $(call stage_timing_files,$(FLOW_GRADE),3_place 4_cts)
+	@$(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports/grade_$(FLOW_GRADE) --stages 3_place 4_cts --no-fail
+	@$(PYTHON) scripts/port_skew.py --arrivals $(RUN)/reports/grade_$(FLOW_GRADE)/clock_4_cts.tsv --no-fail
 $(RUN)/4_cts.odb: $(RUN)/3_place.odb $(CLOSURE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_order.tcl $(FUNC_SDC)
 	$(ORFS_CLOSURE) do-4_1_cts do-4_cts
-	@$(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports --stages 3_place 4_cts --no-fail
-	@$(PYTHON) scripts/port_skew.py --arrivals $(RUN)/reports/clock_4_cts.tsv --no-fail
 
 # global route, repaired against its margin
-grt: $(RUN)/5_1_grt.odb
+grt: $(RUN)/5_1_grt.odb $(call stage_timing_files,$(FLOW_GRADE),3_place 4_cts 5_1_grt)
+	@$(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports/grade_$(FLOW_GRADE) --stages 3_place 4_cts 5_1_grt --no-fail
 $(RUN)/5_1_grt.odb: $(RUN)/4_cts.odb flow/grt_report.tcl flow/grt_prepare.tcl
 	$(ORFS_CLOSURE) do-5_1_grt
-	@$(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports --stages 3_place 4_cts 5_1_grt --no-fail
+
+# the saved database of each stage timed again with each grade's functional constraints, in one set-up
+# (flow/timing_setup.tcl) that the path script shares: the wires of the stage (the placement, the global routes
+# that the router left, the final extraction), both corners, the grade's constraints read once the wires stand.
+# The reports go to reports/grade_GRADE: margin_STAGE.txt and the clock arrivals.
+TIMED_STAGES = 3_place 4_cts 5_1_grt 6_final
+STAGE_MARGIN_3_place = 90
+STAGE_MARGIN_4_cts = 60
+STAGE_MARGIN_5_1_grt = 45
+STAGE_MARGIN_6_final = 0
+STAGE_INPUTS_3_place = $(RUN)/3_place.odb
+STAGE_INPUTS_4_cts = $(RUN)/4_cts.odb
+STAGE_INPUTS_5_1_grt = $(RUN)/5_1_grt.odb
+STAGE_INPUTS_6_final = $(RUN)/6_final.gds
+STAGE_TIMING_SCRIPTS = flow/timing_setup.tcl flow/stage_timing.tcl flow/stage_slack.tcl flow/layer_rc.tcl \
+  flow/generated/layer_rc.tcl constraints/func_common.tcl constraints/port_reference.tcl
+define stage_timing_rule
+$(RUN)/reports/grade_$(1)/margin_$(2).txt: $(STAGE_INPUTS_$(2)) $(GRADE_SDC_$(1)) $(STAGE_TIMING_SCRIPTS)
+	@mkdir -p $$(dir $$@)
+	@$(LAYER_RC) STAGE=$(2) DB=$(RUN)/$(2).odb SDC=$(GRADE_SDC_$(1)) MARGIN=$(STAGE_MARGIN_$(2)) \
+	  ROUTES=$(RUN)/5_1_grt.routes SPEF=$(RUN)/6_final.spef \
+	  LIBS_SLOW="$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" LIBS_FAST="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)" \
+	  REPORTS_DIR=$$(dir $$@) $$(call pnr_run,flow/stage_timing.tcl,$(RUN)/logs/stage_timing_$(1)_$(2).log)
+endef
+$(foreach grade,$(GRADES),$(foreach stage,$(TIMED_STAGES),$(eval $(call stage_timing_rule,$(grade),$(stage)))))
+.PHONY: stage-timing
+stage-timing: $(foreach grade,$(GRADES),$(call stage_timing_files,$(grade),$(TIMED_STAGES)))
 
 # detailed route and filler cells
 route: $(RUN)/5_3_fillcell.odb
@@ -209,16 +261,17 @@ eco-patch-rehearsal:
 	  $(call pnr_run,flow/eco_patch_rehearsal.tcl,$(BUILD)/eco_patch_rehearsal.log)
 	@grep -E 'FLW-197[019]' $(BUILD)/eco_patch_rehearsal.log
 
-# the rehearsal of a metal-only round on the base: its round, its own sign-off with the base layers held, and the
-# round's refusal of bad patches
+# the rehearsal of a metal-only round on the base: its round, its own sign-off under each grade's limits with the base
+# layers held, and the round's refusal of bad patches
 ECO_REHEARSAL ?= rehearsal
 .PHONY: eco-rehearsal
 eco-rehearsal:
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO_REHEARSAL) eco-round > $(BUILD)/eco_$(ECO_REHEARSAL).log 2>&1 \
 	  || { tail -20 $(BUILD)/eco_$(ECO_REHEARSAL).log; exit 1; }
 	@sed -n '/^cells:/p' $(BUILD)/eco_$(ECO_REHEARSAL).log
-	@signoff run signoff/$(DESIGN)_eco.toml -D build=$(BUILD) -D eco=$(ECO_REHEARSAL) --out $(BUILD)/signoff_eco $(SIGNOFF_ARGS); \
-	  status=$$?; $(MAKE) --no-print-directory BUILD=$(BUILD) eco-round-test || status=1; exit $$status
+	@status=0; $(foreach grade,$(GRADES),signoff run signoff/$(DESIGN)_eco$(GRADE_SUFFIX_$(grade)).toml -D build=$(BUILD) \
+	  -D eco=$(ECO_REHEARSAL) --out $(BUILD)/signoff_eco$(GRADE_SUFFIX_$(grade)) $(SIGNOFF_ARGS) || status=1;) \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) eco-round-test || status=1; exit $$status
 
 # the round must refuse each bad patch, with its own message; lines of a case are separated by ';'
 ECO_TEST = $(BUILD)/eco_test
@@ -269,7 +322,10 @@ $(RUN)/reports/hauyne_vpu_layout.png: $(RUN)/6_final.gds flow/layout_image.tcl
 VIEW_LIBS_slow = $(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)
 VIEW_LIBS_typical = $(TECH_LIBS_TYPICAL) $(TECH_MACRO_LIBS)
 VIEW_LIBS_fast = $(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)
-VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _func.sdc _shift.sdc _slow.lib _typical.lib _fast.lib)
+VIEW_CORNERS = slow typical fast
+VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _shift.sdc) \
+  $(foreach grade,$(GRADES),$(VIEWS)/$(DESIGN)_func$(GRADE_SUFFIX_$(grade)).sdc \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)$(GRADE_SUFFIX_$(grade))_$(corner).lib))
 views: $(VIEW_FILES)
 
 $(VIEWS)/$(DESIGN).gds: $(RUN)/6_final.gds
@@ -281,18 +337,25 @@ $(VIEWS)/$(DESIGN).spef: $(RUN)/6_final.gds
 $(VIEWS)/$(DESIGN).lef: $(RUN)/6_final.gds flow/views.tcl
 	@mkdir -p $(VIEWS)
 	@VIEW=lef LIBS="$(VIEW_LIBS_slow)" DB=$(RUN)/6_final.odb OUT=$@ $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_lef.log)
-$(VIEWS)/$(DESIGN)_%.sdc: $(RUN)/6_final.gds flow/views.tcl constraints/%.sdc
+$(VIEWS)/$(DESIGN)_%.sdc: $(RUN)/6_final.gds flow/views.tcl constraints/%.sdc constraints/func_common.tcl
 	@mkdir -p $(VIEWS)
 	@$(LAYER_RC) VIEW=sdc LIBS="$(VIEW_LIBS_slow)" DB=$(RUN)/6_final.odb SDC=constraints/$*.sdc SPEF=$(RUN)/6_final.spef OUT=$@ \
 	  $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_sdc_$*.log)
 
-# the timing views come from constraints without driving cells, which would count into every arc
-$(VIEWS)/func_no_driver.sdc: $(FUNC_SDC)
+# the timing views of each grade come from its constraints without driving cells, which would count into every arc
+define view_sdc_rule
+$(VIEWS)/func$(GRADE_SUFFIX_$(1))_no_driver.sdc: $(GRADE_SDC_$(1)) constraints/func_common.tcl
 	@mkdir -p $(VIEWS)
-	grep -v '^set_driving_cell' $< > $@
-$(VIEWS)/$(DESIGN)_%.lib: $(RUN)/6_final.gds flow/views.tcl $(VIEWS)/func_no_driver.sdc
-	@$(LAYER_RC) VIEW=lib LIBS="$(VIEW_LIBS_$*)" DB=$(RUN)/6_final.odb SDC=$(VIEWS)/func_no_driver.sdc SPEF=$(RUN)/6_final.spef \
-	  LIBRARY=$(DESIGN)_$* DESIGN=$(DESIGN) OUT=$@ $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_lib_$*.log)
+	{ grep -v '^source constraints/func_common.tcl' $$<; grep -v '^set_driving_cell' constraints/func_common.tcl; } > $$@
+endef
+$(foreach grade,$(GRADES),$(eval $(call view_sdc_rule,$(grade))))
+define view_lib_rule
+$(VIEWS)/$(DESIGN)$(GRADE_SUFFIX_$(1))_$(2).lib: $(RUN)/6_final.gds flow/views.tcl $(VIEWS)/func$(GRADE_SUFFIX_$(1))_no_driver.sdc
+	@$(LAYER_RC) VIEW=lib LIBS="$(VIEW_LIBS_$(2))" DB=$(RUN)/6_final.odb SDC=$(VIEWS)/func$(GRADE_SUFFIX_$(1))_no_driver.sdc \
+	  SPEF=$(RUN)/6_final.spef LIBRARY=$(DESIGN)$(GRADE_SUFFIX_$(1))_$(2) DESIGN=$(DESIGN) OUT=$$@ \
+	  $$(call pnr_run,flow/views.tcl,$(RUN)/logs/7_lib_$(1)_$(2).log)
+endef
+$(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib_rule,$(grade),$(corner)))))
 
 # the abstract against another release's (LEF_BEFORE, for example the views of a rebuild of its release commit),
 # by size and pin group
@@ -307,13 +370,15 @@ lef-compare: $(VIEWS)/$(DESIGN).lef
 # hand-off views read as the chip will read them: the abstract and GDS against the layout, the timing models
 # against the interface budgets and the netlist, the constraints against the sign-off slacks
 .PHONY: check-views
-VIEW_CHECK ?= $(BUILD)/view_check
-VIEWS_CHECK_REPORT ?= $(RUN)/reports/views_check.txt
+VIEW_CHECK ?= $(BUILD)/view_check_$(GRADE)
+VIEWS_CHECK_REPORT ?= $(RUN)/reports/grade_$(GRADE)/views_check.txt
+VIEW_FUNC_SDC = $(VIEWS)/$(DESIGN)_func$(GRADE_SUFFIX_$(GRADE)).sdc
+VIEW_MODEL_SDC = $(VIEWS)/func$(GRADE_SUFFIX_$(GRADE))_no_driver.sdc
 VIEW_SESSION = NETLIST=$(VIEWS)/$(DESIGN).v SPEF=$(VIEWS)/$(DESIGN).spef DESIGN=$(DESIGN) \
   MACROS="$(basename $(notdir $(TECH_MACRO_LIBS)))"
 VIEW_CHECK_ARGS = --def $(RUN)/6_final.def --gds $(VIEWS)/$(DESIGN).gds --netlist $(VIEWS)/$(DESIGN).v \
-  --liberty $(foreach corner,slow typical fast,$(corner)=$(VIEWS)/$(DESIGN)_$(corner).lib) \
-  --sdc func=$(VIEWS)/$(DESIGN)_func.sdc shift=$(VIEWS)/$(DESIGN)_shift.sdc model=$(VIEW_CHECK)/model.sdc \
+  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS)/$(DESIGN)$(GRADE_SUFFIX_$(GRADE))_$(corner).lib) \
+  --sdc func=$(VIEW_FUNC_SDC) shift=$(VIEWS)/$(DESIGN)_shift.sdc model=$(VIEW_CHECK)/model.sdc \
   --timing $(foreach session,func_slow shift_slow model_slow model_fast,$(session)=$(VIEW_CHECK)/$(session).txt) \
   --interface doc/interface.rst --clock-report $(RUN)/reports/clock_6_final.tsv \
   --signoff-report $(SIGNOFF_REPORT) --signoff-config $(SIGNOFF_CONFIG) \
@@ -321,12 +386,13 @@ VIEW_CHECK_ARGS = --def $(RUN)/6_final.def --gds $(VIEWS)/$(DESIGN).gds --netlis
 
 check-views:
 	@mkdir -p $(VIEW_CHECK) $(dir $(VIEWS_CHECK_REPORT))
-	@for mode in func shift; do \
-	  LIBS="$(VIEW_LIBS_slow)" SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc OUT=$(VIEW_CHECK)/$${mode}_slow.txt $(VIEW_SESSION) \
-	    $(call pnr_run,flow/check_views.tcl,$(VIEW_CHECK)/$${mode}_slow.log); done
-	@LIBS="$(VIEW_LIBS_slow)" SDC=$(VIEWS)/func_no_driver.sdc SDC_OUT=$(VIEW_CHECK)/model.sdc OUT=$(VIEW_CHECK)/model_slow.txt \
+	@LIBS="$(VIEW_LIBS_slow)" SDC=$(VIEW_FUNC_SDC) OUT=$(VIEW_CHECK)/func_slow.txt $(VIEW_SESSION) \
+	  $(call pnr_run,flow/check_views.tcl,$(VIEW_CHECK)/func_slow.log)
+	@LIBS="$(VIEW_LIBS_slow)" SDC=$(VIEWS)/$(DESIGN)_shift.sdc OUT=$(VIEW_CHECK)/shift_slow.txt $(VIEW_SESSION) \
+	  $(call pnr_run,flow/check_views.tcl,$(VIEW_CHECK)/shift_slow.log)
+	@LIBS="$(VIEW_LIBS_slow)" SDC=$(VIEW_MODEL_SDC) SDC_OUT=$(VIEW_CHECK)/model.sdc OUT=$(VIEW_CHECK)/model_slow.txt \
 	  $(VIEW_SESSION) $(call pnr_run,flow/check_views.tcl,$(VIEW_CHECK)/model_slow.log)
-	@LIBS="$(VIEW_LIBS_fast)" SDC=$(VIEWS)/func_no_driver.sdc OUT=$(VIEW_CHECK)/model_fast.txt \
+	@LIBS="$(VIEW_LIBS_fast)" SDC=$(VIEW_MODEL_SDC) OUT=$(VIEW_CHECK)/model_fast.txt \
 	  $(VIEW_SESSION) $(call pnr_run,flow/check_views.tcl,$(VIEW_CHECK)/model_fast.log)
 	@$(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) --lef $(VIEWS)/$(DESIGN).lef --report $(VIEWS_CHECK_REPORT) > /dev/null; \
 	  status=$$?; grep -E '^FAIL|passed, [0-9]+ failed' $(VIEWS_CHECK_REPORT); exit $$status
@@ -356,31 +422,46 @@ reset-xcheck: $(SIM)/asap7_cells.v $(SIM_NETLIST) $(RESET_XCHECK_TB)
 RESET_BAD_FLOP = u_dispatch.disp_retire_data[3]
 RESET_BAD_SOURCE = u_dispatch.refusal_word[0]
 
-# the project's own sign-off scripts
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+# the project's own sign-off scripts; those that depend on the clock run for one grade (GRADE) with its sign-off run
+SIGNOFF_REPORT ?= $(call grade_signoff,$(GRADE))/report.json
+SIGNOFF_CONFIG ?= signoff/$(GRADE_NAME_$(GRADE)).toml
 LAYOUT_LEFS = $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)
 
 own-checks: $(RUN)/2_floorplan.def
 	@failed=0; \
-	$(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports --out $(RUN)/reports/stage_margins.txt || failed=1; \
 	$(PYTHON) scripts/port_skew.py --arrivals $(RUN)/reports/clock_6_final.tsv --out $(RUN)/reports/port_skew.txt || failed=1; \
-	$(PYTHON) scripts/slvt_share.py $(RUN)/6_final.v || failed=1; \
+	$(PYTHON) scripts/slvt_share.py $(RUN)/6_final.v --by-unit $(RUN)/reports/slvt_by_unit.txt || failed=1; \
 	$(PYTHON) scripts/utilization.py --start $(RUN)/2_floorplan.def --placed $(RUN)/3_place.def --final $(RUN)/6_final.def \
 	  --config flow/config.mk --lef $(LAYOUT_LEFS) --pending signoff/pending || failed=1; \
 	$(PYTHON) scripts/rc_correlation.py --estimate $(RUN)/5_1_grt_estimate_slow.spef --extracted $(RUN)/6_final.spef \
 	  --def $(RUN)/6_final.def --out $(RUN)/reports/rc_correlation.txt || failed=1; \
-	$(PYTHON) scripts/grt_vs_signoff.py --grt $(RUN)/reports/margin_5_1_grt.txt --signoff $(SIGNOFF_REPORT) || failed=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) scan-shift || failed=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) reset-xcheck || failed=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) sram-clocks || failed=1; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory BUILD=$(BUILD) GRADE=$$grade grade-checks || failed=1; done; \
+	exit $$failed
+
+# the own checks that depend on the clock, for one grade: the stage margins of the saved databases timed with the
+# grade's constraints, global route against the grade's sign-off, the power by unit and class of the grade's
+# power run, and the view check against the grade's sign-off
+GRADE_REPORTS = $(RUN)/reports/grade_$(GRADE)
+GRADE_CHECK_ARGS = --period $(GRADE_PERIOD_$(GRADE))
+.PHONY: grade-checks power-breakdown
+grade-checks: $(call stage_timing_files,$(GRADE),$(TIMED_STAGES)) views
+	@echo "checks of the $(GRADE) grade"
+	@failed=0; \
+	$(PYTHON) scripts/stage_margins.py --reports $(GRADE_REPORTS) $(GRADE_CHECK_ARGS) --out $(GRADE_REPORTS)/stage_margins.txt || failed=1; \
+	$(PYTHON) scripts/grt_vs_signoff.py --grt $(GRADE_REPORTS)/margin_5_1_grt.txt --signoff $(SIGNOFF_REPORT) $(GRADE_CHECK_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) GRADE=$(GRADE) power-breakdown > /dev/null || failed=1; \
+	grep -E '^(pass|FAIL)' $(GRADE_REPORTS)/power_breakdown.txt; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) GRADE=$(GRADE) check-views || failed=1; \
 	exit $$failed
 
 # each own script must fail on a bad copy of its input
 BAD = $(BUILD)/bad
 own-checks-test: $(RUN)/2_floorplan.def
 	@rm -rf $(BAD) && mkdir -p $(BAD)/reports
-	@sed 's/^worst slack max .*/worst slack max 20.00/' $(RUN)/reports/margin_4_cts.txt > $(BAD)/reports/margin_4_cts.txt
+	@sed 's/^worst slack max .*/worst slack max 20.00/' $(GRADE_REPORTS)/margin_4_cts.txt > $(BAD)/reports/margin_4_cts.txt
 	@! $(PYTHON) scripts/stage_margins.py --reports $(BAD)/reports --stages 4_cts > $(BAD)/stage_margins.txt
 	@awk -F'\t' 'BEGIN { OFS = "\t" } NR > 1 && $$6 != "-" && !done { $$4 += 100; $$5 += 100; done = 1 } { print }' \
 	  $(RUN)/reports/clock_6_final.tsv > $(BAD)/clock.tsv
@@ -394,7 +475,7 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@awk '/^\*D_NET/ { $$3 = $$3 * 1.2 } { print }' $(RUN)/5_1_grt_estimate_slow.spef > $(BAD)/estimate.spef
 	@! $(PYTHON) scripts/rc_correlation.py --estimate $(BAD)/estimate.spef --extracted $(RUN)/6_final.spef \
 	  --def $(RUN)/6_final.def > $(BAD)/rc_correlation.txt
-	@sed 's/^worst slack max .*/worst slack max 500.00/' $(RUN)/reports/margin_5_1_grt.txt > $(BAD)/margin_5_1_grt.txt
+	@sed 's/^worst slack max .*/worst slack max 500.00/' $(GRADE_REPORTS)/margin_5_1_grt.txt > $(BAD)/margin_5_1_grt.txt
 	@! $(PYTHON) scripts/grt_vs_signoff.py --grt $(BAD)/margin_5_1_grt.txt --signoff $(SIGNOFF_REPORT) > $(BAD)/grt_vs_signoff.txt
 	@sed -E "0,/\.SI\([^)]*\)/s//.SI(1'b0)/" $(RUN)/6_final.v > $(BAD)/broken_chain.v
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim SIM_NETLIST=$(BAD)/broken_chain.v scan-shift > $(BAD)/scan_shift.txt
@@ -433,9 +514,9 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@grep -q "^FAIL rc_correlation: M7 has no net" $(BAD)/rc_no_m7.txt
 	@sed 's/"setup_slack_ns"/"setup_slack_missing"/' $(SIGNOFF_REPORT) > $(BAD)/report.json
 	@! $(PYTHON) scripts/run_records.py margins --run $(RUN) --name bad --commit bad --signoff $(BAD)/report.json \
-	  --sdc $(FUNC_SDC) --out $(BAD)/stage_margins.rst > $(BAD)/margins_record.txt 2>&1
+	  --reports $(GRADE_REPORTS) --sdc $(FUNC_SDC) --out $(BAD)/stage_margins.rst > $(BAD)/margins_record.txt 2>&1
 	@! $(PYTHON) scripts/run_records.py rc --run $(RUN) --name bad --commit bad --signoff $(BAD)/report.json \
-	  --layer-rc flow/layer_rc.tcl --out $(BAD)/rc_correlation.rst > $(BAD)/rc_record.txt 2>&1
+	  --reports $(GRADE_REPORTS) --layer-rc flow/layer_rc.tcl --out $(BAD)/rc_correlation.rst > $(BAD)/rc_record.txt 2>&1
 	@echo "and so do fit_layer_rc (three times the extracted capacitance), rc_correlation (no net on M7) and both run records (no sign-off WNS)"
 	@sed -E 's/ hold([0-9]+) \(/ held\1 (/' $(RUN)/6_final.v > $(BAD)/no_hold.v
 	@! $(PYTHON) scripts/hold_buffers.py --netlist $(BAD)/no_hold.v --def $(RUN)/6_final.def --liberty $(TECH_LIBS_SLOW) \
@@ -444,6 +525,31 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@echo "and hold_buffers fails on a netlist whose hold buffers are renamed"
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) sram-clocks-test
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) spares-test
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) grade-checks-test
+
+# each check of one grade must fail when it is given the other grade's reports: here the checks of the 900 MHz grade
+# are given the stage reports, the sign-off run and the power run of the 1.0 GHz grade
+CHECKED_GRADE = 900
+OTHER_GRADE = 1ghz
+GRADE_BAD = $(BUILD)/bad_grade
+.PHONY: grade-checks-test
+grade-checks-test:
+	@rm -rf $(GRADE_BAD) && mkdir -p $(GRADE_BAD)
+	@! $(PYTHON) scripts/stage_margins.py --reports $(RUN)/reports/grade_$(OTHER_GRADE) --period $(GRADE_PERIOD_$(CHECKED_GRADE)) \
+	  > $(GRADE_BAD)/stage_margins.txt
+	@grep -q "the grade's period is $(GRADE_PERIOD_$(CHECKED_GRADE)) ps" $(GRADE_BAD)/stage_margins.txt \
+	  || { echo "the stage margins of the $(CHECKED_GRADE) grade passed the $(OTHER_GRADE) grade's reports"; exit 1; }
+	@echo "stage margins of the $(CHECKED_GRADE) grade fail on the $(OTHER_GRADE) grade's reports: $$(grep -m1 '^FAIL' $(GRADE_BAD)/stage_margins.txt)"
+	@! $(PYTHON) scripts/grt_vs_signoff.py --grt $(RUN)/reports/grade_$(CHECKED_GRADE)/margin_5_1_grt.txt \
+	  --signoff $(call grade_signoff,$(OTHER_GRADE))/report.json --period $(GRADE_PERIOD_$(CHECKED_GRADE)) > $(GRADE_BAD)/grt_vs_signoff.txt 2>&1
+	@echo "global route against sign-off of the $(CHECKED_GRADE) grade fails on the $(OTHER_GRADE) grade's sign-off: $$(grep -m1 'FAIL' $(GRADE_BAD)/grt_vs_signoff.txt)"
+	@! $(MAKE) --no-print-directory BUILD=$(BUILD) GRADE=$(CHECKED_GRADE) SIGNOFF_REPORT=$(call grade_signoff,$(OTHER_GRADE))/report.json \
+	  GRADE_REPORTS=$(GRADE_BAD) power-breakdown > $(GRADE_BAD)/power_breakdown.txt 2>&1
+	@echo "the power breakdown of the $(CHECKED_GRADE) grade fails on the $(OTHER_GRADE) grade's power run: $$(grep -m1 'FAIL' $(GRADE_BAD)/power_breakdown.txt)"
+	@! $(MAKE) --no-print-directory BUILD=$(BUILD) GRADE=$(CHECKED_GRADE) SIGNOFF_REPORT=$(call grade_signoff,$(OTHER_GRADE))/report.json \
+	  VIEWS_CHECK_REPORT=$(GRADE_BAD)/views_check.txt VIEW_CHECK=$(GRADE_BAD)/view_check check-views > $(GRADE_BAD)/views_check.log 2>&1
+	@grep -q '^FAIL  sdc:func:setup' $(GRADE_BAD)/views_check.txt || { echo "the view check of the $(CHECKED_GRADE) grade passed the $(OTHER_GRADE) grade's sign-off"; exit 1; }
+	@echo "the view check of the $(CHECKED_GRADE) grade fails on the $(OTHER_GRADE) grade's sign-off: $$(grep -m1 '^FAIL  sdc:func' $(GRADE_BAD)/views_check.txt)"
 
 # spare cells of the final layout against the plan of the placement stage
 SPARES_REPORT = $(RUN)/reports/spares.txt
@@ -511,9 +617,10 @@ $(RUN)/reports/hold_buffers.txt: $(RUN)/6_final.gds scripts/hold_buffers.py scri
 MACRO_PATH_STAGES = 3_place 4_cts 5_1_grt
 macro-paths: $(addprefix $(RUN)/reports/macro_paths_,$(addsuffix .txt,$(MACRO_PATH_STAGES)))
 	@cat $^
-$(RUN)/reports/macro_paths_%.txt: $(RUN)/%.odb flow/macro_paths.tcl
+$(RUN)/reports/macro_paths_%.txt: $(RUN)/%.odb flow/macro_paths.tcl $(STAGE_TIMING_SCRIPTS) $(FUNC_SDC)
 	@$(LAYER_RC) STAGE=$* DB=$< SDC=$(FUNC_SDC) OUT=$@ LIBS_SLOW="$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" \
-	  LIBS_FAST="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)" $(call pnr_run,flow/macro_paths.tcl,$(RUN)/logs/macro_paths_$*.log)
+	  LIBS_FAST="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)" ROUTES=$(RUN)/5_1_grt.routes \
+	  $(call pnr_run,flow/macro_paths.tcl,$(RUN)/logs/macro_paths_$*.log)
 
 # pre-route layer RC, calibrated so that the global-route estimate of a layout meets the kit's extraction of
 # its final routes. RC_LAYOUT names the layout (commit and run).
@@ -552,22 +659,32 @@ RECORDS ?= runs
 RECORD_NAME ?= $(RUN)
 RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
 RECORD_LAYER_RC ?= flow/generated/layer_rc.tcl
+# (the RC record at the flow's grade, the stage margins for each grade: runs/stage_margins.rst for the flow's grade and
+# runs/stage_margins_GRADE.rst for the others)
 records:
 	@failed=0; \
 	$(PYTHON) scripts/run_records.py rc --run $(RUN) --name "$(RECORD_NAME)" --commit $(RECORD_COMMIT) \
-	  --signoff $(SIGNOFF_REPORT) --layer-rc $(RECORD_LAYER_RC) --out $(RECORDS)/rc_correlation.rst || failed=1; \
-	$(PYTHON) scripts/run_records.py margins --run $(RUN) --name "$(RECORD_NAME)" --commit $(RECORD_COMMIT) \
-	  --signoff $(SIGNOFF_REPORT) --sdc $(FUNC_SDC) --out $(RECORDS)/stage_margins.rst || failed=1; \
+	  --reports $(RUN)/reports/grade_$(FLOW_GRADE) --period $(GRADE_PERIOD_$(FLOW_GRADE)) \
+	  --signoff $(call grade_signoff,$(FLOW_GRADE))/report.json --layer-rc $(RECORD_LAYER_RC) --out $(RECORDS)/rc_correlation.rst || failed=1; \
+	$(foreach grade,$(GRADES),$(PYTHON) scripts/run_records.py margins --run $(RUN) --name "$(RECORD_NAME)" --commit $(RECORD_COMMIT) \
+	  --reports $(RUN)/reports/grade_$(grade) --period $(GRADE_PERIOD_$(grade)) --grade $(grade) \
+	  --signoff $(call grade_signoff,$(grade))/report.json --sdc $(GRADE_SDC_$(grade)) \
+	  --out $(RECORDS)/stage_margins$(if $(filter $(FLOW_GRADE),$(grade)),,_$(grade)).rst || failed=1;) \
 	exit $$failed
 
-# every stage to GDS, the views, the sign-off command, then the own scripts and reports; SIGNOFF_ARGS=--record renews
-# runs/signoff.csv
+# every stage to GDS, the views and the stage timing, the sign-off command once per grade (both at once, each with
+# its log in the build folder), then the own scripts and reports; SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(RUN)/3_place.def gds views
-	@signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS); status=$$?; \
+# the two grades' runs share the cores
+SIGNOFF_JOBS ?= 7
+signoff: $(RUN)/3_place.def gds views stage-timing
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(foreach grade,$(GRADES),signoff run signoff/$(GRADE_NAME_$(grade)).toml -D build=$(BUILD) --out $(call grade_signoff,$(grade)) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(call grade_signoff,$(grade)).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach grade,$(GRADES),cat $(call grade_signoff,$(grade)).log;) \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) own-checks || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) check-views || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) hold-buffers || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) spares || status=1; \
@@ -594,8 +711,12 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) model/gen_cases.py --check > $(BUILD)/cases_check.txt
 
+# the bench, coverage and mutants under the 900 MHz configuration, and the lock under every configuration
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/bench
+	@for config in $(DESIGN)_1ghz $(DESIGN)_eco $(DESIGN)_eco_1ghz; do \
+	  signoff run signoff/$$config.toml --only lock --out $(BUILD)/signoff/lock_$$config > $(BUILD)/signoff/lock_$$config.log 2>&1; \
+	  status=$$?; tail -1 $(BUILD)/signoff/lock_$$config.log; test $$status = 0 || exit 1; done
 
 # switching activity of the workload run, then the same script on a trace that lacks a macro's ce_in
 ACTIVITY = $(BUILD)/activity
@@ -609,12 +730,13 @@ activity:
 	@grep -q 'missing from the trace: .*\.ce_in' $(ACTIVITY)/no_ce_in.txt || { echo "a trace without a macro's ce_in passed the activity script"; exit 1; }
 	@echo "the activity script fails as it must: $$(cat $(ACTIVITY)/no_ce_in.txt)"
 
-# power of the last sign-off power check by unit and class
+# power of a grade's sign-off power check by unit and class, against the grade's limits
 POWER_INSTANCES ?= $(dir $(SIGNOFF_REPORT))power/instances.tsv
-.PHONY: power-breakdown
 power-breakdown:
+	@mkdir -p $(GRADE_REPORTS)
 	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_INSTANCES) --netlist $(RUN)/6_final.v \
-	  --limits signoff/$(DESIGN).limits.toml --run "$(RECORD_NAME)" --out $(RUN)/reports/power_breakdown.txt
+	  --limits signoff/$(GRADE_NAME_$(GRADE)).limits.toml --signoff $(SIGNOFF_REPORT) $(GRADE_CHECK_ARGS) \
+	  --outside-max $(GRADE_OUTSIDE_MW_$(GRADE)) --run "$(RECORD_NAME)" --out $(GRADE_REPORTS)/power_breakdown.txt
 
 # wire, power and timing of the nets between the load/store unit and the local store
 .PHONY: lsu-nets

@@ -5,9 +5,6 @@ include $(dir $(DESIGN_CONFIG))node_closure.mk
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export STAGE_SLACK_TCL = flow/stage_slack.tcl
 
-# placement repair, ahead of the tree
-export PLACE_SETUP_MARGIN = 90
-
 # clock tree
 export PRE_CTS_TCL = flow/cts_prepare.tcl
 export POST_CTS_TCL = flow/cts_finish.tcl

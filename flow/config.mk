@@ -3,13 +3,15 @@ include $(dir $(DESIGN_CONFIG))node.mk
 export DESIGN_NAME = hauyne_vpu
 export DESIGN_NICKNAME = hauyne_vpu
 export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
-export SDC_FILE = constraints/func.sdc
+# the functional constraints of the 1.0 GHz grade, at whose clock the flow closes the layout
+export SDC_FILE = constraints/func_1ghz.sdc
 
-# floorplan, with the outline fixed at the RTL freeze of release 1.6: 7,920.8 um2 of cells at their
-# scan-flop area, 5,617.9 um2 of macros, 54.1 um2 of taps as the tap step places them and 81 spare clusters
-# (95.7 um2) at 52% and 1:4.5. The core is inset by one row on the north and south edges, so that the edge
-# rails and their via stacks stay inside the die.
-export DIE_AREA = 0 0 344.304 76.950
+# floorplan, with the outline fixed again for the netlist of release 1.7, which synthesis maps for the 1.0 GHz grade:
+# 7,964.5 um2 of cells at their scan-flop area, 5,617.9 um2 of macros, 54.1 um2 of taps as the tap step places them
+# and 81 spare clusters (95.7 um2) at 52% and 1:4.5 (the outline of release 1.6, 344.304 x 76.950 um, gave this
+# netlist 52.21%). The core is inset by one row on the north and south edges, so that the edge rails and their
+# via stacks stay inside the die.
+export DIE_AREA = 0 0 345.600 76.950
 export CORE_INSET_ROWS = 1
 export UTILIZATION = 0.52
 export ASPECT = 4.5
@@ -56,6 +58,9 @@ export PLACE_DENSITY = 0.60
 # global routing leaves after its 10% adjustment
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_TCL = flow/global_place_finish.tcl
+# placement repair at the end of the placement stage, against the placement margin, with the calibrated wires
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+export PLACE_SETUP_MARGIN = 90
 export SCAN_STITCH_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_CORE_CLOCK = clk

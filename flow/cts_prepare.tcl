@@ -6,12 +6,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the scan_en tree stays as stitched
 set_dont_touch [get_cells scan_enable_*_buffer]
 
-# placement repair against the placement margin, with ideal clocks
+# the placement was repaired against its margin at the end of the placement stage (flow/place_repair.tcl)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -verbose
-detailed_placement
-estimate_parasitics -placement
-report_stage_slack 3_place $::env(PLACE_SETUP_MARGIN)
 
 # the SRAM clock gates leave the clock net until the register tree stands, because the tree builder
 # would give them a tree of their own and clock them early; a macro without a gate leaves it itself

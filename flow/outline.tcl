@@ -96,6 +96,26 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   set tap_total [expr {[taps_in_core $width $height] * $tap_area}]
 }
 
+# Rounding the height to whole rows and the width to the grid one by one can leave the starting figure a
+# quarter point off the target (a row moves it by about 0.18 points), so the outlines within a row and a few
+# grid steps of that one are compared, and the one whose starting figure lies nearest the target is taken,
+# the aspect nearest deciding a tie.
+set best {}
+foreach rows_off {-1 0 1} {
+  set try_height [expr {$height + $rows_off * $row_height}]
+  foreach steps {-4 -3 -2 -1 0 1 2 3 4} {
+    set try_width [expr {$width + $steps * $grid}]
+    set try_taps [expr {[taps_in_core $try_width $try_height] * $tap_area}]
+    set try_figure [expr {($cell_area + $macro_area + $try_taps + $spare_total) / ($try_width * $try_height)}]
+    set off [expr {abs($try_figure - $::env(UTILIZATION))}]
+    set aspect_off [expr {abs($try_width / $try_height - $::env(ASPECT))}]
+    if { ![llength $best] || $off < [lindex $best 0] - 1e-9 || (abs($off - [lindex $best 0]) <= 1e-9 && $aspect_off < [lindex $best 1]) } {
+      set best [list $off $aspect_off $try_width $try_height]
+    }
+  }
+}
+lassign $best - - width height
+
 # the macros stand in one row at each end, with rows below them and the middle columns between
 set least_height [expr {$macro_height + $::env(ROWS_BELOW_MACROS_MIN)}]
 set least_width [expr {$row_length + $::env(MIDDLE_MIN)}]

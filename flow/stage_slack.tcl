@@ -4,6 +4,8 @@ proc report_stage_slack { stage margin } {
   set handle [open $file w]
   puts $handle "stage $stage"
   puts $handle "margin $margin"
+  # the core clock's period, by which a grade's own checks know the constraints that a report was made with
+  puts $handle "period [format %.1f [get_property [get_clocks clk] period]]"
   close $handle
   report_worst_slack -max -digits 2 >> $file
   report_tns -max -digits 2 >> $file

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import re
 import sys
 import tomllib
@@ -138,8 +139,23 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist of the same layout")
     parser.add_argument("--limits", required=True, help="sign-off limits with the power added to each macro")
     parser.add_argument("--run", required=True, help="name of the run, printed in the report")
+    parser.add_argument("--signoff", help="report.json of the grade's sign-off run that made the instance table")
+    parser.add_argument("--period", type=float, help="the grade's clk period in ps, which the sign-off run must have judged")
+    parser.add_argument("--outside-max", type=float, help="the grade's limit on the power outside the macros, in mW")
     parser.add_argument("--out")
     args = parser.parse_args()
+
+    # the grade: the sign-off run must be the grade's, so that its workload ran at the grade's clock
+    grade_lines = []
+    if args.signoff:
+        try:
+            figures = json.load(open(args.signoff))["figures"]
+            period_ps = 1000.0 * float(figures["period_clk_ns"])
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            sys.exit(f"FAIL power_breakdown: no clk period in {args.signoff}: {error}")
+        if args.period is not None and abs(period_ps - args.period) > 0.5:
+            sys.exit(f"FAIL power_breakdown: {args.signoff} judged clk at {period_ps:g} ps, the grade's period is {args.period:g} ps")
+        grade_lines.append(f"sign-off run {args.signoff}, clk at {period_ps:g} ps, power {float(figures.get('power_mw', float('nan'))):.3f} mW")
 
     with open(args.limits, "rb") as limits:
         macro_mw = tomllib.load(limits).get("power", {}).get("macro_mw", {})
@@ -201,7 +217,13 @@ def main():
     lines.append("")
     lines.append(f"cells with power {len(rows)}, total from cells {total:.3f} mW, "
                  f"added to the macros by the sign-off limits {macro_added:.1f} mW, total {total + macro_added:.3f} mW")
-    lines.append(f"outside the macros {total - totals['macros']:.3f} mW")
+    outside = total - totals['macros']
+    lines.append(f"outside the macros {outside:.3f} mW")
+    lines.extend(grade_lines)
+    failed = False
+    if args.outside_max is not None:
+        failed = outside > args.outside_max
+        lines.append(f"{'FAIL' if failed else 'pass'} power_outside_macros: {outside:.3f} mW, at most {args.outside_max:g} mW")
     lines.append("")
     lines.append("macro".ljust(22) + "internal".rjust(10) + "switching".rjust(11) + "leakage".rjust(9))
     for name, cell, unit, kind, internal, switching, leakage in sorted(rows):
@@ -211,6 +233,8 @@ def main():
     if args.out:
         open(args.out, "w").write(text)
     sys.stdout.write(text)
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

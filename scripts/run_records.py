@@ -53,7 +53,8 @@ def fitted_on(path):
 
 def rc_record(args):
     run = Path(args.run)
-    grt = stage_margins.read_stage(run / "reports" / "margin_5_1_grt.txt", stage_margins.STAGES["5_1_grt"][1])["setup_wns"]
+    grt = stage_margins.read_stage(Path(args.reports) / "margin_5_1_grt.txt", stage_margins.STAGES["5_1_grt"][1],
+                                   args.period)["setup_wns"]
     signoff = signoff_figure(args.signoff, "setup_slack_ns")
     layout = fitted_on(args.layer_rc)
     rows, skipped = rc.read_all(run / "5_1_grt_estimate_slow.spef", run / "6_final.spef", run / "6_final.def")
@@ -100,19 +101,23 @@ def rc_record(args):
 
 
 def uncertainty(path):
-    match = re.search(r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+\[get_clocks\s+\{?clk\}?\]", Path(path).read_text(), re.M)
+    # the grade's constraints set the period and source the common part, which holds the uncertainty
+    text = Path(path).read_text()
+    for sourced in re.findall(r"^source\s+(constraints/\S+)", text, re.M):
+        text += "\n" + Path(sourced).read_text()
+    match = re.search(r"^set_clock_uncertainty\s+-setup\s+(\S+)\s+\[get_clocks\s+\{?clk\}?\]", text, re.M)
     if not match:
         raise ValueError(f"{path}: no setup uncertainty on clk")
     return float(match.group(1))
 
 
 def margins_record(args):
-    reports = Path(args.run) / "reports"
+    reports = Path(args.reports)
     rows = []
     failed = []
     for stage in ("3_place", "4_cts", "5_1_grt"):
         name, margin = stage_margins.STAGES[stage]
-        figures = stage_margins.read_stage(reports / f"margin_{stage}.txt", margin)
+        figures = stage_margins.read_stage(reports / f"margin_{stage}.txt", margin, args.period)
         rows.append((name, margin, figures["setup_wns"], figures["setup_tns"], figures["hold_wns"]))
 
     # the sign-off report gives no TNS, which is zero while the WNS is positive
@@ -127,15 +132,18 @@ def margins_record(args):
             failed.append(f"{name}: setup WNS {wns:.1f} ps is {margin - wns:.1f} ps short of the {margin:g} ps margin")
         table.append([name, f"{margin:g}", f"{wns:+.1f}", f"{wns - margin:+.1f}", "not reported" if tns is None else f"{tns:.1f}", f"{hold_wns:+.1f}", verdict])
 
-    lines = [GENERATED, ""] + title(f"Stage margins of run {args.name}")
+    grade = f", {args.grade} grade" if args.grade else ""
+    lines = [GENERATED, ""] + title(f"Stage margins of run {args.name}{grade}")
     lines += paragraph(
         f"Run ``{args.name}`` was made on commit ``{args.commit}``.",
         "Each stage must leave its setup WNS at or above the stage's margin, which keeps back what the later",
         "stages are expected to take (*Hauyne-VPU floorplan*, section Timing budgets).",
         f"The margins lie on top of the {uncertainty(args.sdc):g} ps setup uncertainty of the constraints.",
         "Setup and hold are the worst over the corners that each stage times.",
-        "The first three stages are the flow's own reports, and sign-off is the sign-off command's reading of the",
-        "extracted final layout. Its report gives no TNS, which is shown as zero while the WNS is positive.",
+        "The first three stages are the saved databases of the placement, clock-tree and global-route stages, timed",
+        "again with the grade's functional constraints in the set-up that the path script shares (flow/stage_timing.tcl),",
+        "and sign-off is the sign-off command's reading of the extracted final layout under the grade's configuration.",
+        "Its report gives no TNS, which is shown as zero while the WNS is positive.",
         "All figures are in ps.")
     lines += list_table(["Stage", "Margin", "Setup WNS", "WNS over margin", "Setup TNS", "Hold WNS", "Verdict"], table)
     if failed:
@@ -154,6 +162,9 @@ def main():
     parser.add_argument("--signoff", required=True, help="report.json of the sign-off command")
     parser.add_argument("--layer-rc", help="the pre-route layer RC the run used")
     parser.add_argument("--sdc", help="the functional constraints")
+    parser.add_argument("--reports", required=True, help="the grade's stage reports (reports/grade_GRADE)")
+    parser.add_argument("--period", type=float, help="the grade's clk period in ps, which each report must have been made with")
+    parser.add_argument("--grade", help="name of the grade in the record's title")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

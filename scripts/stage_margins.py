@@ -12,7 +12,7 @@ STAGES = {
 }
 
 
-def read_stage(path, margin):
+def read_stage(path, margin, period=None):
     text = path.read_text()
     figures = {}
     for key, pattern in (("setup_wns", r"^worst slack max (\S+)"), ("setup_tns", r"^tns max (\S+)"),
@@ -23,6 +23,13 @@ def read_stage(path, margin):
         figures[key] = float(match.group(1))
     if figures["margin"] != margin:
         raise ValueError(f"{path}: written against {figures['margin']:g} ps, the stage's margin is {margin:g} ps")
+    if period is not None:
+        # a grade's check reads only reports made with that grade's constraints
+        match = re.search(r"^period (\S+)", text, re.M)
+        if not match:
+            raise ValueError(f"{path}: no period line, so the grade of its constraints is unknown")
+        if abs(float(match.group(1)) - period) > 0.05:
+            raise ValueError(f"{path}: made with clk at {float(match.group(1)):g} ps, the grade's period is {period:g} ps")
 
     # endpoints under the margin, from the end-format table
     slacks = []
@@ -40,6 +47,7 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--stages", nargs="+", default=list(STAGES))
     parser.add_argument("--out")
+    parser.add_argument("--period", type=float, help="the grade's clk period in ps, which each report must have been made with")
     parser.add_argument("--no-fail", action="store_true", help="print the table and leave the verdict to the full run")
     args = parser.parse_args()
 
@@ -49,7 +57,7 @@ def main():
         name, margin = STAGES[stage]
         path = Path(args.reports) / f"margin_{stage}.txt"
         try:
-            figures = read_stage(path, margin)
+            figures = read_stage(path, margin, args.period)
         except (OSError, ValueError) as error:
             rows.append(f"{name:<22} {'':>6} {'report missing or unread':>40}")
             failed.append(f"{stage}: {error}")

@@ -63,9 +63,15 @@ output_ns = [0.0, 4.5]
 figure = "bench_ops_per_cycle"
 min = 2.8
 
-# outline fixed at the RTL freeze of release 1.6: the frozen netlist at 52% starting utilization, about
-# 346 x 77 um; the project's utilization check judges the 52%
+# outline fixed at RTL freeze from the frozen netlist at 52% starting utilization; the range holds the
+# outline of release 1.6 and one fixed again for the netlist of the 1.0 GHz grade, and the project's
+# utilization check judges the 52%
 [[goal]]
 figure = "die_area_um2"
 min = 26000.0
-max = 27200.0
+max = 28000.0
+
+# power on the workload at 900 MHz
+[[goal]]
+figure = "power_mw"
+max = 52.0

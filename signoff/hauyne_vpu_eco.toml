@@ -1,3 +1,5 @@
+# the metal-only rehearsal judged under the 900 MHz grade's limits and constraints; its twin
+# signoff/hauyne_vpu_eco_1ghz.toml judges the same round under the 1.0 GHz grade's
 include = "signoff/hauyne_vpu.limits.toml"
 design = "design.json"
 
