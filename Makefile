@@ -31,6 +31,8 @@ grade_signoff = $(BUILD)/signoff/$(GRADE_NAME_$(1))
 FUNC_SDC = $(GRADE_SDC_$(FLOW_GRADE))
 # the grade of the checks that depend on the clock, one at a time
 GRADE ?= $(FLOW_GRADE)
+# cores for each of the sign-off runs of the two grades, which run side by side
+SIGNOFF_JOBS ?= 7
 # the stage reports of a grade (flow/stage_timing.tcl)
 stage_timing_files = $(foreach stage,$(2),$(RUN)/reports/grade_$(1)/margin_$(stage).txt)
 
@@ -270,7 +272,10 @@ eco-rehearsal:
 	  || { tail -20 $(BUILD)/eco_$(ECO_REHEARSAL).log; exit 1; }
 	@sed -n '/^cells:/p' $(BUILD)/eco_$(ECO_REHEARSAL).log
 	@status=0; $(foreach grade,$(GRADES),signoff run signoff/$(DESIGN)_eco$(GRADE_SUFFIX_$(grade)).toml -D build=$(BUILD) \
-	  -D eco=$(ECO_REHEARSAL) --out $(BUILD)/signoff_eco$(GRADE_SUFFIX_$(grade)) $(SIGNOFF_ARGS) || status=1;) \
+	  -D eco=$(ECO_REHEARSAL) --out $(BUILD)/signoff_eco$(GRADE_SUFFIX_$(grade)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff_eco$(GRADE_SUFFIX_$(grade)).log 2>&1 & pids="$$pids $$!";) \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  $(foreach grade,$(GRADES),cat $(BUILD)/signoff_eco$(GRADE_SUFFIX_$(grade)).log;) \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) eco-round-test || status=1; exit $$status
 
 # the round must refuse each bad patch, with its own message; lines of a case are separated by ';'
@@ -332,14 +337,20 @@ $(VIEWS)/$(DESIGN).gds: $(RUN)/6_final.gds
 	mkdir -p $(VIEWS) && cp $< $@
 $(VIEWS)/$(DESIGN).v: $(RUN)/6_final.gds
 	mkdir -p $(VIEWS) && cp $(RUN)/6_final.v $@
-$(VIEWS)/$(DESIGN).spef: $(RUN)/6_final.gds
-	mkdir -p $(VIEWS) && cp $(RUN)/6_final.spef $@
+# the SPEF view is the sign-off command's extraction of the final layout (one set of rules serves every corner, and
+# both grades' runs extract the same), so that the chip times the block on the parasitics it was signed off with; the
+# router's own extraction read the worst setup path 14 to 21 ps later
+VIEW_SPEF_SOURCE ?= $(call grade_signoff,$(FLOW_GRADE))/parasitics/SS.spef
+$(VIEWS)/$(DESIGN).spef: $(VIEW_SPEF_SOURCE)
+	mkdir -p $(VIEWS) && cp $< $@
+$(call grade_signoff,$(FLOW_GRADE))/parasitics/SS.spef:
+	@echo "the SPEF view is the sign-off command's extraction: run the sign-off of the $(FLOW_GRADE) grade first"; exit 1
 $(VIEWS)/$(DESIGN).lef: $(RUN)/6_final.gds flow/views.tcl
 	@mkdir -p $(VIEWS)
 	@VIEW=lef LIBS="$(VIEW_LIBS_slow)" DB=$(RUN)/6_final.odb OUT=$@ $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_lef.log)
-$(VIEWS)/$(DESIGN)_%.sdc: $(RUN)/6_final.gds flow/views.tcl constraints/%.sdc constraints/func_common.tcl
+$(VIEWS)/$(DESIGN)_%.sdc: $(RUN)/6_final.gds flow/views.tcl constraints/%.sdc constraints/func_common.tcl $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(VIEWS)
-	@$(LAYER_RC) VIEW=sdc LIBS="$(VIEW_LIBS_slow)" DB=$(RUN)/6_final.odb SDC=constraints/$*.sdc SPEF=$(RUN)/6_final.spef OUT=$@ \
+	@$(LAYER_RC) VIEW=sdc LIBS="$(VIEW_LIBS_slow)" DB=$(RUN)/6_final.odb SDC=constraints/$*.sdc SPEF=$(VIEWS)/$(DESIGN).spef OUT=$@ \
 	  $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_sdc_$*.log)
 
 # the timing views of each grade come from its constraints without driving cells, which would count into every arc
@@ -350,9 +361,10 @@ $(VIEWS)/func$(GRADE_SUFFIX_$(1))_no_driver.sdc: $(GRADE_SDC_$(1)) constraints/f
 endef
 $(foreach grade,$(GRADES),$(eval $(call view_sdc_rule,$(grade))))
 define view_lib_rule
-$(VIEWS)/$(DESIGN)$(GRADE_SUFFIX_$(1))_$(2).lib: $(RUN)/6_final.gds flow/views.tcl $(VIEWS)/func$(GRADE_SUFFIX_$(1))_no_driver.sdc
+$(VIEWS)/$(DESIGN)$(GRADE_SUFFIX_$(1))_$(2).lib: $(RUN)/6_final.gds flow/views.tcl $(VIEWS)/func$(GRADE_SUFFIX_$(1))_no_driver.sdc \
+  $(VIEWS)/$(DESIGN).spef
 	@$(LAYER_RC) VIEW=lib LIBS="$(VIEW_LIBS_$(2))" DB=$(RUN)/6_final.odb SDC=$(VIEWS)/func$(GRADE_SUFFIX_$(1))_no_driver.sdc \
-	  SPEF=$(RUN)/6_final.spef LIBRARY=$(DESIGN)$(GRADE_SUFFIX_$(1))_$(2) DESIGN=$(DESIGN) OUT=$$@ \
+	  SPEF=$(VIEWS)/$(DESIGN).spef LIBRARY=$(DESIGN)$(GRADE_SUFFIX_$(1))_$(2) DESIGN=$(DESIGN) OUT=$$@ \
 	  $$(call pnr_run,flow/views.tcl,$(RUN)/logs/7_lib_$(1)_$(2).log)
 endef
 $(foreach grade,$(GRADES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_lib_rule,$(grade),$(corner)))))
@@ -672,17 +684,17 @@ records:
 	  --out $(RECORDS)/stage_margins$(if $(filter $(FLOW_GRADE),$(grade)),,_$(grade)).rst || failed=1;) \
 	exit $$failed
 
-# every stage to GDS, the views and the stage timing, the sign-off command once per grade (both at once, each with
-# its log in the build folder), then the own scripts and reports; SIGNOFF_ARGS=--record renews runs/signoff.csv
+# every stage to GDS and the stage timing, the sign-off command once per grade (both at once, each with its log in the
+# build folder), the views (whose SPEF is the sign-off's extraction), then the own scripts and reports;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-# the two grades' runs share the cores
-SIGNOFF_JOBS ?= 7
-signoff: $(RUN)/3_place.def gds views stage-timing
+signoff: $(RUN)/3_place.def gds stage-timing
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	$(foreach grade,$(GRADES),signoff run signoff/$(GRADE_NAME_$(grade)).toml -D build=$(BUILD) --out $(call grade_signoff,$(grade)) \
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(call grade_signoff,$(grade)).log 2>&1 & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	$(foreach grade,$(GRADES),cat $(call grade_signoff,$(grade)).log;) \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) views || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) own-checks || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; \
@@ -924,6 +936,7 @@ eco-netlist-checks: $(SIM)/asap7_cells.v
 # the revision's hand-off views from the round, read back by the view check against its own sign-off
 ECO_SIGNOFF = $(BUILD)/signoff_$(ECO)
 ECO_VIEW_SETTINGS = RUN=$(ECO_RUN) VIEWS=$(BUILD)/eco_$(ECO)/views VIEW_CHECK=$(BUILD)/eco_$(ECO)/view_check \
+  VIEW_SPEF_SOURCE=$(ECO_RUN)/6_final.spef \
   SIGNOFF_REPORT=$(ECO_SIGNOFF)/report.json SIGNOFF_CONFIG=signoff/$(DESIGN)_$(ECO).toml -o $(ECO_RUN)/6_final.gds
 .PHONY: eco-views eco-check-views
 eco-views:
