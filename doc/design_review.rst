@@ -316,3 +316,54 @@ floorplan document, the scripts and their checks adopt every fix.
      - medium
      - The bench that checks bit 3 is the default four-state check of ``make signoff``, with its bad-input case, and the revision's configuration and patches leave the tree.
      - the four-state reset check in ``make signoff`` (run c16: bit 3 known for 200 cycles after reset), and ``.ci/run``
+
+Review of the 1.0 GHz speed grade
+---------------------------------
+
+Release 1.7 closes one layout at 1.0 GHz and signs it off under the 900 MHz
+and the 1.0 GHz limits. One review read the requirements, the plan, both
+limits files, the 1.6 records, the sign-off and design configurations, the
+constraints, the bench's clock, the multiply-add RTL and the sign-off
+command's manual, and worked the cases below. The flow, the configurations
+and the project's own checks adopt every fix. Rows 31 to 35 hold the
+review's findings 21 to 25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - The flow's stage reports are at 1.0 ns while the own checks read the 900 MHz sign-off report, so global route against sign-off can pass for at most one grade (the 900 MHz item reads about -130 ps on a build that meets every target), and the view check's functional item and the stage table mix clocks the same way.
+     - serious
+     - The clock-dependent own checks (stage margins, global route against sign-off, view check, power breakdown) run once per grade with that grade's constraints and sign-off report; the saved stage databases are timed again with each grade's constraints (``make stage-timing``), and each report carries the period it was made with.
+     - ``make grade-checks`` for both grades in ``make signoff``, and ``make grade-checks-test``: each check of the 900 MHz grade fails on the 1.0 GHz grade's reports (closing run c17, ``runs/closure_1.7.rst``)
+   * - 32
+     - With the rehearsal judged only under the 1.0 GHz limits, a missed fast grade would fail the rehearsal and stop ``make signoff``, so the 900 MHz grade could never pass in the fallback, and no configuration would judge a metal-only change against the bin that ships.
+     - serious
+     - A rehearsal configuration per grade (``signoff/hauyne_vpu_eco.toml``, ``signoff/hauyne_vpu_eco_1ghz.toml``), both run by ``make signoff``.
+     - both rehearsal sign-offs of the closing run c17
+   * - 33
+     - A 57.8 mW limit at 1.0 GHz (the whole 52.0 mW scaled with the clock) never binds when both grades are judged, and alone lets 900 MHz power reach 54.4 mW, because 24 mW of the sign-off figure is fixed macro power.
+     - medium
+     - The 1.0 GHz limit is 55.1 mW (24 mW fixed, 28 mW scaled); 20.6 mW outside the macros.
+     - the ``power_mw`` goal of both configurations and the power breakdown of each grade in the closing run c17
+   * - 34
+     - The sign-off command gives every bench run the design description's period (1.111 ns), the power workload too, and the power check wants the clock within 1% of the mode's period, so the 1.0 GHz power run would fail; the activity script and the power breakdown also held the 900 MHz period.
+     - medium
+     - The design description keeps 1.111 ns; the 1.0 GHz configurations run the workload with ``+period_ns=1.0`` (``[power] workload``), which the bench takes first; the power breakdown runs per grade and refuses a sign-off run of another period.
+     - the ``power`` check of the 1.0 GHz configuration (trial t17b and closing run c17), and the power breakdown of each grade
+   * - 35
+     - The 105 ps to find came from the stage WNS, while the path script read the accumulate paths 112 to 113 ps short at 1.0 ns; SLVT is 15 to 19% faster than LVT, the scan flops cannot change Vt, and the four-lane accumulate has no work independent of the accumulator, so Vt alone cannot close it.
+     - medium
+     - The disagreement between the path script and the stage reports is explained first and one timing set-up serves both; the step targets come from the path table; the RTL step names what can move.
+     - ``runs/speed_trial_1.7.rst``: the causes of the disagreement, and the per-group paths of the trial at 1.0 ns, which needed no step (accumulate loops +66.3 and +65.4 ps at global routing against 45 ps, with the netlist mapped for 1.0 ns)
+
+Not worked by the review and not by the project: SRAM clock skew between F1
+and F2 beyond the sign-off's own timing, synchronizer MTBF at 1.0 GHz,
+at-speed test for binning, and congestion of placement regions (no region was
+used).

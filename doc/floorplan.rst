@@ -14,8 +14,10 @@ below the west row and the load/store unit below the east row.
 Figures that come from a layout are those of the closing run of release 1.3
 (commit ``9dc64f6``, run c13), unless another run is named. Under Outline,
 Columns, Macros, Pins and Spare cells they come from the closing run of
-release 1.6 (commit ``f9e05df``, run c16), unless another run is named. The
-picture is that of run c16.
+release 1.6 (commit ``f9e05df``, run c16), unless another run is named; the
+outline, its utilization, the spare figures and the timing at 1.0 GHz are
+those of the closing run of release 1.7 (commit ``df71d49``, run c17). The
+picture is that of run c17.
 
 .. figure:: layout.png
    :width: 100%
@@ -28,9 +30,11 @@ picture is that of run c16.
 Outline
 -------
 
-The die is 344.304 x 76.950 um. It was set from the synthesized area at the
-RTL freeze of release 1.6 (commit ``c3f5848``) and is locked in
-``flow/config.mk``. The core is the die inset by one row (0.27 um) on the
+The die is 345.600 x 76.950 um. It was set again in release 1.7 from the
+netlist that synthesis maps for the 1.0 GHz grade, from the RTL frozen in
+release 1.6 (commit ``c3f5848``), and is locked in ``flow/config.mk``. The
+outline of 1.6, 344.304 x 76.950 um, gave that netlist 52.21%, outside one
+snapping step (``runs/speed_trial_1.7.rst``). The core is the die inset by one row (0.27 um) on the
 north and south edges, so that the edge rails and the pads of their via
 stacks stay inside the die. ``flow/outline.tcl`` derives the core from the die
 and ``CORE_INSET_ROWS``.
@@ -41,9 +45,9 @@ and ``CORE_INSET_ROWS``.
    * - Quantity
      - Value
    * - die
-     - 344.304 x 76.950 um (26,494 um\ :sup:`2`)
+     - 345.600 x 76.950 um (26,594 um\ :sup:`2`)
    * - core
-     - x 0 to 344.304 um, y 0.270 to 76.680 um, 283 rows, 344.304 x 76.410 um (26,308.3 um\ :sup:`2`)
+     - x 0 to 345.600 um, y 0.270 to 76.680 um, 283 rows, 345.600 x 76.410 um (26,407.3 um\ :sup:`2`)
    * - macros, 8 x 16.72 x 42 um
      - 5,617.9 um\ :sup:`2`
    * - target starting utilization
@@ -68,10 +72,13 @@ Spare cells and a tie cell::
 
 The height is snapped to the row height (0.27 um) and the width to eight
 placement sites (0.432 um), and the die adds the inset rows to the height of
-the core. Until RTL freeze the script set the outline from the measured area
+the core. Snapping the two one after the other can leave the start a quarter
+point off the target (51.77% for the 1.7 netlist), so the script compares
+the outlines within one row and four width steps of that one and takes the
+one whose starting figure lies nearest 52%, the aspect deciding a tie. Until RTL freeze the script set the outline from the measured area
 at every run. With the die locked it reports the measured area, the outline
 that this area would give and the starting utilization that it predicts for
-the locked outline (52.03% in run c16).
+the locked outline (52.00% in run c17).
 
 The utilization held to the target is the starting utilization, which is the
 area of the standard cells, tap cells and macros in the floorplan database
@@ -85,17 +92,16 @@ had the clock gates of release 1.3, so the start is at the target again.
 ``scripts/utilization.py`` measures it, and the utilization item of the
 floorplan check counts the spares too. Placement repair, the clock tree and the
 hold buffers come after the start, so the utilization after placement and
-after routing is reported but not held to a limit. In run c16 they take the
-utilization from 52.04% at the start to 53.47% after placement and 54.80%
-after routing.
+after routing is reported but not held to a limit. In run c17 the start is
+52.01% with the spares.
 
-.. list-table:: Starting utilization in run c16
+.. list-table:: Starting utilization in run c17
    :header-rows: 1
 
    * - Quantity
      - Value
    * - standard cells, flops at scan-flop area
-     - 7,922.9 um\ :sup:`2`
+     - 7,966.5 um\ :sup:`2`
    * - taps
      - 54.3 um\ :sup:`2`
    * - spare and tie cells, 81 clusters
@@ -103,9 +109,9 @@ after routing.
    * - macros
      - 5,617.9 um\ :sup:`2`
    * - core
-     - 26,308.3 um\ :sup:`2`
+     - 26,407.3 um\ :sup:`2`
    * - starting utilization
-     - 52.04% with the spares, 51.68% without them
+     - 52.01% with the spares, 51.65% without them
 
 Columns
 -------
@@ -125,7 +131,7 @@ same file.
    * - 91 to 125 um
      - thread contexts (about 95 to 125 um) beside the high halves of the instruction banks, with the dispatch port and its pins below them
    * - 125 to 215 um
-     - packer against the register banks, and the operand network, with the clock pin at the middle of the south edge (172.2 um) and the register port between 180 and 215 um below them
+     - packer against the register banks, and the operand network, with the clock pin at the middle of the south edge (172.8 um) and the register port between 180 and 215 um below them
    * - 215 to 252 um
      - ``hv_mac`` 0 to the north, ``hv_mac`` 1 to the south, shuffle unit between them
    * - 252 to 344.304 um
@@ -327,7 +333,7 @@ those slots.
      - 21.9%
    * - ``rst_n``, ``clk``
      - south
-     - 172.140, 172.176
+     - 172.764, 172.816
      - 2
      -
      -
@@ -356,9 +362,9 @@ and ``rst_n`` the last slot west of it, on M5. ``cfg_clk`` (M7) and
 ``cfg_rst_n`` (M5) take the last and the first slot of the 3 um west of the
 register port. The register port starts east of the middle, so that ``clk``
 and ``rst_n`` stay clear of its pins. The floorplan check holds every
-``cfg_*`` pin at least 1 um from both (``pins:clk_clear``), and in run c16
-the nearest, ``cfg_rst_n``, stands 5.580 um east of ``clk``. The pin
-positions in the table are those of run c16. The supply pins are the M9
+``cfg_*`` pin at least 1 um from both (``pins:clk_clear``), and in run c17
+the nearest, ``cfg_rst_n``, stands 4.940 um east of ``clk``. The pin
+positions in the table are those of run c17. The supply pins are the M9
 straps of the power grid.
 
 Power grid
@@ -691,8 +697,33 @@ On the paths from the packer into the register banks, whose clock paths share
 their branch, the clock term is 10 ps and the LVT budget is 915 ps at
 sign-off.
 
+At the 1.0 GHz grade of release 1.7 the flow closes the layout at
+``T = 1000 ps`` with the same uncertainty, derates and margins, and the
+same formula leaves about 111 / 1.05 = 106 ps less logic in every stage.
+The 900 MHz grade is the same layout judged at 1111 ps, so its slack is the
+1.0 GHz slack plus 111.1 ps on every path of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop and logic Vt
+     - Logic at sign-off, 1.0 GHz
+     - Logic at placement, 1.0 GHz
+   * - RVT
+     - 757 ps
+     - 671 ps
+   * - LVT
+     - 795 ps
+     - 709 ps
+   * - SLVT
+     - 815 ps
+     - 729 ps
+
 The stage margins are the specification's. No stage hands on a path with
-negative slack against its margin.
+negative slack against its margin. Each stage is judged on the database that
+the stage saved, timed again in one set-up (``flow/timing_setup.tcl``) with
+each grade's functional constraints (``make stage-timing``); the path script
+(``make macro-paths``) uses the same set-up.
 
 .. list-table::
    :header-rows: 1
@@ -798,6 +829,11 @@ LVT flops at sign-off.
      - 5.15 ns
      - 5.09 ns
 
+At 1.0 GHz the same budgets leave 428 ps for a dispatch input and 372 ps for
+a dispatch output, 323 ps for a DMA input and 267 ps for a DMA output; the
+register port's are unchanged. The DMA ready tree's estimate of 215 ps fits
+within the 323 ps of its input.
+
 The wire from a pin to a flop placed at it and one buffer take about 40 ps,
 so every registered port keeps at least 330 ps of slack. The ready inputs
 have the period less the 560 ps or 450 ps outside and the uncertainty, about
@@ -808,12 +844,17 @@ the load-enable gate.
 Threshold voltages
 ------------------
 
-LVT is the base for logic, flops and the clock tree. SLVT is used on the
-packer, the operand network and the multiplier trees, their flops included,
-within 35% of all cells. Those units hold about 17,000 cells, about 32% of the roughly 53,000
-cells with hold buffers, so SLVT is given to their cells by slack and not to
-whole units. The share is measured at every stage by the project's own
-script.
+LVT is the base for logic, flops and the clock tree. SLVT is used where a
+path needs it, within 35% of all cells; flops stay in the base Vt. In
+release 1.7 synthesis maps for 1.0 ns and the repairs work at 1.0 ns, and
+4.3% of the cells are SLVT (run c17; 7.0% and 7.4% in the two multiply-add
+units, under 3.1% in the rest but the thread contexts' 6.2%), against 1.5% at
+900 MHz in release 1.6. No step swaps Vt on its own. The plan put SLVT on the
+packer, the operand network and the multiplier trees. Those units hold about
+17,000 cells, about 32% of the roughly 53,000 cells with hold buffers, so SLVT
+is given to their cells by slack and not to whole units. The share is
+measured on the final netlist by ``scripts/slvt_share.py``, in all and by
+unit.
 
 Spare cells
 -----------

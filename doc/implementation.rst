@@ -393,7 +393,42 @@ block's settings up to placement: names, netlist and constraints, outline,
 pins, macro keep-out, the straps and pitches of the power grid, density,
 scan chains and the placed checks. ``flow/closure.mk`` holds the block's
 settings after placement: the stage margins, the clock tree, the
-global-route adjustment and the route and report scripts.
+global-route adjustment and the route and report scripts. The placement
+margin and the placement repair (``flow/place_repair.tcl``, the placement
+step's post hook) sit in ``flow/config.mk``, because the repair ends the
+placement stage, so that the saved placement database is the repaired one.
+
+Speed grades and timing set-up
+------------------------------
+
+From release 1.7 the flow closes the layout at the 1.0 GHz grade's clock
+(``SDC_FILE`` is ``constraints/func_1ghz.sdc``, and ``FLOW_GRADE`` in the
+Makefile names the grade), and synthesis maps for it too. Each grade has
+its functional constraints, which set the period of ``clk`` and source the
+common ``constraints/func_common.tcl``, its sign-off configuration
+(``signoff/hauyne_vpu.toml`` at 900 MHz, ``signoff/hauyne_vpu_1ghz.toml`` at
+1.0 GHz) with its locked limits, and a rehearsal configuration
+(``signoff/hauyne_vpu_eco.toml``, ``signoff/hauyne_vpu_eco_1ghz.toml``). Both
+judge the same build.
+
+Vt use follows from the clock: synthesis reads all three Vts with LVT first,
+so flops, clock buffers and most logic are LVT and RVT, and synthesis and the
+repairs take SLVT where a path needs it. Flops stay in the base Vt. No step
+swaps Vt on its own; the share is measured by ``scripts/slvt_share.py``, by
+unit too, against the 35% limit.
+
+Every saved stage database is timed again by ``flow/stage_timing.tcl`` in
+one set-up, ``flow/timing_setup.tcl``, which the path script
+(``flow/macro_paths.tcl``) sources too. It loads the slow and fast corners
+and the calibrated layer RC, estimates the wires as the stage has them (from
+the placement, from the global routes that the router wrote at its step,
+since the database keeps only the guides, or from the final extraction), and
+reads the grade's constraints once the wires stand, so that the port budgets
+count from the register whose clock arrives nearest the mean on those wires.
+``make stage-timing`` writes ``reports/grade_900`` and ``reports/grade_1ghz``
+of the run, and the clock-dependent own checks of each grade read only
+those (``make grade-checks GRADE=...``). The trial that led to this set-up
+is ``runs/speed_trial_1.7.rst``.
 
 A new block type on this node takes ``flow/node.mk``,
 ``flow/node_closure.mk`` and ``flow/tech_setup.py`` as they are. It brings its own ``config.mk`` and

@@ -2,10 +2,12 @@ Hauyne-VPU integration notes
 ============================
 
 Hauyne-VPU is delivered as one flat hard block, ``hauyne_vpu``, with a frozen
-outline of 344.304 x 76.950 um (26,494 um\ :sup:`2`). Its core is the die
+outline of 345.600 x 76.950 um (26,594 um\ :sup:`2`). Its core is the die
 inset by one row (0.27 um) on the north and south edges and holds 283 rows.
-Release 1.6 is a full build from the RTL frozen at commit ``c3f5848``, in
-which retire bit 3 carries the saturation status SAT. The strip is placed
+Release 1.7 is a full build from the RTL frozen at commit ``c3f5848`` (the
+RTL of release 1.6, in which retire bit 3 carries the saturation status
+SAT), closed at 1.0 GHz and sold in two speed grades, 900 MHz and 1.0 GHz
+(see `Speed grades`_). The strip is placed
 with its north edge against the cluster's interconnect tile and its south edge
 against the cluster's control core. The DMA port faces north. The dispatch
 port, the register port, scan, both clocks and both resets face south. The
@@ -14,8 +16,9 @@ inside the block, and the supply grid takes M8 and M9 as well. The abstract
 obstructs M1 to M9 over the whole outline, so the chip routes no wire across
 the block.
 
-Figures that come from a layout are those of the closing run c16 of release
-1.6 (commit ``f9e05df``) and are collected in `Figures of the closing run`_.
+Figures that come from a layout are those of the closing run c17 of release
+1.7 and are collected in `Figures of the closing run`_, unless another run is
+named.
 
 Pins
 ----
@@ -56,7 +59,7 @@ of the LEF view.
      - M5, M7
    * - ``rst_n``, ``clk``
      - south
-     - at the middle (172.152)
+     - at the middle (172.8)
      - 2
      - M5, M7
    * - ``cfg_rst_n``, ``cfg_clk``
@@ -76,6 +79,42 @@ of the LEF view.
      - M5, M7
 
 The supply pins are described under `Power`_.
+
+Release 1.7 against release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist that synthesis maps for the 1.0 GHz grade is larger than that of
+release 1.6 and gave 52.21% starting utilization on the 1.6 outline, outside
+the 0.18 points of one snapping step, so the outline was fixed again and the
+fast grade is not a drop-in for the 1.6 footprint. ``make lef-compare`` of
+the abstract of run c17 against that of run c16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.6
+     - Release 1.7
+   * - die
+     - 344.304 x 76.950 um (26,494 um\ :sup:`2`)
+     - 345.600 x 76.950 um (26,594 um\ :sup:`2`), 1.296 um wider, same height
+   * - DMA, dispatch, register-port and scan pins, ``cfg_clk``, ``cfg_rst_n``
+     - as in the table under `Pins`_
+     - unchanged, on the same edges, layers and x
+   * - ``clk``
+     - x 172.176 um, M7
+     - x 172.816 um (+0.640), M7
+   * - ``rst_n``
+     - x 172.140 um, M5
+     - x 172.764 um (+0.624), M5
+   * - supply pins
+     - M1, M2, M5, M8, M9; 153 ``VDD`` and 156 ``VSS`` shapes on M9
+     - the same layers and M9 shapes; one ``VSS`` shape fewer on M5 (over the local-store macros, which move 1.296 um east with the east edge)
+
+The chip must therefore change, when it takes release 1.7: the block's
+footprint (1.296 um wider to the east), the routes to ``clk`` and ``rst_n``
+(0.64 um east), and every view. The GDS is a new full mask set and not an
+ECO of release 1.6. Both speed grades are the same GDS and the same abstract.
 
 Release 1.6 against release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,6 +204,45 @@ The chip must therefore change the following when it takes release 1.6:
 Retire bit 3 carries SAT, as in revision 1.5 (*Hauyne-VPU interface*,
 section Dispatch port).
 
+Speed grades
+------------
+
+One die is sold in two bins. The layout is closed with ``clk`` at 1.0 ns at
+the slow corner, and the same GDS is signed off twice, under the 900 MHz
+limits (``signoff/hauyne_vpu.toml``) and under the 1.0 GHz limits
+(``signoff/hauyne_vpu_1ghz.toml``). Every other target, the port budgets in
+ps, the register-port clock and scan shift at 100 MHz included, is the same
+for both. Binning parts into the 1.0 GHz grade needs an at-speed test on the
+tester, which this block does not provide and which was not worked
+(*Hauyne-VPU design review*, section Review of the 1.0 GHz speed grade).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``clk``
+     - Functional constraints
+     - Timing views
+     - Workload power, at most
+   * - 900 MHz
+     - 1.111 ns
+     - ``hauyne_vpu_func.sdc``
+     - ``hauyne_vpu_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 52.0 mW, 18.5 mW outside the macros
+   * - 1.0 GHz
+     - 1.0 ns
+     - ``hauyne_vpu_func_1ghz.sdc``
+     - ``hauyne_vpu_1ghz_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - 55.1 mW, 20.6 mW outside the macros
+
+The scan-shift constraints (``hauyne_vpu_shift.sdc``) serve both grades. The
+functional constraints of the grades differ only in the period of ``clk``;
+the port delays stay in ps, so each port's budget is 111 ps tighter at 1.0
+GHz. The Liberty views of the two grades hold the same arcs and differ only
+in the library name, because a timing model does not depend on the period;
+the chip times each grade with that grade's SDC. A chip that runs the block
+at 900 MHz may use either set of views with its own 900 MHz constraints.
+
 Clocks
 ------
 
@@ -176,7 +254,7 @@ Clocks
      - Scan shift
      - Relation
    * - ``clk``
-     - 1.111 ns (900 MHz)
+     - 1.111 ns (900 MHz grade) or 1.0 ns (1.0 GHz grade)
      - 10 ns
      - core clock
    * - ``cfg_clk``
@@ -197,7 +275,7 @@ views give each clock pin a ``min_clock_tree_path`` and a
 ``max_clock_tree_path``, which are the earliest and latest arrival at any
 clock sink counted from the pin, without the driver and without the 5%
 derate. The SRAM clock gates hang two tree stages above the leaves of the
-registers around them, so in run c16 the earliest ``clk`` sink is the
+registers around them, so in run c17 the earliest ``clk`` sink is the
 clock pin of an instruction-bank macro (``u_imem1.u_ram_high``), and that figure is an
 estimate (see `Views`_). The mean lies between the two extremes and is not carried by the
 Liberty views, so the chip takes it from the table of figures.
@@ -311,7 +389,7 @@ their lengths and order belong to a layout. They are listed
 with the hand-off netlist in the chain file of the run. The 81 spare flops
 are chain members like every other flop.
 
-.. list-table:: Scan chains of run c16
+.. list-table:: Scan chains of run c17
    :header-rows: 1
 
    * - Chain
@@ -359,23 +437,24 @@ V6 may change. Since pins and outline stand, the abstract does not change.
 The GDS, netlist and SPEF of the round replace the block's, and the timing
 views must be written again from them.
 
-In run c16 the 729 spare cells come to 1.36% of the other placed standard
-cells, taps and fill aside, and no register lies farther than 28.728 um from
+In run c17 the 729 spare cells come to 1.35% of the other placed standard
+cells, taps and fill aside, and no register lies farther than 27.972 um from
 a complete cluster.
 
 ``make eco-rehearsal`` takes a rehearsal round on the release's own base. It
 applies ``eco/rehearsal.patch``, signs the round off with the ECO
-configuration into ``build/signoff_eco`` and checks that the round refuses
-each of a set of bad patches. ``make signoff`` runs it. The patch keeps the
-function and is generated from the routed base, so it must be generated again
-(``make eco-patch-rehearsal``) whenever the base is rebuilt. On run c16 it
-takes 12 spares of 7 kinds in two clusters, one in each outer quarter of the
-core's width:
+configuration of each grade into ``build/signoff_eco`` (900 MHz) and
+``build/signoff_eco_1ghz`` (1.0 GHz), since a change to the silicon must keep
+both bins, and checks that the round refuses each of a set of bad patches.
+``make signoff`` runs it. The patch keeps the function and is generated from
+the routed base, so it must be generated again (``make eco-patch-rehearsal``)
+whenever the base is rebuilt. On run c17 it takes 12 spares of 7 kinds in
+two clusters, one in each outer quarter of the core's width:
 
 - ``spare_c024``, near the east end of the core. Two AND2 gates and an OR2
   are rebuilt on its ``NAND2``, ``NOR2``, ``AO22`` and both inverters, and its
-  ``BUFx4`` takes 4 of the 9 loads of one net.
-- ``spare_c031``, near the west end. A thread register is cloned onto its
+  ``BUFx4`` takes 4 of the 28 loads of one net.
+- ``spare_c032``, near the west end. A thread register is cloned onto its
   spare flop, an OR2, an AND2 and an XOR2 are rebuilt on its ``NOR2``, an
   inverter, the ``AO22`` and the ``XOR2``, and its ``BUFx4`` takes 4 of the 13
   loads of one net.
@@ -456,12 +535,13 @@ stacks stay inside it. The landing straps end on the north and south edges.
 The static drop limit is 3% per rail, the specification's. The block's
 sign-off measures the drop of its own grid from ideal supplies at its M9 pins,
 at the typical corner (0.70 V, so 21 mV) with the power of the filter-chain
-workload. In run c16 the block's own drop is 0.571% (4.00 mV) on the
-worse rail (``VSS``), about a fifth of the limit. The figure rests on the
-estimated power of the SRAM macros. The chip's drop from its supply to the block's M9
-pins adds to the block's own, so where the chip holds the whole path from its
-supply to a cell to the same 3%, its grid may drop the remainder, 2.429%
-(17.00 mV), to the block's pins.
+workload. In run c17 the block's own drop on the worse rail (``VDD``) is
+0.870% (6.09 mV) at 900 MHz and 0.964% (6.75 mV) at 1.0 GHz, about a third
+of the limit. The figure rests on the estimated power of the SRAM macros.
+The chip's drop from its supply to the block's M9 pins adds to the block's
+own, so where the chip holds the whole path from its supply to a cell to the
+same 3%, its grid may drop the remainder at the 1.0 GHz grade, 2.036%
+(14.25 mV), to the block's pins.
 
 Views
 -----
@@ -479,13 +559,13 @@ Views
    * - LEF
      - the abstract: outline, signal pins on M5 and M7, supply pins, obstructions over the whole outline on M1 to M9
    * - Liberty
-     - one timing model for each corner: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C)
+     - one timing model for each grade and corner: slow (SS, 0.63 V, 100 C), typical (TT, 0.70 V, 25 C) and fast (FF, 0.77 V, 0 C), each from its grade's functional constraints
    * - netlist
      - the final Verilog netlist with scan, without tap, fill and decap cells
    * - SPEF
      - the router's extraction, one for every corner, since the kit has one set of extraction rules
    * - SDC
-     - one for each mode, ``func`` and ``shift``, written from the constraints that sign-off reads
+     - one for each grade's functional mode (``func`` at 900 MHz, ``func_1ghz`` at 1.0 GHz) and one for ``shift``, written from the constraints that sign-off reads
 
 Each Liberty view is written in a session with only its own corner loaded,
 because with several corners loaded the fast view takes the slow
@@ -507,8 +587,10 @@ figure that rests on it is an estimate.
 View check
 ----------
 
-``make check-views`` reads the views as the chip will, and writes its
-results to ``reports/views_check.txt`` of the run. The timing sessions run in
+``make check-views GRADE=900`` or ``GRADE=1ghz`` reads the views of one grade as
+the chip will, against that grade's sign-off run, and writes its results to
+``reports/grade_GRADE/views_check.txt`` of the run; ``make signoff`` runs it
+for both grades. The timing sessions run in
 the router on the netlist and SPEF views. A check that cannot run, or a file
 that is missing, fails the target.
 
@@ -561,10 +643,11 @@ These are not checked by the view check:
 Figures of the closing run
 --------------------------
 
-The figures are those of the closing run c16, made on commit ``f9e05df`` for
-release 1.6. The arrivals are from the sign-off report with the driver on the clock
-pin, and the clock-tree paths are those of the Liberty views from the pin,
-without driver or derate, as the view check reads them.
+The figures are those of the closing run c17, made on commit ``df71d49`` for
+release 1.7; the two grades share the layout, so only slack and power
+differ. The arrivals are from the sign-off report with the driver on the
+clock pin, and the clock-tree paths are those of the Liberty views from the
+pin, without driver or derate, as the view check reads them.
 
 .. list-table::
    :header-rows: 1
@@ -574,60 +657,72 @@ without driver or derate, as the view check reads them.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 223 ps
-     - 164 ps
-     - 132 ps
+     - 224 ps
+     - 165 ps
+     - 133 ps
    * - ``clk`` clock-tree path in the Liberty views
-     - latest 228.4 ps
+     - latest 228.9 ps
      -
-     - earliest 105.5 ps (an SRAM clock pin, estimate)
+     - earliest 102.7 ps (an SRAM clock pin, estimate)
    * - ``cfg_clk`` mean arrival at the registers (sign-off)
-     - 60 ps
-     - 44 ps
-     - 36 ps
+     - 66 ps
+     - 48 ps
+     - 38 ps
    * - ``cfg_clk`` clock-tree path in the Liberty views
-     - latest 50.3 ps
+     - latest 50.5 ps
      -
-     - earliest 28.4 ps
-   * - worst setup slack, functional mode
-     - +70.7 ps
-     - +289.7 ps
-     - +344.5 ps
-   * - worst hold slack, functional mode
-     - +30.8 ps
+     - earliest 29.5 ps
+   * - worst setup slack, functional mode, 900 MHz grade
+     - +203.6 ps
+     - +303.6 ps
+     - +350.4 ps
+   * - worst setup slack, functional mode, 1.0 GHz grade
+     - +92.6 ps
+     - +192.6 ps
+     - +239.4 ps
+   * - worst hold slack, functional mode, both grades
+     - +31.1 ps
      - +17.2 ps
-     - +9.5 ps
-   * - static IR drop, worst rail
+     - +9.1 ps
+   * - static IR drop, worst rail, 900 MHz / 1.0 GHz
      -
-     - 0.571% (4.00 mV)
+     - 0.870% (6.09 mV) / 0.964% (6.75 mV)
      -
-   * - power on the filter-chain workload
+   * - power on the filter-chain workload, 900 MHz / 1.0 GHz
      -
-     - 44.36 mW, of which 30.88 mW in the macros
+     - 44.52 mW / 46.47 mW, of which 30.89 / 31.45 mW in the macros
      -
 
-The ``clk`` skew at the slow corner was 27.6 ps, and at every corner the
-registers on port paths stood within 5.9 ps of the mean arrival.
+The ``clk`` skew at the slow corner was 31.5 ps, and at every corner the
+registers on port paths stood within 9.2 ps of the mean arrival.
 
-.. list-table:: View check of run c16
+.. list-table:: View check of run c17
    :header-rows: 1
 
    * - Check
-     - Result
+     - 900 MHz grade
+     - 1.0 GHz grade
    * - LEF against the DEF
-     - pass, 473 pins and 1,390 pin shapes
+     - pass, 473 pins and 1,389 pin shapes
+     - the same abstract
    * - least port slack from the Liberty views against the budgets, setup
-     - +152.2 ps at ``dma_rsp_ready`` (slow)
+     - +184.7 ps at ``dma_rsp_ready`` (slow)
+     - +73.7 ps at ``dma_rsp_ready`` (slow)
    * - least port slack from the Liberty views against the budgets, hold
-     - +24.2 ps at ``cfg_wdata[20]`` (fast), with the interface document's driver at its least delay
+     - +21.1 ps at ``dma_rsp_rdata[28]`` (fast)
+     - the same
    * - Liberty against the netlist
-     - pass, from 10.6 ps below (hold at ``scan_out[6]``) to 0.1 ps above at the slow corner, and from 6.5 ps below to 0.0 ps above at the fast corner, against 20 ps allowed
+     - pass, from 11.9 ps below (setup at ``disp_retire_data[26]``) to 1.3 ps above at the slow corner, and from 4.9 ps below to 0.0 ps above at the fast corner, against 20 ps allowed
+     - the same arcs
    * - SDC views, worst setup slack against sign-off
-     - ``func`` +56.3 against +70.7 ps, ``shift`` +690.6 against +692.2 ps
+     - ``func`` +200.3 against +203.6 ps, ``shift`` +709.1 against +705.0 ps
+     - ``func_1ghz`` +89.3 against +92.6 ps
    * - netlist against sign-off and the DEF
-     - pass, 54,499 instances and 55,942 nets
+     - pass, 54,773 instances and 55,852 nets
+     - the same
    * - GDS outline, labels and SRAM cells
      - pass
+     - the same
 
 Flat timing credits a port register with the clock path that it shares with
 the reference register of the port budgets, and the views cannot. In release
@@ -640,8 +735,9 @@ registers (*Hauyne-VPU floorplan*, section Timing budgets).
 Open items
 ----------
 
-The sign-off command's verdict on the closing run is SIGNOFF PASS, over 28
-checks for the block and 29 for the rehearsal round. These items stay open:
+The sign-off command's verdict on the closing run is SIGNOFF PASS for each
+grade, over 28 checks, and for each grade's rehearsal round, over 29. These
+items stay open:
 
 - SRAM views. The block is laid out and judged on the kit's fakeram
   abstract unchanged, with empty SRAM cells in the GDS and a typical-only SRAM
@@ -650,9 +746,8 @@ checks for the block and 29 for the rehearsal round. These items stay open:
 - A control mutant changes no port, so no bench run catches it. ``running``
   stuck at 1 in ``head_valid`` of the thread context is proved equal to the
   RTL from a reset, but the sign-off command clears it only when its own
-  proof ends within a limit of processor time. It was cleared in run c16 and
-  in the run made at the RTL freeze of release 1.6 (20 of 20 control mutants
-  caught both times). The mutant bars are met either way (*Hauyne-VPU design
+  proof ends within a limit of processor time. It was cleared in run c17
+  (20 of 20 control mutants caught under both grades). The mutant bars are met either way (*Hauyne-VPU design
   review*, section Mutants that no run catches).
 - Four targeted mutants of the saturation flag's set and clear logic
   (``make flag-mutants``) change nothing that a port can show, so no test at
@@ -661,6 +756,9 @@ checks for the block and 29 for the rehearsal round. These items stay open:
   with the reason for each in ``tests/flag_mutants_expected.txt``
   (*Hauyne-VPU specification*, section Saturation status).
 
-The starting utilization, open in release 1.4, reads 52.04% with the spare
-cells and 51.68% without them in run c16, against 52%, so that item is
-closed.
+- The 1.0 GHz bin rests on the slow-corner sign-off alone; an at-speed test
+  for binning parts was not constrained or worked, and neither was the
+  synchronizers' MTBF at 1.0 GHz.
+
+The starting utilization reads 52.01% with the spare cells and 51.65%
+without them in run c17, against 52%.

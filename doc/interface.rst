@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 900 MHz
+     - core clock, 900 MHz or 1.0 GHz by speed grade (the same die in two bins)
    * - ``rst_n``
      - in
      - 1
@@ -160,7 +160,8 @@ Electrical budgets
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
 4 fF. Budgets count from the mean clock arrival at the registers and are
-taken at the slow corner.
+taken at the slow corner. The same budgets in ps hold in both speed grades, so at 1.0 GHz
+each leaves the block 111 ps less of the period than at 900 MHz.
 
 .. list-table::
    :header-rows: 1

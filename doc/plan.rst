@@ -595,11 +595,26 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 1.111 ns (900 MHz)
+     - 1.111 ns (900 MHz grade) or 1.0 ns (1.0 GHz grade)
      - everything but the register-port front end
    * - ``cfg_clk``
      - 10 ns (100 MHz), asynchronous to ``clk``
      - ``hv_cfg_port``
+
+From release 1.7 one die is sold in two speed grades, 900 MHz and 1.0 GHz.
+The layout is closed with ``clk`` at 1.0 ns at the slow corner and signed
+off under the limits of each grade; every other target is the same for both.
+The functional constraints of the grades differ only in the period of
+``clk`` (``constraints/func.sdc`` and ``constraints/func_1ghz.sdc``, which
+share ``constraints/func_common.tcl``), and the shift mode is common to both.
+The bound of 1.0 ns on the register-port crossing is one period of ``clk``
+at 1.0 GHz and less than one at 900 MHz. The workload power is bounded at
+52.0 mW at 900 MHz and 55.1 mW at 1.0 GHz, of which 24 mW of macro power does
+not scale with the clock, and at 18.5 and 20.6 mW outside the macros. The
+design description and the bench keep the 900 MHz clock, so the 1.0 GHz
+sign-off runs its power workload with ``+period_ns=1.0``. At 2.812
+operations per cycle the fast grade gives about 2.8 operations per ns against
+2.5.
 
 Each domain has its own reset input (``rst_n``, ``cfg_rst_n``, active low),
 synchronized in ``hv_reset_sync`` and applied synchronously, because no ASAP7

@@ -368,3 +368,53 @@ die. Records of the runs are the files named in the last column.
      - 0 router violations
      - 26,494
      - ``release_1.6.rst``
+   * - speed trial ``t17a``: the 1.6 RTL at 1.0 ns on the 1.6 outline, old stage order
+     - ``c3f5848``, uncommitted flow before ``5bcf0ef`` (repair still in the clock-tree step)
+     - global route first stopped by a stale congestion report, then GDS; sign-off timing of both grades passes; in-step and saved-database readings 6.5 ps apart at global routing
+     - +72.3 (global route, 1.0 GHz)
+     - 0
+     - 
+     - 0
+     - 
+     - 26,494
+     - ``speed_trial_1.7.rst``
+   * - speed trial ``t17b``: as ``t17a`` with the repair in the placement stage and one timing set-up
+     - ``c3f5848``, uncommitted flow of ``5bcf0ef`` on the 1.6 outline
+     - GDS; +113.3, +72.7, +57.6 at placement, tree and global route at 1.0 ns; sign-off of both grades passes all but record (+174.5 ps at 900 MHz, +63.5 ps at 1.0 GHz)
+     - +63.5 (1.0 GHz)
+     - 0
+     - +9.4
+     - 0
+     - 0 router violations
+     - 26,494
+     - ``speed_trial_1.7.rst``
+   * - outline trial ``o17``: floorplan and placement on the outline computed for the 1.7 netlist
+     - ``c3f5848``, uncommitted flow of ``5bcf0ef``
+     - placement; 345.600 x 76.950 um, 81 spare clusters, starting utilization 52.01% against 52.00% predicted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 26,594
+     - ``speed_trial_1.7.rst``
+   * - first build ``main17`` of the new outline, ``make signoff`` without ``--record``
+     - ``c3f5848``, flow ``5bcf0ef``
+     - GDS and views; every sign-off check of both grades and both rehearsals passes but the record (no rows yet); the view check's SDC item fails in both grades: the router's extraction reads the worst setup path 20.8 ps later than sign-off (limit 20), cured by taking the sign-off's extraction as the SPEF view (``df71d49``)
+     - +92.6 (1.0 GHz), +203.6 (900 MHz)
+     - 0
+     - +9.1
+     - 0
+     - 0 router violations
+     - 26,594
+     - ``closure_1.7.rst``
+   * - closing run ``c17``: release 1.7, ``make signoff`` from an empty build folder
+     - ``c3f5848``, flow ``df71d49``
+     - GDS and views; sign-off command PASS for the 900 MHz (28 checks) and the 1.0 GHz grade (28) and both ECO rehearsals (29 each); every own check passes, the clock-dependent ones per grade; final DEF identical to ``main17``
+     - +92.6 (1.0 GHz), +203.6 (900 MHz)
+     - 0
+     - +9.1
+     - 0
+     - 0 router violations
+     - 26,594
+     - ``closure_1.7.rst``, ``release_1.7.rst``
