@@ -15,7 +15,8 @@ is in ``speed_trial_1.7.rst``.
 Commit
 ------
 
-The release is commit RELEASE_COMMIT, the commit that added these notes. Its
+The release is the commit that added these notes, named in the README and
+in the section Clean checkout below. Its
 design files are those of commit ``df71d49``, on which the closing run c17
 was made; the commits between them change documents and records only. The
 README names the release commit, and the section Clean checkout below, added
@@ -37,7 +38,25 @@ Sign-off
        ECO rehearsal under each: SIGNOFF PASS, 29 checks; the round refuses
        all eight bad patches; every own check passes, the clock-dependent ones
        once per grade; 41.5 minutes in all
-RELEASE_ROWS
+   * - release bars of the 900 MHz grade, on the closing run's build
+     - ``signoff run signoff/hauyne_vpu.toml --release --out
+       build/signoff_release``
+     - SIGNOFF PASS: 29 checks pass, the record among them (15.4 minutes,
+       7 cores, beside the next run)
+   * - release bars of the 1.0 GHz grade, on the closing run's build
+     - ``signoff run signoff/hauyne_vpu_1ghz.toml --release --out
+       build/signoff_1ghz_release``
+     - SIGNOFF PASS: 29 checks pass, the record among them (14.7 minutes)
+   * - release bars of the ECO rehearsal under the 900 MHz limits
+     - ``signoff run signoff/hauyne_vpu_eco.toml --release --out
+       build/signoff_eco_release``
+     - SIGNOFF PASS: 30 checks pass, the record and the frozen table among
+       them (15.6 minutes)
+   * - release bars of the ECO rehearsal under the 1.0 GHz limits
+     - ``signoff run signoff/hauyne_vpu_eco_1ghz.toml --release --out
+       build/signoff_eco_1ghz_release``
+     - SIGNOFF PASS: 30 checks pass, the record and the frozen table among
+       them (16.2 minutes)
    * - own checks on bad inputs
      - ``make own-checks-test`` and ``make flag-mutants-test`` on the
        closing run's build
