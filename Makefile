@@ -723,11 +723,13 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 	$(PYTHON) model/gen_cases.py --check > $(BUILD)/cases_check.txt
 
-# the bench, coverage and mutants under the 900 MHz configuration, and the lock under every configuration
+# the bench, coverage and mutants under the 900 MHz configuration, and the lock and the design check under every
+# other configuration (outside the project's workspace the lock has nothing to compare, and a run that judges
+# nothing fails)
 bench-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/bench
 	@for config in $(DESIGN)_1ghz $(DESIGN)_eco $(DESIGN)_eco_1ghz; do \
-	  signoff run signoff/$$config.toml --only lock --out $(BUILD)/signoff/lock_$$config > $(BUILD)/signoff/lock_$$config.log 2>&1; \
+	  signoff run signoff/$$config.toml --only lock,design --out $(BUILD)/signoff/lock_$$config > $(BUILD)/signoff/lock_$$config.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/signoff/lock_$$config.log; test $$status = 0 || exit 1; done
 
 # switching activity of the workload run, then the same script on a trace that lacks a macro's ce_in

@@ -15,8 +15,14 @@ is in ``speed_trial_1.7.rst``.
 Commit
 ------
 
-The release is the commit that added these notes, named in the README and
-in the section Clean checkout below. Its
+The release is the commit that last changed these notes, named in the README
+and in the section Clean checkout below. The first release commit,
+``1ca9116``, failed ``.ci/run`` in a clean clone: outside the project's
+workspace the sign-off command's lock check has nothing to compare, and the
+lock-only runs of the 1.0 GHz and rehearsal configurations in ``make ci``
+then judged nothing, which the command fails. ``make ci`` now runs the lock
+with the design check under those configurations; the design files are
+unchanged. Its
 design files are those of commit ``df71d49``, on which the closing run c17
 was made; the commits between them change documents and records only. The
 README names the release commit, and the section Clean checkout below, added
