@@ -418,3 +418,13 @@ die. Records of the runs are the files named in the last column.
      - 0 router violations
      - 26,594
      - ``closure_1.7.rst``, ``release_1.7.rst``
+   * - clean checkout of release 1.7 (``29a2ff4``), ``.ci/run`` and ``make signoff``
+     - ``c3f5848``, flow ``29a2ff4``
+     - ``.ci/run`` passes; sign-off command PASS for both grades (28 checks each) and both ECO rehearsals (29 each); the DEF files and every figure of c17 but the RTL simulation time
+     - +92.6 (1.0 GHz), +203.6 (900 MHz)
+     - 0
+     - +9.1
+     - 0
+     - 0 router violations
+     - 26,594
+     - ``release_1.7.rst``

@@ -165,3 +165,20 @@ time; four mutants of the saturation flag cannot be seen at the ports; the
 saved global-route database reads up to 7.7 ps below the router's own
 reading of the step, a gap whose cause was not isolated; binning into the
 1.0 GHz grade needs an at-speed test that was not worked.
+
+Clean checkout
+--------------
+
+Release 1.7 is commit ``29a2ff4``. Two fresh clones of it, each with an
+empty HOME and an empty build folder, were run side by side:
+
+- ``.ci/run`` passed in 9.3 minutes (``lock`` not applicable outside the
+  project's workspace; the design check ran under every configuration).
+- ``make signoff`` took 42.9 minutes and gave SIGNOFF PASS for the 900 MHz
+  grade (28 checks), the 1.0 GHz grade (28) and the ECO rehearsal under each
+  grade (29 each), with the record check passing against the committed
+  ``runs/signoff.csv``; every own check passed and the round refused all
+  eight bad patches.
+- The final DEF and the rehearsal round's DEF are identical to those of c17,
+  and all 100 figures of each grade's report and all 105 of each
+  rehearsal's equal c17's but the RTL simulation's wall time.
