@@ -22,7 +22,7 @@ define synth_run
 	SYNTH_CELL_LEFS="$(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" \
 	SYNTH_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	SYNTH_SDC=$(FUNC_SDC) \
-	SYNTH_SDC_DIRS="$(SIGNOFF_HOME) flow/generated" \
+	SYNTH_SDC_DIRS="$(SIGNOFF_HOME) flow/generated constraints" \
 	SYNTH_VT_TAG=$(TECH_VT_TAG_BASE) \
 	$(SYNTH_EXE) --run-record $(RUN)/synth/run.json tools/synth.tcl > $(RUN)/synth/synth.log 2>&1 \
 	  || { tail -20 $(RUN)/synth/synth.log; exit 1; }
