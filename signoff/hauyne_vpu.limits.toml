@@ -71,6 +71,13 @@ figure = "die_area_um2"
 min = 26000.0
 max = 28000.0
 
+# outline of 1:4.5 (height to width) within 2%
+[[goal]]
+figure = "die_width_per_height"
+value = "die_width_um / die_height_um"
+min = 4.41
+max = 4.59
+
 # power on the workload at 900 MHz
 [[goal]]
 figure = "power_mw"
