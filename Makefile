@@ -2,23 +2,59 @@ FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_HOME ?= /opt/signoff
 PYTHON ?= python3
 DESIGN = hauyne_vpu
-BUILD ?= build
+
+# products: the strip of release 1.7 and the compact derivative, each with its design description, flow
+# configuration, sign-off configurations and build folder; PRODUCT=compact selects the derivative, which builds in
+# build/compact (make signoff builds and signs off both)
+PRODUCTS = strip compact
+PRODUCT ?= strip
+PRODUCT_DESIGN_strip = design.json
+PRODUCT_DESIGN_compact = design_compact.json
+PRODUCT_CONFIG_strip = flow/config.mk
+PRODUCT_CONFIG_compact = flow/config_compact.mk
+PRODUCT_NAME_strip = $(DESIGN)
+PRODUCT_NAME_compact = $(DESIGN)_compact
+PRODUCT_BUILD_strip = build
+PRODUCT_BUILD_compact = build/compact
+PRODUCT_LAYER_RC_strip = flow/generated/layer_rc.tcl
+PRODUCT_LAYER_RC_compact = flow/generated/layer_rc_compact.tcl
+PRODUCT_TECH_ARGS_strip =
+PRODUCT_TECH_ARGS_compact = --product compact
+PRODUCT_CONSTRAINTS_strip = constraints
+PRODUCT_CONSTRAINTS_compact = constraints/compact
+CONSTRAINTS = $(PRODUCT_CONSTRAINTS_$(PRODUCT))
+# the other sign-off configurations of a product, whose lock and design checks run in CI
+PRODUCT_OTHER_CONFIGS_strip = $(DESIGN)_1ghz $(DESIGN)_eco $(DESIGN)_eco_1ghz
+PRODUCT_OTHER_CONFIGS_compact = $(DESIGN)_compact_1ghz
+# run records of a product in runs/: the strip's under their own names, the derivative's with a prefix
+PRODUCT_RECORD_PREFIX_strip =
+PRODUCT_RECORD_PREFIX_compact = compact_
+# the macro that the floorplan check's bad case turns by 90 degrees
+PRODUCT_TURNED_MACRO_strip = u_imem1.u_ram_high fakeram_256x64
+PRODUCT_TURNED_MACRO_compact = u_imem1.u_ram fakeram_256x128
+# build folder of each product, seen from the strip's make
+product_build = $(if $(filter compact,$(1)),$(BUILD)/compact,$(BUILD))
+DESIGN_FILE = $(PRODUCT_DESIGN_$(PRODUCT))
+FLOW_CONFIG = $(PRODUCT_CONFIG_$(PRODUCT))
+NAME = $(PRODUCT_NAME_$(PRODUCT))
+LAYER_RC_FIT_FILE = $(PRODUCT_LAYER_RC_$(PRODUCT))
+BUILD ?= $(PRODUCT_BUILD_$(PRODUCT))
 RUN = $(BUILD)/$(DESIGN)
 TECH = $(BUILD)/tech
 JOBS ?= 8
 EQUIV_WALL ?= 1200
 EQUIV_DIR = $(RUN)/equiv
-SHIFT_SDC = constraints/shift.sdc
+SHIFT_SDC = $(CONSTRAINTS)/shift.sdc
 
 # speed grades: one layout, closed at the fast grade's clock and signed off under each grade's limits. A grade
 # has its functional constraints (they differ only in the period of clk), its sign-off configuration and limits,
 # the period of clk in ps, and the folder of its sign-off run.
 GRADES = 900 1ghz
 FLOW_GRADE = 1ghz
-GRADE_SDC_900 = constraints/func.sdc
-GRADE_SDC_1ghz = constraints/func_1ghz.sdc
-GRADE_NAME_900 = $(DESIGN)
-GRADE_NAME_1ghz = $(DESIGN)_1ghz
+GRADE_SDC_900 = $(CONSTRAINTS)/func.sdc
+GRADE_SDC_1ghz = $(CONSTRAINTS)/func_1ghz.sdc
+GRADE_NAME_900 = $(NAME)
+GRADE_NAME_1ghz = $(NAME)_1ghz
 GRADE_PERIOD_900 = 1111
 GRADE_PERIOD_1ghz = 1000
 GRADE_SUFFIX_900 =
@@ -41,37 +77,37 @@ include tools/tools.mk
 export FLOW_HOME TECH_VT TECH_VT_TAG_BASE TECH_MACRO_LEFS TECH_MACRO_LIBS TECH_MIN_ROUTING_LAYER TECH_MAX_ROUTING_LAYER
 
 # design sources
-design_json = $(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); print(" ".join(design.get(sys.argv[1]) or []))'
+design_json = $(PYTHON) -c 'import json, sys; design = json.load(open("$(DESIGN_FILE)")); print(" ".join(design.get(sys.argv[1]) or []))'
 RTL_FILES = $(shell $(design_json) files)
 RTL_INCLUDES = $(shell $(design_json) inc)
 PARAMETERS ?=
-RESETS = $(shell $(PYTHON) -c 'import json; design = json.load(open("design.json")); print(" ".join(item["port"] for item in [design["reset"]] + (design.get("more_resets") or [])))')
+RESETS = $(shell $(PYTHON) -c 'import json; design = json.load(open("$(DESIGN_FILE)")); print(" ".join(item["port"] for item in [design["reset"]] + (design.get("more_resets") or [])))')
 
 # the flow, with the router in place of its own tool
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) PRODUCT_CONFIG=$(CURDIR)/$(FLOW_CONFIG) LAYER_RC_FIT=$(LAYER_RC_FIT_FILE) \
   WORK_HOME=$(BUILD)/flow \
   RESULTS_DIR=$(RUN) LOG_DIR=$(RUN)/logs REPORTS_DIR=$(RUN)/reports OBJECTS_DIR=$(RUN)/objects \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(JOBS) \
   DONT_USE_CELLS="$(TECH_DONT_USE)"
 
-FLOORPLAN_SCRIPTS = flow/node.mk flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/node.mk flow/config.mk flow/global_place_finish.tcl flow/spares.tcl flow/scan_stitch.tcl
+FLOORPLAN_SCRIPTS = flow/node.mk $(FLOW_CONFIG) flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/node.mk $(FLOW_CONFIG) flow/global_place_finish.tcl flow/spares.tcl flow/scan_stitch.tcl
 
 .PHONY: all tech tech-update synth floorplan place place-check pin-access equiv early check-floorplan check-floorplan-test ci-flow clean
 all: ci-flow
 
 # technology set-up
 tech: $(TECH)/tech.mk
-$(TECH)/tech.mk: flow/tech_setup.py signoff/$(DESIGN).limits.toml design.json flow/block_dont_use.txt $(filter-out flow/generated/layer_rc.tcl,$(wildcard flow/generated/*))
-	$(PYTHON) flow/tech_setup.py --out $(TECH)
+$(TECH)/tech.mk: flow/tech_setup.py signoff/$(NAME).limits.toml $(DESIGN_FILE) flow/block_dont_use.txt $(filter-out flow/generated/layer_rc%,$(wildcard flow/generated/*))
+	$(PYTHON) flow/tech_setup.py --out $(TECH) --design $(DESIGN_FILE) --limits signoff/$(NAME).limits.toml $(PRODUCT_TECH_ARGS_$(PRODUCT))
 
 tech-update:
-	$(PYTHON) flow/tech_setup.py --out $(TECH) --update
+	$(PYTHON) flow/tech_setup.py --out $(TECH) --design $(DESIGN_FILE) --limits signoff/$(NAME).limits.toml $(PRODUCT_TECH_ARGS_$(PRODUCT)) --update
 
 # synthesis
 synth: $(RUN)/synth/$(DESIGN).v
-$(RUN)/synth/$(DESIGN).v: $(TECH)/tech.mk design.json $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(RUN)/synth/$(DESIGN).v: $(TECH)/tech.mk $(DESIGN_FILE) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(synth_run)
 
 $(RUN)/1_synth.odb: $(RUN)/synth/$(DESIGN).v
@@ -117,22 +153,39 @@ early: $(RUN)/3_place.def
 # the chains as placement stitched them, before the tree orders them again
 PLACED_CHAINS = $(if $(wildcard $(RUN)/scan_chains_3_place.tsv),$(RUN)/scan_chains_3_place.tsv,$(RUN)/scan_chains.tsv)
 check-floorplan: $(RUN)/3_place.def
-	@$(PYTHON) scripts/check_floorplan.py --def $(RUN)/3_place.def --config flow/config.mk --tech $(TECH)/tech.mk \
-	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(DESIGN).limits.toml \
+	@$(PYTHON) scripts/check_floorplan.py --def $(RUN)/3_place.def --config $(FLOW_CONFIG) --tech $(TECH)/tech.mk \
+	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(NAME).limits.toml \
 	  --pending signoff/pending --report $(RUN)/reports/floorplan_check.txt
 
 # the floorplan check must fail on a bad placement
 check-floorplan-test:
-	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --config flow/config.mk \
+	@! $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --config $(FLOW_CONFIG) \
 	  --tech flow/generated/tech.mk --outline tests/cases/floorplan_bad/outline.txt \
-	  --chains tests/cases/floorplan_bad/chains.tsv --limits signoff/$(DESIGN).limits.toml > $(BUILD)/floorplan_bad.txt
+	  --chains tests/cases/floorplan_bad/chains.tsv --limits signoff/$(NAME).limits.toml > $(BUILD)/floorplan_bad.txt
 	@for item in utilization core_inset macro_count macro_orientation macro_pin_edge macro_channel macro_top macro_row \
 	    keep_out 'pins:dma_' 'pins:disp_' \
 	    pins:clk_middle supply_layers scan_swapped scan_chains scan_sync rail_stacks:south rail_stacks:north rail_ends; do \
 	  grep -q "^FAIL  $$item" $(BUILD)/floorplan_bad.txt || { echo "bad floorplan passed $$item"; exit 1; }; done
 	@echo "bad floorplan case fails as it must: $$(grep -E 'passed, [0-9]+ failed' $(BUILD)/floorplan_bad.txt)"
 
-ci-flow: place-check equiv early check-floorplan check-floorplan-test
+.PHONY: check-floorplan-compact-test
+
+# the derivative's floorplan check must fail on the strip's placed layout, whichever product is selected
+STRIP_RUN ?= $(PRODUCT_BUILD_strip)/$(DESIGN)
+STRIP_CHAINS = $(if $(wildcard $(STRIP_RUN)/scan_chains_3_place.tsv),$(STRIP_RUN)/scan_chains_3_place.tsv,$(STRIP_RUN)/scan_chains.tsv)
+check-floorplan-compact-test: $(STRIP_RUN)/3_place.def
+	@! $(PYTHON) scripts/check_floorplan.py --def $(STRIP_RUN)/3_place.def --config $(PRODUCT_CONFIG_compact) \
+	  --tech $(TECH)/tech.mk --outline $(STRIP_RUN)/reports/outline.txt --chains $(STRIP_CHAINS) \
+	  --limits signoff/$(PRODUCT_NAME_compact).limits.toml > $(BUILD)/floorplan_compact_on_strip.txt
+	@for item in aspect macro_count macro_stack macro_channel pin_spans 'pins:dma_' 'pins:disp_' \
+	    pins:register_span pins:register_clock pins:scan_span; do \
+	  grep -q "^FAIL  $$item" $(BUILD)/floorplan_compact_on_strip.txt || { echo "the strip's floorplan passed the derivative's $$item"; exit 1; }; done
+	@echo "the strip's floorplan fails the derivative's check as it must: $$(grep -E 'passed, [0-9]+ failed' $(BUILD)/floorplan_compact_on_strip.txt)"
+
+# the floorplan check's bad cases: the strip's on a broken placement, the derivative's on the strip's floorplan
+PRODUCT_FLOORPLAN_TEST_strip = check-floorplan-test
+PRODUCT_FLOORPLAN_TEST_compact = check-floorplan-compact-test
+ci-flow: place-check equiv early check-floorplan $(PRODUCT_FLOORPLAN_TEST_$(PRODUCT))
 
 clean:
 	rm -rf $(RUN) $(TECH) $(BUILD)/flow
@@ -141,10 +194,10 @@ clean:
 ORFS_CLOSURE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/closure.mk
 OPENROAD_EXE ?= openroad
 export TECH_LIBS_SLOW TECH_LIBS_TYPICAL TECH_LIBS_FAST TECH_LEF TECH_CELL_LEFS TECH_DONT_USE
-CLOSURE_SCRIPTS = flow/node.mk flow/node_closure.mk flow/config.mk flow/closure.mk flow/stage_slack.tcl flow/layer_rc.tcl flow/generated/layer_rc.tcl
+CLOSURE_SCRIPTS = flow/node.mk flow/node_closure.mk $(FLOW_CONFIG) flow/closure.mk flow/stage_slack.tcl flow/layer_rc.tcl $(LAYER_RC_FIT_FILE)
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-LAYER_RC = PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC=flow/layer_rc.tcl
+LAYER_RC = PLATFORM_DIR=$(PLATFORM_DIR) LAYER_RC=flow/layer_rc.tcl LAYER_RC_FIT=$(LAYER_RC_FIT_FILE)
 VIEWS = $(BUILD)/views
 
 .PHONY: cts grt route eco gds image views own-checks own-checks-test signoff
@@ -176,7 +229,7 @@ STAGE_INPUTS_4_cts = $(RUN)/4_cts.odb
 STAGE_INPUTS_5_1_grt = $(RUN)/5_1_grt.odb
 STAGE_INPUTS_6_final = $(RUN)/6_final.gds
 STAGE_TIMING_SCRIPTS = flow/timing_setup.tcl flow/stage_timing.tcl flow/stage_slack.tcl flow/layer_rc.tcl \
-  flow/generated/layer_rc.tcl constraints/func_common.tcl constraints/port_reference.tcl
+  $(LAYER_RC_FIT_FILE) constraints/func_common.tcl constraints/port_reference.tcl
 define stage_timing_rule
 $(RUN)/reports/grade_$(1)/margin_$(2).txt: $(STAGE_INPUTS_$(2)) $(GRADE_SDC_$(1)) $(STAGE_TIMING_SCRIPTS)
 	@mkdir -p $$(dir $$@)
@@ -254,7 +307,7 @@ ECO_RADIUS ?= 16
 ECO_SETUP_MIN ?= 250
 ECO_HOLD_MIN ?= 40
 ECO_END_SHARE ?= 0.25
-flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+flow_setting = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG))
 eco-patch-rehearsal:
 	@test -f $(RUN)/6_final.odb || { echo "no routed base in $(RUN): make gds first"; exit 1; }
 	@$(LAYER_RC) $(ECO_BASE_TIMING) SYNTH_NETLIST=$(RUN)/synth/$(DESIGN).v OUT=eco/rehearsal.patch \
@@ -348,9 +401,9 @@ $(call grade_signoff,$(FLOW_GRADE))/parasitics/SS.spef:
 $(VIEWS)/$(DESIGN).lef: $(RUN)/6_final.gds flow/views.tcl
 	@mkdir -p $(VIEWS)
 	@VIEW=lef LIBS="$(VIEW_LIBS_slow)" DB=$(RUN)/6_final.odb OUT=$@ $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_lef.log)
-$(VIEWS)/$(DESIGN)_%.sdc: $(RUN)/6_final.gds flow/views.tcl constraints/%.sdc constraints/func_common.tcl $(VIEWS)/$(DESIGN).spef
+$(VIEWS)/$(DESIGN)_%.sdc: $(RUN)/6_final.gds flow/views.tcl $(CONSTRAINTS)/%.sdc constraints/func_common.tcl $(VIEWS)/$(DESIGN).spef
 	@mkdir -p $(VIEWS)
-	@$(LAYER_RC) VIEW=sdc LIBS="$(VIEW_LIBS_slow)" DB=$(RUN)/6_final.odb SDC=constraints/$*.sdc SPEF=$(VIEWS)/$(DESIGN).spef OUT=$@ \
+	@$(LAYER_RC) VIEW=sdc LIBS="$(VIEW_LIBS_slow)" DB=$(RUN)/6_final.odb SDC=$(CONSTRAINTS)/$*.sdc SPEF=$(VIEWS)/$(DESIGN).spef OUT=$@ \
 	  $(call pnr_run,flow/views.tcl,$(RUN)/logs/7_sdc_$*.log)
 
 # the timing views of each grade come from its constraints without driving cells, which would count into every arc
@@ -444,7 +497,7 @@ own-checks: $(RUN)/2_floorplan.def
 	$(PYTHON) scripts/port_skew.py --arrivals $(RUN)/reports/clock_6_final.tsv --out $(RUN)/reports/port_skew.txt || failed=1; \
 	$(PYTHON) scripts/slvt_share.py $(RUN)/6_final.v --by-unit $(RUN)/reports/slvt_by_unit.txt || failed=1; \
 	$(PYTHON) scripts/utilization.py --start $(RUN)/2_floorplan.def --placed $(RUN)/3_place.def --final $(RUN)/6_final.def \
-	  --config flow/config.mk --lef $(LAYOUT_LEFS) --pending signoff/pending || failed=1; \
+	  --config $(FLOW_CONFIG) --lef $(LAYOUT_LEFS) --pending signoff/pending || failed=1; \
 	$(PYTHON) scripts/rc_correlation.py --estimate $(RUN)/5_1_grt_estimate_slow.spef --extracted $(RUN)/6_final.spef \
 	  --def $(RUN)/6_final.def --out $(RUN)/reports/rc_correlation.txt || failed=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) scan-shift || failed=1; \
@@ -481,7 +534,7 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(RUN)/6_final.v > $(BAD)/slvt.v
 	@! $(PYTHON) scripts/slvt_share.py $(BAD)/slvt.v > $(BAD)/slvt_share.txt
 	@awk '/^ROW / { $$8 = int($$8 / 2) } { print }' $(RUN)/2_floorplan.def > $(BAD)/half_rows.def
-	@! $(PYTHON) scripts/utilization.py --start $(BAD)/half_rows.def --config flow/config.mk --lef $(LAYOUT_LEFS) \
+	@! $(PYTHON) scripts/utilization.py --start $(BAD)/half_rows.def --config $(FLOW_CONFIG) --lef $(LAYOUT_LEFS) \
 	  > $(BAD)/utilization.txt
 	@grep -q '^FAIL utilization: starting' $(BAD)/utilization.txt
 	@awk '/^\*D_NET/ { $$3 = $$3 * 1.2 } { print }' $(RUN)/5_1_grt_estimate_slow.spef > $(BAD)/estimate.spef
@@ -498,15 +551,16 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@! $(MAKE) --no-print-directory BUILD=$(BUILD) SIM=$(BAD)/sim_sat SIM_NETLIST=$(BAD)/unreset_sat.v reset-xcheck > $(BAD)/reset_sat.txt
 	@grep -q 'disp_retire_data\[3\] x' $(BAD)/sim_sat/reset_xcheck.log || { echo "the reset check passed retire bit 3 loaded from a register without reset"; exit 1; }
 	@echo "the four-state reset check fails on a netlist whose retire bit 3 is loaded from a register without reset"
-	@sed -E '/^ +- u_imem1\.u_ram_high fakeram_256x64 /s/\) FN ;/) W ;/' $(RUN)/3_place.def > $(BAD)/turned_macro.def
-	@! $(PYTHON) scripts/check_floorplan.py --def $(BAD)/turned_macro.def --config flow/config.mk --tech $(TECH)/tech.mk \
-	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(DESIGN).limits.toml \
+	@sed -E '/^ +- $(subst .,\.,$(word 1,$(PRODUCT_TURNED_MACRO_$(PRODUCT)))) $(word 2,$(PRODUCT_TURNED_MACRO_$(PRODUCT))) /s/\) FN ;/) W ;/' \
+	  $(RUN)/3_place.def > $(BAD)/turned_macro.def
+	@! $(PYTHON) scripts/check_floorplan.py --def $(BAD)/turned_macro.def --config $(FLOW_CONFIG) --tech $(TECH)/tech.mk \
+	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(NAME).limits.toml \
 	  > $(BAD)/turned_macro.txt
-	@grep -q '^FAIL  macro_orientation:u_imem1.u_ram_high' $(BAD)/turned_macro.txt || { echo "a turned macro passed the floorplan check"; exit 1; }
+	@grep -q '^FAIL  macro_orientation:$(word 1,$(PRODUCT_TURNED_MACRO_$(PRODUCT)))' $(BAD)/turned_macro.txt || { echo "a turned macro passed the floorplan check"; exit 1; }
 	@echo "the floorplan check fails on an instruction-bank macro turned by 90 degrees"
 	@awk '$$1 == "-" && $$2 == "u_lmem0.u_ram" && $$3 == "fakeram_256x64" { $$8 += 24 } { print }' $(RUN)/3_place.def > $(BAD)/off_track.def
-	@! $(PYTHON) scripts/check_floorplan.py --def $(BAD)/off_track.def --config flow/config.mk --tech $(TECH)/tech.mk \
-	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(DESIGN).limits.toml \
+	@! $(PYTHON) scripts/check_floorplan.py --def $(BAD)/off_track.def --config $(FLOW_CONFIG) --tech $(TECH)/tech.mk \
+	  --outline $(RUN)/reports/outline.txt --chains $(PLACED_CHAINS) --limits signoff/$(NAME).limits.toml \
 	  > $(BAD)/off_track.txt
 	@grep -q '^FAIL  macro_track:u_lmem0.u_ram' $(BAD)/off_track.txt || { echo "a macro off the M4 tracks passed the floorplan check"; exit 1; }
 	@echo "the floorplan check fails on a local-store macro 0.024 um off the M4 tracks"
@@ -566,7 +620,7 @@ grade-checks-test:
 # spare cells of the final layout against the plan of the placement stage
 SPARES_REPORT = $(RUN)/reports/spares.txt
 SPARES_CHECK = $(PYTHON) scripts/check_spares.py --lef $(LAYOUT_LEFS) --plan $(RUN)/spare_plan.tsv \
-  --config flow/config.mk --tech $(TECH)/tech.mk --chains $(RUN)/scan_chains.tsv
+  --config $(FLOW_CONFIG) --tech $(TECH)/tech.mk --chains $(RUN)/scan_chains.tsv
 
 .PHONY: spares spares-test
 spares: $(RUN)/6_final.gds
@@ -650,7 +704,7 @@ LAYER_RC_FIT = --router $(PNR_EXE) --threads $(JOBS) --db $(RUN)/5_1_grt.odb --s
 layer-rc:
 	@test -n "$(RC_LAYOUT)" || { echo "name the layout: make layer-rc RC_LAYOUT='COMMIT RUN'"; exit 1; }
 	$(PYTHON) scripts/fit_layer_rc.py $(LAYER_RC_FIT) --spef $(RC_EXTRACTED) --layout "$(RC_LAYOUT)" $(if $(LAYER_RC_START),--start $(LAYER_RC_START)) $(if $(LAYER_RC_LAYERS),--layers $(LAYER_RC_LAYERS)) \
-	  $(LAYER_RC_ARGS) --work $(LAYER_RC_WORK) --report $(LAYER_RC_WORK)/fit.txt --out flow/generated/layer_rc.tcl
+	  $(LAYER_RC_ARGS) --work $(LAYER_RC_WORK) --report $(LAYER_RC_WORK)/fit.txt --out $(LAYER_RC_FIT_FILE)
 
 # where the pre-route resistance error of one layer's nets sits: the global-route estimate taken apart by
 # layer and via layer, against the routed DEF and the kit's extraction rules
@@ -670,25 +724,44 @@ rc-split: $(RC_COMPONENTS)/scale.txt $(RUN)/6_final.spef
 RECORDS ?= runs
 RECORD_NAME ?= $(RUN)
 RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
-RECORD_LAYER_RC ?= flow/generated/layer_rc.tcl
+RECORD_LAYER_RC ?= $(LAYER_RC_FIT_FILE)
 # (the RC record at the flow's grade, the stage margins for each grade: runs/stage_margins.rst for the flow's grade and
 # runs/stage_margins_GRADE.rst for the others)
 records:
 	@failed=0; \
 	$(PYTHON) scripts/run_records.py rc --run $(RUN) --name "$(RECORD_NAME)" --commit $(RECORD_COMMIT) \
 	  --reports $(RUN)/reports/grade_$(FLOW_GRADE) --period $(GRADE_PERIOD_$(FLOW_GRADE)) \
-	  --signoff $(call grade_signoff,$(FLOW_GRADE))/report.json --layer-rc $(RECORD_LAYER_RC) --out $(RECORDS)/rc_correlation.rst || failed=1; \
+	  --signoff $(call grade_signoff,$(FLOW_GRADE))/report.json --layer-rc $(RECORD_LAYER_RC) --out $(RECORDS)/$(PRODUCT_RECORD_PREFIX_$(PRODUCT))rc_correlation.rst || failed=1; \
 	$(foreach grade,$(GRADES),$(PYTHON) scripts/run_records.py margins --run $(RUN) --name "$(RECORD_NAME)" --commit $(RECORD_COMMIT) \
 	  --reports $(RUN)/reports/grade_$(grade) --period $(GRADE_PERIOD_$(grade)) --grade $(grade) \
 	  --signoff $(call grade_signoff,$(grade))/report.json --sdc $(GRADE_SDC_$(grade)) \
-	  --out $(RECORDS)/stage_margins$(if $(filter $(FLOW_GRADE),$(grade)),,_$(grade)).rst || failed=1;) \
+	  --out $(RECORDS)/$(PRODUCT_RECORD_PREFIX_$(PRODUCT))stage_margins$(if $(filter $(FLOW_GRADE),$(grade)),,_$(grade)).rst || failed=1;) \
 	exit $$failed
 
-# every stage to GDS and the stage timing, the sign-off command once per grade (both at once, each with its log in the
-# build folder), the views (whose SPEF is the sign-off's extraction), then the own scripts and reports;
-# SIGNOFF_ARGS=--record renews runs/signoff.csv
+# both products: their layouts side by side, then each product's sign-off in turn; SIGNOFF_ARGS=--record renews
+# runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff: $(RUN)/3_place.def gds stage-timing
+signoff:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory -j 2 $(addprefix layout-,$(PRODUCTS))
+	@status=0; for product in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory PRODUCT=$$product BUILD=$$(test $$product = compact && echo $(BUILD)/compact || echo $(BUILD)) \
+	    signoff-product || status=1; done; exit $$status
+
+# a product's layout to GDS with its stage timing, its log in the build folder
+layout-%:
+	@mkdir -p $(call product_build,$*)
+	@$(MAKE) --no-print-directory PRODUCT=$* BUILD=$(call product_build,$*) layout > $(call product_build,$*)/layout.log 2>&1 \
+	  || { tail -20 $(call product_build,$*)/layout.log; exit 1; }
+	@echo "layout of the $* product in $(call product_build,$*)"
+.PHONY: layout
+layout: $(RUN)/3_place.def gds stage-timing
+
+# every stage to GDS and the stage timing, the sign-off command once per grade (both at once, each with its log in the
+# build folder), the views (whose SPEF is the sign-off's extraction), then the own scripts and reports, and for the
+# strip the rehearsal of a metal-only ECO round
+.PHONY: signoff-product
+signoff-product: layout
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	$(foreach grade,$(GRADES),signoff run signoff/$(GRADE_NAME_$(grade)).toml -D build=$(BUILD) --out $(call grade_signoff,$(grade)) \
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(call grade_signoff,$(grade)).log 2>&1 & pids="$$pids $$!";) \
@@ -700,16 +773,20 @@ signoff: $(RUN)/3_place.def gds stage-timing
 	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) hold-buffers || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) spares || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) eco-rehearsal || status=1; \
+	$(if $(filter strip,$(PRODUCT)),$(MAKE) --no-print-directory BUILD=$(BUILD) eco-rehearsal || status=1;) \
 	for revision in $(ECO_REVISIONS); do $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$revision eco-signoff || status=1; done; \
 	exit $$status
 
 # continuous integration: model tests, the bench with coverage and mutants, the flag's own mutants, and the flow
-# through placement
+# through placement, for the strip and then the derivative
 CI_JOBS ?= 6
-.PHONY: ci test-model bench-check
+.PHONY: ci ci-compact test-model bench-check
 ci:
 	@$(MAKE) --no-print-directory -j 3 test-model bench-check sram-clock-check-test flag-mutants ci-flow eco-ci JOBS=$(CI_JOBS)
+	@$(MAKE) --no-print-directory PRODUCT=compact BUILD=$(BUILD)/compact STRIP_RUN=$(RUN) ci-compact JOBS=$(CI_JOBS)
+
+ci-compact:
+	@$(MAKE) --no-print-directory -j 2 bench-check ci-flow
 
 # each revision's model tests and its bench on its RTL
 .PHONY: eco-ci
@@ -727,8 +804,8 @@ test-model:
 # other configuration (outside the project's workspace the lock has nothing to compare, and a run that judges
 # nothing fails)
 bench-check:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/bench
-	@for config in $(DESIGN)_1ghz $(DESIGN)_eco $(DESIGN)_eco_1ghz; do \
+	signoff run signoff/$(NAME).toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(BUILD)/signoff/bench
+	@for config in $(PRODUCT_OTHER_CONFIGS_$(PRODUCT)); do \
 	  signoff run signoff/$$config.toml --only lock,design --out $(BUILD)/signoff/lock_$$config > $(BUILD)/signoff/lock_$$config.log 2>&1; \
 	  status=$$?; tail -1 $(BUILD)/signoff/lock_$$config.log; test $$status = 0 || exit 1; done
 
@@ -763,17 +840,23 @@ lsu-nets:
 # runs that access the macros
 SRAM_CLOCKS ?= $(SIM)/sram_clocks
 SRAM_CLOCK_RUNS ?= test=workload test=dma test=fetch test=random,seed=1 test=core_reset
-SRAM_CLOCK_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SRAM_CLOCK_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_FILE)"))["clocks"][0]["period_ns"])')
 SRAM_CLOCK_SECONDS ?= 600
 
 .PHONY: sram-clocks sram-clocks-test
-SRAM_CLOCK_BENCH ?= $(BENCH_FILES) tb/hv_tb_sram_clocks.sv
+# the derivative's bench binds the checker to its 256x128 macros as well
+PRODUCT_SRAM_BINDINGS_strip = tb/hv_tb_sram_clocks.sv
+PRODUCT_SRAM_BINDINGS_compact = tb/hv_tb_sram_clocks.sv tb/compact/hv_tb_sram_clocks_256x128.sv
+PRODUCT_MACROS_strip = fakeram_256x64
+PRODUCT_MACROS_compact = fakeram_256x64 fakeram_256x128
+SRAM_CLOCK_BENCH ?= $(BENCH_FILES) $(PRODUCT_SRAM_BINDINGS_$(PRODUCT))
 SRAM_CLOCK_ARGS ?=
 sram-clocks: $(SIM)/asap7_cells.v $(SIM_NETLIST) $(SRAM_CLOCK_BENCH)
 	@mkdir -p $(SRAM_CLOCKS)
 	@printf '%s\n' $(abspath $(SRAM_CLOCK_BENCH)) $(SIM_FILES) > $(SRAM_CLOCKS)/bench.f
-	@macros=$$(grep -c '^ *fakeram_256x64 ' $(SIM_NETLIST)); \
-	test "$$macros" -gt 0 || { echo "sram clocks: no fakeram_256x64 in $(SIM_NETLIST)"; exit 1; }; \
+	@macros=0; for kind in $(PRODUCT_MACROS_$(PRODUCT)); do \
+	  count=$$(grep -c "^ *$$kind " $(SIM_NETLIST)); \
+	  test "$$count" -gt 0 || { echo "sram clocks: no $$kind in $(SIM_NETLIST)"; exit 1; }; macros=$$((macros + count)); done; \
 	passed=0; failed=0; \
 	for run in $(SRAM_CLOCK_RUNS); do \
 	  log=$(SRAM_CLOCKS)/$$run.log; plusargs="+$$(echo $$run | sed 's/,/ +/g') $(SRAM_CLOCK_ARGS) +period_ns=$(SRAM_CLOCK_PERIOD)"; \
@@ -805,9 +888,11 @@ sram-clocks-test: $(SIM)/asap7_cells.v $(SIM_NETLIST)
 	  || { cat $(BAD)/sram_clocks/check.txt; echo "the SRAM clock check passed a macro clocked straight from clk"; exit 1; }
 	@echo "the SRAM clock check fails in every run on $(SRAM_CLOCK_UNGATED) clocked straight from clk: $$(grep -m1 -o 'macro clock rose.*' $(BAD)/sram_clocks/check.txt)"
 
-# the SRAM clock check of the extra bench must fail on wrappers that clock the macros in every cycle
+# the SRAM clock check of the extra bench must fail on wrappers that clock the macros in every cycle, the strip's
+# and, on the derivative's bench with its binding, the derivative's 256x128 wrapper
+COMPACT_RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PRODUCT_DESIGN_compact)"))["files"]))')
 SRAM_CLOCK_BAD = $(BUILD)/sram_clock_bad
-BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["bench"]["files"]))')
 .PHONY: sram-clock-check-test
 sram-clock-check-test:
 	@rm -rf $(SRAM_CLOCK_BAD) && mkdir -p $(SRAM_CLOCK_BAD)/rtl
@@ -821,6 +906,18 @@ sram-clock-check-test:
 	@! $(SRAM_CLOCK_BAD)/obj/bench +test=workload +period_ns=1.111 > $(SRAM_CLOCK_BAD)/run.log 2>&1
 	@grep -q 'macro clock rose' $(SRAM_CLOCK_BAD)/run.log || { echo "the SRAM clock check passed ungated macro clocks"; exit 1; }
 	@echo "the SRAM clock check fails on ungated macro clocks: $$(grep -m1 'macro clock rose' $(SRAM_CLOCK_BAD)/run.log)"
+	@rm -rf $(SRAM_CLOCK_BAD)/compact && mkdir -p $(SRAM_CLOCK_BAD)/compact/rtl
+	@cp $(COMPACT_RTL_FILES) $(SRAM_CLOCK_BAD)/compact/rtl/
+	@sed -i -E 's/\.clk( +)\(gclk[a-z_]*\)/.clk\1(clk)/' $(SRAM_CLOCK_BAD)/compact/rtl/hv_sram_256x128.sv
+	@! grep -q -E '\.clk +\(gclk' $(SRAM_CLOCK_BAD)/compact/rtl/hv_sram_256x128.sv
+	@verilator --binary --timing -j 2 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module hauyne_vpu_tb \
+	  --Mdir $(SRAM_CLOCK_BAD)/compact/obj -o bench tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v \
+	  $(addprefix $(SRAM_CLOCK_BAD)/compact/rtl/,$(notdir $(COMPACT_RTL_FILES))) $(BENCH_FILES) tb/hv_tb_sram_clocks.sv \
+	  tb/compact/hv_tb_sram_clocks_256x128.sv > $(SRAM_CLOCK_BAD)/compact/build.log 2>&1 || { tail -20 $(SRAM_CLOCK_BAD)/compact/build.log; exit 1; }
+	@! $(SRAM_CLOCK_BAD)/compact/obj/bench +test=workload +period_ns=1.111 > $(SRAM_CLOCK_BAD)/compact/run.log 2>&1
+	@grep -q -E 'u_imem[0-9]+\.u_ram\.u_clock_check: macro clock rose' $(SRAM_CLOCK_BAD)/compact/run.log \
+	  || { echo "the SRAM clock check passed an ungated 256x128 macro clock"; exit 1; }
+	@echo "the SRAM clock check fails on an ungated 256x128 macro clock: $$(grep -m1 'macro clock rose' $(SRAM_CLOCK_BAD)/compact/run.log)"
 
 # targeted mutants of the saturation flag, survivors checked against the listed ones
 FLAG_MUTANTS = $(BUILD)/flag_mutants
@@ -843,7 +940,7 @@ flag-mutants-test:
 # revision sources of a functional ECO: the base's RTL, bench, model and cases copied to $(BUILD)/eco_NAME/src,
 # eco/NAME/rtl.diff and eco/NAME/bench.diff applied, and the case images made again by the patched model
 ECO_SRC = $(BUILD)/eco_$(ECO)/src
-ECO_BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",").replace("+", "") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+ECO_BENCH_RUNS = $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",").replace("+", "") for run in json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))')
 .PHONY: eco-sources eco-bench eco-taps
 eco-sources:
 	@test -n "$(ECO)" || { echo "name the change: make eco-sources ECO=NAME for eco/NAME/"; exit 1; }
@@ -1003,10 +1100,10 @@ eco-checks-test:
 # the same logic mapped onto the kinds of the logic spares alone, against the clusters of the base
 ECO_SPARE_FIT = $(BUILD)/eco_$(ECO)/spare_fit
 .PHONY: eco-spare-fit
-$(ECO_SPARE_FIT)/dont_use.txt: $(TECH)/tech.mk flow/config.mk scripts/spare_fit.py
+$(ECO_SPARE_FIT)/dont_use.txt: $(TECH)/tech.mk $(FLOW_CONFIG) scripts/spare_fit.py
 	@mkdir -p $(ECO_SPARE_FIT)
-	@$(PYTHON) scripts/spare_fit.py dont-use --libs $(TECH_LIBS_SLOW) --config flow/config.mk > $@
+	@$(PYTHON) scripts/spare_fit.py dont-use --libs $(TECH_LIBS_SLOW) --config $(FLOW_CONFIG) > $@
 eco-spare-fit: $(ECO_SPARE_FIT)/dont_use.txt
 	$(call eco_logic_synth,eco/$(ECO)/logic.sv,$(ECO_SPARE_FIT),$(ECO_LOGIC_TOP),eco/$(ECO)/logic.sdc,$(file <$(ECO_SPARE_FIT)/dont_use.txt))
-	@$(PYTHON) scripts/spare_fit.py report --netlist $(ECO_SPARE_FIT)/$(ECO_LOGIC_TOP).v --config flow/config.mk \
+	@$(PYTHON) scripts/spare_fit.py report --netlist $(ECO_SPARE_FIT)/$(ECO_LOGIC_TOP).v --config $(FLOW_CONFIG) \
 	  --plan $(RUN)/spare_plan.tsv --flops $$(grep -c 'spare flop output' eco/$(ECO)/ports.tsv) | tee $(ECO_SPARE_FIT)/report.txt

@@ -1,4 +1,4 @@
-include $(dir $(DESIGN_CONFIG))config.mk
+include $(or $(PRODUCT_CONFIG),$(dir $(DESIGN_CONFIG))config.mk)
 include $(dir $(DESIGN_CONFIG))node_closure.mk
 
 # constraints and stage reports

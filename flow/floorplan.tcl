@@ -8,12 +8,12 @@ set ::die_height [expr {double([$die yMax]) / $dbu}]
 set core [$block getCoreArea]
 set ::core_top [expr {double([$core yMax]) / $dbu}]
 
-# every macro stands with its top inside the core's north edge and its pin edge facing east (MY) or west
-# (R0). The pin edge goes onto the M5 track grid, moved away from the die edge. The pins lie a whole number
-# of M4 pitches above the macro's south edge, so the macro steps down from the core edge to the highest
-# place whose pins are on the M4 tracks: less than one pitch, since the edge no longer falls on the track
-# grid at every row count.
-proc place_standing { name x orientation } {
+# every macro stands with its pin edge facing east (MY) or west (R0), the top one of a column with its top
+# inside the core's north edge and each one below it a halo and a channel under the one above. The pin edge
+# goes onto the M5 track grid, moved away from the die edge. The pins lie a whole number of M4 pitches above
+# the macro's south edge, so the macro steps down from its top to the highest place whose pins are on the M4
+# tracks: less than one pitch, since the edge no longer falls on the track grid at every row count.
+proc place_standing { name x orientation {top_limit {}} } {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -21,8 +21,9 @@ proc place_standing { name x orientation } {
   if { $inst eq "NULL" } {
     utl::error FLW 913 "no macro $name"
   }
+  if { $top_limit eq {} } { set top_limit $::core_top }
   set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-  set y [expr {$::core_top - $height}]
+  set y [expr {$top_limit - $height}]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 
   lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] x_origin x_count x_step
@@ -45,28 +46,47 @@ proc place_standing { name x orientation } {
     utl::error FLW 914 "pins of $name are off the M4 tracks with the macro's south edge at [format %.3f $y] um"
   }
   set top [expr {double([[$inst getBBox] yMax]) / $dbu}]
-  if { $top > $::core_top + 1e-6 || $::core_top - $top >= double($y_step) / $dbu } {
-    utl::error FLW 915 "top of $name at [format %.3f $top] um is not within one M4 pitch below the core edge at [format %.3f $::core_top] um"
+  if { $top > $top_limit + 1e-6 || $top_limit - $top >= double($y_step) / $dbu } {
+    utl::error FLW 915 "top of $name at [format %.3f $top] um is not within one M4 pitch below [format %.3f $top_limit] um"
   }
   utl::info FLW 916 "$name: south edge [format %.3f $y] um, top [format %.3f [expr {$::core_top - $top}]] um below the core edge"
   return [expr {double([[$inst getBBox] xMax]) / $dbu}]
 }
 
-# instruction banks in a row at the west end, pins east, each pin edge facing a channel or the fetch
-# logic. The high halves carry the control slot that predecode reads, so they stand nearest the thread
-# contexts.
-set x 0.0
-foreach name $::env(INSTRUCTION_MACROS) {
-  set x [expr {[place_standing $name $x MY] + $::env(MACRO_CHANNEL)}]
+# a column of macros from north to south at x, each under the one above by a halo and a channel; the
+# column's east edge is returned
+proc place_column { column x orientation } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set top_limit $::core_top
+  set east $x
+  foreach name [split $column /] {
+    set east [expr {max($east, [place_standing $name $x $orientation $top_limit])}]
+    set south [expr {double([[[$block findInst $name] getBBox] yMin]) / $dbu}]
+    set top_limit [expr {$south - $::env(MACRO_ROWS_HALO_Y) - $::env(MACRO_CHANNEL)}]
+  }
+  return $east
 }
 
-# local-store banks in a row at the east end, pins west, bank 3 against the east edge
+# instruction banks at the west end, pins east, each pin edge facing a channel or the fetch logic. In the
+# strip the high halves carry the control slot that predecode reads, so they stand nearest the thread
+# contexts.
+set x 0.0
+foreach column $::env(INSTRUCTION_MACROS) {
+  set x [expr {[place_column $column $x MY] + $::env(MACRO_CHANNEL)}]
+}
+
+# local-store banks at the east end, pins west, the last column against the east edge
 set x $::die_width
-foreach name [lreverse $::env(LOCAL_STORE_MACROS)] {
-  set inst [$block findInst $name]
-  set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-  place_standing $name [expr {$x - $width}] R0
-  set x [expr {double([[$inst getBBox] xMin]) / $dbu - $::env(MACRO_CHANNEL)}]
+foreach column [lreverse $::env(LOCAL_STORE_MACROS)] {
+  set width 0.0
+  foreach name [split $column /] {
+    set width [expr {max($width, double([[[$block findInst $name] getMaster] getWidth]) / $dbu)}]
+  }
+  place_column $column [expr {$x - $width}] R0
+  foreach name [split $column /] {
+    set x [expr {min($x, double([[[$block findInst $name] getBBox] xMin]) / $dbu - $::env(MACRO_CHANNEL))}]
+  }
 }
 
 # pins. The rails at the north and south edges rise to the M5 landing straps, which an edge pin on M5 or
@@ -121,7 +141,32 @@ proc ports_matching { args } {
   return $found
 }
 
+# pin spans: the strip's from its configuration; otherwise found from the placed macro groups and the die,
+# the DMA pins between the groups on the north edge and the south pins in the strip's order
 set middle [expr {$::die_width / 2}]
+if { ![env_var_exists_and_non_empty DMA_PINS] } {
+  set west_inner 0.0
+  foreach name [split [join $::env(INSTRUCTION_MACROS)] " /"] {
+    set west_inner [expr {max($west_inner, double([[[$block findInst $name] getBBox] xMax]) / $dbu)}]
+  }
+  set east_inner $::die_width
+  foreach name [split [join $::env(LOCAL_STORE_MACROS)] " /"] {
+    set east_inner [expr {min($east_inner, double([[[$block findInst $name] getBBox] xMin]) / $dbu)}]
+  }
+  set channel $::env(MACRO_CHANNEL)
+  set register_count [llength [ports_matching cfg_req cfg_ack cfg_write cfg_addr* cfg_wdata* cfg_rdata*]]
+  set scan_count [llength [ports_matching scan_*]]
+  set register_from [expr {$middle + 6}]
+  set register_to [expr {$register_from + ($east_inner - $channel - $middle - 9) * $register_count / double($register_count + $scan_count)}]
+  set ::env(DMA_PINS) [format "%.3f %.3f" [expr {$west_inner + $channel}] [expr {$east_inner - $channel}]]
+  set ::env(DISPATCH_PINS) [format "%.3f %.3f" [expr {$west_inner + $channel}] [expr {$middle - 4}]]
+  set ::env(REGISTER_PINS) [format "%.3f %.3f" $register_from $register_to]
+  set ::env(SCAN_PINS) [format "%.3f %.3f" [expr {$register_to + 3}] [expr {$east_inner - $channel}]]
+  foreach span {DMA_PINS DISPATCH_PINS REGISTER_PINS SCAN_PINS} {
+    utl::info FLW 917 "$span from the macro groups: $::env($span) um"
+  }
+}
+
 lassign $::env(DMA_PINS) from to
 set dma_request [ports_matching dma_req_*]
 set dma_response [ports_matching dma_rsp_*]

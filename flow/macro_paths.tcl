@@ -4,7 +4,7 @@ stage_timing_setup
 set stage $::env(STAGE)
 
 # instruction-bank macro pins by role
-set banks [get_cells {u_imem*.u_ram_*}]
+set banks [get_cells {u_imem*.u_ram*}]
 set control_pins [get_pins -of_objects $banks -filter "direction == input && name !~ wd_in* && name != clk"]
 set write_pins [get_pins -of_objects $banks -filter "name =~ wd_in*"]
 set read_pins [get_pins -of_objects $banks -filter "name =~ rd_out*"]

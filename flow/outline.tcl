@@ -17,14 +17,10 @@ proc area_um2 { master } {
 set cell_area 0.0
 set macro_area 0.0
 set flops 0
-set macro_height 0.0
-set row_length 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } {
     set macro_area [expr {$macro_area + [area_um2 $master]}]
-    set macro_height [expr {max($macro_height, double([$master getHeight]) / $dbu)}]
-    set row_length [expr {$row_length + double([$master getWidth]) / $dbu + $::env(MACRO_CHANNEL)}]
     continue
   }
   set scan_name [regsub {^DFFHQN(x\d+)_} [$master getName] {SDFH\1_}]
@@ -34,6 +30,45 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [area_um2 $master]}]
 }
+
+# macro groups: columns from west to east, each a stack of macros from north to south ('/' in the list).
+# A column is as wide as its widest macro, and a group spans its columns and the channels between them.
+proc macro_columns { names } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set columns {}
+  foreach column $names {
+    set width 0.0
+    set heights {}
+    foreach name [split $column /] {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        utl::error FLW 903 "no macro $name"
+      }
+      set master [$inst getMaster]
+      set width [expr {max($width, double([$master getWidth]) / $dbu)}]
+      lappend heights [expr {double([$master getHeight]) / $dbu}]
+    }
+    lappend columns [list $width $heights]
+  }
+  return $columns
+}
+proc group_width { columns } {
+  set width [expr {-$::env(MACRO_CHANNEL)}]
+  foreach column $columns {
+    set width [expr {$width + [lindex $column 0] + $::env(MACRO_CHANNEL)}]
+  }
+  return $width
+}
+proc stack_height { column } {
+  set height [expr {-$::env(MACRO_ROWS_HALO_Y) - $::env(MACRO_CHANNEL)}]
+  foreach macro_height [lindex $column 1] {
+    set height [expr {$height + $macro_height + $::env(MACRO_ROWS_HALO_Y) + $::env(MACRO_CHANNEL)}]
+  }
+  return $height
+}
+set west_columns [macro_columns $::env(INSTRUCTION_MACROS)]
+set east_columns [macro_columns $::env(LOCAL_STORE_MACROS)]
 
 # spare cells: the clusters of the trial spare plan on this outline (SPARE_CLUSTERS), each of the mix of
 # SPARE_MIX and a tie cell. They join after global placement and count into the starting figure.
@@ -46,8 +81,8 @@ set spare_total [expr {$::env(SPARE_CLUSTERS) * $cluster_area}]
 
 # taps as the tap step places them: an end cap at each end of a row piece, and taps on a pitch of twice
 # the tap distance, offset by one distance on every other row, with the first and last row of the core
-# taking one every distance. Rows beside the macros keep only the middle piece between the two macro rows;
-# the pieces in the channels and at the die edges are shorter than ROW_MIN_WIDTH and go.
+# taking one every distance. A row is cut by every macro whose halo it meets, and the pieces shorter than
+# ROW_MIN_WIDTH (in the channels and at the die edges) go.
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [area_um2 $tap_master]
 set tap_width [expr {double([$tap_master getWidth]) / $dbu}]
@@ -62,26 +97,56 @@ proc taps_in_piece { length row rows distance tap_width } {
   }
   return [expr {$inner + 2}]
 }
+
+# a column meets a row where any of its macros, tops down from the core's north edge, does with its halo
+proc column_meets_row { column height bottom top } {
+  set macro_top $height
+  foreach macro_height [lindex $column 1] {
+    set macro_bottom [expr {$macro_top - $macro_height}]
+    if { $top > $macro_bottom - $::env(MACRO_ROWS_HALO_Y) && $bottom < $macro_top + $::env(MACRO_ROWS_HALO_Y) } {
+      return 1
+    }
+    set macro_top [expr {$macro_bottom - $::env(MACRO_ROWS_HALO_Y) - $::env(MACRO_CHANNEL)}]
+  }
+  return 0
+}
 proc taps_in_core { width height } {
   upvar #0 outline_model model
   dict with model {
     set rows [expr {int(round($height / $row_height))}]
-    set band_floor [expr {$height - $macro_height - $halo_y}]
-    set middle [expr {$width - $row_length + 2 * $channel - 2 * $halo_x}]
     set taps 0
     for { set row 0 } { $row < $rows } { incr row } {
-      if { ($row + 1) * $row_height > $band_floor } {
-        if { $middle >= $row_min } { incr taps [taps_in_piece $middle $row $rows $distance $tap_width] }
-      } else {
-        incr taps [taps_in_piece $width $row $rows $distance $tap_width]
+      set bottom [expr {$row * $row_height}]
+      set top [expr {$bottom + $row_height}]
+      set blocked {}
+      set x 0.0
+      foreach column $west {
+        if { [column_meets_row $column $height $bottom $top] } {
+          lappend blocked [list [expr {$x - $halo_x}] [expr {$x + [lindex $column 0] + $halo_x}]]
+        }
+        set x [expr {$x + [lindex $column 0] + $channel}]
+      }
+      set x $width
+      foreach column [lreverse $east] {
+        set x [expr {$x - [lindex $column 0]}]
+        if { [column_meets_row $column $height $bottom $top] } {
+          lappend blocked [list [expr {$x - $halo_x}] [expr {$x + [lindex $column 0] + $halo_x}]]
+        }
+        set x [expr {$x - $channel}]
+      }
+      set start 0.0
+      foreach span [concat [lsort -real -index 0 $blocked] [list [list $width $width]]] {
+        lassign $span from to
+        set length [expr {min($from, $width) - $start}]
+        if { $length >= $row_min } { incr taps [taps_in_piece $length $row $rows $distance $tap_width] }
+        set start [expr {max($start, $to)}]
       }
     }
   }
   return $taps
 }
-set ::outline_model [dict create row_height $row_height macro_height $macro_height halo_y $::env(MACRO_ROWS_HALO_Y) \
-  halo_x $::env(MACRO_ROWS_HALO_X) row_length $row_length channel $::env(MACRO_CHANNEL) row_min $::env(ROW_MIN_WIDTH) \
-  distance $distance tap_width $tap_width]
+set ::outline_model [dict create row_height $row_height halo_x $::env(MACRO_ROWS_HALO_X) channel $::env(MACRO_CHANNEL) \
+  row_min $::env(ROW_MIN_WIDTH) distance $distance tap_width $tap_width west $west_columns east $east_columns]
 
 # core at the target utilization with the taps and spares, on a width of both the site and the M5 track
 # grid and a whole number of rows
@@ -116,11 +181,12 @@ foreach rows_off {-1 0 1} {
 }
 lassign $best - - width height
 
-# the macros stand in one row at each end, with rows below them and the middle columns between
-set least_height [expr {$macro_height + $::env(ROWS_BELOW_MACROS_MIN)}]
-set least_width [expr {$row_length + $::env(MIDDLE_MIN)}]
+# the macro groups stand at the ends, with rows below the tallest stack and the middle columns between
+set stacks [lmap column [concat $west_columns $east_columns] { stack_height $column }]
+set least_height [expr {[tcl::mathfunc::max {*}$stacks] + $::env(ROWS_BELOW_MACROS_MIN)}]
+set least_width [expr {[group_width $west_columns] + [group_width $east_columns] + $::env(MIDDLE_MIN)}]
 if { $height < $least_height || $width < $least_width } {
-  utl::error FLW 901 "outline [format %.2f $width] x [format %.2f $height] um is below the macro rows and columns ([format %.2f $least_width] x [format %.2f $least_height] um)"
+  utl::error FLW 901 "outline [format %.2f $width] x [format %.2f $height] um is below the macro groups and middle columns ([format %.2f $least_width] x [format %.2f $least_height] um)"
 }
 
 # the die adds the inset rows to the core. Until RTL freeze the outline follows the measured area, and

@@ -13,6 +13,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the spare cells and their tie nets are held against edits, which this copy need not keep
+foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+
 # a clock net keeps only its port and the macro pins
 set removed 0
 foreach net [$block getNets] {

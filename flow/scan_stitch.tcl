@@ -207,37 +207,97 @@ if { [llength $loads] == 1 && [is_repeater [[lindex $loads 0] getInst]] } {
   set enable_net [[lindex [output_pins [[lindex $loads 0] getInst]] 0] getNet]
   set loads [lmap term [$enable_net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
 }
+
 set enable_buffer [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
 set fanout $::env(SCAN_ENABLE_FANOUT)
-set level 0
-while { [llength $loads] > $fanout } {
-  set keyed {}
-  foreach load $loads {
-    lassign [[$load getInst] getLocation] x y
-    set column [expr {int($x / $slice)}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $load $x $y]
+proc enable_tree { enable_net loads prefix enable_buffer fanout slice } {
+  set block [ord::get_db_block]
+  set level 0
+  while { [llength $loads] > $fanout } {
+    set keyed {}
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] x y
+      set column [expr {int($x / $slice)}]
+      lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $load $x $y]
+    }
+    set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+    set next {}
+    for { set start 0 } { $start < [llength $keyed] } { incr start $fanout } {
+      set group [lrange $keyed $start [expr {$start + $fanout - 1}]]
+      set name "${prefix}_${level}_[llength $next]"
+      set net [odb::dbNet_create $block $name]
+      set inst [odb::dbInst_create $block $enable_buffer "${name}_buffer"]
+      set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 4 }]] / double([llength $group]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      foreach item $group {
+        set load [lindex $item 2]
+        $load disconnect
+        $load connect $net
+      }
+      [$inst findITerm A] connect $enable_net
+      [$inst findITerm Y] connect $net
+      lappend next [$inst findITerm A]
+    }
+    set loads $next
+    incr level
   }
-  set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
-  set next {}
-  for { set start 0 } { $start < [llength $keyed] } { incr start $fanout } {
-    set group [lrange $keyed $start [expr {$start + $fanout - 1}]]
-    set name "scan_enable_${level}_[llength $next]"
-    set net [odb::dbNet_create $block $name]
-    set inst [odb::dbInst_create $block $enable_buffer "${name}_buffer"]
-    set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 3 }]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 4 }]] / double([llength $group]))}]
+  return $level
+}
+
+# with SCAN_ENABLE_FLATTEN, the buffers and inverters that global placement put on scan_en go, and their loads
+# join the net again (or, under an odd number of inverters, one inverter's net), so that the whole tree below is
+# the stitch's own and repair leaves it alone
+if { [env_var_equals SCAN_ENABLE_FLATTEN 1] } {
+  set leaves {}
+  set inverted {}
+  set repeaters {}
+  set pending [lmap load $loads { list $load 0 }]
+  while { [llength $pending] } {
+    lassign [lindex $pending 0] load parity
+    set pending [lrange $pending 1 end]
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(BUF|HB|INV)} $master] } {
+      set flip [regexp {^INV} $master]
+      set out [[lindex [output_pins $inst] 0] getNet]
+      lappend repeaters $inst
+      foreach term [$out getITerms] {
+        if { [$term isInputSignal] } { lappend pending [list $term [expr {$parity ^ $flip}]] }
+      }
+      continue
+    }
+    if { $parity } { lappend inverted $load } else { lappend leaves $load }
+  }
+  foreach inst $repeaters {
+    set out [[lindex [output_pins $inst] 0] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+  foreach load $leaves {
+    $load disconnect
+    $load connect $enable_net
+  }
+  if { [llength $inverted] } {
+    set net [odb::dbNet_create $block scan_enable_inverted]
+    set inst [odb::dbInst_create $block [$db findMaster $::env(SCAN_ENABLE_INVERTER)] scan_enable_inverted_buffer]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $inverted { lindex [[$load getInst] getLocation] 0 }]] / double([llength $inverted]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $inverted { lindex [[$load getInst] getLocation] 1 }]] / double([llength $inverted]))}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    foreach item $group {
-      set load [lindex $item 2]
+    [$inst findITerm A] connect $enable_net
+    [$inst findITerm Y] connect $net
+    foreach load $inverted {
       $load disconnect
       $load connect $net
     }
-    [$inst findITerm A] connect $enable_net
-    [$inst findITerm Y] connect $net
-    lappend next [$inst findITerm A]
+    utl::info FLW 937 "[llength $inverted] loads under an odd number of inverters: inverted scan_en tree of [enable_tree $net $inverted scan_enable_inverted $enable_buffer $fanout $slice] levels"
+    lappend leaves [$inst findITerm A]
   }
-  set loads $next
-  incr level
+  set loads $leaves
+  utl::info FLW 936 "[llength $repeaters] repeaters taken off scan_en, [llength $loads] loads on its net"
 }
+
+set level [enable_tree $enable_net $loads scan_enable $enable_buffer $fanout $slice]
 utl::info FLW 934 "scan_en tree of $level levels"

@@ -92,6 +92,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--committed", default="flow/generated")
     parser.add_argument("--update", action="store_true", help="copy the generated files over the committed ones")
+    parser.add_argument("--product", default="",
+                        help="a derivative's name: its macro views and derates are committed as tech_NAME.mk and derates_NAME.sdc")
     args = parser.parse_args()
 
     platform = Path(args.platform)
@@ -196,11 +198,14 @@ def main():
     committed = Path(args.committed)
     stale = []
     for name in generated:
+        kept = name
+        if args.product and name in ("tech.mk", "derates.sdc"):
+            kept = f"{Path(name).stem}_{args.product}{Path(name).suffix}"
         if args.update:
             committed.mkdir(parents=True, exist_ok=True)
-            (committed / name).write_text((out / name).read_text())
-        elif not (committed / name).exists() or not filecmp.cmp(out / name, committed / name, shallow=False):
-            stale.append(name)
+            (committed / kept).write_text((out / name).read_text())
+        elif not (committed / kept).exists() or not filecmp.cmp(out / name, committed / kept, shallow=False):
+            stale.append(kept)
     print(f"{GENERATOR}: {len(barred)} cells barred, {sum(len(cells[vt]) for vt in cells) - len(barred)} usable, "
           f"routing {low}-{high}, derate {DERATE:.0%}")
     if stale:

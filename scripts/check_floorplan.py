@@ -9,6 +9,7 @@ from pathlib import Path
 
 ORIENTATIONS = {"N": "R0", "W": "R90", "S": "R180", "E": "R270", "FN": "MY", "FW": "MXR90", "FS": "MX", "FE": "MYR90"}
 TOLERANCE = 0.05
+REGISTER_PORTS = ("cfg_req", "cfg_ack", "cfg_write", "cfg_addr*", "cfg_wdata*", "cfg_rdata*")
 
 
 def make_settings(path, flow_home):
@@ -193,75 +194,94 @@ def main():
     check("placed_utilization", placed_area / core_area <= target + float(config["PLACED_UTILIZATION_GROWTH"]),
           f"{placed_area / core_area:.1%} after placement and repair, at most {target + float(config['PLACED_UTILIZATION_GROWTH']):.0%}")
 
-    # macros: count, rows, orientation, pin edge towards a channel or the logic, tops on the core's north edge
+    # macro groups: columns from the die edge inwards, each a stack of macros from north to south
     blocks = {name.replace("\\", ""): item for name, item in cells.items() if item[0].startswith("fakeram")}
-    rows_of = {"instruction": config["INSTRUCTION_MACROS"].split(), "local_store": config["LOCAL_STORE_MACROS"].split()}
-    expected = [name for names in rows_of.values() for name in names]
+    groups = {"instruction": [column.split("/") for column in config["INSTRUCTION_MACROS"].split()],
+              "local_store": [column.split("/") for column in config["LOCAL_STORE_MACROS"].split()][::-1]}
+    expected = [name for columns in groups.values() for column in columns for name in column]
     check("macro_count", sorted(blocks) == sorted(expected),
           f"{len(blocks)} macros, {len(expected)} expected" + (f", unexpected {sorted(set(blocks) - set(expected))[:3]}" if set(blocks) - set(expected) else ""))
     channel = float(config["MACRO_CHANNEL"])
+    halo_x, halo_y = float(config["MACRO_ROWS_HALO_X"]), float(config["MACRO_ROWS_HALO_Y"])
+    track_origin, track_pitch = tracks.get("M4", (None, None))
     boxes = {}
     for name, (master, x, y, orient, status) in sorted(blocks.items()):
         if x is not None:
             boxes[name] = placed_box(macros[master]["size"], x, y, orient)
-    for row, names in rows_of.items():
-        own = "MY" if row == "instruction" else "R0"
-        pin_side = "east" if row == "instruction" else "west"
-        # from the die edge towards the middle, so that each macro's pins face the next one
-        placed = [name for name in (names if row == "instruction" else reversed(names)) if name in boxes]
-        for index, name in enumerate(placed):
-            master, x, y, orient, status = blocks[name]
-            box = boxes[name]
-            size = macros[master]["size"]
-            check(f"macro_orientation:{name}", ORIENTATIONS.get(orient) == own,
-                  f"{ORIENTATIONS.get(orient, orient)}, {own} expected (standing, pins {pin_side})")
-            pin_x, pin_y = transform(macros[master]["pins"]["clk"][:2], size, (x, y), orient)
-            edge_x = box[2] if pin_side == "east" else box[0]
-            facing = abs(pin_x - edge_x) <= TOLERANCE and box[1] - TOLERANCE <= pin_y <= box[3] + TOLERANCE
-            check(f"macro_pin_edge:{name}", facing,
-                  f"pins at ({pin_x:.3f}, {pin_y:.3f}), {pin_side} edge at x {edge_x:.3f} expected" if not facing else f"pins face {pin_side}")
+    for group, columns in groups.items():
+        own = "MY" if group == "instruction" else "R0"
+        pin_side = "east" if group == "instruction" else "west"
+        placed = [members for members in ([name for name in column if name in boxes] for column in columns) if members]
+        extents = [(min(boxes[name][0] for name in members), max(boxes[name][2] for name in members)) for members in placed]
+        for index, members in enumerate(placed):
+            extent = extents[index]
+            for position, name in enumerate(members):
+                master, x, y, orient, status = blocks[name]
+                box = boxes[name]
+                size = macros[master]["size"]
+                check(f"macro_orientation:{name}", ORIENTATIONS.get(orient) == own,
+                      f"{ORIENTATIONS.get(orient, orient)}, {own} expected (standing, pins {pin_side})")
+                pin_x, pin_y = transform(macros[master]["pins"]["clk"][:2], size, (x, y), orient)
+                edge_x = box[2] if pin_side == "east" else box[0]
+                facing = abs(pin_x - edge_x) <= TOLERANCE and box[1] - TOLERANCE <= pin_y <= box[3] + TOLERANCE
+                check(f"macro_pin_edge:{name}", facing,
+                      f"pins at ({pin_x:.3f}, {pin_y:.3f}), {pin_side} edge at x {edge_x:.3f} expected" if not facing else f"pins face {pin_side}")
 
-            # the pin edge faces the next macro of the row across a channel, or the logic, never the die edge
-            step = 1 if pin_side == "east" else -1
-            neighbour = index + 1 < len(placed) and placed[index + 1]
-            if neighbour:
-                other = boxes[neighbour]
-                gap = other[0] - box[2] if pin_side == "east" else box[0] - other[2]
-                ok = abs(gap - channel) <= TOLERANCE + 0.1
-                detail = f"{gap:.3f} um channel to {neighbour}, {channel} expected"
-            else:
-                room = (width - box[2]) if pin_side == "east" else box[0]
-                ok = room >= 4 * channel and not any(
-                    overlaps((box[2], box[1], box[2] + 2 * channel, box[3]) if pin_side == "east" else (box[0] - 2 * channel, box[1], box[0], box[3]), other)
-                    for other_name, other in boxes.items() if other_name != name)
-                detail = f"pins face the logic, {room:.1f} um to the die edge"
-            check(f"macro_channel:{name}", ok, detail)
-            check(f"macro_top:{name}", core[3] - TOLERANCE <= box[3] <= core[3] + 1e-6 and box[1] >= core[1] - 1e-6,
-                  f"top at {box[3]:.3f} um, core's north edge at {core[3]:.3f} um")
+                # the pin edge faces the next column across a channel, or the logic, never the die edge
+                if index + 1 < len(placed):
+                    other = extents[index + 1]
+                    gap = other[0] - extent[1] if pin_side == "east" else extent[0] - other[1]
+                    ok = abs(gap - channel) <= TOLERANCE + 0.1
+                    detail = f"{gap:.3f} um channel to {'/'.join(placed[index + 1])}, {channel} expected"
+                else:
+                    room = (width - box[2]) if pin_side == "east" else box[0]
+                    ok = room >= 4 * channel and not any(
+                        overlaps((box[2], box[1], box[2] + 2 * channel, box[3]) if pin_side == "east" else (box[0] - 2 * channel, box[1], box[0], box[3]), other)
+                        for other_name, other in boxes.items() if other_name != name)
+                    detail = f"pins face the logic, {room:.1f} um to the die edge"
+                check(f"macro_channel:{name}", ok, detail)
 
-            # the pins lie a whole number of M4 pitches above the south edge, so that edge sets them on the tracks
-            pin = macros[master]["pins"]["clk"]
-            pin_y = transform(((pin[0] + pin[2]) / 2, (pin[1] + pin[3]) / 2), size, (x, y), orient)[1]
-            origin, pitch = tracks.get("M4", (None, None))
-            offset = None if origin is None else (pin_y - origin) % pitch
-            on_track = offset is not None and min(offset, pitch - offset) <= 1e-4
-            check(f"macro_track:{name}", on_track,
-                  f"no M4 tracks in the DEF" if origin is None else
-                  f"south edge {box[1]:.3f} um, clk pin at {pin_y:.3f} um, "
-                  + ("on the M4 tracks" if on_track else f"{offset:.3f} um off the M4 tracks ({origin:.3f} + k x {pitch:.3f} um)"))
-            end = box[0] if row == "instruction" else width - box[2]
-            in_row = (box[2] <= width / 2 if row == "instruction" else box[0] >= width / 2) and (
-                index > 0 or end <= 0.25)
-            check(f"macro_row:{name}", in_row and box[0] >= -1e-6 and box[2] <= width + 1e-6,
-                  f"box {tuple(round(value, 3) for value in box)}, {'west' if row == 'instruction' else 'east'} end expected")
-            check(f"macro_fixed:{name}", status in ("FIXED", "FIRM"), status)
+                # the top macro of a column under the core's north edge, each lower one a halo and a channel
+                # under the one above, both less than one M4 pitch lower than that
+                if position == 0:
+                    drop = core[3] - box[3]
+                    ok = track_pitch is not None and -1e-6 <= drop < track_pitch - 1e-6 and box[1] >= core[1] - 1e-6
+                    check(f"macro_top:{name}", ok, f"top at {box[3]:.3f} um, core's north edge at {core[3]:.3f} um"
+                          + ("" if track_pitch else ", no M4 tracks in the DEF to judge it by"))
+                else:
+                    above = members[position - 1]
+                    gap = boxes[above][1] - box[3]
+                    least = halo_y + channel
+                    aligned = abs(box[0] - boxes[above][0]) <= 1e-3
+                    ok = (track_pitch is not None and aligned and least - 1e-6 <= gap < least + track_pitch - 1e-6
+                          and box[1] >= core[1] - 1e-6)
+                    check(f"macro_stack:{name}", ok,
+                          f"top at {box[3]:.3f} um, {gap:.3f} um under {above} (from {least:.3f} up to one M4 pitch more), "
+                          f"west edge at {box[0]:.3f} um, {boxes[above][0]:.3f} expected"
+                          + ("" if track_pitch else ", no M4 tracks in the DEF to judge it by"))
+
+                # the pins lie a whole number of M4 pitches above the south edge, so that edge sets them on the tracks
+                pin = macros[master]["pins"]["clk"]
+                pin_y = transform(((pin[0] + pin[2]) / 2, (pin[1] + pin[3]) / 2), size, (x, y), orient)[1]
+                offset = None if track_origin is None else (pin_y - track_origin) % track_pitch
+                on_track = offset is not None and min(offset, track_pitch - offset) <= 1e-4
+                check(f"macro_track:{name}", on_track,
+                      f"no M4 tracks in the DEF" if track_origin is None else
+                      f"south edge {box[1]:.3f} um, clk pin at {pin_y:.3f} um, "
+                      + ("on the M4 tracks" if on_track else f"{offset:.3f} um off the M4 tracks ({track_origin:.3f} + k x {track_pitch:.3f} um)"))
+
+                # the outermost column against its die edge, the whole group in its half
+                end = extent[0] if group == "instruction" else width - extent[1]
+                in_half = (box[2] <= width / 2 if group == "instruction" else box[0] >= width / 2) and (index > 0 or end <= 0.25)
+                check(f"macro_row:{name}", in_half and box[0] >= -1e-6 and box[2] <= width + 1e-6,
+                      f"box {tuple(round(value, 3) for value in box)}, {'west' if group == 'instruction' else 'east'} end expected")
+                check(f"macro_fixed:{name}", status in ("FIXED", "FIRM"), status)
     for first in boxes:
         for second in boxes:
             if first < second and overlaps(boxes[first], boxes[second]):
                 check(f"macro_overlap:{first}", False, f"overlaps {second}")
 
     # keep-out around the macros
-    halo_x, halo_y = float(config["MACRO_ROWS_HALO_X"]), float(config["MACRO_ROWS_HALO_Y"])
     intruders = 0
     for name, (master, x, y, orient, status) in cells.items():
         if master.startswith("fakeram") or x is None:
@@ -273,10 +293,45 @@ def main():
                 break
     check("keep_out", intruders == 0, f"{intruders} cells inside the macro halos of {halo_x} x {halo_y} um")
 
+    def matching(*patterns):
+        return [name for name in pins if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+
+    # pin spans: the strip's from its configuration, otherwise from the macro groups and the die
+    span_keys = ("DMA_PINS", "DISPATCH_PINS", "REGISTER_PINS", "SCAN_PINS")
+    given = [key for key in span_keys if config.get(key)]
+    spans, missing = {}, [name for name in expected if name not in boxes]
+    middle = die[0] + width / 2
+    if len(given) == len(span_keys):
+        spans = {key: tuple(float(value) for value in config[key].split()) for key in span_keys}
+        source = "from the configuration"
+    elif given:
+        source = f"the configuration sets {', '.join(given)} but not all four"
+    elif missing or not groups["instruction"] or not groups["local_store"]:
+        source = f"no macro groups to find them from, {len(missing)} of {len(expected)} macros not placed"
+    else:
+        west_inner = max(boxes[name][2] for column in groups["instruction"] for name in column)
+        east_inner = min(boxes[name][0] for column in groups["local_store"] for name in column)
+        register_count, scan_count = len(matching(*REGISTER_PORTS)), len(matching("scan_*"))
+        register_from = middle + 6
+        register_to = register_from + (east_inner - channel - middle - 9) * register_count / max(1, register_count + scan_count)
+        # rounded as the floorplan script passes them on
+        spans = {"DMA_PINS": (west_inner + channel, east_inner - channel),
+                 "DISPATCH_PINS": (west_inner + channel, middle - 4),
+                 "REGISTER_PINS": (register_from, register_to),
+                 "SCAN_PINS": (register_to + 3, east_inner - channel)}
+        spans = {key: tuple(round(value, 3) for value in span) for key, span in spans.items()}
+        source = (f"from the macro groups (inner edges at {west_inner:.3f} and {east_inner:.3f} um, "
+                  f"{register_count} register-port and {scan_count} scan pins)")
+    ordered = all(spans[key][0] < spans[key][1] for key in spans)
+    check("pin_spans", len(spans) == len(span_keys) and ordered,
+          f"{source}: " + ", ".join(f"{key} {spans[key][0]} to {spans[key][1]} um" for key in spans) if spans else source)
+
     # pins: edge, span and layer
     top_layer = limits["routing"]["top_layer"]
-    def pin_rule(pattern, edge, span=None):
-        names = [name for name in pins if fnmatch.fnmatchcase(name, pattern)]
+    def pin_rule(item, names, edge, span=None, need_span=False):
+        if need_span and span is None:
+            check(item, False, f"{len(names)} pins, no span to judge them by")
+            return
         wrong = []
         for name in names:
             x, y, layer = pins[name]
@@ -285,15 +340,35 @@ def main():
             if not (on_edge and inside and layer in ("M5", "M7")):
                 wrong.append(f"{name} at ({x}, {y}) on {layer}")
         span_text = f" between {span[0]} and {span[1]} um" if span else ""
-        check(f"pins:{pattern}", names and not wrong, f"{len(names)} pins on the {edge} edge{span_text}" if not wrong else "; ".join(wrong[:4]))
-    span = lambda key: tuple(float(value) for value in config[key].split())
-    pin_rule("dma_*", "north", span("DMA_PINS"))
-    pin_rule("disp_*", "south", span("DISPATCH_PINS"))
-    pin_rule("cfg_*", "south")
-    pin_rule("scan_*", "south")
-    pin_rule("rst_n", "south")
+        check(item, names and not wrong, f"{len(names)} pins on the {edge} edge{span_text}" if not wrong else "; ".join(wrong[:4]))
+
+    pin_rule("pins:dma_*", matching("dma_*"), "north", spans.get("DMA_PINS"), True)
+    pin_rule("pins:disp_*", matching("disp_*"), "south", spans.get("DISPATCH_PINS"), True)
+    pin_rule("pins:cfg_*", matching("cfg_*"), "south")
+    pin_rule("pins:scan_*", matching("scan_*"), "south")
+    pin_rule("pins:rst_n", matching("rst_n"), "south")
+
+    # requests west of responses on their span
+    for item, first, second in (("pins:dma_order", "dma_req_*", "dma_rsp_*"), ("pins:disp_order", "disp_launch_*", "disp_retire_*")):
+        west = [pins[name][0] for name in matching(first) if pins[name][0] is not None]
+        east = [pins[name][0] for name in matching(second) if pins[name][0] is not None]
+        if not (west and east):
+            check(item, False, f"{len(west)} {first} and {len(east)} {second} pins placed")
+            continue
+        check(item, max(west) < min(east), f"{first} from {min(west):.3f} to {max(west):.3f} um, {second} from "
+              f"{min(east):.3f} to {max(east):.3f} um, the first west of the second expected")
+
+    # register port with its clock and reset just west of it, scan pins east of it
+    pin_rule("pins:register_span", matching(*REGISTER_PORTS), "south", spans.get("REGISTER_PINS"), True)
+    register_side = (spans["REGISTER_PINS"][0] - 3, spans["REGISTER_PINS"][0]) if "REGISTER_PINS" in spans else None
+    pin_rule("pins:register_clock", matching("cfg_clk", "cfg_rst_n"), "south", register_side, True)
+    pin_rule("pins:scan_span", matching("scan_*"), "south", spans.get("SCAN_PINS"), True)
+
     clock_x = pins.get("clk", (None,))[0]
     check("pins:clk_middle", clock_x is not None and abs(clock_x - width / 2) <= 1.0, f"clk at x {clock_x}, middle {width / 2:.2f}")
+    reset_x = pins.get("rst_n", (None,))[0]
+    check("pins:rst_n_middle", reset_x is not None and middle - 2.25 <= reset_x <= middle,
+          f"rst_n at x {reset_x}, at most 2 um west of the middle at {middle:.2f} um")
     register_x = [pins[name][0] for name in pins if name.startswith("cfg_") and pins[name][0] is not None]
     central = [pins[name][0] for name in ("clk", "rst_n") if pins.get(name, (None,))[0] is not None]
     clear = register_x and len(central) == 2 and not any(min(central) - 1.0 <= x <= max(central) + 1.0 for x in register_x)

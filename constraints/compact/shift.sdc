@@ -1,0 +1,3 @@
+# scan shift
+source constraints/shift.sdc
+source flow/generated/derates_compact.sdc
