@@ -367,3 +367,43 @@ Not worked by the review and not by the project: SRAM clock skew between F1
 and F2 beyond the sign-off's own timing, synchronizer MTBF at 1.0 GHz,
 at-speed test for binning, and congestion of placement regions (no region was
 used).
+
+Review of the compact derivative
+--------------------------------
+
+Release 1.8 adds a derivative of the block in an outline of 1:2 with six
+macros, one per memory, built and signed off beside the strip of release
+1.7. One review read the requirements, the plan's section on the derivative,
+the four limits files, the outline, macro placement and floorplan scripts,
+the layer-RC fit and the bench's SRAM clock check, and worked the cases
+below. Rows 36 to 39 hold the review's findings 26 to 29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - The outline model adds every macro's width and an 8 um channel into one row at each end, 6 x 24.72 + 100 = 248.3 um at least, against the 229.8 um that 1:2 gives, so the outline script stops before a die is set. Its tap count takes a 95.5 um middle piece for about 145 um, and the macro placement and the floorplan check put every top on the core's north edge, so the lower local-store pair can be neither placed nor passed.
+     - serious
+     - The outline model, the macro placement and the floorplan check work on macro groups: columns from the die edge inwards, each a stack from north to south, a lower macro's south edge on the M4 track grid at least a halo and a channel below the macro above. The tap model cuts each row at every macro halo it meets. With one macro per column the strip's figures are unchanged.
+     - the strip rebuilt with the changed scripts (run s18): synthesis netlist, placed DEF, outline report and final DEF identical to run c17's; the derivative's outline predicted at 52.02% and measured by the utilization check; the floorplan check on the derivative (every group and stack item passes)
+   * - 37
+     - The derivative's limits bound only the die area, 26,000 to 28,000 um\ :sup:`2`, so the strip's own die (345.600 x 76.950 um, 1:4.49) or a 252.5 x 105.2 um die (1:2.4) gives SIGNOFF PASS against the derivative's targets.
+     - serious
+     - Every limits file holds an aspect goal on die width over height: 1.96 to 2.04 for the derivative, 4.41 to 4.59 for the strip.
+     - the aspect goal of all six sign-off configurations in the closing run; ``make check-floorplan-compact-test``, in which the derivative's floorplan check fails on the strip's placed layout (aspect, macro count, stacks, channels and pin spans)
+   * - 38
+     - One pre-route layer-RC fit, made on a strip run, would feed both flows. The strip's M5 capacitance error is -4.9% against 5%, with a standard error of 0.33 points, and the 1:2 outline routes more of its length north and south over the tall macros, so one standard error fails the requirement. Refitting the shared file would move the strip's repairs and break its exact rebuild.
+     - minor
+     - The derivative's flow names a layer-RC file of its own (``flow/generated/layer_rc_compact.tcl``), fitted from a derivative run. The strip keeps its file.
+     - the derivative's RC correlation record per layer (``runs/compact_rc_correlation.rst``) in the closing run
+   * - 39
+     - The derivative's ``fakeram_256x128`` model and the binding of the SRAM clock check to it are bench files outside the locked bench. If the binding were left out of the derivative's bench, the two instruction-bank macros would never be checked and nothing would fail.
+     - minor
+     - Both files are written by the bench's author (``tb/models/fakeram_256x128.v``, ``tb/compact/hv_tb_sram_clocks_256x128.sv``). The SRAM clock check's bad-input test gains an ungated 256x128 macro on the derivative's bench, which must fail.
+     - ``make sram-clock-check-test`` with the 256x128 case, in ``.ci/run``
