@@ -384,7 +384,17 @@ VIEW_CORNERS = slow typical fast
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v .spef _shift.sdc) \
   $(foreach grade,$(GRADES),$(VIEWS)/$(DESIGN)_func$(GRADE_SUFFIX_$(grade)).sdc \
     $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)$(GRADE_SUFFIX_$(grade))_$(corner).lib))
-views: $(VIEW_FILES)
+.PHONY: product-views
+product-views: $(VIEW_FILES)
+
+# the hand-off views of both products, each in its build folder's views/ (from the derivative's make, its own)
+ifeq ($(PRODUCT),strip)
+views:
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) product-views
+	@$(MAKE) --no-print-directory PRODUCT=compact BUILD=$(BUILD)/compact product-views
+else
+views: product-views
+endif
 
 $(VIEWS)/$(DESIGN).gds: $(RUN)/6_final.gds
 	mkdir -p $(VIEWS) && cp $< $@
@@ -512,7 +522,7 @@ own-checks: $(RUN)/2_floorplan.def
 GRADE_REPORTS = $(RUN)/reports/grade_$(GRADE)
 GRADE_CHECK_ARGS = --period $(GRADE_PERIOD_$(GRADE))
 .PHONY: grade-checks power-breakdown
-grade-checks: $(call stage_timing_files,$(GRADE),$(TIMED_STAGES)) views
+grade-checks: $(call stage_timing_files,$(GRADE),$(TIMED_STAGES)) product-views
 	@echo "checks of the $(GRADE) grade"
 	@failed=0; \
 	$(PYTHON) scripts/stage_margins.py --reports $(GRADE_REPORTS) $(GRADE_CHECK_ARGS) --out $(GRADE_REPORTS)/stage_margins.txt || failed=1; \
@@ -767,7 +777,7 @@ signoff-product: layout
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(call grade_signoff,$(grade)).log 2>&1 & pids="$$pids $$!";) \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	$(foreach grade,$(GRADES),cat $(call grade_signoff,$(grade)).log;) \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) views || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) product-views || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) own-checks || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; \
@@ -1040,7 +1050,7 @@ ECO_VIEW_SETTINGS = RUN=$(ECO_RUN) VIEWS=$(BUILD)/eco_$(ECO)/views VIEW_CHECK=$(
 .PHONY: eco-views eco-check-views
 eco-views:
 	@rm -rf $(BUILD)/eco_$(ECO)/views
-	@$(MAKE) --no-print-directory BUILD=$(BUILD) $(ECO_VIEW_SETTINGS) views
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) $(ECO_VIEW_SETTINGS) product-views
 eco-check-views:
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) $(ECO_VIEW_SETTINGS) check-views
 

@@ -9,7 +9,9 @@ east, and the four local-store banks form the east row with their pins facing
 west. The logic lies between the rows in the order of the data flow: fetch
 and the thread contexts, the packer against the register banks and the
 operand network, then the multiply-add units. The fetch logic is planned
-below the west row and the load/store unit below the east row.
+below the west row and the load/store unit below the east row. Release 1.8
+adds a compact derivative of the same cluster in an outline of 1:2 with one
+macro for each memory, which is described under Compact derivative.
 
 Figures that come from a layout are those of the closing run of release 1.3
 (commit ``9dc64f6``, run c13), unless another run is named. Under Outline,
@@ -17,7 +19,8 @@ Columns, Macros, Pins and Spare cells they come from the closing run of
 release 1.6 (commit ``f9e05df``, run c16), unless another run is named; the
 outline, its utilization, the spare figures and the timing at 1.0 GHz are
 those of the closing run of release 1.7 (commit ``df71d49``, run c17). The
-picture is that of run c17.
+picture is that of run c17. The figures of the compact derivative are those
+of its first floorplan (trial t18b).
 
 .. figure:: layout.png
    :width: 100%
@@ -116,8 +119,10 @@ after routing is reported but not held to a limit. In run c17 the start is
 Columns
 -------
 
-The columns below are those of the locked width of 344.304 um. The macro
-positions follow from the macro rows and the channel set in
+The columns below are those of the width of release 1.6, 344.304 um (run
+c16). The die of release 1.7 is 1.296 um wider, and its local-store row
+stands that much further east, from 254.556 to 345.580 um in run c17. The
+macro positions follow from the macro rows and the channel set in
 ``flow/config.mk``, as given under Macros, and the pin ranges are set in the
 same file.
 
@@ -255,8 +260,8 @@ rules:
   R0 with the pins on the west edge in the local-store row;
 - an 8 um channel to the next macro on the pin side, or else the logic, and
   never the die edge;
-- every top within 0.05 um below the core's north edge, and the core inset
-  by one row on the north and south edges;
+- every top less than one M4 pitch (0.048 um) below the core's north edge,
+  and the core inset by one row on the north and south edges;
 - the clock pin of every macro, and with it every other pin, on the M4
   tracks (``macro_track``).
 
@@ -428,7 +433,8 @@ check holds the largest gap between stacks on any rail, the edge rails
 included, to one landing pitch and a strap width, 13.752 um (``rail_stacks``).
 It holds the length of a rail past its last stack to 19.168 um
 (``rail_ends``), which is one landing pitch with the M9 offset and the strap
-width. In run c16 the largest gap is 13.25 um and the longest end 8.24 um.
+width. In run c17 the largest gap is 13.25 um and the longest end 9.53 um,
+on the ``VSS`` rails below the local-store row at the east edge.
 
 One macro grid serves all eight macros. A macro's M4 supply stripes run east
 to west, and one landing strap of each net would feed a 16.7 um wide macro
@@ -440,79 +446,171 @@ eight cuts and rise to the M8 straps of their net where they cross, by the
 same stacks as the landing straps. The landing straps of the core stop below
 the macros, and those that fall in a channel run on through it.
 
-The static drop is at most 3% per rail, 18.9 mV at 0.63 V. The logic is
-estimated at about 38 mW and the eight macros at 24 mW (3 mW for each, so
-6 mW for each instruction bank), about 62 mW in all, so each rail carries
-about 98 mA. The logic draws 60 mA over 17,710 um\ :sup:`2`, 3.4
-uA/um\ :sup:`2` on average. The M9 straps are the block's pins and are taken
-as ideal, as in the block's own sign-off. The estimate takes these
-resistances:
+The static drop is at most 3% per rail, the specification's limit, or
+18.9 mV at 0.63 V. The estimate below is made for the straps of release 1.7
+as they stand in the final DEF of run c17. The logic is taken at about
+38 mW, the estimate made before layout, which is well above the 20.6 mW that
+the specification allows outside the macros at 1.0 GHz (15.02 mW in run
+c17). The eight macros are taken at 24 mW, 3 mW for each as the sign-off's
+limits give it, so 6 mW for each instruction bank. That is about 62 mW in
+all, so each rail carries about 98 mA. The logic draws 60 mA over the
+20,789 um\ :sup:`2` of core outside the macros, 2.9 uA/um\ :sup:`2` on
+average. The M9 straps are the block's pins and are taken as ideal, as in the
+block's own sign-off. The estimate takes these resistances:
 
 - M1 70.4 ohm/um and M2 46.2 ohm/um at 18 nm (1.27 and 0.83 ohm per square),
   from the platform's wire RC settings, so a rail pair has 27.9 ohm/um.
 - M5 19.3 ohm/um at 24 nm (0.46 ohm per square), from the same settings, so a
   landing strap has 0.92 ohm/um.
 - M8 and M9 0.40 ohm per square, the value the sign-off analysis takes (the
-  kit's extraction rules give 0.34 and 0.36).
+  kit's extraction rules give 0.34 and 0.36), so an M8 strap has 0.25 ohm/um.
 - V2 to V8 17.2, 17.2, 11.8, 11.8, 8.2, 8.2 and 6.3 ohm per cut, from the
   platform's via settings, so a stack from a rail has 11.6 ohm, a stack from
-  M5 to M8 0.67 ohm and a V8 array 0.03 ohm.
+  M5 to M8 0.67 ohm, a via of eight cuts from a macro stripe 1.5 ohm and a
+  V8 array 0.03 ohm.
 
-A rail or a landing strap fed at both ends of a span p drops r i
-p\ :sup:`2`/8 for a current i per um. A landing strap that runs on past the
-last M8 strap of its net by a length L drops r i L\ :sup:`2`/2. That happens
-for ``VSS`` at the north edge, whose last M8 strap lies 10.0 um below the
-core's north edge. A rail carries the current of one row pitch of its net
-(0.54 um), and a landing strap that of one landing pitch (13.248 um).
+A rail or a strap fed at both ends of a span p drops r i p\ :sup:`2`/8 for a
+current i per um. A strap that runs on past the last M8 strap of its net by a
+length L drops r i L\ :sup:`2`/2. In the strip that happens for ``VSS`` at
+the north edge. The last ``VSS`` M8 strap lies at 67.770 um, 8.91 um below
+the core's north edge, and the last ``VDD`` strap at 73.170 um, 3.51 um
+below it. At the south edge the ``VDD`` landing straps run 8.10 um below the
+first ``VDD`` M8 strap (8.370 um). A rail carries the current of one row
+pitch of its net (0.54 um), and a landing strap that of one landing pitch
+(13.248 um).
 
-.. list-table::
+.. list-table:: Static drop of the strip, on the straps of run c17
    :header-rows: 1
 
    * - Path
      - Current
      - Drop
    * - rail over a 13.2 um span between stacks
-     - 1.84 uA/um
-     - 1.13 mV
+     - 1.57 uA/um
+     - 0.96 mV
    * - stack from M2 to M5 at each crossing (11.6 ohm)
-     - 24 uA
-     - 0.28 mV
+     - 21 uA
+     - 0.24 mV
    * - M5 landing strap over a 10.8 um span between M8 straps
-     - 45 uA/um
-     - 0.60 mV
-   * - M5 landing strap over the 10.0 um past the last ``VSS`` M8 strap at the north edge
-     - 45 uA/um
-     - 2.1 mV
-   * - stack from M5 to M8 (0.67 ohm), in the core and at the north edge
-     - 0.49 and 0.69 mA
-     - 0.33 and 0.46 mV
-   * - M8 over a 6.6 um span between M9 straps, and the V8 arrays
-     - 37 uA/um
-     - 0.06 mV
-   * - logic at the average density, all terms, in the core and at the north edge
+     - 38 uA/um
+     - 0.52 mV
+   * - M5 landing strap over the 8.9 um past the last ``VSS`` M8 strap at the north edge
+     - 38 uA/um
+     - 1.40 mV
+   * - M5 landing strap over the 8.1 um below the first ``VDD`` M8 strap at the south edge
+     - 38 uA/um
+     - 1.16 mV
+   * - stack from M5 to M8 (0.67 ohm), in the core, at the north edge and at the south edge
+     - 0.42, 0.55 and 0.52 mA
+     - 0.28, 0.37 and 0.35 mV
+   * - M8 over a 6.6 um span between M9 straps, and the V8 arrays, in the core and at the edges
+     - 31 uA/um, up to 42 uA/um
+     - 0.05 mV, up to 0.07 mV
+   * - logic at the average density, all terms, in the core, at the north edge (``VSS``) and at the south edge (``VDD``)
      -
-     - 2.4 mV (0.38%) and 4.0 mV (0.63%)
+     - 2.0 mV (0.32%), 3.0 mV (0.48%) and 2.8 mV (0.44%)
    * - logic at twice the average density, the same
      -
-     - 4.8 mV (0.76%) and 8.0 mV (1.3%)
-   * - each macro on its two ``VDD`` straps: vias, the strap between M8 straps, M5 to M9
+     - 4.1 mV (0.65%), 6.1 mV (0.96%) and 5.5 mV (0.88%)
+   * - each macro on its two ``VDD`` straps, which run 5.7 um below the first ``VDD`` M8 strap
      - 2.4 mA a strap
-     - 1.3 mV
-   * - each macro on its three ``VSS`` straps, which run 9.6 um past the last M8 strap of their net
+     - 1.7 mV (0.27%)
+   * - each macro on its three ``VSS`` straps, which run 8.4 um past the last ``VSS`` M8 strap
      - 1.6 mA a strap
-     - 2.1 mV
+     - 2.0 mV (0.31%)
 
-The macro terms leave out the resistance of the macros' stripes and take each
-macro's current as spread evenly over its stripes. The rail term grows with
-the square of the landing pitch, and the landing-strap terms with the square
-of the M8 pitch.
+A macro term adds the vias from the stripes, the strap over its longest run
+past an M8 strap or its longest span, the stack to M8 at that end, the M8
+strap from there to the M9 straps of its net and the V8 arrays. The M8 part
+is taken at the worst-placed strap, which in the strip is the westmost strap
+of each net. No M9 strap feeds it from the west, so its M8 path is 0.57 ohm
+(2.28 um to the first M9 strap of its net). The macro terms
+leave out the resistance of the macros' stripes and take each macro's current
+as spread evenly over its stripes. The rail term grows with the square of the
+landing pitch, and the landing-strap terms with the square of the M8 pitch.
+In the strip the largest term is the run of the ``VSS`` landing straps past
+their last M8 strap at the north edge, and the worst path, on ``VSS`` at the
+north edge, is 6.1 mV (0.96%) at twice the average density, a third of the
+limit.
+
+The derivative's estimate takes the same method and resistances on the
+straps of its first floorplan (trial t18b), read from a DEF written from that
+floorplan's database. The logic is again taken at 38 mW, and the six macros
+at 22 mW (5 mW for each ``fakeram_256x128`` and 3 mW for each
+``fakeram_256x64``), about 60 mW in all, or about 95 mA a rail. The logic
+draws 60 mA over 20,717 um\ :sup:`2` outside the macros, 2.9
+uA/um\ :sup:`2`. With a core 115.02 um tall, the last ``VSS`` M8 strap
+(110.970 um) lies 4.32 um below the core's north edge and the last ``VDD``
+strap (105.570 um) 9.72 um below it, so at the north edge the ``VDD``
+landing straps run past their last M8 strap and ``VSS`` is fed within a span.
+The south edge is as in the strip. The instruction banks' straps run 83 um
+over the macro and past the first and the last ``VDD`` M8 strap by about
+9.1 um. The ``VDD`` straps of the upper local-store banks run 9.6 um past the
+last ``VDD`` M8 strap, and those of the lower banks 7.3 um below the first.
+The easternmost ``VSS`` strap of the local store (at 227.468 um) has no
+``VSS`` M9 strap east of it inside the die, so M8 feeds it from the west only
+(1.14 ohm over 4.56 um).
+
+.. list-table:: Static drop of the derivative, on the straps of its first floorplan (trial t18b)
+   :header-rows: 1
+
+   * - Path
+     - Current
+     - Drop
+   * - rail, stack from M2 to M5 and M5 landing strap over a span, as in the strip
+     - 1.57 uA/um, 21 uA and 39 uA/um
+     - 0.96, 0.24 and 0.52 mV
+   * - M5 landing strap over the 9.7 um past the last ``VDD`` M8 strap at the north edge
+     - 39 uA/um
+     - 1.68 mV
+   * - M5 landing strap over the 8.1 um below the first ``VDD`` M8 strap at the south edge
+     - 39 uA/um
+     - 1.16 mV
+   * - stack from M5 to M8 (0.67 ohm), in the core, at the north edge and at the south edge
+     - 0.42, 0.58 and 0.52 mA
+     - 0.28, 0.39 and 0.35 mV
+   * - M8 over a 6.6 um span between M9 straps, and the V8 arrays, in the core and at the edges
+     - 31 uA/um, up to 44 uA/um
+     - 0.05 mV, up to 0.07 mV
+   * - logic at the average density, all terms, in the core, at the north edge (``VDD``) and at the south edge (``VDD``)
+     -
+     - 2.0 mV (0.33%), 3.3 mV (0.53%) and 2.8 mV (0.44%)
+   * - logic at twice the average density, the same
+     -
+     - 4.1 mV (0.65%), 6.7 mV (1.06%) and 5.6 mV (0.88%)
+   * - each instruction bank on its two ``VDD`` straps, which run 9.1 um past the first and the last ``VDD`` M8 strap
+     - 4.0 mA a strap
+     - 2.8 mV (0.44%)
+   * - each instruction bank on its three ``VSS`` straps
+     - 2.6 mA a strap
+     - 0.9 mV (0.14%)
+   * - each upper local-store bank (``u_lmem0``, ``u_lmem2``) on its two ``VDD`` straps, which run 9.6 um past the last ``VDD`` M8 strap
+     - 2.4 mA a strap
+     - 3.4 mV (0.54%)
+   * - each lower local-store bank (``u_lmem1``, ``u_lmem3``) on its two ``VDD`` straps, which run 7.3 um below the first ``VDD`` M8 strap
+     - 2.4 mA a strap
+     - 2.3 mV (0.36%)
+   * - each local-store bank on its three ``VSS`` straps, upper and lower
+     - 1.6 mA a strap
+     - 1.3 and 1.7 mV (0.21% and 0.27%)
+
+In the derivative the largest term is the run of the upper local-store
+banks' ``VDD`` straps past the last ``VDD`` M8 strap, 2.4 mV of their
+3.4 mV. The worst path of the logic is on ``VDD`` at the north edge, 6.7 mV
+(1.06%) at twice the average density. On ``VSS`` the logic reaches 4.1 mV
+(0.65%) and the macros 1.7 mV.
 
 The flow's analysis (the power-grid analysis in the final report of
-``make gds``, slow corner, power without a workload) reads 19.3 mV (3.06%) on
-``VDD`` and 13.3 mV (2.11%) on ``VSS`` in the closing run. The sign-off judges
-the drop at the typical corner with the workload's power. In the closing run
-its ``ir`` check reads 4.37 mV (0.62%) on ``VDD`` and 6.85 mV (0.98%) on
-``VSS``, at 0.70 V and 44.0 mW.
+``make gds``, slow corner, power without a workload) reads 12.9 mV (2.05%)
+on ``VDD`` and 13.1 mV (2.08%) on ``VSS`` in run c17, at 64.6 mW. The
+sign-off judges the drop at the typical corner (0.70 V) with the workload's
+power. In run c17 its ``ir`` check reads 6.09 mV (0.870%) on ``VDD`` and
+4.84 mV (0.692%) on ``VSS`` at 900 MHz (44.52 mW), and 6.75 mV (0.964%) and
+5.36 mV (0.766%) at 1.0 GHz (46.47 mW). In both grades the worst point of
+both rails is at the root buffer of the ``clk`` tree (``clkbuf_0_clk``, at
+x 172.4 um, y 30.8 um), a local load that the estimate does not resolve.
+The flow's and the sign-off's readings for the derivative are recorded in the
+closure record of release 1.8.
 
 The top row's ``VDD`` rail lies on the core's north edge and the bottom
 row's ``VSS`` rail on its south edge, 0.27 um inside the die. Because the pin
@@ -976,3 +1074,301 @@ cell. The scan shift test flushes every chain with its spare flops in it.
 stage writes (``spare_plan.tsv``): the mix of every cluster, the
 ties, open outputs, the spare flops' clock, enable and chain, the place of
 every cell, the share and the reach.
+
+Compact derivative
+------------------
+
+Release 1.8 adds a compact derivative, the same cluster in an outline of 1:2
+with one macro for each memory. Its RTL is the strip's but for the
+instruction-bank wrapper, which holds one ``fakeram_256x128`` and keeps the
+ports of the strip's wrapper. Its flow configuration is
+``flow/config_compact.mk``, which differs from the strip's in the outline,
+the macro groups, the pin spans and the spare count. Whatever this section
+does not give is as in the strip. Its figures are those of the derivative's
+first floorplan (trial t18b).
+
+Outline
+~~~~~~~
+
+The die is 228.960 x 115.560 um, 1:1.98 in height to width. The outline was
+fixed by the outline script from the derivative's own netlist, which synthesis
+maps for the 1.0 GHz grade, by the formula given under Outline with an aspect
+of 2 in place of 4.5 (``ASPECT``). It is locked in
+``flow/config_compact.mk``, and the outline that the netlist of trial t18b
+gives is the locked one. The core is the die inset by one row on the north
+and south edges, as in the strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - die
+     - 228.960 x 115.560 um (26,459 um\ :sup:`2`)
+   * - core
+     - x 0 to 228.960 um, y 0.270 to 115.290 um, 426 rows, 228.960 x 115.020 um (26,335.0 um\ :sup:`2`)
+   * - standard cells, flops at scan-flop area
+     - 7,947.1 um\ :sup:`2`
+   * - taps, as the tap step places them
+     - 62.3 um\ :sup:`2`
+   * - spare and tie cells, 62 clusters
+     - 73.2 um\ :sup:`2`
+   * - macros, 2 x 16.72 x 84 um and 4 x 16.72 x 42 um
+     - 5,617.9 um\ :sup:`2`
+   * - predicted starting utilization
+     - 52.02%
+
+The formula gives a core of 26,347 um\ :sup:`2`, 114.78 um tall, which snaps
+to 425 rows and 229.392 um. The search over the neighbouring outlines takes
+426 rows and 228.960 um, whose starting figure lies nearest 52%. The taps
+are counted on the row pieces that the macro columns leave, a row being cut
+by every macro of a column whose halo it meets.
+
+Macro groups
+~~~~~~~~~~~~
+
+Each instruction bank is one ``fakeram_256x128``, 16.72 um wide and 84 um
+tall, and each local-store bank one ``fakeram_256x64``. Standing, the
+256x128 macro needs more height than the strip's core of 76.41 um. The
+115.02 um core of the 1:2 outline holds it with 31 um of rows below. The six
+macros cover 5,617.9 um\ :sup:`2`, the area of the strip's eight, so the
+derivative's outline has the strip's area.
+
+The six macros do not fit in one row. A row needs at least
+2 x 16.72 + 8 + 4 x 16.72 + 3 x 8 + 100 = 232.3 um, the two groups with the
+channels between their macros and a middle of at least 100 um
+(``MIDDLE_MIN``),
+and a 1:2 outline of this area is about 229 um wide. The instruction banks
+therefore stand side by side at the west end, and the local store stands at
+the east end as two columns of two. A DMA beat uses banks 0 and 1 or banks 2
+and 3 (the specification, section Memories), so each column holds one
+pair, ``u_lmem0`` over ``u_lmem1`` in the west column and ``u_lmem2``
+over ``u_lmem3`` in the east column. The columns are 93.0 um tall, two
+macros with a halo and a channel between them, and leave 22.0 um of rows
+below against the 20 um that the outline script holds
+(``ROWS_BELOW_MACROS_MIN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - x from the west edge
+     - Contents
+   * - 0 to 42.5 um
+     - west end, the two instruction banks against the core's north edge (0.044 to 41.484 um), with the fetch logic and the banks' hold buffers in the rows below them
+   * - 42.5 to 186.4 um
+     - middle, the thread contexts, the packer, the register banks, the operand network and the multiply-add units in the strip's order of the data flow, with the DMA pins on the north edge and the dispatch, clock, register-port and scan pins on the south edge
+   * - 186.4 to 228.96 um
+     - east end, the local store in two columns of two (187.452 to 228.940 um), with ``hv_lsu``, the DMA register stage of the local store and the hold buffers below the lower pair and between the pairs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Contents
+     - x (um)
+     - y (um)
+     - Orientation
+     - Pin edge
+   * - ``u_imem0.u_ram``
+     - instruction bank 0
+     - 0.044 to 16.764
+     - 31.248 to 115.248
+     - MY
+     - east
+   * - ``u_imem1.u_ram``
+     - instruction bank 1
+     - 24.764 to 41.484
+     - 31.248 to 115.248
+     - MY
+     - east
+   * - ``u_lmem0.u_ram``
+     - local-store bank 0
+     - 187.452 to 204.172
+     - 73.248 to 115.248
+     - R0
+     - west
+   * - ``u_lmem1.u_ram``
+     - local-store bank 1
+     - 187.452 to 204.172
+     - 22.224 to 64.224
+     - R0
+     - west
+   * - ``u_lmem2.u_ram``
+     - local-store bank 2
+     - 212.220 to 228.940
+     - 73.248 to 115.248
+     - R0
+     - west
+   * - ``u_lmem3.u_ram``
+     - local-store bank 3
+     - 212.220 to 228.940
+     - 22.224 to 64.224
+     - R0
+     - west
+
+The floorplan script places the groups column by column from the die edges
+inwards, 8 um apart (``MACRO_CHANNEL``), and snaps each pin edge onto the M5
+track grid as in the strip. That leaves channels of 8.000 um at the west end
+and 8.048 um at the east end. The top macro of each column stands at the
+highest place below the core's north edge (115.290 um) whose pins lie on the
+M4 tracks, 0.042 um below it. A lower macro stands at least a halo and a
+channel (9 um) below the south edge of the macro above, at the highest such
+place whose pins lie on the M4 tracks. The lower pair's tops are therefore
+at 64.224 um, 9.024 um below the upper pair and 51.066 um below the core's
+north edge.
+
+The floorplan check holds the derivative to the strip's macro rules, taken
+column by column. Each column's pin edge faces the next column across 8 um
+or the logic, the top macro of a column lies less than one M4 pitch below
+the core's north edge, and every lower macro has the west edge of the one
+above and lies between 9 um and 9 um plus one M4 pitch below it
+(``macro_stack``). The check of the derivative fails on the strip's placed
+layout (``make check-floorplan-compact-test``).
+
+A ``fakeram_256x128`` has 138 inputs besides its clock (128 data, 8
+address, write and chip enables), so the six memories have 572 input nets,
+as many as in the strip. The macros that face the logic are
+``u_imem1.u_ram`` and the west column of the local store. The hold buffers
+of ``u_imem0.u_ram`` stand below the instruction banks, and those of the east
+column below the lower pair or in the rows between the pairs.
+
+Rows
+~~~~
+
+The rows stop 1 um short of the macros and the pieces in the channels are
+removed, as in the strip. The instruction banks stand 31.0 um above the
+core's south edge and the lower local-store pair 22.0 um. Up to 21.06 um the
+rows run the full width of the core. Above that they stop at the local
+store's keep-out (186.408 um), and above 30.24 um also at the instruction
+banks' keep-out (42.498 um). The 9 um between the two local-store pairs holds
+26 rows (65.34 to 72.36 um), which run on through the channel between the
+columns to the east edge, so cells can stand between the pairs.
+
+Pins
+~~~~
+
+The pins take the strip's layers, slots and order, and the floorplan script
+finds their spans from the placed macro groups and the die. The DMA pins
+stand between the groups on the north edge, from 8 um east of the
+instruction banks (49.484 um) to 8 um west of the local store
+(179.452 um), requests in the west half and responses in the east half. On
+the south edge the dispatch pins run from the same west end to 4 um west of
+the middle (114.480 um), launch west of retire. ``clk`` takes the first slot
+east of the middle and ``rst_n`` the last slot west of it. The register port
+starts 6 um east of the middle. Its length is 79/96 of the 65.0 um from the
+middle to the end of the DMA span less 9 um of gaps, the share of its 79
+pins in the 96 pins of the register port and the scan port. ``cfg_clk`` and ``cfg_rst_n`` take the last and the first slot of the
+3 um west of the register port, and the scan pins run from 3 um east of the
+register port to the end of the DMA span.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+     - Count
+     - Slots
+     - Share
+   * - DMA request (``dma_req_*``)
+     - north
+     - 49.484 to 114.468
+     - 141
+     - 816
+     - 17.3%
+   * - DMA response (``dma_rsp_*``)
+     - north
+     - 114.468 to 179.452
+     - 130
+     - 830
+     - 15.7%
+   * - dispatch launch (``disp_launch_*``)
+     - south
+     - 49.484 to 79.982
+     - 50
+     - 395
+     - 12.7%
+   * - dispatch retire (``disp_retire_*``)
+     - south
+     - 79.982 to 110.480
+     - 50
+     - 391
+     - 12.8%
+   * - ``rst_n``, ``clk``
+     - south
+     - 113.484, 114.896
+     - 2
+     -
+     -
+   * - ``cfg_rst_n``, ``cfg_clk``
+     - south
+     - 117.468, 120.400
+     - 2
+     -
+     -
+   * - register port (``cfg_*``)
+     - south
+     - 120.480 to 166.540
+     - 79
+     - 580
+     - 13.6%
+   * - scan (``scan_*``)
+     - south
+     - 169.540 to 179.452
+     - 17
+     - 134
+     - 12.7%
+
+Each edge carries its pins in 130 um, 271 on the north edge and 200 on the
+south edge. The nearest ``cfg_*`` pin to ``clk``, ``cfg_rst_n``, stands
+2.572 um east of it. Besides the strip's pin rules, the floorplan check
+holds the spans found from the macro groups (``pin_spans``), the DMA
+requests west of the responses and the dispatch launch pins west of the
+retire pins, the register port, its clock and reset and the scan pins in
+their spans, and ``rst_n`` within 2.25 um west of the middle.
+
+Grid
+~~~~
+
+The grid keeps the strip's layers, widths, pitches and offsets (see Power
+grid). Over the 115.56 um die it has eleven ``VSS`` and ten ``VDD`` M8
+straps and 34 M9 straps of each net. The core has an even number of rows, so
+the rails on both its north and its south edge are ``VSS``. One macro grid
+serves all six macros. A ``fakeram_256x128`` is as wide as a
+``fakeram_256x64``, so each macro again has three ``VSS`` and two ``VDD``
+straps. The straps of the two macros of a local-store column are separate,
+and each joins the M8 straps that it crosses. The grid generator adds
+landing straps where rows end beside a macro, such as the ``VSS`` strap at
+184.764 um beside the local store's west column. The landing straps in the
+channel and in the gap between the pairs feed the rows that run between the
+pairs. The largest gap between stacks on any rail is 13.25 um and the
+longest end 12.12 um, on the ``VSS`` rails between the pairs east of the last
+``VSS`` landing strap (216.836 um), within the check's 13.752 and 19.168 um.
+The estimate of the static drop is given under Power grid.
+
+Clocks
+~~~~~~
+
+The ``clk`` tree has the strip's structure. It is rooted at the pin at the
+middle of the south edge (114.896 um), and its trunk runs north into the
+packer column and branches east and west from there. Each of the six macros
+is clocked through its own gate, which is sized up, placed at the macro's
+clock pin (25 fF, as on the 256x64 macro) and hung two stages above the
+leaf nearest the mean of the flops at the macro's pins, as in the strip. With
+one gate for each macro the derivative has 78 clock gates, two fewer than
+the strip. ``cfg_clk`` drives its tree from its pin at the west end of the
+register port (120.400 um). The targets of the clock table under Clocks
+apply unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares follow the strip's plan on the new outline, with the same mix,
+tiles of 18.0 x 19.44 um with every other row of tiles shifted by half a
+tile, and the same clearances. About six rows of tiles cover the 115.02 um of
+core height. They are laid out downwards from the lowest macro edge, the
+south edge of the lower local-store pair at 22.224 um, so that a row of
+cluster sites stands at 15.930 um, the highest row that clears the keep-out
+under that pair. On the placement of trial t18b the plan places 62 clusters
+on 37 tiles, 25 of them doubled and 2 shifted, that is 558 spares and 62 tie
+cells. That is the count which the outline takes (``SPARE_CLUSTERS``).

@@ -7,7 +7,9 @@ packer builds one issue word of up to four operations every cycle, taking the
 highest-ranked ready thread's bundle whole and filling its empty slots from
 the other threads. The block is implemented flat as one level,
 ``hauyne_vpu``, at 900 MHz on ASAP7, with six memories in eight SRAM macros
-and about 50,000 standard cells.
+and about 50,000 standard cells. Release 1.8 adds a compact derivative, the
+same block in an outline of 1:2 with one macro for each memory (see Compact
+derivative).
 
 The RTL is frozen at commit ``fc1a978``, with ``THREADS`` = 4 and the
 outline of the floorplan document (351.216 x 78.030 um). A later RTL change
@@ -584,6 +586,49 @@ enable, and its wrapper keeps the ports of a 256x128 bank. For the static
 drop each 256x64 macro is taken as 3 mW, so an instruction bank draws 6 mW
 against the 5 mW that the requirements give for a 256x128 macro. Where the
 eight macros stand is given in the floorplan document.
+
+Compact derivative
+------------------
+
+The compact derivative is the same block in an outline of 1:2, where the
+256x128 macro can stand, so it has one SRAM macro for each memory as the
+requirements plan. Its ports, clocks, modes and function are the strip's, and
+so are its targets but for the outline and the power bound. Its RTL is the strip's but for
+the instruction-bank wrapper, which holds one ``fakeram_256x128`` behind one
+clock gate and keeps the ports of the strip's wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Organisation
+   * - instruction banks
+     - 2 x ``fakeram_256x128`` (``u_imem0.u_ram``, ``u_imem1.u_ram``)
+     - 256 bundles of 128 bits each, bank 0 serving even threads and bank 1 odd threads
+   * - local store
+     - 4 x ``fakeram_256x64`` (``u_lmem0.u_ram`` to ``u_lmem3.u_ram``)
+     - as in the strip
+
+Every memory is read in one cycle, as in the strip, so the pipeline is
+unchanged and the workload takes the same cycles. The six macros have six
+clock gates in place of eight. For the static drop each ``fakeram_256x128``
+is taken as 5 mW and each ``fakeram_256x64`` as 3 mW, 22 mW in all. The
+workload power is therefore bounded at 50.0 mW at 900 MHz and 53.1 mW at
+1.0 GHz, 2 mW below the strip's, and outside the macros at the strip's 18.5
+and 20.6 mW.
+
+The die is 1:2 in height to width within 2%, and its area lies between 26,000
+and 28,000 um\ :sup:`2`, the strip's range. The outline is fixed from the
+derivative's own netlist at the strip's starting utilization of 52%. Every
+macro stands upright. The two instruction banks stand side by side at the
+west end with their pins facing east, and the four local-store banks at the
+east end as two columns of two with their pins facing west, banks 0 and 1 in
+the west column and banks 2 and 3 in the east column. The top macro of each
+column stands against the core's north edge. The DMA pins lie between the
+two groups on the north edge, and the south pins keep the strip's order with
+``clk`` and ``rst_n`` at the middle. The floorplan, power grid and clocking of
+the derivative are given in the floorplan document.
 
 Clocks, resets and modes
 ------------------------
