@@ -673,6 +673,13 @@ $(RUN)/reports/cell_origins.txt: $(RUN)/synth/$(DESIGN).v $(STAGE_DEFS) $(RUN)/3
 	  --stage 3_place $(RUN)/3_place.def --stage 4_cts $(RUN)/4_cts.def --stage 5_1_grt $(RUN)/5_1_grt.def \
 	  --stage 6_final $(RUN)/6_final.def --lef $(LAYOUT_LEFS) --out $@
 
+# congestion map of the global routes that the router saved: usage per tile and layer, and a heat map
+.PHONY: congestion-map
+congestion-map: $(RUN)/5_1_grt.def
+	@$(PYTHON) scripts/congestion_map.py --routes $(RUN)/5_1_grt.routes --def $(RUN)/5_1_grt.def \
+	  --image $(RUN)/reports/congestion_5_1_grt.png > $(RUN)/reports/congestion_5_1_grt.txt
+	@head -12 $(RUN)/reports/congestion_5_1_grt.txt
+
 # hold at every scan link against the clock tree, at a stage after the tree
 SCAN_LINK_STAGE ?= 4_cts
 .PHONY: scan-links

@@ -6,10 +6,10 @@ export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 # the functional constraints of the 1.0 GHz grade, at whose clock the flow closes the layout
 export SDC_FILE = constraints/compact/func_1ghz.sdc
 
-# floorplan of the compact derivative, with the outline fixed from its own netlist: 7,873.5 um2 of cells at their
-# scan-flop area, 5,617.9 um2 of macros, 62.3 um2 of taps as the tap step places them and 62 spare clusters at 52%
-# and 1:2. The core is inset by one row on the north and south edges, as in the strip.
-export DIE_AREA = 0 0 228.960 115.560
+# floorplan of the compact derivative, with the outline fixed from its own netlist: 7,947.1 um2 of cells at their
+# scan-flop area, 5,617.9 um2 of macros, 62.1 um2 of taps as the tap step places them and 72 spare clusters
+# (85.0 um2) at 52% and 1:2. The core is inset by one row on the north and south edges, as in the strip.
+export DIE_AREA = 0 0 229.824 115.290
 export CORE_INSET_ROWS = 1
 export UTILIZATION = 0.52
 export ASPECT = 2.0
@@ -88,10 +88,16 @@ export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_PITCH = 18.0 19.44
 export SPARE_MACRO_CLEARANCE = 6.0
 export SPARE_PIN_CLEARANCE = 12.0
-export SPARE_CORE_CLEARANCE = 2.0
+# the top row of tiles stands 1.9 um from the core's north edge, and with the strip's 2 um it was left out, so 40
+# registers beside the instruction banks were 30 to 37 um from a cluster (trial t18d)
+export SPARE_CORE_CLEARANCE = 1.5
 export SPARE_PLAN = $(RESULTS_DIR)/spare_plan.tsv
 # clusters that the spare plan placed on a trial placement of the outline, which the outline counts
-export SPARE_CLUSTERS = 62
+export SPARE_CLUSTERS = 72
+
+# global-route repair margin: the saved global-route database reads 6 to 8 ps below the step's own figure on
+# the derivative (trials t18b and t18c), and 45 ps left the saved figure at 43.9 ps on t18c
+export GRT_SETUP_MARGIN = 60
 
 # placed checks
 export PLACED_UTILIZATION_GROWTH = 0.10

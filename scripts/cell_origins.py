@@ -20,8 +20,8 @@ RULES = {
     "3_place": [
         ("port buffers", r"(input|output)\d+", "inputN, outputN", None),
         ("spare cells", r"spare_c\d+_(tie|[a-z0-9]+_\d+)", "spare_cNNN_KIND_N, spare_cNNN_tie", None),
-        ("scan chains", r"scan_(in|out)_buffer_\d+|scan_enable_\d+_\d+_buffer",
-         "scan_in_buffer_N, scan_out_buffer_N, scan_enable_L_N_buffer", None),
+        ("scan chains", r"scan_(in|out)_buffer_\d+|scan_enable_(inverted_)?\d+_\d+_buffer|scan_enable_inverted_buffer",
+         "scan_in_buffer_N, scan_out_buffer_N, scan_enable_L_N_buffer, scan_enable_inverted_buffer and its tree", None),
         ("placement repair", *REPAIR, None),
     ],
     "4_cts": [
