@@ -20,7 +20,8 @@ release 1.6 (commit ``f9e05df``, run c16), unless another run is named; the
 outline, its utilization, the spare figures and the timing at 1.0 GHz are
 those of the closing run of release 1.7 (commit ``df71d49``, run c17). The
 picture is that of run c17. The figures of the compact derivative are those
-of its first floorplan (trial t18b).
+of trial t18e, the layout that the closing run of release 1.8 rebuilds and
+signs off.
 
 .. figure:: layout.png
    :width: 100%
@@ -534,24 +535,26 @@ north edge, is 6.1 mV (0.96%) at twice the average density, a third of the
 limit.
 
 The derivative's estimate takes the same method and resistances on the
-straps of its first floorplan (trial t18b), read from a DEF written from that
-floorplan's database. The logic is again taken at 38 mW, and the six macros
-at 22 mW (5 mW for each ``fakeram_256x128`` and 3 mW for each
-``fakeram_256x64``), about 60 mW in all, or about 95 mA a rail. The logic
-draws 60 mA over 20,717 um\ :sup:`2` outside the macros, 2.9
-uA/um\ :sup:`2`. With a core 115.02 um tall, the last ``VSS`` M8 strap
-(110.970 um) lies 4.32 um below the core's north edge and the last ``VDD``
-strap (105.570 um) 9.72 um below it, so at the north edge the ``VDD``
-landing straps run past their last M8 strap and ``VSS`` is fed within a span.
-The south edge is as in the strip. The instruction banks' straps run 83 um
-over the macro and past the first and the last ``VDD`` M8 strap by about
-9.1 um. The ``VDD`` straps of the upper local-store banks run 9.6 um past the
-last ``VDD`` M8 strap, and those of the lower banks 7.3 um below the first.
-The easternmost ``VSS`` strap of the local store (at 227.468 um) has no
+straps of trial t18e, as they stand in its floorplan DEF. The logic is again
+taken at 38 mW, and the six macros at 22 mW (5 mW for each
+``fakeram_256x128`` and 3 mW for each ``fakeram_256x64``), about 60 mW in
+all, or about 95 mA a rail. The logic draws 60 mA over 20,754 um\ :sup:`2`
+outside the macros, 2.9 uA/um\ :sup:`2`. With a core 114.75 um tall, the
+last ``VSS`` M8 strap (110.970 um) lies 4.05 um below the core's north edge
+and the last ``VDD`` strap (105.570 um) 9.45 um below it, so at the north
+edge the ``VDD`` landing straps run past their last M8 strap, while the
+shorter ``VSS`` run drops less than a span. The south edge is as in the
+strip. The instruction banks' ``VDD`` straps run 83 um over the macro, 9.4 um
+below the first ``VDD`` M8 strap and 8.9 um past the last. The ``VDD`` straps
+of the upper local-store banks run 9.4 um past the last ``VDD`` M8 strap, and
+those of the lower banks 7.6 um below the first. The ``VSS`` straps of the
+upper banks run 5.6 um below the first ``VSS`` M8 strap and those of the
+lower banks 6.6 um past the last, and both runs drop more than a span.
+The easternmost ``VSS`` strap of the local store (at 228.332 um) has no
 ``VSS`` M9 strap east of it inside the die, so M8 feeds it from the west only
-(1.14 ohm over 4.56 um).
+(1.36 ohm over 5.42 um).
 
-.. list-table:: Static drop of the derivative, on the straps of its first floorplan (trial t18b)
+.. list-table:: Static drop of the derivative, on the straps of trial t18e
    :header-rows: 1
 
    * - Path
@@ -560,45 +563,45 @@ The easternmost ``VSS`` strap of the local store (at 227.468 um) has no
    * - rail, stack from M2 to M5 and M5 landing strap over a span, as in the strip
      - 1.57 uA/um, 21 uA and 39 uA/um
      - 0.96, 0.24 and 0.52 mV
-   * - M5 landing strap over the 9.7 um past the last ``VDD`` M8 strap at the north edge
+   * - M5 landing strap over the 9.45 um past the last ``VDD`` M8 strap at the north edge
      - 39 uA/um
-     - 1.68 mV
+     - 1.58 mV
    * - M5 landing strap over the 8.1 um below the first ``VDD`` M8 strap at the south edge
      - 39 uA/um
      - 1.16 mV
    * - stack from M5 to M8 (0.67 ohm), in the core, at the north edge and at the south edge
-     - 0.42, 0.58 and 0.52 mA
-     - 0.28, 0.39 and 0.35 mV
+     - 0.42, 0.57 and 0.52 mA
+     - 0.28, 0.38 and 0.35 mV
    * - M8 over a 6.6 um span between M9 straps, and the V8 arrays, in the core and at the edges
-     - 31 uA/um, up to 44 uA/um
+     - 31 uA/um, up to 43 uA/um
      - 0.05 mV, up to 0.07 mV
    * - logic at the average density, all terms, in the core, at the north edge (``VDD``) and at the south edge (``VDD``)
      -
-     - 2.0 mV (0.33%), 3.3 mV (0.53%) and 2.8 mV (0.44%)
+     - 2.0 mV (0.32%), 3.2 mV (0.51%) and 2.8 mV (0.44%)
    * - logic at twice the average density, the same
      -
-     - 4.1 mV (0.65%), 6.7 mV (1.06%) and 5.6 mV (0.88%)
-   * - each instruction bank on its two ``VDD`` straps, which run 9.1 um past the first and the last ``VDD`` M8 strap
+     - 4.1 mV (0.65%), 6.5 mV (1.03%) and 5.5 mV (0.88%)
+   * - each instruction bank on its two ``VDD`` straps, which run 9.4 um below the first ``VDD`` M8 strap
      - 4.0 mA a strap
-     - 2.8 mV (0.44%)
+     - 2.9 mV (0.46%)
    * - each instruction bank on its three ``VSS`` straps
      - 2.6 mA a strap
      - 0.9 mV (0.14%)
-   * - each upper local-store bank (``u_lmem0``, ``u_lmem2``) on its two ``VDD`` straps, which run 9.6 um past the last ``VDD`` M8 strap
+   * - each upper local-store bank (``u_lmem0``, ``u_lmem2``) on its two ``VDD`` straps, which run 9.4 um past the last ``VDD`` M8 strap
      - 2.4 mA a strap
-     - 3.4 mV (0.54%)
-   * - each lower local-store bank (``u_lmem1``, ``u_lmem3``) on its two ``VDD`` straps, which run 7.3 um below the first ``VDD`` M8 strap
+     - 3.2 mV (0.51%)
+   * - each lower local-store bank (``u_lmem1``, ``u_lmem3``) on its two ``VDD`` straps, which run 7.6 um below the first ``VDD`` M8 strap
      - 2.4 mA a strap
      - 2.3 mV (0.36%)
    * - each local-store bank on its three ``VSS`` straps, upper and lower
      - 1.6 mA a strap
-     - 1.3 and 1.7 mV (0.21% and 0.27%)
+     - 1.4 and 1.7 mV (0.23% and 0.28%)
 
 In the derivative the largest term is the run of the upper local-store
-banks' ``VDD`` straps past the last ``VDD`` M8 strap, 2.4 mV of their
-3.4 mV. The worst path of the logic is on ``VDD`` at the north edge, 6.7 mV
-(1.06%) at twice the average density. On ``VSS`` the logic reaches 4.1 mV
-(0.65%) and the macros 1.7 mV.
+banks' ``VDD`` straps past the last ``VDD`` M8 strap, 2.3 mV of their
+3.2 mV. The worst path of the logic is on ``VDD`` at the north edge, 6.5 mV
+(1.03%) at twice the average density, about a third of the limit. On ``VSS``
+the logic reaches 4.1 mV (0.65%) and the macros 1.7 mV.
 
 The flow's analysis (the power-grid analysis in the final report of
 ``make gds``, slow corner, power without a workload) reads 12.9 mV (2.05%)
@@ -1083,18 +1086,19 @@ with one macro for each memory. Its RTL is the strip's but for the
 instruction-bank wrapper, which holds one ``fakeram_256x128`` and keeps the
 ports of the strip's wrapper. Its flow configuration is
 ``flow/config_compact.mk``, which differs from the strip's in the outline,
-the macro groups, the pin spans and the spare count. Whatever this section
-does not give is as in the strip. Its figures are those of the derivative's
-first floorplan (trial t18b).
+the macro groups, the pin spans, the spare count and the spares' clearance
+from the core's edge. Whatever this section does not give is as in the strip.
+Its figures are those of trial t18e, the layout of the closing run of
+release 1.8.
 
 Outline
 ~~~~~~~
 
-The die is 228.960 x 115.560 um, 1:1.98 in height to width. The outline was
+The die is 229.824 x 115.290 um, 1:1.99 in height to width. The outline was
 fixed by the outline script from the derivative's own netlist, which synthesis
 maps for the 1.0 GHz grade, by the formula given under Outline with an aspect
 of 2 in place of 4.5 (``ASPECT``). It is locked in
-``flow/config_compact.mk``, and the outline that the netlist of trial t18b
+``flow/config_compact.mk``, and the outline that the netlist of trial t18e
 gives is the locked one. The core is the die inset by one row on the north
 and south edges, as in the strip.
 
@@ -1104,25 +1108,31 @@ and south edges, as in the strip.
    * - Quantity
      - Value
    * - die
-     - 228.960 x 115.560 um (26,459 um\ :sup:`2`)
+     - 229.824 x 115.290 um (26,496 um\ :sup:`2`)
    * - core
-     - x 0 to 228.960 um, y 0.270 to 115.290 um, 426 rows, 228.960 x 115.020 um (26,335.0 um\ :sup:`2`)
+     - x 0 to 229.824 um, y 0.270 to 115.020 um, 425 rows, 229.824 x 114.750 um (26,372.3 um\ :sup:`2`)
    * - standard cells, flops at scan-flop area
      - 7,947.1 um\ :sup:`2`
    * - taps, as the tap step places them
-     - 62.3 um\ :sup:`2`
-   * - spare and tie cells, 62 clusters
-     - 73.2 um\ :sup:`2`
+     - 62.1 um\ :sup:`2`
+   * - spare and tie cells, 72 clusters
+     - 85.0 um\ :sup:`2`
    * - macros, 2 x 16.72 x 84 um and 4 x 16.72 x 42 um
      - 5,617.9 um\ :sup:`2`
    * - predicted starting utilization
-     - 52.02%
+     - 51.99%
+   * - starting utilization, as the utilization check measures it
+     - 52.00% with the spares, 51.68% without them
 
-The formula gives a core of 26,347 um\ :sup:`2`, 114.78 um tall, which snaps
-to 425 rows and 229.392 um. The search over the neighbouring outlines takes
-426 rows and 228.960 um, whose starting figure lies nearest 52%. The taps
-are counted on the row pieces that the macro columns leave, a row being cut
-by every macro of a column whose halo it meets.
+The formula gives a core of 26,369 um\ :sup:`2`, 114.82 um tall, which snaps
+to 425 rows and 229.824 um. The search over the neighbouring outlines keeps
+that one, whose starting figure of 51.99% lies nearest 52%. The closest of
+its neighbours, one row lower and one width step wider, would start at
+52.02%.
+The taps are counted on the row pieces that the macro columns leave, a row
+being cut by every macro of a column whose halo it meets. The spares are
+counted as the 72 clusters that the plan places with the derivative's edge
+clearance (see Spare cells).
 
 Macro groups
 ~~~~~~~~~~~~
@@ -1130,21 +1140,21 @@ Macro groups
 Each instruction bank is one ``fakeram_256x128``, 16.72 um wide and 84 um
 tall, and each local-store bank one ``fakeram_256x64``. Standing, the
 256x128 macro needs more height than the strip's core of 76.41 um. The
-115.02 um core of the 1:2 outline holds it with 31 um of rows below. The six
-macros cover 5,617.9 um\ :sup:`2`, the area of the strip's eight, so the
+114.75 um core of the 1:2 outline holds it with 30.7 um of rows below. The
+six macros cover 5,617.9 um\ :sup:`2`, the area of the strip's eight, so the
 derivative's outline has the strip's area.
 
 The six macros do not fit in one row. A row needs at least
 2 x 16.72 + 8 + 4 x 16.72 + 3 x 8 + 100 = 232.3 um, the two groups with the
 channels between their macros and a middle of at least 100 um
 (``MIDDLE_MIN``),
-and a 1:2 outline of this area is about 229 um wide. The instruction banks
+and a 1:2 outline of this area is about 230 um wide. The instruction banks
 therefore stand side by side at the west end, and the local store stands at
 the east end as two columns of two. A DMA beat uses banks 0 and 1 or banks 2
 and 3 (the specification, section Memories), so each column holds one
 pair, ``u_lmem0`` over ``u_lmem1`` in the west column and ``u_lmem2``
 over ``u_lmem3`` in the east column. The columns are 93.0 um tall, two
-macros with a halo and a channel between them, and leave 22.0 um of rows
+macros with a halo and a channel between them, and leave 21.7 um of rows
 below against the 20 um that the outline script holds
 (``ROWS_BELOW_MACROS_MIN``).
 
@@ -1155,10 +1165,10 @@ below against the 20 um that the outline script holds
      - Contents
    * - 0 to 42.5 um
      - west end, the two instruction banks against the core's north edge (0.044 to 41.484 um), with the fetch logic and the banks' hold buffers in the rows below them
-   * - 42.5 to 186.4 um
+   * - 42.5 to 187.3 um
      - middle, the thread contexts, the packer, the register banks, the operand network and the multiply-add units in the strip's order of the data flow, with the DMA pins on the north edge and the dispatch, clock, register-port and scan pins on the south edge
-   * - 186.4 to 228.96 um
-     - east end, the local store in two columns of two (187.452 to 228.940 um), with ``hv_lsu``, the DMA register stage of the local store and the hold buffers below the lower pair and between the pairs
+   * - 187.3 to 229.824 um
+     - east end, the local store in two columns of two (188.316 to 229.804 um), with ``hv_lsu``, the DMA register stage of the local store and the hold buffers below the lower pair and between the pairs
 
 .. list-table::
    :header-rows: 1
@@ -1172,37 +1182,37 @@ below against the 20 um that the outline script holds
    * - ``u_imem0.u_ram``
      - instruction bank 0
      - 0.044 to 16.764
-     - 31.248 to 115.248
+     - 31.008 to 115.008
      - MY
      - east
    * - ``u_imem1.u_ram``
      - instruction bank 1
      - 24.764 to 41.484
-     - 31.248 to 115.248
+     - 31.008 to 115.008
      - MY
      - east
    * - ``u_lmem0.u_ram``
      - local-store bank 0
-     - 187.452 to 204.172
-     - 73.248 to 115.248
+     - 188.316 to 205.036
+     - 73.008 to 115.008
      - R0
      - west
    * - ``u_lmem1.u_ram``
      - local-store bank 1
-     - 187.452 to 204.172
-     - 22.224 to 64.224
+     - 188.316 to 205.036
+     - 21.984 to 63.984
      - R0
      - west
    * - ``u_lmem2.u_ram``
      - local-store bank 2
-     - 212.220 to 228.940
-     - 73.248 to 115.248
+     - 213.084 to 229.804
+     - 73.008 to 115.008
      - R0
      - west
    * - ``u_lmem3.u_ram``
      - local-store bank 3
-     - 212.220 to 228.940
-     - 22.224 to 64.224
+     - 213.084 to 229.804
+     - 21.984 to 63.984
      - R0
      - west
 
@@ -1210,11 +1220,11 @@ The floorplan script places the groups column by column from the die edges
 inwards, 8 um apart (``MACRO_CHANNEL``), and snaps each pin edge onto the M5
 track grid as in the strip. That leaves channels of 8.000 um at the west end
 and 8.048 um at the east end. The top macro of each column stands at the
-highest place below the core's north edge (115.290 um) whose pins lie on the
-M4 tracks, 0.042 um below it. A lower macro stands at least a halo and a
+highest place below the core's north edge (115.020 um) whose pins lie on the
+M4 tracks, 0.012 um below it. A lower macro stands at least a halo and a
 channel (9 um) below the south edge of the macro above, at the highest such
 place whose pins lie on the M4 tracks. The lower pair's tops are therefore
-at 64.224 um, 9.024 um below the upper pair and 51.066 um below the core's
+at 63.984 um, 9.024 um below the upper pair and 51.036 um below the core's
 north edge.
 
 The floorplan check holds the derivative to the strip's macro rules, taken
@@ -1236,12 +1246,12 @@ Rows
 ~~~~
 
 The rows stop 1 um short of the macros and the pieces in the channels are
-removed, as in the strip. The instruction banks stand 31.0 um above the
-core's south edge and the lower local-store pair 22.0 um. Up to 21.06 um the
+removed, as in the strip. The instruction banks stand 30.7 um above the
+core's south edge and the lower local-store pair 21.7 um. Up to 20.79 um the
 rows run the full width of the core. Above that they stop at the local
-store's keep-out (186.408 um), and above 30.24 um also at the instruction
+store's keep-out (187.272 um), and above 29.97 um also at the instruction
 banks' keep-out (42.498 um). The 9 um between the two local-store pairs holds
-26 rows (65.34 to 72.36 um), which run on through the channel between the
+25 rows (65.07 to 71.82 um), which run on through the channel between the
 columns to the east edge, so cells can stand between the pairs.
 
 Pins
@@ -1251,11 +1261,11 @@ The pins take the strip's layers, slots and order, and the floorplan script
 finds their spans from the placed macro groups and the die. The DMA pins
 stand between the groups on the north edge, from 8 um east of the
 instruction banks (49.484 um) to 8 um west of the local store
-(179.452 um), requests in the west half and responses in the east half. On
+(180.316 um), requests in the west half and responses in the east half. On
 the south edge the dispatch pins run from the same west end to 4 um west of
-the middle (114.480 um), launch west of retire. ``clk`` takes the first slot
+the middle (114.912 um), launch west of retire. ``clk`` takes the first slot
 east of the middle and ``rst_n`` the last slot west of it. The register port
-starts 6 um east of the middle. Its length is 79/96 of the 65.0 um from the
+starts 6 um east of the middle. Its length is 79/96 of the 65.4 um from the
 middle to the end of the DMA span less 9 um of gaps, the share of its 79
 pins in the 96 pins of the register port and the scan port. ``cfg_clk`` and ``cfg_rst_n`` take the last and the first slot of the
 3 um west of the register port, and the scan pins run from 3 um east of the
@@ -1272,56 +1282,56 @@ register port to the end of the DMA span.
      - Share
    * - DMA request (``dma_req_*``)
      - north
-     - 49.484 to 114.468
+     - 49.484 to 114.900
      - 141
-     - 816
-     - 17.3%
+     - 818
+     - 17.2%
    * - DMA response (``dma_rsp_*``)
      - north
-     - 114.468 to 179.452
+     - 114.900 to 180.316
      - 130
-     - 830
-     - 15.7%
+     - 834
+     - 15.6%
    * - dispatch launch (``disp_launch_*``)
      - south
-     - 49.484 to 79.982
+     - 49.484 to 80.198
      - 50
-     - 395
-     - 12.7%
+     - 398
+     - 12.6%
    * - dispatch retire (``disp_retire_*``)
      - south
-     - 79.982 to 110.480
+     - 80.198 to 110.912
      - 50
-     - 391
-     - 12.8%
+     - 387
+     - 12.9%
    * - ``rst_n``, ``clk``
      - south
-     - 113.484, 114.896
+     - 114.876, 114.896
      - 2
      -
      -
    * - ``cfg_rst_n``, ``cfg_clk``
      - south
-     - 117.468, 120.400
+     - 117.900, 120.848
      - 2
      -
      -
    * - register port (``cfg_*``)
      - south
-     - 120.480 to 166.540
+     - 120.912 to 167.328
      - 79
-     - 580
-     - 13.6%
+     - 569
+     - 13.9%
    * - scan (``scan_*``)
      - south
-     - 169.540 to 179.452
+     - 170.328 to 180.316
      - 17
-     - 134
-     - 12.7%
+     - 128
+     - 13.3%
 
-Each edge carries its pins in 130 um, 271 on the north edge and 200 on the
+Each edge carries its pins in 131 um, 271 on the north edge and 200 on the
 south edge. The nearest ``cfg_*`` pin to ``clk``, ``cfg_rst_n``, stands
-2.572 um east of it. Besides the strip's pin rules, the floorplan check
+3.004 um east of it. Besides the strip's pin rules, the floorplan check
 holds the spans found from the macro groups (``pin_spans``), the DMA
 requests west of the responses and the dispatch launch pins west of the
 retire pins, the register port, its clock and reset and the scan pins in
@@ -1331,20 +1341,21 @@ Grid
 ~~~~
 
 The grid keeps the strip's layers, widths, pitches and offsets (see Power
-grid). Over the 115.56 um die it has eleven ``VSS`` and ten ``VDD`` M8
-straps and 34 M9 straps of each net. The core has an even number of rows, so
-the rails on both its north and its south edge are ``VSS``. One macro grid
-serves all six macros. A ``fakeram_256x128`` is as wide as a
-``fakeram_256x64``, so each macro again has three ``VSS`` and two ``VDD``
-straps. The straps of the two macros of a local-store column are separate,
-and each joins the M8 straps that it crosses. The grid generator adds
-landing straps where rows end beside a macro, such as the ``VSS`` strap at
-184.764 um beside the local store's west column. The landing straps in the
-channel and in the gap between the pairs feed the rows that run between the
-pairs. The largest gap between stacks on any rail is 13.25 um and the
-longest end 12.12 um, on the ``VSS`` rails between the pairs east of the last
-``VSS`` landing strap (216.836 um), within the check's 13.752 and 19.168 um.
-The estimate of the static drop is given under Power grid.
+grid). Over the 115.29 um die it has eleven ``VSS`` and ten ``VDD`` M8
+straps and 34 M9 straps of each net. The core has an odd number of rows, so
+as in the strip the rail on its north edge is ``VDD`` and the rail on its
+south edge ``VSS``. One macro grid serves all six macros. A
+``fakeram_256x128`` is as wide as a ``fakeram_256x64``, so each macro again
+has three ``VSS`` and two ``VDD`` straps. The straps of the two macros of a
+local-store column are separate, and each joins the M8 straps that it
+crosses. The grid generator adds landing straps where rows end beside a
+macro, such as the ``VSS`` strap at 185.628 um beside the local store's west
+column. The landing straps in the channel and in the gap between the pairs
+feed the rows that run between the pairs. The largest gap between stacks on
+any rail is 13.25 um and the longest end 12.99 um, on the ``VSS`` rails that
+run to the east edge past the last ``VSS`` landing strap (216.836 um), below
+the lower pair and between the pairs. Both lie within the check's 13.752 and
+19.168 um. The estimate of the static drop is given under Power grid.
 
 Clocks
 ~~~~~~
@@ -1357,7 +1368,7 @@ clock pin (25 fF, as on the 256x64 macro) and hung two stages above the
 leaf nearest the mean of the flops at the macro's pins, as in the strip. With
 one gate for each macro the derivative has 78 clock gates, two fewer than
 the strip. ``cfg_clk`` drives its tree from its pin at the west end of the
-register port (120.400 um). The targets of the clock table under Clocks
+register port (120.848 um). The targets of the clock table under Clocks
 apply unchanged.
 
 Spare cells
@@ -1365,10 +1376,22 @@ Spare cells
 
 The spares follow the strip's plan on the new outline, with the same mix,
 tiles of 18.0 x 19.44 um with every other row of tiles shifted by half a
-tile, and the same clearances. About six rows of tiles cover the 115.02 um of
-core height. They are laid out downwards from the lowest macro edge, the
-south edge of the lower local-store pair at 22.224 um, so that a row of
-cluster sites stands at 15.930 um, the highest row that clears the keep-out
-under that pair. On the placement of trial t18b the plan places 62 clusters
-on 37 tiles, 25 of them doubled and 2 shifted, that is 558 spares and 62 tie
-cells. That is the count which the outline takes (``SPARE_CLUSTERS``).
+tile, and the same clearances from the macros. Six rows of tiles cover the
+114.75 um of core height. They are laid out downwards from the lowest macro
+edge, the south edge of the lower local-store pair at 21.984 um, so that a
+row of cluster sites stands at 15.660 um, the highest row that clears the
+keep-out under that pair. The top row of sites then stands at 112.860 um,
+and its clusters reach to 1.9 um below the core's north edge.
+
+The clusters of the derivative must keep 1.5 um from the core's edge
+(``SPARE_CORE_CLEARANCE``) in place of the strip's 2 um. With 2 um the plan
+refuses every site of the top row, and in trial t18d 40 registers beside the
+instruction banks were then 30 to 37 um from a cluster, beyond the reach
+that the spare check allows. With 1.5 um the top row holds seven clusters.
+
+On the placement of trial t18e the plan places 72 clusters on 44 tiles, 28
+of them doubled and 2 shifted, that is 648 spares and 72 tie cells. That is
+the count which the outline takes (``SPARE_CLUSTERS``). The spares are
+1.24% of the 52,332 placed standard cells without taps, fill and spares, and
+the farthest register is 27.648 um from a complete cluster, one of the top
+row (``spare_c065``), against 30 um.

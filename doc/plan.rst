@@ -628,7 +628,8 @@ the west column and banks 2 and 3 in the east column. The top macro of each
 column stands against the core's north edge. The DMA pins lie between the
 two groups on the north edge, and the south pins keep the strip's order with
 ``clk`` and ``rst_n`` at the middle. The floorplan, power grid and clocking of
-the derivative are given in the floorplan document.
+the derivative are given in *Hauyne-VPU floorplan*, section Compact
+derivative.
 
 Clocks, resets and modes
 ------------------------

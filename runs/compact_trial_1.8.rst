@@ -73,8 +73,8 @@ Floorplan decisions
   ``u_lmem1`` in the west column and ``u_lmem2`` over ``u_lmem3`` against
   the east edge. The lower pair's top is 9.024 um below the upper pair's
   south edge (a 1 um halo, the 8 um channel and the step to the M4 track
-  grid). The 84 um instruction banks leave 31.0 um of rows below them, and
-  the local-store columns 22.0 um.
+  grid). The 84 um instruction banks leave 30.7 um of rows below them, and
+  the local-store columns 21.7 um.
 - **Pins.** Every span is found from the placed macro groups and the die
   (``flow/floorplan.tcl``): the DMA pins on the north edge from 8 um east of
   the instruction banks to 8 um west of the local store, and on the south
