@@ -184,7 +184,8 @@ check-floorplan-compact-test: $(STRIP_RUN)/3_place.def
 
 # the floorplan check's bad cases: the strip's on a broken placement, the derivative's on the strip's floorplan
 PRODUCT_FLOORPLAN_TEST_strip = check-floorplan-test
-PRODUCT_FLOORPLAN_TEST_compact = check-floorplan-compact-test
+# (the derivative's runs after the strip's placement, at the end of make ci)
+PRODUCT_FLOORPLAN_TEST_compact =
 ci-flow: place-check equiv early check-floorplan $(PRODUCT_FLOORPLAN_TEST_$(PRODUCT))
 
 clean:
@@ -799,11 +800,14 @@ signoff-product: layout
 CI_JOBS ?= 6
 .PHONY: ci ci-compact test-model bench-check
 ci:
-	@$(MAKE) --no-print-directory -j 3 test-model bench-check sram-clock-check-test flag-mutants ci-flow eco-ci JOBS=$(CI_JOBS)
-	@$(MAKE) --no-print-directory PRODUCT=compact BUILD=$(BUILD)/compact STRIP_RUN=$(RUN) ci-compact JOBS=$(CI_JOBS)
+	@$(MAKE) --no-print-directory -j 4 test-model bench-check sram-clock-check-test flag-mutants ci-flow eco-ci ci-compact JOBS=$(CI_JOBS)
+	@$(MAKE) --no-print-directory PRODUCT=compact BUILD=$(BUILD)/compact STRIP_RUN=$(RUN) check-floorplan-compact-test
 
+# the derivative's part, beside the strip's: its bench-check and flow through placement on fewer cores
+CI_COMPACT_JOBS ?= 4
 ci-compact:
-	@$(MAKE) --no-print-directory -j 2 bench-check ci-flow
+	@$(MAKE) --no-print-directory PRODUCT=compact BUILD=$(BUILD)/compact CI_JOBS=$(CI_COMPACT_JOBS) JOBS=$(CI_COMPACT_JOBS) \
+	  -j 2 bench-check ci-flow
 
 # each revision's model tests and its bench on its RTL
 .PHONY: eco-ci

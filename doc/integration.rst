@@ -16,9 +16,14 @@ inside the block, and the supply grid takes M8 and M9 as well. The abstract
 obstructs M1 to M9 over the whole outline, so the chip routes no wire across
 the block.
 
-Figures that come from a layout are those of the closing run c17 of release
-1.7 and are collected in `Figures of the closing run`_, unless another run is
-named.
+Release 1.8 keeps this block unchanged as the strip and adds a second
+product, the compact derivative, in an outline of 1:2 (see `Compact
+derivative`_). The strip's layout in the closing run c18 of release 1.8 is
+identical to that of run c17, so its views and figures are unchanged.
+
+Figures of the strip that come from a layout are those of the closing run
+c17 of release 1.7 and are collected in `Figures of the closing run`_, unless
+another run is named.
 
 Pins
 ----
@@ -732,12 +737,124 @@ The constraints now take as reference a register near the mean whose clock
 path shares only the root buffer and the one below it with the port
 registers (*Hauyne-VPU floorplan*, section Timing budgets).
 
+Compact derivative
+------------------
+
+Release 1.8 adds a second product, the compact derivative, for a chip
+floorplan that gives each cluster an outline of 1:2 instead of the 1:4.5
+strip. It is the same block with the same ports, port edges, clocks, modes,
+function and speed grades, laid out in 229.824 x 115.290 um (26,496
+um\ :sup:`2`, width over height 1.993) with one SRAM macro for each memory:
+two ``fakeram_256x128`` instruction banks at the west end and four
+``fakeram_256x64`` local-store banks as two columns of two at the east end
+(*Hauyne-VPU floorplan*, section Compact derivative). Like the strip, it has
+its north edge against the interconnect tile and its south edge against the
+control core, and its core is the die inset by one row on the north and
+south edges (425 rows). The strip of release 1.7 is unchanged, and one
+checkout builds and signs off both products.
+
+Figures of the derivative are those of the closing run c18 of release 1.8
+(``runs/closure_1.8.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - x (um)
+     - Count
+     - Layers
+   * - DMA request (``dma_req_*``)
+     - north
+     - 49.484 to 114.900
+     - 141
+     - M5, M7
+   * - DMA response (``dma_rsp_*``)
+     - north
+     - 114.900 to 180.316
+     - 130
+     - M5, M7
+   * - dispatch launch (``disp_launch_*``)
+     - south
+     - 49.484 to 80.198
+     - 50
+     - M5, M7
+   * - dispatch retire (``disp_retire_*``)
+     - south
+     - 80.198 to 110.912
+     - 50
+     - M5, M7
+   * - ``rst_n``, ``clk``
+     - south
+     - at the middle (114.876 and 114.896)
+     - 2
+     - M5, M7
+   * - ``cfg_rst_n``, ``cfg_clk``
+     - south
+     - within 3 um west of 120.912
+     - 2
+     - M5, M7
+   * - register port (``cfg_*``)
+     - south
+     - 120.912 to 167.328
+     - 79
+     - M5, M7
+   * - scan (``scan_en``, ``scan_in``, ``scan_out``)
+     - south
+     - 170.328 to 180.316
+     - 17
+     - M5, M7
+
+The pin order, layers and shapes are the strip's, and so are the pins'
+edges. Only the positions differ: the floorplan script finds every span from
+the placed macro groups and the die, the DMA pins between the two groups and
+the south pins in the strip's order with ``clk`` and ``rst_n`` at the middle.
+The abstract obstructs M1 to M9 over the whole outline, as the strip's does.
+
+The supply grid has the strip's layers, widths and pitches, and its M9
+straps over the whole height are the supply pins. The static drop is judged
+with 5 mW for each 256x128 macro and 3 mW for each 256x64 macro, 22 mW of
+macro power, so the workload power is held to 50.0 mW at 900 MHz and 53.1
+mW at 1.0 GHz, and to the strip's 18.5 and 20.6 mW outside the macros.
+
+In run c18 the workload draws 40.23 mW at 900 MHz and 41.99 mW at 1.0 GHz,
+13.25 and 14.60 mW of it outside the macros, and the block's own static drop
+on the worse rail is 0.739% (5.17 mV) and 0.818% (5.73 mV) at the typical
+corner. The figures rest on the estimated power of the SRAM macros; the
+kit's 256x128 macro carries the clock energy and leakage of a 256x64 macro.
+Where the chip holds the whole path from its supply to a cell to 3%, its
+grid may drop the remainder at the 1.0 GHz grade, 2.182% (15.27 mV), to the
+block's pins.
+
+The speed grades are the strip's: the layout is closed at 1.0 ns at the slow
+corner and signed off under ``signoff/hauyne_vpu_compact.toml`` (900 MHz)
+and ``signoff/hauyne_vpu_compact_1ghz.toml`` (1.0 GHz). The views are
+written into ``build/compact/views/`` with the strip's names and kinds
+(``hauyne_vpu.gds``, ``.lef``, ``.v``, ``.spef``, the SDC of each mode and
+grade, and the Liberty of each grade and corner). The derivative's
+constraints (``constraints/compact/``) are the strip's with the derate of
+the 256x128 macros added.
+
+The derivative holds 72 clusters of spare cells of the strip's mix (1.24% of
+the placed cells, every register within 27.6 um of a complete cluster). No
+metal-only ECO round was rehearsed on the derivative, and it has no ECO
+sign-off configuration, so the first round on it needs one written and a
+rehearsal of its own before it can be trusted on silicon.
+
+To build either product from a checkout: ``make signoff`` builds and signs
+off both (the strip in ``build``, the derivative in ``build/compact``). Every
+target of the Makefile takes ``PRODUCT=compact`` to work on the derivative
+alone, for example ``make PRODUCT=compact layout`` for its layout to GDS,
+``make PRODUCT=compact signoff-product`` for its sign-off and own checks,
+and ``make PRODUCT=compact product-views`` for its views.
+
 Open items
 ----------
 
 The sign-off command's verdict on the closing run is SIGNOFF PASS for each
-grade, over 28 checks, and for each grade's rehearsal round, over 29. These
-items stay open:
+grade, over 28 checks, and for each grade's rehearsal round, over 29, and in
+release 1.8 the same for the derivative under each grade, over 28 checks.
+These items stay open:
 
 - SRAM views. The block is laid out and judged on the kit's fakeram
   abstract unchanged, with empty SRAM cells in the GDS and a typical-only SRAM
@@ -756,6 +873,8 @@ items stay open:
   with the reason for each in ``tests/flag_mutants_expected.txt``
   (*Hauyne-VPU specification*, section Saturation status).
 
+- No metal-only ECO round was rehearsed on the derivative, which has no ECO
+  sign-off configuration (see `Compact derivative`_).
 - The 1.0 GHz bin rests on the slow-corner sign-off alone; an at-speed test
   for binning parts was not constrained or worked, and neither was the
   synchronizers' MTBF at 1.0 GHz.

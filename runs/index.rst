@@ -428,3 +428,33 @@ die. Records of the runs are the files named in the last column.
      - 0 router violations
      - 26,594
      - ``release_1.7.rst``
+   * - s18, the strip rebuilt with the scripts on macro groups
+     - ``c3f5848``, flow ``83ac561``
+     - GDS; synthesis netlist, placed DEF, outline report and final DEF identical to c17's
+     - +92.6 (1.0 GHz, as c17)
+     - 0
+     - +9.1
+     - 0
+     - 0 router violations
+     - 26,594
+     - ``compact_trial_1.8.rst``, ``closure_1.8.rst``
+   * - t18a to t18e, trials of the compact derivative at 1.0 ns
+     - ``865a44c``
+     - GDS; t18b signed off in both grades but the record; t18e meets every target
+     - +62.2 to +74.6 (flow's final), +83.5 (t18b sign-off)
+     - 0
+     - +7.1 to +9.8
+     - 0
+     - 0 router violations
+     - 26,459 (t18a to t18d), 26,496 (t18e)
+     - ``compact_trial_1.8.rst``
+   * - c18, closing run of release 1.8 (``make signoff --record`` on ``03cda50``)
+     - ``c3f5848`` (strip), ``865a44c`` (derivative)
+     - SIGNOFF PASS for all six configurations (28, 28, 29, 29, 28, 28 checks); every own check passes for both products
+     - strip +92.6 / +203.6, derivative +92.9 / +203.9 (1.0 GHz / 900 MHz)
+     - 0
+     - +9.1 / +6.5
+     - 0
+     - 0 router violations
+     - 26,594 / 26,496
+     - ``closure_1.8.rst``

@@ -6,6 +6,7 @@ hauyne_vpu,bench_workload_start_ns,1524.3
 hauyne_vpu,cell_area_um2,8764.56
 hauyne_vpu,core_area_um2,26407.3
 hauyne_vpu,die_area_um2,26593.9
+hauyne_vpu,die_width_per_height,4.49123
 hauyne_vpu,excepted_endpoints,320
 hauyne_vpu,exceptions,16
 hauyne_vpu,hold_slack_ns,0.00908
@@ -23,6 +24,7 @@ hauyne_vpu_1ghz,bench_workload_start_ns,1524.3
 hauyne_vpu_1ghz,cell_area_um2,8764.56
 hauyne_vpu_1ghz,core_area_um2,26407.3
 hauyne_vpu_1ghz,die_area_um2,26593.9
+hauyne_vpu_1ghz,die_width_per_height,4.49123
 hauyne_vpu_1ghz,excepted_endpoints,320
 hauyne_vpu_1ghz,exceptions,16
 hauyne_vpu_1ghz,hold_slack_ns,0.00908
@@ -33,6 +35,42 @@ hauyne_vpu_1ghz,setup_slack_ns,0.092567
 hauyne_vpu_1ghz,synth_cells,46449
 hauyne_vpu_1ghz,timed_endpoints,42572
 hauyne_vpu_1ghz,wire_length_um,537752
+hauyne_vpu_compact,bench_cycles,3523
+hauyne_vpu_compact,bench_ops_per_cycle,2.812
+hauyne_vpu_compact,bench_workload_end_ns,5438.3
+hauyne_vpu_compact,bench_workload_start_ns,1524.3
+hauyne_vpu_compact,cell_area_um2,8665.61
+hauyne_vpu_compact,core_area_um2,26372.3
+hauyne_vpu_compact,die_area_um2,26496.4
+hauyne_vpu_compact,die_width_per_height,1.99344
+hauyne_vpu_compact,excepted_endpoints,320
+hauyne_vpu_compact,exceptions,16
+hauyne_vpu_compact,hold_slack_ns,0.006512
+hauyne_vpu_compact,max_delays_ns,12.5
+hauyne_vpu_compact,period_ns,1.111
+hauyne_vpu_compact,power_mw,40.2279
+hauyne_vpu_compact,setup_slack_ns,0.203922
+hauyne_vpu_compact,synth_cells,46287
+hauyne_vpu_compact,timed_endpoints,42512
+hauyne_vpu_compact,wire_length_um,499772
+hauyne_vpu_compact_1ghz,bench_cycles,3523
+hauyne_vpu_compact_1ghz,bench_ops_per_cycle,2.812
+hauyne_vpu_compact_1ghz,bench_workload_end_ns,5438.3
+hauyne_vpu_compact_1ghz,bench_workload_start_ns,1524.3
+hauyne_vpu_compact_1ghz,cell_area_um2,8665.61
+hauyne_vpu_compact_1ghz,core_area_um2,26372.3
+hauyne_vpu_compact_1ghz,die_area_um2,26496.4
+hauyne_vpu_compact_1ghz,die_width_per_height,1.99344
+hauyne_vpu_compact_1ghz,excepted_endpoints,320
+hauyne_vpu_compact_1ghz,exceptions,16
+hauyne_vpu_compact_1ghz,hold_slack_ns,0.006512
+hauyne_vpu_compact_1ghz,max_delays_ns,12.5
+hauyne_vpu_compact_1ghz,period_ns,1
+hauyne_vpu_compact_1ghz,power_mw,41.9852
+hauyne_vpu_compact_1ghz,setup_slack_ns,0.092922
+hauyne_vpu_compact_1ghz,synth_cells,46287
+hauyne_vpu_compact_1ghz,timed_endpoints,42512
+hauyne_vpu_compact_1ghz,wire_length_um,499772
 hauyne_vpu_eco,bench_cycles,3523
 hauyne_vpu_eco,bench_ops_per_cycle,2.812
 hauyne_vpu_eco,bench_workload_end_ns,5438.3
@@ -40,6 +78,7 @@ hauyne_vpu_eco,bench_workload_start_ns,1524.3
 hauyne_vpu_eco,cell_area_um2,8764.56
 hauyne_vpu_eco,core_area_um2,26407.3
 hauyne_vpu_eco,die_area_um2,26593.9
+hauyne_vpu_eco,die_width_per_height,4.49123
 hauyne_vpu_eco,excepted_endpoints,320
 hauyne_vpu_eco,exceptions,16
 hauyne_vpu_eco,hold_slack_ns,0.00908
@@ -57,6 +96,7 @@ hauyne_vpu_eco_1ghz,bench_workload_start_ns,1524.3
 hauyne_vpu_eco_1ghz,cell_area_um2,8764.56
 hauyne_vpu_eco_1ghz,core_area_um2,26407.3
 hauyne_vpu_eco_1ghz,die_area_um2,26593.9
+hauyne_vpu_eco_1ghz,die_width_per_height,4.49123
 hauyne_vpu_eco_1ghz,excepted_endpoints,320
 hauyne_vpu_eco_1ghz,exceptions,16
 hauyne_vpu_eco_1ghz,hold_slack_ns,0.00908
