@@ -458,3 +458,13 @@ die. Records of the runs are the files named in the last column.
      - 0 router violations
      - 26,594 / 26,496
      - ``closure_1.8.rst``
+   * - clean checkout of release 1.8 (``bceb411``), ``.ci/run`` and ``make signoff``
+     - ``c3f5848`` (strip), ``865a44c`` (derivative), flow ``bceb411``
+     - ``.ci/run`` passes in 7.3 min; SIGNOFF PASS for all six configurations; the DEF files of c18
+     - as c18
+     - 0
+     - as c18
+     - 0
+     - 0 router violations
+     - 26,594 / 26,496
+     - ``release_1.8.rst``

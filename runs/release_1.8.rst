@@ -54,6 +54,37 @@ Sign-off
 The release bars of the other five configurations follow in the section
 Release bars below.
 
+Release bars
+------------
+
+Each on the closing run's build, one or two at a time beside other runs, 4
+or 5 cores each (``signoff run signoff/NAME.toml --release --out ...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time
+   * - ``hauyne_vpu``
+     - SIGNOFF PASS, 29 checks, the record among them
+     - 25.6 min
+   * - ``hauyne_vpu_1ghz``
+     - SIGNOFF PASS, 29 checks
+     - 23.7 min
+   * - ``hauyne_vpu_eco``
+     - SIGNOFF PASS, 30 checks, the record and the frozen table among them
+     - 30.9 min
+   * - ``hauyne_vpu_eco_1ghz``
+     - SIGNOFF PASS, 30 checks
+     - 26.6 min
+   * - ``hauyne_vpu_compact``
+     - SIGNOFF PASS, 29 checks, the record among them
+     - 19.1 min
+   * - ``hauyne_vpu_compact_1ghz``
+     - SIGNOFF PASS, 29 checks
+     - 27.6 min
+
 Targets
 -------
 
@@ -149,3 +180,29 @@ tree that global placement builds. An at-speed test for binning and the
 synchronizers' MTBF at 1.0 GHz were not worked. One control mutant is
 cleared only when its proof ends in time, and four flag mutants cannot be
 seen at the ports.
+
+Clean checkout
+--------------
+
+The release commit ``bceb411`` was cloned twice afresh, each clone with an
+empty home folder and an empty build folder, and nothing else ran on the
+machine during the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``.ci/run`` in the first clone
+     - passes in 7.3 minutes (limit 20), the derivative's lock, function and
+       design checks, its flow through placement with equivalence, its early
+       run under both grades and its floorplan check on the strip's layout
+       among it
+   * - ``make signoff`` in the second clone, beside the release bars of three
+       configurations
+     - 73.5 minutes; SIGNOFF PASS for all six configurations (28, 28, 29, 29,
+       28, 28 checks; the lock N/A outside the workspace), the record of each
+       passing against the committed ``runs/signoff.csv``; every own check
+       passes
+   * - final DEF of the strip, of its rehearsal round and of the derivative
+     - identical to those of the closing run c18
