@@ -1,6 +1,4 @@
-// Instruction-bank wrapper of the compact derivative: one 256x128 macro in place of the strip's two 256x64
-// halves, with the same ports as the strip's wrapper (rtl/hv_sram_256x128.sv), which the derivative's design
-// description lists in its place.
+// compact derivative
 module hv_sram_256x128 (
   input  logic         clk,
   input  logic         scan_en,
