@@ -25,7 +25,11 @@ PRODUCT_CONSTRAINTS_compact = constraints/compact
 CONSTRAINTS = $(PRODUCT_CONSTRAINTS_$(PRODUCT))
 # the other sign-off configurations of a product, whose lock and design checks run in CI
 PRODUCT_OTHER_CONFIGS_strip = $(DESIGN)_1ghz $(DESIGN)_eco $(DESIGN)_eco_1ghz
-PRODUCT_OTHER_CONFIGS_compact = $(DESIGN)_compact_1ghz
+PRODUCT_OTHER_CONFIGS_compact = $(DESIGN)_compact_1ghz $(DESIGN)_compact_eco $(DESIGN)_compact_eco_1ghz
+# the metal-only rehearsal of each product: its patch eco/NAME.patch, its round in the product's build folder
+# eco_NAME, its sign-off configurations signoff/PRODUCT_NAME_eco*.toml
+PRODUCT_ECO_REHEARSAL_strip = rehearsal
+PRODUCT_ECO_REHEARSAL_compact = compact_rehearsal
 # run records of a product in runs/: the strip's under their own names, the derivative's with a prefix
 PRODUCT_RECORD_PREFIX_strip =
 PRODUCT_RECORD_PREFIX_compact = compact_
@@ -302,35 +306,40 @@ eco-round:
 	$(PYTHON) flow/gds_pins.py --gds $(ECO_RUN)/6_final.gds --def $(ECO_RUN)/6_final.def
 	@cat $(ECO_RUN)/reports/eco_round.txt
 
-# the rehearsal's patch, picked on the base: spares within ECO_RADIUS um, paths with ECO_SETUP_MIN and
-# ECO_HOLD_MIN ps of slack, clusters in the outer ECO_END_SHARE of the core's width at either end
+# the rehearsal's patch of the product, picked on its base: spares within ECO_RADIUS um, paths with ECO_SETUP_MIN and
+# ECO_HOLD_MIN ps of slack in the base's constraints (the flow's grade, whose clock is the faster), clusters in the outer
+# ECO_END_SHARE of the core's width at either end, widened by ECO_END_STEP up to ECO_END_SHARE_MAX while no pair fits
 ECO_RADIUS ?= 16
 ECO_SETUP_MIN ?= 250
 ECO_HOLD_MIN ?= 40
 ECO_END_SHARE ?= 0.25
+ECO_END_STEP ?= 0.05
+ECO_END_SHARE_MAX ?= 0.45
 flow_setting = $(shell sed -n 's/^export $(1) = //p' $(FLOW_CONFIG))
 eco-patch-rehearsal:
 	@test -f $(RUN)/6_final.odb || { echo "no routed base in $(RUN): make gds first"; exit 1; }
-	@$(LAYER_RC) $(ECO_BASE_TIMING) SYNTH_NETLIST=$(RUN)/synth/$(DESIGN).v OUT=eco/rehearsal.patch \
+	@$(LAYER_RC) $(ECO_BASE_TIMING) SYNTH_NETLIST=$(RUN)/synth/$(DESIGN).v OUT=eco/$(ECO_REHEARSAL).patch \
 	  ECO_RADIUS=$(ECO_RADIUS) ECO_SETUP_MIN=$(ECO_SETUP_MIN) ECO_HOLD_MIN=$(ECO_HOLD_MIN) ECO_END_SHARE=$(ECO_END_SHARE) \
+	  ECO_END_STEP=$(ECO_END_STEP) ECO_END_SHARE_MAX=$(ECO_END_SHARE_MAX) \
+	  ECO_PICK_COMMAND='make $(if $(filter compact,$(PRODUCT)),PRODUCT=compact )eco-patch-rehearsal' \
 	  ECO_CLOCK=$(call flow_setting,SCAN_CORE_CLOCK) ECO_SYNC_PATTERN='$(call flow_setting,SCAN_SYNC_PATTERN)' \
 	  $(call pnr_run,flow/eco_patch_rehearsal.tcl,$(BUILD)/eco_patch_rehearsal.log)
 	@grep -E 'FLW-197[019]' $(BUILD)/eco_patch_rehearsal.log
 
 # the rehearsal of a metal-only round on the base: its round, its own sign-off under each grade's limits with the base
 # layers held, and the round's refusal of bad patches
-ECO_REHEARSAL ?= rehearsal
+ECO_REHEARSAL ?= $(PRODUCT_ECO_REHEARSAL_$(PRODUCT))
 .PHONY: eco-rehearsal
 eco-rehearsal:
 	@$(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$(ECO_REHEARSAL) eco-round > $(BUILD)/eco_$(ECO_REHEARSAL).log 2>&1 \
 	  || { tail -20 $(BUILD)/eco_$(ECO_REHEARSAL).log; exit 1; }
 	@sed -n '/^cells:/p' $(BUILD)/eco_$(ECO_REHEARSAL).log
-	@status=0; $(foreach grade,$(GRADES),signoff run signoff/$(DESIGN)_eco$(GRADE_SUFFIX_$(grade)).toml -D build=$(BUILD) \
+	@status=0; $(foreach grade,$(GRADES),signoff run signoff/$(NAME)_eco$(GRADE_SUFFIX_$(grade)).toml -D build=$(BUILD) \
 	  -D eco=$(ECO_REHEARSAL) --out $(BUILD)/signoff_eco$(GRADE_SUFFIX_$(grade)) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  > $(BUILD)/signoff_eco$(GRADE_SUFFIX_$(grade)).log 2>&1 & pids="$$pids $$!";) \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
 	  $(foreach grade,$(GRADES),cat $(BUILD)/signoff_eco$(GRADE_SUFFIX_$(grade)).log;) \
-	  $(MAKE) --no-print-directory BUILD=$(BUILD) eco-round-test || status=1; exit $$status
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) product-eco-round-test || status=1; exit $$status
 
 # the round must refuse each bad patch, with its own message; lines of a case are separated by ';'
 ECO_TEST = $(BUILD)/eco_test
@@ -351,15 +360,30 @@ ECO_BAD_second_driver = connect spare_c000_nand2_0/Y spare_c000_tie_lo
 ECO_SAYS_second_driver = has a driver already
 ECO_BAD_undriven = net loose;disconnect spare_c000_inv_0/A;connect spare_c000_inv_0/A loose
 ECO_SAYS_undriven = net loose has 0 drivers and 1 loads
+# the derivative's rehearsal patch with the other nets' wires left movable: there the router moves pieces of five
+# neighbours, which a metal-only round refuses (on the strip's base it moves none, so the case is the derivative's)
+ECO_BAD_CASES_compact = neighbours
+ECO_BAD_FILE_neighbours = eco/$(ECO_REHEARSAL).patch
+ECO_BAD_ENV_neighbours = HOLD_OTHER_NETS=0
+ECO_SAYS_neighbours = the router changed the wires of
+# (the strip's make runs the bad patches on both products' bases, the derivative's on its own)
+.PHONY: product-eco-round-test
+ifeq ($(PRODUCT),strip)
 eco-round-test:
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) product-eco-round-test
+	@$(MAKE) --no-print-directory PRODUCT=compact BUILD=$(BUILD)/compact product-eco-round-test
+else
+eco-round-test: product-eco-round-test
+endif
+product-eco-round-test:
 	@test -f $(RUN)/6_final.odb || { echo "no routed base in $(RUN): make gds first"; exit 1; }
 	@rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)
-	@$(foreach case,$(ECO_BAD_CASES),mkdir -p $(ECO_TEST)/$(case)/reports; \
-	  echo '$(ECO_BAD_$(case))' | tr ';' '\n' > $(ECO_TEST)/$(case).patch; \
-	  ! $(call eco_round_env,$(ECO_TEST)/$(case).patch,$(ECO_TEST)/$(case)) \
+	@$(foreach case,$(ECO_BAD_CASES) $(ECO_BAD_CASES_$(PRODUCT)),mkdir -p $(ECO_TEST)/$(case)/reports; \
+	  $(if $(ECO_BAD_FILE_$(case)),cp $(ECO_BAD_FILE_$(case)),echo '$(ECO_BAD_$(case))' | tr ';' '\n' >) $(ECO_TEST)/$(case).patch; \
+	  ! $(ECO_BAD_ENV_$(case)) $(call eco_round_env,$(ECO_TEST)/$(case).patch,$(ECO_TEST)/$(case)) \
 	    $(PNR_EXE) -exit -no_init flow/eco_round.tcl > $(ECO_TEST)/$(case).log 2>&1 || { echo "bad patch $(case) passed"; exit 1; }; \
 	  grep -q '$(ECO_SAYS_$(case))' $(ECO_TEST)/$(case).log || { echo "bad patch $(case) failed, but not on its fault"; exit 1; };)
-	@echo "the ECO round refuses every bad patch: $(ECO_BAD_CASES)"
+	@echo "the ECO round refuses every bad patch on the $(PRODUCT) product's base: $(ECO_BAD_CASES) $(ECO_BAD_CASES_$(PRODUCT))"
 
 # final report, DEF, GDS and the layout picture
 gds: $(RUN)/6_final.gds image
@@ -373,6 +397,15 @@ LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 image: $(RUN)/reports/hauyne_vpu_floorplan.png $(RUN)/reports/hauyne_vpu_layout.png
 $(RUN)/reports/hauyne_vpu_floorplan.png: $(RUN)/6_final.gds flow/floorplan_image.py
 	$(LAYOUT_PYTHON) flow/floorplan_image.py --def $(RUN)/6_final.def --lef $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) --out $@
+# both products side by side at one scale (the README's picture, doc/products.png), from the strip's make once both
+# layouts are routed: the strip on the left, the derivative on the right
+.PHONY: products-image
+PRODUCTS_IMAGE = $(BUILD)/reports/products.png
+products-image: $(PRODUCTS_IMAGE)
+$(PRODUCTS_IMAGE): $(foreach product,$(PRODUCTS),$(call product_build,$(product))/$(DESIGN)/6_final.def) flow/floorplan_image.py
+	@mkdir -p $(dir $@)
+	$(LAYOUT_PYTHON) flow/floorplan_image.py $(foreach product,$(PRODUCTS),--def $(call product_build,$(product))/$(DESIGN)/6_final.def) \
+	  --lef $(TECH_CELL_LEFS) $(sort $(TECH_MACRO_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef) --width 900 --out $@
 $(RUN)/reports/hauyne_vpu_layout.png: $(RUN)/6_final.gds flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS)" DEF=$(RUN)/6_final.def IMAGE=$@ WIDTH=900 \
 	  $(OPENROAD_EXE) -exit -no_init flow/layout_image.tcl > $(RUN)/logs/6_image.log 2>&1 || { tail -5 $(RUN)/logs/6_image.log; exit 1; }
@@ -776,8 +809,8 @@ layout-%:
 layout: $(RUN)/3_place.def gds stage-timing
 
 # every stage to GDS and the stage timing, the sign-off command once per grade (both at once, each with its log in the
-# build folder), the views (whose SPEF is the sign-off's extraction), then the own scripts and reports, and for the
-# strip the rehearsal of a metal-only ECO round
+# build folder), the views (whose SPEF is the sign-off's extraction), then the own scripts and reports, and the
+# product's rehearsal of a metal-only ECO round
 .PHONY: signoff-product
 signoff-product: layout
 	@mkdir -p $(BUILD)/signoff; status=0; \
@@ -791,7 +824,7 @@ signoff-product: layout
 	$(MAKE) --no-print-directory BUILD=$(BUILD) cell-origins || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) hold-buffers || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) spares || status=1; \
-	$(if $(filter strip,$(PRODUCT)),$(MAKE) --no-print-directory BUILD=$(BUILD) eco-rehearsal || status=1;) \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) eco-rehearsal || status=1; \
 	for revision in $(ECO_REVISIONS); do $(MAKE) --no-print-directory BUILD=$(BUILD) ECO=$$revision eco-signoff || status=1; done; \
 	exit $$status
 

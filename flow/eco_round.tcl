@@ -325,10 +325,26 @@ global_route -end_incremental
 step_done "global route" $started
 
 set started [clock milliseconds]
+# In a metal-only round the wires of every other net are held as FIXED while the router works, so that it
+# routes the patch's nets around them and moves none of them to make way (on the derivative's base it moved
+# short pieces of five neighbours when they were only loaded as routed); their wire type is put back after.
+# HOLD_OTHER_NETS=0 leaves them movable, for the bad case of make eco-round-test.
+set other_held {}
+if { !$adds_cells && (![info exists ::env(HOLD_OTHER_NETS)] || $::env(HOLD_OTHER_NETS)) } {
+  set touched_set [dict create]
+  foreach name $touched_nets { dict set touched_set $name 1 }
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_set [$net getName]] } continue
+    lappend other_held [list $net [$net getWireType]]
+    $net setWireType FIXED
+  }
+  utl::info FLW 1990 "wires of [llength $other_held] other nets held as fixed for the router"
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_round_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 set ::route_report $::env(REPORTS_DIR)/eco_round_drc_final.rpt
 source [file dirname [info script]]/route_finish.tcl
+foreach held $other_held { [lindex $held 0] setWireType [lindex $held 1] }
 step_done "detailed route" $started
 
 # cells, fill and taps as in the base
@@ -364,6 +380,10 @@ dict for {name mark} $wires_after {
 }
 dict for {name mark} $wires_before {
   if { ![dict exists $wires_after $name] } { lappend rerouted $name }
+}
+set others [lmap name $rerouted { expr {$name in $touched_nets ? [continue] : $name} }]
+if { !$adds_cells && [llength $others] } {
+  utl::error FLW 1991 "a metal-only round reroutes the patch's nets and no other, but the router changed the wires of [llength $others] more: [join [lrange [lsort $others] 0 9] {, }]"
 }
 write_db $::env(OUT)
 
@@ -406,7 +426,6 @@ dict for {spare place} $spares {
 puts $handle "by kind: [join [lmap kind [lsort [dict keys $kinds]] { format "%s %d" $kind [dict get $kinds $kind] }] {, }]"
 puts $handle "by cluster: [join [lmap cluster [lsort [dict keys $by_cluster]] { format "%s %d" $cluster [dict get $by_cluster $cluster] }] {, }]"
 puts $handle ""
-set others [lmap name $rerouted { expr {$name in $touched_nets ? [continue] : $name} }]
 puts $handle "nets rerouted: [llength $touched_nets] touched by the patch, whose wires were removed, and [llength $others] more whose wires the router changed"
 foreach name $touched_nets { puts $handle "  touched  $name" }
 foreach name [lsort $others] { puts $handle "  router   $name" }
