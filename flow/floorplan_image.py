@@ -48,31 +48,8 @@ def read_components(path):
     return die, components
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--width", type=int, default=900)
-    args = parser.parse_args()
-
-    sizes, classes = lef_sizes(args.lef)
-    die, components = read_components(args.def_file)
-
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("floorplan")
-    layers = {}
-
-    def layer(name):
-        if name not in layers:
-            layers[name] = layout.layer(len(layers) + 1, 0, name)
-        return layers[name]
-
-    def box(x0, y0, x1, y1):
-        return db.DBox(x0, y0, x1, y1)
-
-    # die, then macros and cells; fill and taps are left out, and each spare cluster is drawn as one box
+def draw(top, layer, box, sizes, classes, die, components):
+    """Die, then macros and cells; fill and taps are left out, and each spare cluster is drawn as one box."""
     top.shapes(layer("die")).insert(db.DPath([db.DPoint(die[0], die[1]), db.DPoint(die[2], die[1]), db.DPoint(die[2], die[3]),
                                               db.DPoint(die[0], die[3]), db.DPoint(die[0], die[1])], 0.3))
     clusters = {}
@@ -94,6 +71,42 @@ def main():
         top.shapes(layer(unit or "logic")).insert(box(x, y, x + width, y + height))
     for x0, y0, x1, y1 in clusters.values():
         top.shapes(layer("spares")).insert(box(x0 - 0.8, y0 - 0.8, x1 + 0.8, y1 + 0.8))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_files", action="append", required=True,
+                        help="a placed or routed DEF; several are drawn side by side, left to right, at one scale")
+    parser.add_argument("--gap", type=float, default=20.0, help="um between the layouts drawn side by side")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=900)
+    args = parser.parse_args()
+
+    sizes, classes = lef_sizes(args.lef)
+    layouts = [read_components(path) for path in args.def_files]
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("floorplan")
+    layers = {}
+
+    def layer(name):
+        if name not in layers:
+            layers[name] = layout.layer(len(layers) + 1, 0, name)
+        return layers[name]
+
+    def box(x0, y0, x1, y1):
+        return db.DBox(x0, y0, x1, y1)
+
+    # each layout to the right of the one before, their bottom edges in line
+    offset = 0.0
+    for die, components in layouts:
+        draw(top, layer, box, sizes, classes, [die[0] + offset, die[1], die[2] + offset, die[3]],
+             [(name, master, x + offset, y, orient) for name, master, x, y, orient in components])
+        offset += die[2] - die[0] + args.gap
+    die = [min(die[0] for die, _ in layouts), min(die[1] for die, _ in layouts), offset - args.gap,
+           max(die[3] for die, _ in layouts)]
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
