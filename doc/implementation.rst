@@ -435,3 +435,108 @@ A new block type on this node takes ``flow/node.mk``,
 ``closure.mk``, its design description with its macro list, its dont-use
 file and its sign-off limits. The tap script reads the macro keep-out and
 the shortest row piece from the block's settings.
+
+Make targets
+------------
+
+The test command is ``make ci``. For both products it runs the sign-off
+command's function checks (testbench runs, coverage and mutants) and its
+lock and design checks under every configuration, and the flow through
+placement with its checks: constraints, equivalence of the placed netlist
+with the RTL, the early sign-off run on the placed DEF under each grade, and
+the floorplan and scan target check. It also runs the model's tests, the
+check that the SRAM clock assertion fails on ungated macro clocks (the
+strip's wrappers and the derivative's 256x128 wrapper on its own bench), the
+derivative's floorplan check on the strip's placed layout, where it must
+fail, and the targeted mutants of the saturation flag (``make
+flag-mutants``).
+
+Every target works on the strip by default and on the derivative with
+``PRODUCT=compact`` (build folder ``build/compact``), for example ``make
+PRODUCT=compact layout`` for the derivative's layout to GDS. ``make
+signoff`` and ``make views`` do both products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds
+   * - ``make synth``
+     - synthesized netlist
+   * - ``make floorplan``, ``make place``
+     - floorplan with macros, pins, taps, grid and scan flops; placed and stitched design
+   * - ``make place-check``, ``make equiv``, ``make early``, ``make check-floorplan``
+     - placed checks
+   * - ``make pin-access``
+     - routing trial of the macro nets alone on the placed database
+   * - ``make macro-paths``
+     - worst path of each group (fetch and DMA at the instruction banks, local-store address and DMA read, each multiply-add unit and its accumulate loop, the packer's issue word, the operand network, each port group) with its cell and wire delay, the units' spans and the hold at the banks' inputs, at placement, clock tree and global route, in the set-up of the stage reports
+   * - ``make stage-timing``, ``make grade-checks GRADE=900|1ghz``
+     - the saved placement, clock-tree, global-route and final databases timed again with each grade's constraints (``reports/grade_GRADE``); the clock-dependent own checks of one grade: stage margins, global route against sign-off, power breakdown, view check
+   * - ``make cts``, ``make grt``, ``make route``, ``make eco``, ``make gds``
+     - clock tree, global and detailed routing, the ECO stage on the routed database, GDS and the floorplan and layout pictures
+   * - ``make products-image``
+     - both products' final layouts side by side at one scale, without wires (``reports/products.png`` of the strip's build folder; the README's picture)
+   * - ``make views``, ``make check-views GRADE=900|1ghz``
+     - hand-off views of both products (``build/views``, ``build/compact/views``): GDS, LEF, Liberty per grade and corner, netlist, SPEF (the sign-off command's extraction), SDC per grade and mode; their check against the layout and one grade's sign-off run
+   * - ``make signoff``, ``make PRODUCT=compact signoff-product``
+     - both products' layouts side by side, then for each product the sign-off command over every check under each grade's configuration, the views, the project's own checks (those that depend on the clock once per grade), the floorplan and scan check, the count of cells by origin, the hold buffers by class, the spare check, and the product's metal-only ECO rehearsal with its sign-off under each grade and the round's bad patches; the second for the derivative alone
+   * - ``make congestion-map``
+     - usage of each tile and layer by the saved global routes, and a heat map
+   * - ``make records``, ``make layer-rc``, ``make cell-origins``, ``make hold-buffers``
+     - the RC correlation and stage-margin records of a run (one per grade), the pre-route layer RC fit, the count of cells by origin, the hold buffers by the class of path they serve
+   * - ``make rc-split``
+     - the pre-route resistance error of one layer's nets taken apart by layer and via layer
+   * - ``make activity``, ``make power-breakdown``, ``make lsu-nets``
+     - switching activity of the workload in the RTL, the sign-off power by unit and class, the wire, power and timing of the nets between the load/store unit and the local store
+   * - ``make scan-links``, ``make sram-clock-check-test``
+     - hold at every scan link against the clock tree at a stage, the SRAM clock check on ungated macro clocks
+   * - ``make eco-patch-rehearsal``, ``make eco-round ECO=NAME``, ``make eco-round-test``, ``make eco-rehearsal``
+     - the product's rehearsal patch picked on its base (``eco/rehearsal.patch``; ``eco/compact_rehearsal.patch`` with ``PRODUCT=compact``), a metal-only ECO round on the routed base (*Hauyne-VPU integration notes*, section ECO rounds), the round on bad patches (on both products' bases from the strip's make), and the product's rehearsal round with its sign-off under each grade and the bad patches (in ``make signoff``)
+   * - ``make eco-revision ECO=NAME``, ``make eco-signoff ECO=NAME``
+     - a functional revision on the routed base: its sources, reference netlist, round and views, then its sign-off, netlist checks, view check and comparison with the base (*Hauyne-VPU integration notes*, section Revisions)
+   * - ``make eco-taps``, ``make eco-spare-fit``, ``make eco-patch``, ``make eco-checks-test``
+     - the search for the nets a change taps, the fit of its logic onto the spares, its patch, and its checks on inputs where they must fail
+   * - ``make spares``, ``make sram-clocks``
+     - the spare cells of the final layout against their plan, the SRAM clock check on the final netlist (both in ``make signoff``)
+   * - ``make own-checks-test``, ``make flag-mutants-test``
+     - every own check on a bad copy of its input, where it must fail, the spare check, the netlist SRAM clock check, the four-state reset check with an unreset bit 3 and the floorplan check with a macro off the M4 tracks among them, and each clock-dependent check of the 900 MHz grade on the 1.0 GHz grade's reports (``make grade-checks-test``); the flag's mutant run on a comment edit
+   * - ``make lef-compare LEF_BEFORE=FILE``
+     - the abstract against another release's, by size and pin group
+   * - ``make tech``, ``make tech-update``
+     - technology set-up from the installed kit, compared with or copied to ``flow/generated``
+   * - ``make ci``
+     - the test command, above
+
+``build/`` holds every built file and is not committed.
+
+Layout of the repository
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``doc/``
+     - specification (``plan.rst``), interface, implementation, assembly language, floorplan, design review, integration notes
+   * - ``rtl/``
+     - SystemVerilog, one module per file; ``rtl/compact/`` holds the derivative's instruction-bank wrapper
+   * - ``eco/``
+     - patches of ECO rounds (each product's rehearsal), and for a revision its RTL and bench patches, its logic, port map and tap targets
+   * - ``model/``
+     - assembler, instruction-level and cycle models, case and workload generators
+   * - ``tb/``, ``tests/``
+     - testbench, SRAM and clock-gate simulation models, the derivative's SRAM clock binding (``tb/compact/``), test programs and generated cases, model tests
+   * - ``constraints/``
+     - SDC for the func mode of each speed grade (with their common part) and the shift mode; the derivative's in ``constraints/compact/`` add its macro derates
+   * - ``flow/``
+     - technology set-up, flow settings and scripts by stage
+   * - ``scripts/``
+     - the project's own checks
+   * - ``signoff/``
+     - sign-off configuration, locked limits, open items
+   * - ``runs/``
+     - table of runs and the records of runs that decided something
+   * - ``tools/``
+     - everything that names the flow's tools

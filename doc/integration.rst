@@ -430,31 +430,66 @@ block's netlist for LVS, and an equivalence check at the chip sees logic that
 drives no output.
 
 An ECO is taken by the block owner as a round on the release's routed
-database. A patch ``eco/NAME.patch`` lists pin disconnects, connects and new
-nets, one to a line. ``make eco-round ECO=NAME`` applies it, destroys the
-wires of the touched nets only and routes them again, checks that no cell,
-fill or tap cell has moved, and writes the DEF, netlist, SPEF and GDS in
-``build/eco_NAME``. ``signoff/hauyne_vpu_eco.toml`` judges the round with
-every check of the block and a ``[frozen]`` table against the base's final
-DEF: cells with fill and taps, placement, clock tree, pins, pin order,
-outline and ports must stand, as must M8, M9, V7 and V8. M1 to M7 and V1 to
-V6 may change. Since pins and outline stand, the abstract does not change.
-The GDS, netlist and SPEF of the round replace the block's, and the timing
-views must be written again from them.
+database, on either product (see `ECO rounds`_). A patch ``eco/NAME.patch``
+lists pin disconnects, connects and new nets, one to a line. ``make eco-round
+ECO=NAME`` applies it to the strip, and ``make PRODUCT=compact eco-round
+ECO=NAME`` to the derivative. The round destroys the wires of the touched nets
+only and routes them again with the wires of every other net held fixed,
+fails if the router changed any other net or if any cell, fill or tap cell
+moved or was added, and writes the DEF, netlist, SPEF and GDS in
+``build/eco_NAME`` (the derivative's in ``build/compact/eco_NAME``). Each
+product's ECO configurations judge the round with every check of the block
+and a ``[frozen]`` table against the base's final DEF: cells with fill and
+taps, placement, clock tree, pins, pin order, outline and ports must stand,
+as must M8, M9, V7 and V8. M1 to M7 and V1 to V6 may change. Since pins and
+outline stand, the abstract does not change. The GDS, netlist and SPEF of
+the round replace the block's, and the timing views must be written again
+from them.
 
-In run c17 the 729 spare cells come to 1.35% of the other placed standard
-cells, taps and fill aside, and no register lies farther than 27.972 um from
-a complete cluster.
+.. list-table::
+   :header-rows: 1
 
-``make eco-rehearsal`` takes a rehearsal round on the release's own base. It
-applies ``eco/rehearsal.patch``, signs the round off with the ECO
-configuration of each grade into ``build/signoff_eco`` (900 MHz) and
-``build/signoff_eco_1ghz`` (1.0 GHz), since a change to the silicon must keep
-both bins, and checks that the round refuses each of a set of bad patches.
-``make signoff`` runs it. The patch keeps the function and is generated from
-the routed base, so it must be generated again (``make eco-patch-rehearsal``)
-whenever the base is rebuilt. On run c17 it takes 12 spares of 7 kinds in
-two clusters, one in each outer quarter of the core's width:
+   * - Product
+     - Base
+     - ECO configurations (900 MHz, 1.0 GHz)
+     - Rehearsal patch
+   * - strip
+     - ``build/hauyne_vpu/6_final.odb``
+     - ``signoff/hauyne_vpu_eco.toml``, ``signoff/hauyne_vpu_eco_1ghz.toml``
+     - ``eco/rehearsal.patch``
+   * - compact derivative
+     - ``build/compact/hauyne_vpu/6_final.odb``
+     - ``signoff/hauyne_vpu_compact_eco.toml``, ``signoff/hauyne_vpu_compact_eco_1ghz.toml``
+     - ``eco/compact_rehearsal.patch``
+
+In run c17 the strip's 729 spare cells come to 1.35% of the other placed
+standard cells, taps and fill aside, and no register lies farther than
+27.972 um from a complete cluster. The derivative's 72 clusters (648 cells)
+come to 1.24%, with every register within 27.6 um (run c18).
+
+``make eco-rehearsal`` (with ``PRODUCT=compact`` for the derivative) takes a
+rehearsal round on the product's own base. It applies the product's
+rehearsal patch, signs the round off with the product's ECO configuration
+of each grade into ``signoff_eco`` (900 MHz) and ``signoff_eco_1ghz``
+(1.0 GHz) of the product's build folder, since a change to the silicon must
+keep both bins, and checks that the round refuses each of a set of bad
+patches on that base. ``make signoff`` runs it for both products. The
+patches keep the function and are generated from the routed base by ``make
+eco-patch-rehearsal`` (``make PRODUCT=compact eco-patch-rehearsal``), so
+they must be generated again whenever a base is rebuilt. The picker takes one
+cluster at one end of the core for gates rebuilt on spares of other kinds,
+and one at the other end for a cloned register, with a repowered net at
+each, on paths with at least
+250 ps of setup slack and 40 ps of hold slack in the base's 1.0 GHz
+constraints, whose clock is the faster of the two grades. The ends start at
+the outer quarter of the core's width and widen by 5% of it at a time while
+no pair of clusters fits: the strip's pair is found in the outer quarter,
+and the derivative's at 30%, since its macro columns fill about the outer
+fifth of its width at each end and leave 3 clusters in its outer quarter.
+
+The strip's patch was made on the base of c17; made again on the base of
+c18 by the picker of release 1.9, it comes out the same file. It takes 12
+spares of 7 kinds in two clusters:
 
 - ``spare_c024``, near the east end of the core. Two AND2 gates and an OR2
   are rebuilt on its ``NAND2``, ``NOR2``, ``AO22`` and both inverters, and its
@@ -464,15 +499,94 @@ two clusters, one in each outer quarter of the core's width:
   inverter, the ``AO22`` and the ``XOR2``, and its ``BUFx4`` takes 4 of the 13
   loads of one net.
 
-The patch makes 78 changes (39 connects, 34 disconnects and 5 new nets). The
-round removed and routed again the wires of the 30 touched nets, the router
-changed no other net, and none of the 128,102 cells of the base was changed,
-added or moved. On the round's extraction the worst slack of the design
-stayed at +56.3 ps for setup and +9.8 ps for hold, the worse of the slow and
-fast corners. The round's sign-off gave SIGNOFF PASS over 29 checks, the
-frozen check among them with no change to any held item, at a worst setup
-slack of +70.7 ps and a worst hold slack of +9.5 ps. The round refused
-each of the eight bad patches of its test.
+The derivative's patch (release 1.9) takes 12 spares of 7 kinds in two
+clusters:
+
+- ``spare_c015`` (67.5, 35.1 um), west of the middle, beside the
+  instruction banks. Two AND2 gates and an OR2 are rebuilt on its ``NAND2``,
+  ``NOR2``, ``AO22`` and both inverters, and its ``BUFx4`` takes 4 of the 14
+  loads of one net.
+- ``spare_c051`` (171.0, 74.0 um), beside the local-store columns. A
+  load/store operand register is cloned onto its spare flop, which takes one
+  of the register's loads, two AND2 gates and an XOR2 are rebuilt on its
+  ``NAND2`` with an inverter, the ``AO22`` and the ``XOR2``, and its
+  ``BUFx4`` takes 4 of the 44 loads of one net.
+
+The rounds of both rehearsals, their sign-off and what was not checked are
+in ``runs/compact_eco_rehearsal_1.9.rst`` (the derivative's, with the
+strip's beside it) and ``runs/eco_rehearsal_1.4.rst`` (the first, on
+release 1.4).
+
+ECO rounds
+~~~~~~~~~~
+
+A change found after the base masks is taken as a metal-only ECO on the
+routed database of a release, with the spare cells of the base:
+
+#. Rebuild the base on the release's commit, ``make gds`` for the strip or
+   ``make PRODUCT=compact gds`` for the derivative (``make signoff`` also
+   judges both). The round reads the product's ``6_final.odb`` and its
+   extraction.
+#. Write ``eco/NAME.patch``: one change to a line, ``net NAME``,
+   ``disconnect CELL/PIN`` or ``connect CELL/PIN NET``, with ``#`` comments.
+   The round refuses a cell that does not exist, a tap cell, a missing pin, a
+   connected pin, an unknown net, a second driver and an undriven net, and on
+   the derivative's base its rehearsal patch routed with the other wires left
+   movable (``make eco-round-test``, on both products' bases).
+#. ``make eco-round ECO=NAME`` (``make PRODUCT=compact eco-round ECO=NAME``)
+   applies it, reroutes the touched nets and no other, fails if any other
+   wire changed or any cell, fill or tap cell moved or was added, and writes
+   ``build/eco_NAME/hauyne_vpu`` (``build/compact/eco_NAME/hauyne_vpu``) with
+   its report ``reports/eco_round.txt``.
+#. ``signoff run signoff/hauyne_vpu_eco.toml -D eco=NAME --out
+   build/signoff_eco_NAME`` judges a strip round with every check and the
+   ``[frozen]`` table against the base under the 900 MHz limits, and
+   ``signoff/hauyne_vpu_eco_1ghz.toml`` under the 1.0 GHz limits. For the
+   derivative, ``signoff run signoff/hauyne_vpu_compact_eco.toml -D eco=NAME
+   --out build/compact/signoff_eco_NAME`` and
+   ``signoff/hauyne_vpu_compact_eco_1ghz.toml``. A change to the silicon
+   must keep both bins. A new round is run once with ``--record`` for its
+   rows of ``runs/signoff.csv``.
+
+Revisions
+~~~~~~~~~
+
+A revision is a change to the function of a release, made as an ECO on the
+release's routed base. Its RTL, bench and model changes are patches in
+``eco/NAME/`` (``rtl.diff``, ``bench.diff``), which ``make eco-sources``
+applies to a copy in ``build/eco_NAME/src``. The base's ``rtl/``, ``tb/`` and
+``tests/cases/`` stay as released. The logic the change adds around the
+spare flops is ``eco/NAME/logic.sv``, and ``ports.tsv`` names the base net,
+register or spare flop of each of its ports. ``make eco-patch`` writes
+``eco/NAME.patch`` from them, and a round with new cells
+(``ECO_NEW_CELLS=1``, the default where the revision has its own logic)
+places them among the held base cells. ``signoff/hauyne_vpu_NAME.toml``
+judges the revision against the patched RTL resynthesized
+(``build/eco_NAME/golden``), with a ``[frozen]`` table that keeps the base's
+placement, clock tree, pins and outline.
+
+No revision is open. Revision 1.5 was made this way on release 1.4 and left
+the tree when release 1.6 took its change into the RTL (``runs/eco_saturation_1.5.rst``).
+A new revision gives in ``eco/NAME/checks.mk`` what its checks must report
+on the base, for ``make eco-checks-test``.
+
+Release commits
+---------------
+
+Each release's record in ``runs/`` holds its release bars and a rebuild
+from a clean checkout of its commit. Release 1.9 is commit ``@RELEASE@``
+(``runs/release_1.9.rst``). Release 1.8 is commit ``bceb411``
+(``runs/release_1.8.rst``): its release bars passed for all six
+configurations on the build of c18 (29 checks for each grade of each
+product, 30 for each ECO rehearsal), and a clean checkout passed ``.ci/run``
+in 7.3 minutes and rebuilt both products with SIGNOFF PASS for all six and
+the DEF files of c18. Release 1.7 is commit ``29a2ff4``
+(``runs/release_1.7.rst``), release 1.6 commit ``3858e41``, release 1.5
+commit ``1a395df`` and release 1.4 commit ``ccb4203``, each rebuilt from a
+clean checkout in its own release record. Release 1.3 is commit ``dcf4bb8``
+and release 1.2 commit ``74aaae3``. The commits of releases 1.6 and earlier
+fail the sign-off command's ``lock`` check in this workspace, which holds
+the limits of release 1.8 and later, and stand on their records.
 
 Releases 1.4 and 1.5
 --------------------
@@ -836,10 +950,26 @@ constraints (``constraints/compact/``) are the strip's with the derate of
 the 256x128 macros added.
 
 The derivative holds 72 clusters of spare cells of the strip's mix (1.24% of
-the placed cells, every register within 27.6 um of a complete cluster). No
-metal-only ECO round was rehearsed on the derivative, and it has no ECO
-sign-off configuration, so the first round on it needs one written and a
-rehearsal of its own before it can be trusted on silicon.
+the placed cells, every register within 27.6 um of a complete cluster).
+Release 1.9 rehearsed a metal-only round on its routed base under both
+grades: ``eco/compact_rehearsal.patch`` takes 12 spares of 7 kinds in
+``spare_c015`` and ``spare_c051`` (see `Spare cells and ECOs`_), the round
+reroutes its 30 nets and no other and changes no cell of the base, and
+``signoff/hauyne_vpu_compact_eco.toml`` and
+``signoff/hauyne_vpu_compact_eco_1ghz.toml`` sign it off with the strip's
+``[frozen]`` table (``runs/compact_eco_rehearsal_1.9.rst``). A round on the
+derivative is run as on the strip, with ``PRODUCT=compact``:
+
+#. ``make PRODUCT=compact gds`` rebuilds the base in ``build/compact`` (or
+   ``make signoff`` both products).
+#. Write ``eco/NAME.patch`` against the derivative's base, whose cell and
+   net names are its own (its spare clusters are ``spare_c000`` to
+   ``spare_c071``).
+#. ``make PRODUCT=compact eco-round ECO=NAME`` writes the round in
+   ``build/compact/eco_NAME``.
+#. ``signoff run signoff/hauyne_vpu_compact_eco.toml -D eco=NAME --out
+   build/compact/signoff_eco_NAME``, and the same with
+   ``signoff/hauyne_vpu_compact_eco_1ghz.toml``, judge it under each grade.
 
 To build either product from a checkout: ``make signoff`` builds and signs
 off both (the strip in ``build``, the derivative in ``build/compact``). Every
@@ -873,8 +1003,23 @@ These items stay open:
   with the reason for each in ``tests/flag_mutants_expected.txt``
   (*Hauyne-VPU specification*, section Saturation status).
 
-- No metal-only ECO round was rehearsed on the derivative, which has no ECO
-  sign-off configuration (see `Compact derivative`_).
+- The saved global-route database, timed on the routes that the router
+  wrote, reads below the router's own reading in the step, up to 7.7 ps on
+  the strip and 6 to 13 ps on the derivative. The cause was not isolated;
+  the derivative therefore repairs at global routing against 60 ps.
+- The strip keeps the scan-enable tree that global placement builds (at most
+  43 loads on one buffer, within the floorplan check's 64); the derivative's
+  stitch builds its own.
+- The derivative's pre-route RC fit was made from one layout (trial t18b);
+  its M7 resistance reads +8.0% and M2 -8.3% against the 10% of the RC
+  correlation.
+- The kit's 256x128 macro has the clock energy and leakage of the 256x64
+  macro, so the derivative's macro power per bank is about half the
+  strip's; the sign-off adds the specification's 5 mW for each 256x128 and
+  3 mW for each 256x64 macro to the static drop.
+- A metal-only round holds every other net's wires fixed, so a patch whose
+  new wires find no way past them fails its round instead of moving a
+  neighbour, and must be changed; both rehearsals routed with no violation.
 - The 1.0 GHz bin rests on the slow-corner sign-off alone; an at-speed test
   for binning parts was not constrained or worked, and neither was the
   synchronizers' MTBF at 1.0 GHz.
