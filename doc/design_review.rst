@@ -407,3 +407,30 @@ below. Rows 36 to 39 hold the review's findings 26 to 29.
      - minor
      - Both files are written by the bench's author (``tb/models/fakeram_256x128.v``, ``tb/compact/hv_tb_sram_clocks_256x128.sv``). The SRAM clock check's bad-input test gains an ungated 256x128 macro on the derivative's bench, which must fail.
      - ``make sram-clock-check-test`` with the 256x128 case, in ``.ci/run``
+
+Review of release 1.9
+---------------------
+
+Release 1.9 rehearses a metal-only round on the derivative's routed base.
+The issue of the release names one finding on the frozen RTL, held in row 40,
+and a reading of the derivative's first trial round gave row 41.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 40
+     - The derivative's instruction-bank wrapper (``rtl/compact/hv_sram_256x128.sv``) opens with a three-line summary of itself, which no other RTL file carries.
+     - minor
+     - The summary is replaced by a one-line label. The RTL is frozen, so the change is to the comment alone and the netlist must stay the same.
+     - the derivative's synthesized netlist made again from the changed file, byte for byte that of c18; the closing run c19 (its DEF against c18's)
+   * - 41
+     - On the derivative's base the first trial round of its rehearsal patch rerouted the 30 nets of the patch and moved short pieces of five neighbouring nets as well, which the round reported but accepted, while a metal-only round is to reroute the patch's nets and no other.
+     - serious
+     - A metal-only round holds every other net's wires fixed for the router and fails if any other wire changed. The strip's rehearsal round then routes 25 of its 30 nets a little differently from c18, with the same cells.
+     - the derivative's round in c19 (0 other nets changed); the bad case ``neighbours`` of ``make eco-round-test``, the derivative's rehearsal patch with the other wires left movable, which must fail
