@@ -412,8 +412,8 @@ Review of release 1.9
 ---------------------
 
 Release 1.9 rehearses a metal-only round on the derivative's routed base.
-The issue of the release names one finding on the frozen RTL, held in row 40,
-and a reading of the derivative's first trial round gave row 41.
+One finding on the frozen RTL came with the release's scope and is held in
+row 40, and a reading of the derivative's first trial round gave row 41.
 
 .. list-table::
    :header-rows: 1
