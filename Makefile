@@ -326,6 +326,23 @@ eco-patch-rehearsal:
 	  $(call pnr_run,flow/eco_patch_rehearsal.tcl,$(BUILD)/eco_patch_rehearsal.log)
 	@grep -E 'FLW-197[019]' $(BUILD)/eco_patch_rehearsal.log
 
+# the touched nets of a round (its report's touched lines) timed on the base and on the round under each grade's
+# functional constraints, each database with its own extraction: $(ECO_RUN)/reports/eco_paths.txt
+ECO_PATHS = $(ECO_RUN)/reports/eco_paths
+.PHONY: eco-paths
+eco-paths:
+	@test -n "$(ECO)" || { echo "name the round: make eco-paths ECO=NAME"; exit 1; }
+	@test -f $(ECO_RUN)/6_final.odb || { echo "no round in $(ECO_RUN): make eco-round ECO=$(ECO) first"; exit 1; }
+	@mkdir -p $(ECO_PATHS)
+	@sed -n 's/^  touched  //p' $(ECO_RUN)/reports/eco_round.txt > $(ECO_PATHS)/nets.txt
+	@$(foreach grade,$(GRADES),$(foreach side,base round,\
+	  $(LAYER_RC) LIBS_SLOW="$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" LIBS_FAST="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)" \
+	  SDC=$(GRADE_SDC_$(grade)) NETS=$(ECO_PATHS)/nets.txt OUT=$(ECO_PATHS)/$(grade)_$(side).tsv \
+	  DB=$(if $(filter base,$(side)),$(RUN),$(ECO_RUN))/6_final.odb SPEF=$(if $(filter base,$(side)),$(RUN),$(ECO_RUN))/6_final.spef \
+	  $(call pnr_run,flow/eco_paths.tcl,$(ECO_PATHS)/$(grade)_$(side).log);))
+	@$(PYTHON) scripts/eco_paths.py $(foreach grade,$(GRADES),--grade $(grade) $(ECO_PATHS)/$(grade)_base.tsv $(ECO_PATHS)/$(grade)_round.tsv) \
+	  --out $(ECO_RUN)/reports/eco_paths.txt
+
 # the rehearsal of a metal-only round on the base: its round, its own sign-off under each grade's limits with the base
 # layers held, and the round's refusal of bad patches
 ECO_REHEARSAL ?= $(PRODUCT_ECO_REHEARSAL_$(PRODUCT))
