@@ -468,3 +468,23 @@ die. Records of the runs are the files named in the last column.
      - 0 router violations
      - 26,594 / 26,496
      - ``release_1.8.rst``
+   * - d19, trial rounds of the derivative's rehearsal on the base of c18 (``eco-round``, ``eco-paths``, both ECO sign-offs without the record)
+     - ``865a44c`` (derivative)
+     - round and sign-off; the first round moved 5 neighbouring nets, which led to holding the other wires; then 0 moved, 29 of 30 checks pass under each grade (the record had no rows yet)
+     - +92.9 / +203.9 (1.0 GHz / 900 MHz)
+     - 0
+     - +6.5
+     - 0
+     - 0 router violations
+     - 26,496
+     - ``compact_eco_rehearsal_1.9.rst``
+   * - c19, closing run of release 1.9 (``make signoff --record`` on ``4ffbb1d``, 77.0 min)
+     - ``c3f5848`` (strip), ``865a44c`` and its comment change ``3b75097`` (derivative)
+     - SIGNOFF PASS for all eight configurations (28, 28, 29, 29, 28, 28, 29, 29 checks); every own check passes for both products; base DEF files of c18
+     - strip +92.6 / +203.6, derivative +92.9 / +203.9 (1.0 GHz / 900 MHz)
+     - 0
+     - +9.1 / +6.5
+     - 0
+     - 0 router violations
+     - 26,594 / 26,496
+     - ``release_1.9.rst``, ``compact_eco_rehearsal_1.9.rst``

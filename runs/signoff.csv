@@ -71,6 +71,42 @@ hauyne_vpu_compact_1ghz,setup_slack_ns,0.092922
 hauyne_vpu_compact_1ghz,synth_cells,46287
 hauyne_vpu_compact_1ghz,timed_endpoints,42512
 hauyne_vpu_compact_1ghz,wire_length_um,499772
+hauyne_vpu_compact_eco,bench_cycles,3523
+hauyne_vpu_compact_eco,bench_ops_per_cycle,2.812
+hauyne_vpu_compact_eco,bench_workload_end_ns,5438.3
+hauyne_vpu_compact_eco,bench_workload_start_ns,1524.3
+hauyne_vpu_compact_eco,cell_area_um2,8665.61
+hauyne_vpu_compact_eco,core_area_um2,26372.3
+hauyne_vpu_compact_eco,die_area_um2,26496.4
+hauyne_vpu_compact_eco,die_width_per_height,1.99344
+hauyne_vpu_compact_eco,excepted_endpoints,320
+hauyne_vpu_compact_eco,exceptions,16
+hauyne_vpu_compact_eco,hold_slack_ns,0.006512
+hauyne_vpu_compact_eco,max_delays_ns,12.5
+hauyne_vpu_compact_eco,period_ns,1.111
+hauyne_vpu_compact_eco,power_mw,40.2298
+hauyne_vpu_compact_eco,setup_slack_ns,0.203924
+hauyne_vpu_compact_eco,synth_cells,46287
+hauyne_vpu_compact_eco,timed_endpoints,42514
+hauyne_vpu_compact_eco,wire_length_um,499956
+hauyne_vpu_compact_eco_1ghz,bench_cycles,3523
+hauyne_vpu_compact_eco_1ghz,bench_ops_per_cycle,2.812
+hauyne_vpu_compact_eco_1ghz,bench_workload_end_ns,5438.3
+hauyne_vpu_compact_eco_1ghz,bench_workload_start_ns,1524.3
+hauyne_vpu_compact_eco_1ghz,cell_area_um2,8665.61
+hauyne_vpu_compact_eco_1ghz,core_area_um2,26372.3
+hauyne_vpu_compact_eco_1ghz,die_area_um2,26496.4
+hauyne_vpu_compact_eco_1ghz,die_width_per_height,1.99344
+hauyne_vpu_compact_eco_1ghz,excepted_endpoints,320
+hauyne_vpu_compact_eco_1ghz,exceptions,16
+hauyne_vpu_compact_eco_1ghz,hold_slack_ns,0.006512
+hauyne_vpu_compact_eco_1ghz,max_delays_ns,12.5
+hauyne_vpu_compact_eco_1ghz,period_ns,1
+hauyne_vpu_compact_eco_1ghz,power_mw,41.9873
+hauyne_vpu_compact_eco_1ghz,setup_slack_ns,0.092924
+hauyne_vpu_compact_eco_1ghz,synth_cells,46287
+hauyne_vpu_compact_eco_1ghz,timed_endpoints,42514
+hauyne_vpu_compact_eco_1ghz,wire_length_um,499956
 hauyne_vpu_eco,bench_cycles,3523
 hauyne_vpu_eco,bench_ops_per_cycle,2.812
 hauyne_vpu_eco,bench_workload_end_ns,5438.3
@@ -81,14 +117,14 @@ hauyne_vpu_eco,die_area_um2,26593.9
 hauyne_vpu_eco,die_width_per_height,4.49123
 hauyne_vpu_eco,excepted_endpoints,320
 hauyne_vpu_eco,exceptions,16
-hauyne_vpu_eco,hold_slack_ns,0.00908
+hauyne_vpu_eco,hold_slack_ns,0.009079
 hauyne_vpu_eco,max_delays_ns,12.5
 hauyne_vpu_eco,period_ns,1.111
-hauyne_vpu_eco,power_mw,44.5201
-hauyne_vpu_eco,setup_slack_ns,0.203567
+hauyne_vpu_eco,power_mw,44.5204
+hauyne_vpu_eco,setup_slack_ns,0.203559
 hauyne_vpu_eco,synth_cells,46449
 hauyne_vpu_eco,timed_endpoints,42574
-hauyne_vpu_eco,wire_length_um,537897
+hauyne_vpu_eco,wire_length_um,537896
 hauyne_vpu_eco_1ghz,bench_cycles,3523
 hauyne_vpu_eco_1ghz,bench_ops_per_cycle,2.812
 hauyne_vpu_eco_1ghz,bench_workload_end_ns,5438.3
@@ -99,11 +135,11 @@ hauyne_vpu_eco_1ghz,die_area_um2,26593.9
 hauyne_vpu_eco_1ghz,die_width_per_height,4.49123
 hauyne_vpu_eco_1ghz,excepted_endpoints,320
 hauyne_vpu_eco_1ghz,exceptions,16
-hauyne_vpu_eco_1ghz,hold_slack_ns,0.00908
+hauyne_vpu_eco_1ghz,hold_slack_ns,0.009079
 hauyne_vpu_eco_1ghz,max_delays_ns,12.5
 hauyne_vpu_eco_1ghz,period_ns,1
-hauyne_vpu_eco_1ghz,power_mw,46.4721
-hauyne_vpu_eco_1ghz,setup_slack_ns,0.092567
+hauyne_vpu_eco_1ghz,power_mw,46.4724
+hauyne_vpu_eco_1ghz,setup_slack_ns,0.092559
 hauyne_vpu_eco_1ghz,synth_cells,46449
 hauyne_vpu_eco_1ghz,timed_endpoints,42574
-hauyne_vpu_eco_1ghz,wire_length_um,537897
+hauyne_vpu_eco_1ghz,wire_length_um,537896
