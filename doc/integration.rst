@@ -574,8 +574,8 @@ Release commits
 ---------------
 
 Each release's record in ``runs/`` holds its release bars and a rebuild
-from a clean checkout of its commit. Release 1.9 is commit ``@RELEASE@``
-(``runs/release_1.9.rst``). Release 1.8 is commit ``bceb411``
+from a clean checkout of its commit. Release 1.9 is the commit that the
+README names (``runs/release_1.9.rst``). Release 1.8 is commit ``bceb411``
 (``runs/release_1.8.rst``): its release bars passed for all six
 configurations on the build of c18 (29 checks for each grade of each
 product, 30 for each ECO rehearsal), and a clean checkout passed ``.ci/run``
@@ -981,10 +981,10 @@ and ``make PRODUCT=compact product-views`` for its views.
 Open items
 ----------
 
-The sign-off command's verdict on the closing run is SIGNOFF PASS for each
-grade, over 28 checks, and for each grade's rehearsal round, over 29, and in
-release 1.8 the same for the derivative under each grade, over 28 checks.
-These items stay open:
+The sign-off command's verdict on the closing run c19 of release 1.9 is
+SIGNOFF PASS for all eight configurations: each product under each grade,
+over 28 checks, and each product's rehearsal round under each grade, over
+29. Nothing is in ``signoff/pending``. These items stay open:
 
 - SRAM views. The block is laid out and judged on the kit's fakeram
   abstract unchanged, with empty SRAM cells in the GDS and a typical-only SRAM
