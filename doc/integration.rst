@@ -574,13 +574,18 @@ Release commits
 ---------------
 
 Each release's record in ``runs/`` holds its release bars and a rebuild
-from a clean checkout of its commit. Release 1.9 is the commit that the
-README names (``runs/release_1.9.rst``). Release 1.8 is commit ``bceb411``
-(``runs/release_1.8.rst``): its release bars passed for all six
-configurations on the build of c18 (29 checks for each grade of each
-product, 30 for each ECO rehearsal), and a clean checkout passed ``.ci/run``
-in 7.3 minutes and rebuilt both products with SIGNOFF PASS for all six and
-the DEF files of c18. Release 1.7 is commit ``29a2ff4``
+from a clean checkout of its commit. Release 1.9 is commit ``d037b17``
+(``runs/release_1.9.rst``): its release bars passed for all eight
+configurations (29 checks for each grade of each product, 30 for each ECO
+rehearsal) on the build of a clean checkout, since the build of c19 was lost
+with its machine, and a clean checkout passed ``.ci/run`` in 9.3 minutes and
+rebuilt both products with SIGNOFF PASS for all eight, c19's recorded
+figures, its products' picture and its rehearsal patches. Release 1.8 is
+commit ``bceb411`` (``runs/release_1.8.rst``): its release bars passed for
+all six configurations on the build of c18 (29 checks for each grade of
+each product, 30 for each ECO rehearsal), and a clean checkout passed
+``.ci/run`` in 7.3 minutes and rebuilt both products with SIGNOFF PASS for
+all six and the DEF files of c18. Release 1.7 is commit ``29a2ff4``
 (``runs/release_1.7.rst``), release 1.6 commit ``3858e41``, release 1.5
 commit ``1a395df`` and release 1.4 commit ``ccb4203``, each rebuilt from a
 clean checkout in its own release record. Release 1.3 is commit ``dcf4bb8``

@@ -488,3 +488,13 @@ die. Records of the runs are the files named in the last column.
      - 0 router violations
      - 26,594 / 26,496
      - ``release_1.9.rst``, ``compact_eco_rehearsal_1.9.rst``
+   * - clean checkout of release 1.9 (``d037b17``), ``.ci/run`` and ``make signoff``, on a new machine
+     - ``c3f5848`` (strip), ``865a44c`` and ``3b75097`` (derivative), flow ``d037b17``
+     - ``.ci/run`` passes in 9.3 min; SIGNOFF PASS for all eight configurations in 84.5 min; the 144 recorded figures, the products' picture and both rehearsal patches of c19 (c19's DEF files were lost with its machine)
+     - as c19
+     - 0
+     - as c19
+     - 0
+     - 0 router violations
+     - 26,594 / 26,496
+     - ``release_1.9.rst``
