@@ -454,10 +454,11 @@ $(VIEWS)/$(DESIGN).v: $(RUN)/6_final.gds
 # the SPEF view is the sign-off command's extraction of the final layout (one set of rules serves every corner, and
 # both grades' runs extract the same), so that the chip times the block on the parasitics it was signed off with; the
 # router's own extraction read the worst setup path 14 to 21 ps later
-VIEW_SPEF_SOURCE ?= $(call grade_signoff,$(FLOW_GRADE))/parasitics/SS.spef
+SIGNOFF_SPEF = $(call grade_signoff,$(FLOW_GRADE))/parasitics/SS.spef
+VIEW_SPEF_SOURCE ?= $(SIGNOFF_SPEF)
 $(VIEWS)/$(DESIGN).spef: $(VIEW_SPEF_SOURCE)
 	mkdir -p $(VIEWS) && cp $< $@
-$(call grade_signoff,$(FLOW_GRADE))/parasitics/SS.spef:
+$(SIGNOFF_SPEF):
 	@echo "the SPEF view is the sign-off command's extraction: run the sign-off of the $(FLOW_GRADE) grade first"; exit 1
 $(VIEWS)/$(DESIGN).lef: $(RUN)/6_final.gds flow/views.tcl
 	@mkdir -p $(VIEWS)
@@ -559,7 +560,7 @@ own-checks: $(RUN)/2_floorplan.def
 	$(PYTHON) scripts/slvt_share.py $(RUN)/6_final.v --by-unit $(RUN)/reports/slvt_by_unit.txt || failed=1; \
 	$(PYTHON) scripts/utilization.py --start $(RUN)/2_floorplan.def --placed $(RUN)/3_place.def --final $(RUN)/6_final.def \
 	  --config $(FLOW_CONFIG) --lef $(LAYOUT_LEFS) --pending signoff/pending || failed=1; \
-	$(PYTHON) scripts/rc_correlation.py --estimate $(RUN)/5_1_grt_estimate_slow.spef --extracted $(RUN)/6_final.spef \
+	$(PYTHON) scripts/rc_correlation.py --estimate $(RUN)/5_1_grt_estimate_slow.spef --extracted $(SIGNOFF_SPEF) \
 	  --def $(RUN)/6_final.def --out $(RUN)/reports/rc_correlation.txt || failed=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) scan-shift || failed=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) reset-xcheck || failed=1; \
@@ -599,7 +600,7 @@ own-checks-test: $(RUN)/2_floorplan.def
 	  > $(BAD)/utilization.txt
 	@grep -q '^FAIL utilization: starting' $(BAD)/utilization.txt
 	@awk '/^\*D_NET/ { $$3 = $$3 * 1.2 } { print }' $(RUN)/5_1_grt_estimate_slow.spef > $(BAD)/estimate.spef
-	@! $(PYTHON) scripts/rc_correlation.py --estimate $(BAD)/estimate.spef --extracted $(RUN)/6_final.spef \
+	@! $(PYTHON) scripts/rc_correlation.py --estimate $(BAD)/estimate.spef --extracted $(SIGNOFF_SPEF) \
 	  --def $(RUN)/6_final.def > $(BAD)/rc_correlation.txt
 	@sed 's/^worst slack max .*/worst slack max 500.00/' $(GRADE_REPORTS)/margin_5_1_grt.txt > $(BAD)/margin_5_1_grt.txt
 	@! $(PYTHON) scripts/grt_vs_signoff.py --grt $(BAD)/margin_5_1_grt.txt --signoff $(SIGNOFF_REPORT) > $(BAD)/grt_vs_signoff.txt
@@ -631,18 +632,18 @@ own-checks-test: $(RUN)/2_floorplan.def
 	@! $(PYTHON) scripts/check_views.py $(VIEW_CHECK_ARGS) --lef $(BAD)/moved_pin.lef --checks lef > $(BAD)/views_check.txt
 	@grep -q '^FAIL  lef:pin_shapes' $(BAD)/views_check.txt || { echo "a LEF pin moved by 1 um passed the view check"; exit 1; }
 	@echo "the view check fails on a LEF pin moved by 1 um"
-	@awk '/^\*D_NET/ { $$3 = $$3 * 3 } { print }' $(RUN)/6_final.spef > $(BAD)/extracted.spef
+	@awk '/^\*D_NET/ { $$3 = $$3 * 3 } { print }' $(SIGNOFF_SPEF) > $(BAD)/extracted.spef
 	@! $(PYTHON) scripts/fit_layer_rc.py $(LAYER_RC_FIT) --spef $(BAD)/extracted.spef --layout bad --work $(BAD)/layer_rc \
 	  --out $(BAD)/layer_rc.tcl > $(BAD)/fit_layer_rc.txt 2>&1
 	@grep -q "times the platform's" $(BAD)/fit_layer_rc.txt && test ! -e $(BAD)/layer_rc.tcl
 	@sed -E '/^ +(\+ ROUTED|NEW) M7 /s/ M7 / M6 /' $(RUN)/6_final.def > $(BAD)/no_m7.def
-	@! $(PYTHON) scripts/rc_correlation.py --estimate $(RUN)/5_1_grt_estimate_slow.spef --extracted $(RUN)/6_final.spef \
+	@! $(PYTHON) scripts/rc_correlation.py --estimate $(RUN)/5_1_grt_estimate_slow.spef --extracted $(SIGNOFF_SPEF) \
 	  --def $(BAD)/no_m7.def > $(BAD)/rc_no_m7.txt
 	@grep -q "^FAIL rc_correlation: M7 has no net" $(BAD)/rc_no_m7.txt
 	@sed 's/"setup_slack_ns"/"setup_slack_missing"/' $(SIGNOFF_REPORT) > $(BAD)/report.json
 	@! $(PYTHON) scripts/run_records.py margins --run $(RUN) --name bad --commit bad --signoff $(BAD)/report.json \
 	  --reports $(GRADE_REPORTS) --sdc $(FUNC_SDC) --out $(BAD)/stage_margins.rst > $(BAD)/margins_record.txt 2>&1
-	@! $(PYTHON) scripts/run_records.py rc --run $(RUN) --name bad --commit bad --signoff $(BAD)/report.json \
+	@! $(PYTHON) scripts/run_records.py rc --run $(RUN) --name bad --commit bad --signoff $(BAD)/report.json --extracted $(SIGNOFF_SPEF) \
 	  --reports $(GRADE_REPORTS) --layer-rc flow/layer_rc.tcl --out $(BAD)/rc_correlation.rst > $(BAD)/rc_record.txt 2>&1
 	@echo "and so do fit_layer_rc (three times the extracted capacitance), rc_correlation (no net on M7) and both run records (no sign-off WNS)"
 	@sed -E 's/ hold([0-9]+) \(/ held\1 (/' $(RUN)/6_final.v > $(BAD)/no_hold.v
@@ -756,8 +757,8 @@ $(RUN)/reports/macro_paths_%.txt: $(RUN)/%.odb flow/macro_paths.tcl $(STAGE_TIMI
 	  LIBS_FAST="$(TECH_LIBS_FAST) $(TECH_MACRO_LIBS)" ROUTES=$(RUN)/5_1_grt.routes \
 	  $(call pnr_run,flow/macro_paths.tcl,$(RUN)/logs/macro_paths_$*.log)
 
-# pre-route layer RC, calibrated so that the global-route estimate of a layout meets the kit's extraction of
-# its final routes. RC_LAYOUT names the layout (commit and run).
+# pre-route layer RC, calibrated so that the global-route estimate of a layout meets the sign-off command's
+# extraction of its final routes at the flow's grade. RC_LAYOUT names the layout (commit and run).
 .PHONY: layer-rc records
 RC_LAYOUT ?=
 # the values the layout was made with, for a refit that starts from them, and the layers it may move
@@ -765,7 +766,7 @@ LAYER_RC_START ?=
 LAYER_RC_LAYERS ?=
 # more of the fit's options: --vias, --cap SHARE, --also NAME DB SDC DEF SPEF for each further layout
 LAYER_RC_ARGS ?=
-RC_EXTRACTED ?= $(RUN)/6_final.spef
+RC_EXTRACTED ?= $(SIGNOFF_SPEF)
 LAYER_RC_WORK ?= $(BUILD)/layer_rc
 LAYER_RC_FIT = --router $(PNR_EXE) --threads $(JOBS) --db $(RUN)/5_1_grt.odb --sdc $(RUN)/5_1_grt.sdc \
   --libs "$(TECH_LIBS_SLOW) $(TECH_MACRO_LIBS)" --def $(RUN)/6_final.def --platform $(PLATFORM_DIR)/setRC.tcl
@@ -799,7 +800,7 @@ records:
 	@failed=0; \
 	$(PYTHON) scripts/run_records.py rc --run $(RUN) --name "$(RECORD_NAME)" --commit $(RECORD_COMMIT) \
 	  --reports $(RUN)/reports/grade_$(FLOW_GRADE) --period $(GRADE_PERIOD_$(FLOW_GRADE)) \
-	  --signoff $(call grade_signoff,$(FLOW_GRADE))/report.json --layer-rc $(RECORD_LAYER_RC) --out $(RECORDS)/$(PRODUCT_RECORD_PREFIX_$(PRODUCT))rc_correlation.rst || failed=1; \
+	  --signoff $(call grade_signoff,$(FLOW_GRADE))/report.json --extracted $(SIGNOFF_SPEF) --layer-rc $(RECORD_LAYER_RC) --out $(RECORDS)/$(PRODUCT_RECORD_PREFIX_$(PRODUCT))rc_correlation.rst || failed=1; \
 	$(foreach grade,$(GRADES),$(PYTHON) scripts/run_records.py margins --run $(RUN) --name "$(RECORD_NAME)" --commit $(RECORD_COMMIT) \
 	  --reports $(RUN)/reports/grade_$(grade) --period $(GRADE_PERIOD_$(grade)) --grade $(grade) \
 	  --signoff $(call grade_signoff,$(grade))/report.json --sdc $(GRADE_SDC_$(grade)) \
