@@ -360,7 +360,7 @@ eco-rehearsal:
 
 # the round must refuse each bad patch, with its own message; lines of a case are separated by ';'
 ECO_TEST = $(BUILD)/eco_test
-ECO_BAD_CASES = syntax unknown_cell tap_cell unknown_pin connected unknown_net second_driver undriven
+ECO_BAD_CASES = syntax unknown_cell tap_cell unknown_pin connected unknown_net second_driver undriven neighbours
 ECO_BAD_syntax = join spare_c000_nand2_0/Y spare_c000_tie_lo
 ECO_SAYS_syntax = is none of
 ECO_BAD_unknown_cell = disconnect no_such_cell/A
@@ -377,10 +377,9 @@ ECO_BAD_second_driver = connect spare_c000_nand2_0/Y spare_c000_tie_lo
 ECO_SAYS_second_driver = has a driver already
 ECO_BAD_undriven = net loose;disconnect spare_c000_inv_0/A;connect spare_c000_inv_0/A loose
 ECO_SAYS_undriven = net loose has 0 drivers and 1 loads
-# the derivative's rehearsal patch with the other nets' wires left movable: there the router moves pieces of five
-# neighbours, which a metal-only round refuses (on the strip's base it moves none, so the case is the derivative's)
-ECO_BAD_CASES_compact = neighbours
-ECO_BAD_FILE_neighbours = eco/$(ECO_REHEARSAL).patch
+# spare inputs of twelve clusters tied to nets 60 um away, with the other nets' wires left movable: the router then
+# moves pieces of neighbours, which a metal-only round refuses
+ECO_BAD_FILE_neighbours = $(ECO_TEST)/far_loads.patch
 ECO_BAD_ENV_neighbours = HOLD_OTHER_NETS=0
 ECO_SAYS_neighbours = the router changed the wires of
 # (the strip's make runs the bad patches on both products' bases, the derivative's on its own)
@@ -395,6 +394,7 @@ endif
 product-eco-round-test:
 	@test -f $(RUN)/6_final.odb || { echo "no routed base in $(RUN): make gds first"; exit 1; }
 	@rm -rf $(ECO_TEST) && mkdir -p $(ECO_TEST)
+	@$(PYTHON) scripts/eco_far_loads.py --def $(RUN)/6_final.def --out $(ECO_TEST)/far_loads.patch
 	@$(foreach case,$(ECO_BAD_CASES) $(ECO_BAD_CASES_$(PRODUCT)),mkdir -p $(ECO_TEST)/$(case)/reports; \
 	  $(if $(ECO_BAD_FILE_$(case)),cp $(ECO_BAD_FILE_$(case)),echo '$(ECO_BAD_$(case))' | tr ';' '\n' >) $(ECO_TEST)/$(case).patch; \
 	  ! $(ECO_BAD_ENV_$(case)) $(call eco_round_env,$(ECO_TEST)/$(case).patch,$(ECO_TEST)/$(case)) \
