@@ -171,6 +171,13 @@ module hauyne_vpu_tb;
     if (rst_n && cycle > 64 && $isunknown(scan_out))
       bench_fail("scan_out unknown in functional mode");
 
+  // cycles of DMA write transfers
+  longint unsigned dma_write_cycles[$];
+
+  always @(posedge clk)
+    if (rst_n && dma_req_valid && dma_req_ready && dma_req_write)
+      dma_write_cycles.push_back(cycle);
+
   // state of the current case
 
   string case_folder = "tests/cases/";
@@ -966,6 +973,7 @@ module hauyne_vpu_tb;
     case_finish();
 
     dispatch_saturation();
+    dispatch_beside_writes();
   endtask
 
   // refusals while threads run with their saturation flag set. The refusals carry a clear flag,
@@ -995,6 +1003,124 @@ module hauyne_vpu_tb;
     first_launch_cycle = group_first_launch[case_groups[0]];
     last_retire_cycle = group_last_retire[case_groups[1]];
     case_finish();
+  endtask
+
+  // a second launch of thread 3 taken in the cycle of the first write of a DMA stream that outlasts
+  // the first run. The thread is busy when that launch is taken, so it is refused, however long the
+  // launch then waits for the writes.
+  task automatic dispatch_beside_writes();
+    shadow_forget(IMEM1_BASE + 'hf0, 11);
+    dma.configure(READY_ALWAYS, 100, 100);
+    dispatch.configure(READY_ALWAYS, 100);
+
+    // loop over one empty bundle, then END, and a lone END at 0xfa
+    dma.write(10'(IMEM1_BASE + 'hf0), {32'h0, 32'h9040_00f1, 64'h0});
+    dma.write(10'(IMEM1_BASE + 'hf1), 128'h0);
+    dma.write(10'(IMEM1_BASE + 'hf2), {32'h0, 32'ha000_0000, 64'h0});
+    dma.write(10'(IMEM1_BASE + 'hfa), {32'h0, 32'ha000_0000, 64'h0});
+    dma.wait_idle(100, "programs for launches beside DMA writes");
+
+    launch_beside_writes(5, 32'h0e60_0001, 32'h0000_3000);
+    launch_beside_writes(1, 32'h0e61_0002, 32'h0000_3100);
+  endtask
+
+  task automatic launch_beside_writes(input int unsigned gap, input logic [31:0] first_argument,
+                                      input logic [31:0] second_argument);
+    localparam int STREAM_FIRST = LMEM_BASE + 'h100;
+    localparam int STREAM_WORDS = 150;
+    logic [47:0] expected[$];
+    logic [47:0] message;
+    logic [127:0] word;
+    logic [31:0] busy;
+    longint unsigned first_taken;
+    longint unsigned second_taken;
+    longint unsigned ended_taken;
+    longint unsigned start;
+    string what;
+    string remaining;
+    int found;
+
+    what = $sformatf("dispatch: launches %0d cycles apart beside DMA writes", gap);
+    expected = '{{first_argument, 8'hf2, STATUS_ENDED, 1'b0, 3'd3},
+                 {second_argument, 8'hfa, STATUS_BUSY, 1'b0, 3'd3}};
+    reg_write(REG_CYCLES, 32'h0);
+    dispatch.launched.delete();
+    dispatch.retired.delete();
+    dma_write_cycles.delete();
+
+    // queued between edges, so that each master raises valid on the next edge
+    @(negedge clk);
+    dispatch.launch({first_argument, 8'hf0, 5'b0, 3'd3});
+    repeat (gap) @(negedge clk);
+    dispatch.launch({second_argument, 8'hfa, 5'b0, 3'd3});
+    for (int i = 0; i < STREAM_WORDS; i++) begin
+      word = {dma.next_word(), dma.next_word()};
+      dma.write(10'(STREAM_FIRST + i), word);
+      shadow[STREAM_FIRST + i] = word;
+      shadow_known[STREAM_FIRST + i] = 1'b1;
+    end
+    dma.wait_idle(4 * STREAM_WORDS, what);
+
+    start = cycle;
+    while (dispatch.retired.size() < 2) begin
+      @(posedge clk);
+      if (cycle - start > 500)
+        bench_fail($sformatf("%s: %0d of 2 retire messages", what, dispatch.retired.size()));
+    end
+    repeat (40) @(posedge clk);
+
+    // both launches and the first write where the case puts them
+    if (dispatch.launched.size() != 2 || dma_write_cycles.size() != STREAM_WORDS)
+      bench_fail($sformatf("%s: %0d launches and %0d writes taken", what, dispatch.launched.size(),
+                           dma_write_cycles.size()));
+    first_taken = dispatch.launched[0].cycle;
+    second_taken = dispatch.launched[1].cycle;
+    if (second_taken != dma_write_cycles[0] || second_taken != first_taken + gap)
+      bench_fail($sformatf("%s: launches taken in cycles %0d and %0d, first write in %0d, so the case was missed",
+                           what, first_taken, second_taken, dma_write_cycles[0]));
+
+    // the first run retires after the second launch and before the last write
+    ended_taken = 0;
+    foreach (dispatch.retired[i])
+      if (dispatch.retired[i].data === expected[0])
+        ended_taken = dispatch.retired[i].cycle;
+    if (ended_taken != 0 && ended_taken <= second_taken)
+      bench_fail($sformatf("%s: first run retired in cycle %0d, second launch taken in %0d, so the case was missed",
+                           what, ended_taken, second_taken));
+    if (ended_taken != 0 && ended_taken >= dma_write_cycles[$])
+      bench_fail($sformatf("%s: writes ended in cycle %0d, first run retired in %0d, so the test proves nothing",
+                           what, dma_write_cycles[$], ended_taken));
+
+    // one run and one refusal, in either order
+    foreach (dispatch.retired[i]) begin
+      message = dispatch.retired[i].data;
+      found = -1;
+      remaining = "";
+      foreach (expected[k]) begin
+        if (found < 0 && expected[k] === message)
+          found = k;
+        remaining = {remaining, k == 0 ? "" : " or ", retire_text(expected[k])};
+      end
+      if (found < 0)
+        bench_fail($sformatf("%s: retire %s in cycle %0d, expected %s", what, retire_text(message),
+                             dispatch.retired[i].cycle, expected.size() == 0 ? "no more" : remaining));
+      expected.delete(found);
+    end
+    if (expected.size() != 0)
+      bench_fail($sformatf("%s: no retire %s", what, retire_text(expected[0])));
+    dispatch.retired.delete();
+
+    // thread 3 ran once
+    reg_check(REG_THREAD_STATE, 32'h0, 32'hffff_ffff, {what, ": threads idle"});
+    reg_check(REG_ERROR, 32'h1_0000, 32'hffff_ffff, {what, ": error bits"});
+    reg_write(REG_ERROR, 32'h1_0000);
+    reg_read(REG_CYCLES, busy);
+    if (longint'(busy) > longint'(ended_taken - first_taken) + 4 || longint'(busy) + 4 < longint'(ended_taken - first_taken))
+      bench_fail($sformatf("%s: CYCLES reads %0d, one run takes %0d +/- 4", what, busy, ended_taken - first_taken));
+    if (dispatch.retired.size() != 0)
+      bench_fail($sformatf("%s: late retire %s", what, retire_text(dispatch.retired[0].data)));
+    $display("%s: launches in cycles %0d and %0d, first run retired in %0d, writes ended in %0d, CYCLES %0d",
+             what, first_taken, second_taken, ended_taken, dma_write_cycles[$], busy);
   endtask
 
   // every register of the map
