@@ -277,6 +277,12 @@ Dispatch, threads and registers
 The dispatch port loads a thread's retire message into its output register
 at most once, and the thread stays retiring until ``retire_taken``.
 
+A launch is judged in the cycle after the port takes it, against
+``thread_state`` and any launch already queued to start on the same thread,
+and the decision is stored with it in the two-entry launch queue. The launch
+at the head of the queue waits while ``dma_writes_pending`` is high, whether
+it starts or is refused.
+
 Resets
 ------
 

@@ -57,6 +57,7 @@ module hv_dispatch
   logic [QUEUE_DEPTH-1:0][2:0]   queue_thread;
   logic [QUEUE_DEPTH-1:0][7:0]   queue_pc;
   logic [QUEUE_DEPTH-1:0][31:0]  queue_arg;
+  logic [QUEUE_DEPTH-1:0]        queue_refuse;
   logic                          queue_head;
   logic                          queue_tail;
   logic                          queue_push;
@@ -69,6 +70,8 @@ module hv_dispatch
   logic [2:0]  next_thread;
   logic [7:0]  next_pc;
   logic [31:0] next_arg;
+  logic        next_refuse;
+  logic        in_refuse;
 
   always_comb begin
     if (!queue_empty) begin
@@ -76,27 +79,39 @@ module hv_dispatch
       next_thread = queue_thread[queue_head];
       next_pc = queue_pc[queue_head];
       next_arg = queue_arg[queue_head];
+      next_refuse = queue_refuse[queue_head];
     end else begin
       next_valid = in_valid;
       next_thread = in_thread;
       next_pc = in_pc;
       next_arg = in_arg;
+      next_refuse = in_refuse;
     end
   end
 
-  // busy: not idle, or launched in the last two cycles
+  // busy: not idle, launched in the last two cycles, or holding a queued launch that will start
   logic [THREADS-1:0] launched_now;
   logic [THREADS-1:0] launched_before;
   logic [THREADS-1:0] thread_busy;
+  logic [THREADS-1:0] queued_start;
+  logic [THREADS-1:0] in_onehot;
   logic [THREADS-1:0] next_onehot;
+  logic               in_exists;
   logic               next_exists;
   logic               next_busy;
 
   for (genvar t = 0; t < THREADS; t++) begin : gen_busy
     assign launched_now[t] = launch_valid && launch_thread == 3'(t);
     assign thread_busy[t] = thread_state[t] != THREAD_IDLE || launched_now[t] || launched_before[t];
+    assign queued_start[t] = (queue_valid[0] && !queue_refuse[0] && queue_thread[0] == 3'(t))
+                          || (queue_valid[1] && !queue_refuse[1] && queue_thread[1] == 3'(t));
+    assign in_onehot[t] = in_thread == 3'(t);
     assign next_onehot[t] = next_thread == 3'(t);
   end
+
+  // a launch is judged as it enters, although its start may wait for DMA writes
+  assign in_exists = |in_onehot;
+  assign in_refuse = ~in_exists | |(in_onehot & (thread_busy | queued_start));
 
   assign next_exists = |next_onehot;
   assign next_busy = |(next_onehot & thread_busy);
@@ -113,17 +128,14 @@ module hv_dispatch
   logic        refusal_valid;
   logic [43:0] refusal_word;
   logic [2:0]  refusal_thread;
-  logic        refuse;
   logic        take;
   logic        start;
   logic        reject;
 
-  assign refuse = ~next_exists | next_busy;
-
   // no launch may pass a DMA write that was taken before it
-  assign take = next_valid & ~dma_writes_pending & ~(refuse & refusal_valid);
-  assign start = take & ~refuse;
-  assign reject = take & refuse;
+  assign take = next_valid & ~dma_writes_pending & ~(next_refuse & refusal_valid);
+  assign start = take & ~next_refuse;
+  assign reject = take & next_refuse;
 
   assign queue_pop = take & ~queue_empty;
   assign queue_push = in_valid & ~(take & queue_empty);
@@ -150,6 +162,7 @@ module hv_dispatch
       queue_thread[queue_tail] <= in_thread;
       queue_pc[queue_tail] <= in_pc;
       queue_arg[queue_tail] <= in_arg;
+      queue_refuse[queue_tail] <= in_refuse;
     end
   end
 
@@ -294,6 +307,7 @@ module hv_dispatch
     if (rst_n) begin
       assert (!(queue_push && queue_valid[queue_tail]));
       assert (!(reject && refusal_valid));
+      assert (!(start && next_busy));
       assert ((owner & (owner - 1'b1)) == '0);
     end
   end
