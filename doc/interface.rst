@@ -221,9 +221,15 @@ Reads are answered in request order by one response each.
 
 Local-store word *w* holds lanes 4 *w* to 4 *w* + 3, lane 0 in bits 15:0. The
 DMA port holds at most four reads whose responses have not been taken, and
-lowers ``dma_req_ready`` while it can accept no more. A write is performed
-in the memory within a bounded time after its transfer, and every launch
-accepted after the transfer of a write sees the written data (see below).
+lowers ``dma_req_ready`` while it can accept no more.
+
+The port passes its requests to the memories one at a time, in transfer
+order, so a read returns the data of every write taken before it and of none
+taken after it. A request waits at most one cycle for an instruction bank and
+at most six cycles for its local-store bank pair. A write is therefore
+performed in its memory within a bounded time after its transfer, and a
+launch taken in the same cycle as the write or later sees the written data
+(see Requests that meet).
 
 Dispatch port
 -------------
@@ -261,8 +267,14 @@ Dispatch port
 A launch to an idle thread starts it, with ``a0`` set to argument bits 11:0
 and ``a1`` to bits 27:16. A launch to a thread that is not idle, or to a
 thread number at or above ``THREADS``, changes nothing and is answered by a
-retire message with status 2 or 3. A thread is idle again once its retire
-message has been taken.
+retire message with status 2 or 3. A thread is idle again for a launch taken
+in any cycle after the one in which its retire message is taken.
+
+Whether a launch starts or is refused is decided in the cycle after it is
+taken, from the state of its thread in that cycle. A launch that has been
+decided but has not yet started counts as making its thread busy, so a
+second launch to the same thread is refused. The decision holds while the
+launch waits for DMA writes (see Requests that meet).
 
 SAT is 1 when at least one multiply-add operation of the
 thread has clamped a value that its form keeps, since the launch that started
@@ -285,7 +297,12 @@ and holds all four stable until ``cfg_ack`` is high. The block performs the
 access in the core, then raises ``cfg_ack`` with ``cfg_rdata`` valid for a
 read. The master then lowers ``cfg_req``, and the block lowers ``cfg_ack``.
 A new request may start once ``cfg_ack`` is low. Each access is performed
-exactly once. An access takes about six ``cfg_clk`` cycles.
+exactly once.
+
+While the core is out of reset, ``cfg_ack`` rises by the fourth ``cfg_clk``
+edge after the one that samples ``cfg_req`` high, and falls by the fourth
+edge after the one that samples it low. The design takes three edges in each
+direction.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +348,9 @@ exactly once. An access takes about six ``cfg_clk`` cycles.
      - 0
      - operations issued that count toward the throughput figure
 
-Other addresses read as zero, and writes to them are ignored. ``CYCLES`` and
+Bits that the table does not name read as zero, and writes to them are
+ignored. This covers bits 7:3 of ``ID`` and bits 31:1 of ``CONTROL``. Other
+addresses also read as zero and ignore writes. ``CYCLES`` and
 ``OPS`` wrap at 2\ :sup:`32`, and a write sets them. A counter that is
 written in the same cycle as it counts takes the written value.
 
@@ -352,11 +371,13 @@ Requests that meet
    * - DMA write to a bundle that a running thread may fetch
      - free; software writes a program only while no thread runs it
    * - launch after a DMA write
-     - ``disp_launch_ready`` is low while any DMA write that has been taken has not reached its memory, so a launched thread sees every write taken before it; an unbroken stream of DMA writes holds launches off for as long as it lasts
+     - A launch can be taken in the cycle of a DMA write and in the next one, and ``disp_launch_ready`` is then low while any taken write has not reached its memory. A launch taken in this way waits inside the block until every taken write has reached its memory, which lasts as long as an unbroken stream of writes, so a launched thread sees every write taken before it. The refusal of such a launch waits in the same way. Until the launch starts, its thread reads idle in ``THREAD_STATE`` and ``CYCLES`` does not count it.
    * - launch to a busy thread or to no thread
      - refused with status 2 or 3; the running thread is unchanged
-   * - several threads retiring in one cycle
-     - one message per transfer: a refusal first, then threads in increasing number
+   * - launch in the cycle in which its thread's retire message is taken
+     - refused with status 2
+   * - several retire messages waiting
+     - One message per transfer, after the message already on the port. Each transfer takes a refusal first, then the lowest thread number. Refusals are sent in the order of their launches.
    * - register write and counting in one cycle
      - the written value wins
 

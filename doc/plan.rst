@@ -11,14 +11,15 @@ and about 50,000 standard cells. Release 1.8 adds a compact derivative, the
 same block in an outline of 1:2 with one macro for each memory (see Compact
 derivative).
 
-The RTL is frozen at commit ``fc1a978``, with ``THREADS`` = 4 and the
-outline of the floorplan document (351.216 x 78.030 um). A later RTL change
-needs a reason from a report, a review or a failing test. The instruction-bank
-wrapper (``hv_sram_256x128``) has changed since, for the reason given under
-Memories. Release 1.3 gates the clocks of the macros and of the wide
-registers that load in few cycles, and stops the local-store read that an
-``LD`` does not use, for the reasons given in the power record of release
-1.3 (*Power on the filter-chain workload*).
+The RTL is frozen with ``THREADS`` = 4. The commit of the freeze is given in
+*Hauyne-VPU*, section Status, and the outline of the strip in *Hauyne-VPU
+integration notes*. A later RTL change needs a reason from a report, a review
+or a failing test. The instruction-bank wrapper (``hv_sram_256x128``) has
+changed since the freeze, for the reason given under Memories. Release 1.3
+gates the clocks of the macros and of the wide registers that load in few
+cycles, and stops the local-store read that an ``LD`` does not use, for the
+reasons given in the power record of release 1.3 (*Power on the filter-chain
+workload*).
 
 The thread count is the parameter ``THREADS``. Every rule below holds for any
 value from 4 to 6. Peak rate does not depend on it: one issue word and eight
@@ -314,15 +315,17 @@ A thread is idle, running or retiring. A launch makes an idle thread running
 at its start PC. ``END`` or an illegal bundle at the head makes it retiring,
 and the acceptance of its retire message makes it idle again.
 
-Each thread has a queue of two bundles. In F1 each instruction bank serves
-one of its threads whose queue has room (counting the bundle in F2), or the
-DMA port. Threads of a bank take turns, and fetch and DMA alternate when both
-wait. Fetch follows the hardware loop: after the end bundle of an active loop
-is fetched with a count above one, the count falls by one and fetch goes on
-at the loop start. With a count of one the loop ends and fetch falls
-through. A ``LOOP`` in the end bundle of the active loop takes effect after
-that bundle's own fetch step, so fetch still returns to the old loop start
-(or falls through) and then follows the new loop.
+Each thread has a queue of two bundles. In F1 each instruction bank serves one
+of its threads whose queue has room (counting the bundle in F2), or the DMA
+port. A thread issues at most two bundles in any four cycles, because an entry
+of its queue is fetched again only after its bundle has issued. Threads of a
+bank take turns, and fetch and DMA alternate when both wait. Fetch follows the
+hardware loop: after the end bundle of an active loop is fetched with a count
+above one, the count falls by one and fetch goes on at the loop start. With a
+count of one the loop ends and fetch falls through. A ``LOOP`` in the end
+bundle of the active loop takes effect after that bundle's own fetch step, so
+fetch still returns to the old loop start (or falls through) and then follows
+the new loop.
 
 Predecode stops fetch for a thread at a bundle that holds ``BR`` or ``END``.
 The bundle fetched in the cycle behind it is dropped, and the fetch state (PC
@@ -440,21 +443,22 @@ counted.
 Throughput
 ----------
 
-The throughput figure is predicted on benchmark B5 of *RC64, a Novel
-Rad-Hard 64-Core Signal Processing Chip* (benchmark B5, figure 6), run as
-two groups of four launches over one block of samples. In group 0, threads 0
-and 2 demodulate the I channel (even input samples) and threads 1 and 3 the
-Q channel (odd samples), half a block each. Each pass of their loop gives
-four outputs from eight ``MACD`` with N set, four in each unit, with
-the eight signed coefficients in ``r0`` and ``r1``. The sub-stream words that
-a pass reads are held in ``r2`` and ``r3`` by turns, while the raw words of
-the pass after next are loaded and shuffled. In group 1, which starts after
-all of group 0 has retired, thread *p* runs polyphase branch *p* of the
-70-coefficient low-pass filter (up-sampling by 4, decimation by 5). Its 17 or
-18 coefficients are held in ``r0`` to ``r4``, and it computes outputs *n*
-and *n*\ +1 of its branch, five demodulated samples apart, in the two units
-from the same loads, first for I and then for Q. Unit 1 runs one bundle
-behind unit 0, so both units read the word loaded for that bundle.
+The throughput figure is measured on benchmark B5 of *RC64, a Novel Rad-Hard
+64-Core Signal Processing Chip* (benchmark B5, figure 6), run as two groups of
+four launches over one block of samples. The figures of this section are for
+``THREADS`` = 4. In group 0, threads 0 and 2 demodulate the I channel (even
+input samples) and threads 1 and 3 the Q channel (odd samples), half a block
+each. Each pass of their loop gives four outputs from eight ``MACD`` with N
+set, four in each unit, with the eight signed coefficients in ``r0`` and
+``r1``. The sub-stream words that a pass reads are held in ``r2`` and ``r3``
+by turns, while the raw words of the pass after next are loaded and shuffled.
+In group 1, which starts after all of group 0 has retired, thread *p* runs
+polyphase branch *p* of the 70-coefficient low-pass filter (up-sampling by 4,
+decimation by 5). Its 17 or 18 coefficients are held in ``r0`` to ``r4``, and
+it computes outputs *n* and *n*\ +1 of its branch, five demodulated samples
+apart, in the two units from the same loads, first for I and then for Q. Unit
+1 runs one bundle behind unit 0, so both units read the word loaded for that
+bundle.
 
 ``model/gen_workload.py`` writes the case ``tests/cases/src/workload.s``
 (input from seed 5, coefficients from windowed-sinc designs) and checks the
@@ -481,69 +485,94 @@ multiply-add itself. The sign is applied before the rounding. The shift of
 11 keeps the gain of the earlier programs, which multiplied by a carrier of
 ±0.5 after a shift of 10.
 
+Two runs give the figures of the chain. The testbench's workload run
+(``+test=workload``) runs it on the RTL beside the traffic of a stream of
+blocks. The previous block's 210 result words are read by DMA once group 0's
+four launches have been taken, and the next block's 132 input words are
+written once group 1's four launches have been taken, in local-store words
+that the running group leaves alone. The testbench launches group 1 two cycles
+after it has taken group 0's last retire message. The cycle model (``python3
+model/gen_workload.py --figures``, which runs ``model/hv_cycle.py``) gives the
+prediction without DMA.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Without DMA
-     - With DMA
+     - Testbench workload run, with DMA
+     - Cycle model, without DMA
    * - counted operations
      - 9,906
      - 9,906
    * - cycles from the first launch to the last retire
+     - 3,523
      - 3,522
-     - 3,518
    * - operations per cycle
-     - 2.81
-     - 2.82
+     - 2.812
+     - 2.813
    * - cycles of group 0 and of group 1
+     - 1,082 and 2,439
      - 1,083 and 2,435
-     - 1,083 and 2,431
-   * - operations per cycle, group 0
-     - 2.91
-     - 2.91
-   * - operations per cycle, group 1
-     - 2.78
-     - 2.78
+   * - operations per cycle, group 0 (3,148 operations)
+     - 2.909
+     - 2.907
+   * - operations per cycle, group 1 (6,758 operations)
+     - 2.771
+     - 2.775
 
 The counted operations are 6,288 multiply-adds (208 of them only load a
-delay register), 928 shuffles, 2,030 loads and 660 stores. Counting only the
-cycles in which a thread is not idle, as ``CYCLES`` does, gives 3,518 and
-3,514 cycles.
+delay register), 928 shuffles, 2,030 loads and 660 stores. ``CYCLES``, which
+counts only the cycles in which a thread is not idle, reads 3,519 after the
+workload run, and the model counts 3,518 such cycles. The RTL's split between
+the groups was read from the launch and retire cycles that a copy of the
+workload run printed.
 
-The figures come from ``python3 model/gen_workload.py --figures``, which
-runs ``model/hv_cycle.py``. That model replays each thread's bundles from
-the instruction-level model through fetch (one port per instruction bank
-shared with the DMA, two-entry queues, fetch stopped at ``BR`` and ``END``),
-the scoreboard with the result latencies of the pipeline (three cycles for
-``LD``, ``LDW`` and ``SHUF``, five for multiply-add results, the last write
-in flight deciding), the rotating rank, issue and slot fill with the
-bundle-order rules, and the load/store hold for a waiting DMA beat. It
-assumes that a launch reaches fetch three cycles after the port takes it,
-that a retire message is on the port two cycles after the last write-back
-and is taken at once, and that the control core sends the next group four
-cycles after it has taken the last retire message. The DMA column adds the
-traffic of a stream of blocks: the previous block's 210 result beats are
-read during group 0, and the next block's 132 input beats are written during
-group 1. The model is not cycle-exact against the RTL, and no RTL run has
-measured the figure yet.
+The RTL figures depend on the order of launches and writes. A launch waits
+inside the block for as long as a stream of DMA writes lasts (*Hauyne-VPU
+interface*, section Requests that meet). If the 132 input writes start as
+group 1 is launched, the first two launches are taken with the first writes
+and held inside the block until the stream ends, and the other two wait at the
+port. A copy of the workload run changed to send the writes ahead of group
+1's launches, which the repository does not keep, takes 3,665 cycles (2.703 operations per cycle), and ``CYCLES`` reads 3,528,
+because a thread stays idle while its launch is held. Control software should
+therefore launch a group before it starts the group's input stream.
 
-The prediction meets the specification's 2.8 with little margin. Without the
-N flag and forwarding, the previous programs took 10,170 operations in 4,153
-cycles (2.45). The N flag removes the carrier ``MAC4`` (260 operations) and the
-register that held the carrier, which lets the demodulator keep two
-sub-stream words and load one pass ahead. Group 0 now stays close to its
-bound of 3.0, which is set by 12 operations for every four cycles of
-``MACD``. Forwarding shortens each load-to-use wait of the decimator from
-five cycles to three.
+The cycle model replays each thread's bundles from the instruction-level
+model through fetch (one port per instruction bank shared with the DMA,
+two-entry queues, fetch stopped at ``BR`` and ``END``), the scoreboard with
+the result latencies of the pipeline (three cycles for ``LD``, ``LDW`` and
+``SHUF``, five for multiply-add results, the last write in flight deciding),
+the rotating rank, issue and slot fill with the bundle-order rules, and the
+load/store hold for a waiting DMA beat. It assumes that a launch reaches
+fetch three cycles after the port takes it, that a retire message is on the
+port two cycles after the last write-back and is taken at once, and that the
+control core sends the next group four cycles after it has taken the last
+retire message. The model is not cycle-exact against the RTL. Its DMA mode
+is not used for these figures, because it sends a group's four launches in
+four cycles whatever the DMA does.
+
+Both figures meet the specification's 2.8 with little margin. Without the N
+flag and forwarding, the previous programs took 10,170 operations in 4,153
+cycles (2.45) in the cycle model, as recorded in *Throughput of the B5 chain
+before and after forwarding*. The N flag removes the carrier ``MAC4`` (260
+operations) and the register that held the carrier, which lets the demodulator
+keep two sub-stream words and load one pass ahead. Group 0 now stays close to
+its bound of 3.0, which is set by 12 operations for every four cycles of
+``MACD``. Forwarding shortens each load-to-use wait of the decimator from five
+cycles to three.
 
 Group 1 is still limited by each thread's wait for its own loads. A
 decimator thread has only ``r5`` to ``r7`` for data words and its two results,
 so an ``LDW`` into ``r6`` and ``r7`` is read in the next bundle, and the
-shuffle that packs the two results waits for the second of them. With four
-threads running, a thread completes a pair of outputs about every 24 cycles,
-set by these waits, and the multiply-add units are busy in 86% of the cycles
-of group 1 and the load/store unit in 89%.
+shuffle that packs the two results waits for the second of them. In the
+cycle model, with four threads running, a thread completes a pair of outputs
+about every 24 cycles, set by these waits, and the multiply-add units are
+busy in 86% of the cycles of group 1 and the load/store unit in 89%.
+
+With ``THREADS`` = 6 the rank also passes the two idle contexts. The
+workload run on the RTL built with ``THREADS`` = 6 takes 3,608 cycles (2.746
+operations per cycle), below the 2.8 that the requirements set for four
+threads.
 
 Memories
 --------
@@ -658,9 +687,9 @@ at 1.0 GHz and less than one at 900 MHz. The workload power is bounded at
 52.0 mW at 900 MHz and 55.1 mW at 1.0 GHz, of which 24 mW of macro power does
 not scale with the clock, and at 18.5 and 20.6 mW outside the macros. The
 design description and the bench keep the 900 MHz clock, so the 1.0 GHz
-sign-off runs its power workload with ``+period_ns=1.0``. At 2.812
-operations per cycle the fast grade gives about 2.8 operations per ns against
-2.5.
+sign-off runs its power workload with ``+period_ns=1.0``. At the 2.812
+operations per cycle of the testbench's workload run (see Throughput), the
+fast grade gives about 2.8 operations per ns against 2.5.
 
 Each domain has its own reset input (``rst_n``, ``cfg_rst_n``, active low),
 synchronized in ``hv_reset_sync`` and applied synchronously, because no ASAP7
