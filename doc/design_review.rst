@@ -433,4 +433,14 @@ row 40, and a reading of the derivative's first trial round gave row 41.
      - On the derivative's base the first trial round of its rehearsal patch rerouted the 30 nets of the patch and moved short pieces of five neighbouring nets as well, which the round reported but accepted, while a metal-only round is to reroute the patch's nets and no other.
      - serious
      - A metal-only round holds every other net's wires fixed for the router and fails if any other wire changed. The strip's rehearsal round then routes 25 of its 30 nets a little differently from c18, with the same cells.
-     - the derivative's round in c19 (0 other nets changed); the bad case ``neighbours`` of ``make eco-round-test``, the derivative's rehearsal patch with the other wires left movable, which must fail
+     - the rounds of both products in the closing run (0 other nets changed); the bad case ``neighbours`` of ``make eco-round-test`` on both bases, spare inputs of twelve clusters tied to nets 60 um away with the other wires left movable, which must fail
+   * - 42
+     - A launch taken in the cycle of a DMA write, or in the next one, waited in the launch queue while writes were pending and was judged busy or idle only when it left the queue. A second launch to a running thread was therefore started once the stream ended, and two launches of one idle thread in consecutive cycles both ran.
+     - serious
+     - Start or refusal is decided as the launch enters the block, from the thread's state and any launch queued to start on that thread, and stored with the queued launch. Only the start waits for the writes.
+     - ``test=dispatch`` (a second launch of a running thread, and two launches of one idle thread, each taken with the first write of a stream of 150; the first is refused with status 2 and the second pair gives one run and one refusal)
+   * - 43
+     - The RC correlation, its record and the fit of the pre-route layer RC read the router's extraction of the final layout, while the block is signed off on the sign-off command's own extraction, whose capacitance is about 9% lower per net.
+     - serious
+     - The correlation, the record and the fit read the sign-off command's extraction at the flow's grade, and the layer RC of both products is fitted on it.
+     - the own check ``rc_correlation`` and ``runs/rc_correlation.rst`` (strip), ``runs/compact_rc_correlation.rst`` (derivative) of the closing run
