@@ -26,6 +26,24 @@ unset_case_analysis [get_ports scan_en]
 dict set misses slew [sta::max_slew_violation_count]
 dict set misses capacitance [sta::max_capacitance_violation_count]
 set_case_analysis 0 [get_ports scan_en]
+
+# Placement repair can fold an input's port buffer into the gate that it drives (dma_rsp_ready on the
+# derivative), while every port must meet a buffer or an inverter, so such an input gets a buffer again at its pin.
+# The scan ports are left out: they are added in layout, and scan_en is a constant in every sign-off mode.
+set unbuffered {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net isSpecial] || [string match scan_* [$bterm getName]] } continue
+  set logic [lmap iterm [$net getITerms] {
+    expr {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] ? [continue] : [[$iterm getInst] getName]}
+  }]
+  if { ![llength $logic] } continue
+  if { [$bterm getIoType] ne "INPUT" } {
+    utl::error FLW 964 "output [$bterm getName] meets [join $logic {, }] with no buffer between"
+  }
+  lappend unbuffered $bterm
+}
+dict set misses ports [llength $unbuffered]
 utl::info FLW 961 "routed design misses: $misses"
 if { ![tcl::mathop::+ {*}[dict values $misses]] } {
   file copy -force $::env(DB) $::env(OUT)
@@ -53,6 +71,15 @@ set pins_before [net_pins]
 
 # repairs, placed among the routed cells
 global_route -start_incremental
+set microns [[ord::get_db_block] getDbUnitsPerMicron]
+foreach bterm $unbuffered {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+  set buffer [insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+    -buffer_name input -net_name [$bterm getName]_buffered]
+  utl::info FLW 965 "[$bterm getName] buffered again by [get_full_name $buffer]"
+}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_en]
