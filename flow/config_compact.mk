@@ -6,10 +6,11 @@ export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
 # the functional constraints of the 1.0 GHz grade, at whose clock the flow closes the layout
 export SDC_FILE = constraints/compact/func_1ghz.sdc
 
-# floorplan of the compact derivative, with the outline fixed from its own netlist: 7,947.1 um2 of cells at their
-# scan-flop area, 5,617.9 um2 of macros, 62.1 um2 of taps as the tap step places them and 72 spare clusters
-# (85.0 um2) at 52% and 1:2. The core is inset by one row on the north and south edges, as in the strip.
-export DIE_AREA = 0 0 229.824 115.290
+# floorplan of the compact derivative, with the outline fixed from its own netlist at the RTL freeze of release
+# 1.10: 8,023.0 um2 of cells at their scan-flop area, 5,617.9 um2 of macros, 62.1 um2 of taps as the tap step
+# places them and 72 spare clusters (85.0 um2) at 52% and 1:2. The core is inset by one row on the north and
+# south edges, as in the strip.
+export DIE_AREA = 0 0 231.120 115.290
 export CORE_INSET_ROWS = 1
 export UTILIZATION = 0.52
 export ASPECT = 2.0
