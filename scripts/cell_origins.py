@@ -35,7 +35,7 @@ RULES = {
         ("global-route repair", *REPAIR, None),
     ],
     "6_final": [
-        ("ECO", r"(hold|rebuffer|remap|load_slew|max_cap)\d+", "holdN, rebufferN, remapN, load_slewN, max_capN", None),
+        ("ECO", r"(hold|rebuffer|remap|load_slew|max_cap|input)\d+", "holdN, rebufferN, remapN, load_slewN, max_capN, inputN", None),
     ],
 }
 ORIGINS = ["synthesis", "scan swap", "floorplan repair", "taps", "port buffers", "spare cells", "scan chains", "placement repair",

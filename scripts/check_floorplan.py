@@ -461,27 +461,32 @@ def main():
     for net, terms in nets.items():
         for inst, pin in terms:
             pin_of[(inst.replace("\\", ""), pin)] = net
-    # a link may pass the buffers that repair puts on a shared QN net
+    # a link may pass the buffers that repair puts on a shared QN net, and inverter pairs where repair feeds
+    # SI from an inverter of the QN net that synthesis already had
     driver_of = {}
     for net, terms in nets.items():
         for inst, pin in terms:
             inst = inst.replace("\\", "")
-            if pin == "Y" and inst in components and components[inst][0].startswith("BUF"):
+            if pin == "Y" and inst in components and components[inst][0].startswith(("BUF", "INV")):
                 driver_of[net] = inst
 
-    def source_net(net):
+    def reaches(net, target):
+        inverted = False
         for _ in range(8):
+            if net == target and not inverted:
+                return True
             if net not in driver_of:
-                break
+                return False
+            inverted ^= components[driver_of[net]][0].startswith("INV")
             net = pin_of.get((driver_of[net], "A"))
-        return net
+        return net == target and not inverted
 
     broken = 0
     for index, chain in sorted(chains.items()):
         names = [name for _, name, _, _ in sorted(chain)]
         for previous, name in zip(names, names[1:]):
             link = pin_of.get((name, "SI"))
-            if link is None or source_net(link) != pin_of.get((previous, "QN")):
+            if link is None or not reaches(link, pin_of.get((previous, "QN"))):
                 broken += 1
     check("scan_stitched", broken == 0, f"{broken} links whose SI does not reach the previous flop's QN" if broken else "every link wired as listed")
 
