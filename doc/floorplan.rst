@@ -1088,18 +1088,20 @@ ports of the strip's wrapper. Its flow configuration is
 ``flow/config_compact.mk``, which differs from the strip's in the outline,
 the macro groups, the pin spans, the spare count and the spares' clearance
 from the core's edge. Whatever this section does not give is as in the strip.
-Its figures are those of trial t18e, the layout of the closing run of
-release 1.8.
+Its figures are those of run c20c of release 1.10, unless another run is
+named.
 
 Outline
 ~~~~~~~
 
-The die is 229.824 x 115.290 um, 1:1.99 in height to width. The outline was
+The die is 231.120 x 115.290 um, 1:2.00 in height to width. The outline is
 fixed by the outline script from the derivative's own netlist, which synthesis
 maps for the 1.0 GHz grade, by the formula given under Outline with an aspect
 of 2 in place of 4.5 (``ASPECT``). It is locked in
-``flow/config_compact.mk``, and the outline that the netlist of trial t18e
-gives is the locked one. The core is the die inset by one row on the north
+``flow/config_compact.mk``. Releases 1.8 and 1.9 had 229.824 x 115.290 um;
+the RTL of release 1.10 synthesizes to 76 um\ :sup:`2` more cells, which
+put the starting figure 0.29 points above 52% on that outline, and the
+script's outline for the new netlist is three grid steps wider. The core is the die inset by one row on the north
 and south edges, as in the strip.
 
 .. list-table::
@@ -1108,11 +1110,11 @@ and south edges, as in the strip.
    * - Quantity
      - Value
    * - die
-     - 229.824 x 115.290 um (26,496 um\ :sup:`2`)
+     - 231.120 x 115.290 um (26,645.8 um\ :sup:`2`)
    * - core
-     - x 0 to 229.824 um, y 0.270 to 115.020 um, 425 rows, 229.824 x 114.750 um (26,372.3 um\ :sup:`2`)
+     - x 0 to 231.120 um, y 0.270 to 115.020 um, 425 rows, 231.120 x 114.750 um (26,521.0 um\ :sup:`2`)
    * - standard cells, flops at scan-flop area
-     - 7,947.1 um\ :sup:`2`
+     - 8,023.0 um\ :sup:`2`
    * - taps, as the tap step places them
      - 62.1 um\ :sup:`2`
    * - spare and tie cells, 72 clusters
@@ -1122,17 +1124,16 @@ and south edges, as in the strip.
    * - predicted starting utilization
      - 51.99%
    * - starting utilization, as the utilization check measures it
-     - 52.00% with the spares, 51.68% without them
+     - 52.01% with the 74 clusters of spares (run c20c)
 
-The formula gives a core of 26,369 um\ :sup:`2`, 114.82 um tall, which snaps
-to 425 rows and 229.824 um. The search over the neighbouring outlines keeps
-that one, whose starting figure of 51.99% lies nearest 52%. The closest of
-its neighbours, one row lower and one width step wider, would start at
-52.02%.
+The search over the outlines within a row and four grid steps of the
+formula's keeps 425 rows and 231.120 um, whose starting figure of 51.99%
+lies nearest 52%.
 The taps are counted on the row pieces that the macro columns leave, a row
 being cut by every macro of a column whose halo it meets. The spares are
-counted as the 72 clusters that the plan places with the derivative's edge
-clearance (see Spare cells).
+counted as the 72 clusters that the plan placed on the outline of release
+1.8; on the wider outline it places 74, which the utilization check counts
+(see Spare cells).
 
 Macro groups
 ~~~~~~~~~~~~
@@ -1142,7 +1143,7 @@ tall, and each local-store bank one ``fakeram_256x64``. Standing, the
 256x128 macro needs more height than the strip's core of 76.41 um. The
 114.75 um core of the 1:2 outline holds it with 30.7 um of rows below. The
 six macros cover 5,617.9 um\ :sup:`2`, the area of the strip's eight, so the
-derivative's outline has the strip's area.
+derivative's outline has about the strip's area.
 
 The six macros do not fit in one row. A row needs at least
 2 x 16.72 + 8 + 4 x 16.72 + 3 x 8 + 100 = 232.3 um, the two groups with the
@@ -1165,10 +1166,10 @@ below against the 20 um that the outline script holds
      - Contents
    * - 0 to 42.5 um
      - west end, the two instruction banks against the core's north edge (0.044 to 41.484 um), with the fetch logic and the banks' hold buffers in the rows below them
-   * - 42.5 to 187.3 um
+   * - 42.5 to 188.6 um
      - middle, the thread contexts, the packer, the register banks, the operand network and the multiply-add units in the strip's order of the data flow, with the DMA pins on the north edge and the dispatch, clock, register-port and scan pins on the south edge
-   * - 187.3 to 229.824 um
-     - east end, the local store in two columns of two (188.316 to 229.804 um), with ``hv_lsu``, the DMA register stage of the local store and the hold buffers below the lower pair and between the pairs
+   * - 188.6 to 231.120 um
+     - east end, the local store in two columns of two (189.612 to 231.100 um), with ``hv_lsu``, the DMA register stage of the local store and the hold buffers below the lower pair and between the pairs
 
 .. list-table::
    :header-rows: 1
@@ -1193,25 +1194,25 @@ below against the 20 um that the outline script holds
      - east
    * - ``u_lmem0.u_ram``
      - local-store bank 0
-     - 188.316 to 205.036
+     - 189.612 to 206.332
      - 73.008 to 115.008
      - R0
      - west
    * - ``u_lmem1.u_ram``
      - local-store bank 1
-     - 188.316 to 205.036
+     - 189.612 to 206.332
      - 21.984 to 63.984
      - R0
      - west
    * - ``u_lmem2.u_ram``
      - local-store bank 2
-     - 213.084 to 229.804
+     - 214.380 to 231.100
      - 73.008 to 115.008
      - R0
      - west
    * - ``u_lmem3.u_ram``
      - local-store bank 3
-     - 213.084 to 229.804
+     - 214.380 to 231.100
      - 21.984 to 63.984
      - R0
      - west
@@ -1249,7 +1250,7 @@ The rows stop 1 um short of the macros and the pieces in the channels are
 removed, as in the strip. The instruction banks stand 30.7 um above the
 core's south edge and the lower local-store pair 21.7 um. Up to 20.79 um the
 rows run the full width of the core. Above that they stop at the local
-store's keep-out (187.272 um), and above 29.97 um also at the instruction
+store's keep-out (188.568 um), and above 29.97 um also at the instruction
 banks' keep-out (42.498 um). The 9 um between the two local-store pairs holds
 25 rows (65.07 to 71.82 um), which run on through the channel between the
 columns to the east edge, so cells can stand between the pairs.
@@ -1270,6 +1271,12 @@ middle to the end of the DMA span less 9 um of gaps, the share of its 79
 pins in the 96 pins of the register port and the scan port. ``cfg_clk`` and ``cfg_rst_n`` take the last and the first slot of the
 3 um west of the register port, and the scan pins run from 3 um east of the
 register port to the end of the DMA span.
+
+The spans and slot counts in the table are those of the outline of releases
+1.8 and 1.9. On the outline of release 1.10 the local store, and with it the
+end of the DMA span, lies 1.296 um further east, and the abstract of run
+c20c places each group's pins up to 2.1 um east of release 1.9's
+(*Hauyne-VPU integration notes*, section Compact derivative).
 
 .. list-table::
    :header-rows: 1

@@ -4,10 +4,11 @@ Hauyne-VPU integration notes
 Hauyne-VPU is delivered as one flat hard block, ``hauyne_vpu``, with a frozen
 outline of 345.600 x 76.950 um (26,594 um\ :sup:`2`). Its core is the die
 inset by one row (0.27 um) on the north and south edges and holds 283 rows.
-Release 1.7 is a full build from the RTL frozen at commit ``c3f5848`` (the
-RTL of release 1.6, in which retire bit 3 carries the saturation status
-SAT), closed at 1.0 GHz and sold in two speed grades, 900 MHz and 1.0 GHz
-(see `Speed grades`_). The strip is placed
+Release 1.10 is a full build of both products from the RTL frozen at commit
+``0d6e074``, which differs from the RTL of releases 1.6 to 1.9 only in the
+dispatch unit (see `Release 1.10 against release 1.9`_). The block is closed
+at 1.0 GHz and sold in two speed grades, 900 MHz and 1.0 GHz (see `Speed
+grades`_). The strip is placed
 with its north edge against the cluster's interconnect tile and its south edge
 against the cluster's control core. The DMA port faces north. The dispatch
 port, the register port, scan, both clocks and both resets face south. The
@@ -16,14 +17,36 @@ inside the block, and the supply grid takes M8 and M9 as well. The abstract
 obstructs M1 to M9 over the whole outline, so the chip routes no wire across
 the block.
 
-Release 1.8 keeps this block unchanged as the strip and adds a second
-product, the compact derivative, in an outline of 1:2 (see `Compact
-derivative`_). The strip's layout in the closing run c18 of release 1.8 is
-identical to that of run c17, so its views and figures are unchanged.
+Release 1.8 added a second product, the compact derivative, in an outline
+of 1:2 (see `Compact derivative`_).
 
 Figures of the strip that come from a layout are those of the closing run
-c17 of release 1.7 and are collected in `Figures of the closing run`_, unless
-another run is named.
+c20 of release 1.10 and are collected in `Figures of the closing run`_,
+unless another run is named.
+
+Release 1.10 against release 1.9
+--------------------------------
+
+A launch taken in the cycle of a DMA write, or in the next cycle, waits
+inside the block until the taken writes have reached their memories. In
+release 1.9 such a launch was judged busy or idle only when it left that
+wait, so a second launch to a running thread was started once the write
+stream ended, and two launches of one idle thread taken in consecutive
+cycles both ran. In release 1.10 the launch is judged from its thread's state
+when it is taken, and a launch already waiting to start makes its thread
+busy, so both cases are refused with status 2, as *Hauyne-VPU interface*,
+section Requests that meet, states. Control software that never launches a
+thread that is not idle sees no difference.
+
+Both products were laid out again, and the GDS, netlist, SPEF and Liberty
+views of each are new and must be taken together. The strip's abstract is
+byte for byte that of release 1.9, so its pins, outline and obstructions
+stand. The derivative's outline is 1.296 um wider, 231.120 x 115.290 um,
+because its netlist grew with the new RTL and the outline is fixed from
+that netlist at 52% starting utilization. Its pins keep their edges, order and
+layers and lie 0 to 2.1 um east of release 1.9's. The port slacks that the
+views give against the interface budgets are in `Figures of the closing
+run`_ and `Compact derivative`_.
 
 Pins
 ----
@@ -39,7 +62,7 @@ of the LEF view.
 
    * - Pins
      - Edge
-     - x (um)
+     - x of the pin centres (um)
      - Count
      - Layers
    * - DMA request (``dma_req_*``)
@@ -280,8 +303,8 @@ views give each clock pin a ``min_clock_tree_path`` and a
 ``max_clock_tree_path``, which are the earliest and latest arrival at any
 clock sink counted from the pin, without the driver and without the 5%
 derate. The SRAM clock gates hang two tree stages above the leaves of the
-registers around them, so in run c17 the earliest ``clk`` sink is the
-clock pin of an instruction-bank macro (``u_imem1.u_ram_high``), and that figure is an
+registers around them, so in run c20 the earliest ``clk`` sink is the
+clock pin of a local-store macro (``u_lmem0.u_ram``), and that figure is an
 estimate (see `Views`_). The mean lies between the two extremes and is not carried by the
 Liberty views, so the chip takes it from the table of figures.
 
@@ -391,21 +414,21 @@ inverted output, so every flop of a chain inverts, and a chain of odd length
 inverts from input to output. The chains are stitched by location after the
 first global placement and again along the clock tree once it is built, so
 their lengths and order belong to a layout. They are listed
-with the hand-off netlist in the chain file of the run. The 81 spare flops
+with the hand-off netlist in the chain file of the run. The 80 spare flops
 are chain members like every other flop.
 
-.. list-table:: Scan chains of run c17
+.. list-table:: Scan chains of run c20
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - Output
-   * - 0, 1, 3, 5
+   * - 0, 1, 2, 4, 5
      - ``clk``
      - 1,455 each
      - inverted
-   * - 2, 4, 6
+   * - 3, 6
      - ``clk``
      - 1,454 each
      - equal to the input
@@ -417,7 +440,7 @@ are chain members like every other flop.
 Spare cells and ECOs
 --------------------
 
-The base layers hold 81 clusters of spare cells, so that a change found
+The base layers hold 80 clusters of spare cells, so that a change found
 after the base masks can be taken on the metal and via layers alone
 (*Hauyne-VPU floorplan*, section Spare cells). Each cluster holds a scan
 flop, two ``INVx2``, two ``NAND2x1``, a ``NOR2x1``, an ``AO22x1``, an
@@ -462,10 +485,11 @@ from them.
      - ``signoff/hauyne_vpu_compact_eco.toml``, ``signoff/hauyne_vpu_compact_eco_1ghz.toml``
      - ``eco/compact_rehearsal.patch``
 
-In run c17 the strip's 729 spare cells come to 1.35% of the other placed
-standard cells, taps and fill aside, and no register lies farther than
-27.972 um from a complete cluster. The derivative's 72 clusters (648 cells)
-come to 1.24%, with every register within 27.6 um (run c18).
+In run c20 the strip's 720 spare cells and 80 tie cells come to 1.34% of
+the other placed standard cells, taps and fill aside, and no register lies
+farther than 27.270 um from a complete cluster. The derivative's 74 clusters
+come to 1.26% (run c20c), and its farthest register lies 34.047 um from a
+complete cluster, a miss against 30 um (see `Open items`_).
 
 ``make eco-rehearsal`` (with ``PRODUCT=compact`` for the derivative) takes a
 rehearsal round on the product's own base. It applies the product's
@@ -485,37 +509,40 @@ constraints, whose clock is the faster of the two grades. The ends start at
 the outer quarter of the core's width and widen by 5% of it at a time while
 no pair of clusters fits: the strip's pair is found in the outer quarter,
 and the derivative's at 30%, since its macro columns fill about the outer
-fifth of its width at each end and leave 3 clusters in its outer quarter.
+fifth of its width at each end and leave 3 clusters at the west end and 1
+at the east end in its outer quarter.
 
-The strip's patch was made on the base of c17; made again on the base of
-c18 by the picker of release 1.9, it comes out the same file. It takes 12
-spares of 7 kinds in two clusters:
+Both patches were picked on the bases of release 1.10, the strip's on the
+base of runs s2 and c20 (the same final DEF) and the derivative's on that of
+c20c, and each takes 12 spares of 7 kinds in two clusters. The strip's:
 
-- ``spare_c024``, near the east end of the core. Two AND2 gates and an OR2
+- ``spare_c022``, near the east end of the core. Two AND2 gates and an OR2
   are rebuilt on its ``NAND2``, ``NOR2``, ``AO22`` and both inverters, and its
-  ``BUFx4`` takes 4 of the 28 loads of one net.
-- ``spare_c032``, near the west end. A thread register is cloned onto its
-  spare flop, an OR2, an AND2 and an XOR2 are rebuilt on its ``NOR2``, an
-  inverter, the ``AO22`` and the ``XOR2``, and its ``BUFx4`` takes 4 of the 13
-  loads of one net.
+  ``BUFx4`` takes 2 of the 5 loads of one net.
+- ``spare_c029``, near the west end. A load/store register is cloned onto
+  its spare flop, which takes 2 of the register's loads, two AND2 gates and
+  an XOR2 are rebuilt on its ``NAND2`` with an inverter, the ``AO22`` and
+  the ``XOR2``, and its ``BUFx4`` takes 4 of the 15 loads of one net.
 
-The derivative's patch (release 1.9) takes 12 spares of 7 kinds in two
-clusters:
+The derivative's:
 
-- ``spare_c015`` (67.5, 35.1 um), west of the middle, beside the
-  instruction banks. Two AND2 gates and an OR2 are rebuilt on its ``NAND2``,
-  ``NOR2``, ``AO22`` and both inverters, and its ``BUFx4`` takes 4 of the 14
-  loads of one net.
-- ``spare_c051`` (171.0, 74.0 um), beside the local-store columns. A
-  load/store operand register is cloned onto its spare flop, which takes one
-  of the register's loads, two AND2 gates and an XOR2 are rebuilt on its
-  ``NAND2`` with an inverter, the ``AO22`` and the ``XOR2``, and its
-  ``BUFx4`` takes 4 of the 44 loads of one net.
+- ``spare_c000``, below the instruction banks at the west end. Two AND2
+  gates and an OR2 are rebuilt on its ``NAND2``, ``NOR2``, ``AO22`` and both
+  inverters, and its ``BUFx4`` takes 4 of the 22 loads of one net.
+- ``spare_c053``, beside the local-store columns. A load/store data register
+  is cloned onto its spare flop, which takes 2 of the register's loads, an
+  OR2, an AND2 and an XOR2 are rebuilt on its ``NOR2`` with an inverter, the
+  ``AO22`` and the ``XOR2``, and its ``BUFx4`` takes 4 of the 42 loads of
+  one net.
 
-The rounds of both rehearsals, their sign-off and what was not checked are
-in ``runs/compact_eco_rehearsal_1.9.rst`` (the derivative's, with the
-strip's beside it) and ``runs/eco_rehearsal_1.4.rst`` (the first, on
-release 1.4).
+The patches of release 1.9 fit only the bases of that release and run at
+its commit ``d037b17``. They are kept in ``eco/release_1.9/``, outside the
+build and CI.
+
+The rounds of both rehearsals on the bases of release 1.10 are in
+``runs/release_1.10.rst``, and the first of each with what was not checked
+in ``runs/eco_rehearsal_1.4.rst`` (the strip's, on release 1.4) and
+``runs/compact_eco_rehearsal_1.9.rst`` (the derivative's).
 
 ECO rounds
 ~~~~~~~~~~
@@ -530,9 +557,10 @@ routed database of a release, with the spare cells of the base:
 #. Write ``eco/NAME.patch``: one change to a line, ``net NAME``,
    ``disconnect CELL/PIN`` or ``connect CELL/PIN NET``, with ``#`` comments.
    The round refuses a cell that does not exist, a tap cell, a missing pin, a
-   connected pin, an unknown net, a second driver and an undriven net, and on
-   the derivative's base its rehearsal patch routed with the other wires left
-   movable (``make eco-round-test``, on both products' bases).
+   connected pin, an unknown net, a second driver and an undriven net, and a
+   patch that ties spare inputs of twelve clusters to nets 60 um away, routed
+   with the other wires left movable (``make eco-round-test``, on both
+   products' bases).
 #. ``make eco-round ECO=NAME`` (``make PRODUCT=compact eco-round ECO=NAME``)
    applies it, reroutes the touched nets and no other, fails if any other
    wire changed or any cell, fill or tap cell moved or was added, and writes
@@ -574,7 +602,10 @@ Release commits
 ---------------
 
 Each release's record in ``runs/`` holds its release bars and a rebuild
-from a clean checkout of its commit. Release 1.9 is commit ``d037b17``
+from a clean checkout of its commit. Release 1.10 (``runs/release_1.10.rst``)
+ran its bars on the builds of c20 and c20c, and the record names its commit
+and says which bars ran; no clean checkout was rebuilt for it. Release 1.9's rehearsal patches fit only its own layouts and
+run at its commit, ``d037b17``, from ``eco/release_1.9/``. Release 1.9 is commit ``d037b17``
 (``runs/release_1.9.rst``): its release bars passed for all eight
 configurations (29 checks for each grade of each product, 30 for each ECO
 rehearsal) on the build of a clean checkout, since the build of c19 was lost
@@ -659,13 +690,13 @@ stacks stay inside it. The landing straps end on the north and south edges.
 The static drop limit is 3% per rail, the specification's. The block's
 sign-off measures the drop of its own grid from ideal supplies at its M9 pins,
 at the typical corner (0.70 V, so 21 mV) with the power of the filter-chain
-workload. In run c17 the block's own drop on the worse rail (``VDD``) is
-0.870% (6.09 mV) at 900 MHz and 0.964% (6.75 mV) at 1.0 GHz, about a third
-of the limit. The figure rests on the estimated power of the SRAM macros.
+workload. In run c20 the block's own drop on the worse rail is 0.668%
+(4.68 mV) at 900 MHz and 0.740% (5.18 mV) at 1.0 GHz, about a quarter of
+the limit. The figure rests on the estimated power of the SRAM macros.
 The chip's drop from its supply to the block's M9 pins adds to the block's
 own, so where the chip holds the whole path from its supply to a cell to the
-same 3%, its grid may drop the remainder at the 1.0 GHz grade, 2.036%
-(14.25 mV), to the block's pins.
+same 3%, its grid may drop the remainder at the 1.0 GHz grade, 2.260%
+(15.82 mV), to the block's pins.
 
 Views
 -----
@@ -767,8 +798,8 @@ These are not checked by the view check:
 Figures of the closing run
 --------------------------
 
-The figures are those of the closing run c17, made on commit ``df71d49`` for
-release 1.7; the two grades share the layout, so only slack and power
+The figures are those of the closing run c20, made on commit ``4801c23`` for
+release 1.10; the two grades share the layout, so only slack and power
 differ. The arrivals are from the sign-off report with the driver on the
 clock pin, and the clock-tree paths are those of the Liberty views from the
 pin, without driver or derate, as the view check reads them.
@@ -781,46 +812,46 @@ pin, without driver or derate, as the view check reads them.
      - Typical
      - Fast
    * - ``clk`` mean arrival at the registers (sign-off)
-     - 224 ps
-     - 165 ps
-     - 133 ps
+     - 221 ps
+     - 162 ps
+     - 130 ps
    * - ``clk`` clock-tree path in the Liberty views
-     - latest 228.9 ps
+     - latest 226.0 ps
      -
-     - earliest 102.7 ps (an SRAM clock pin, estimate)
+     - earliest 109.8 ps (an SRAM clock pin, estimate)
    * - ``cfg_clk`` mean arrival at the registers (sign-off)
-     - 66 ps
-     - 48 ps
-     - 38 ps
+     - 62 ps
+     - 46 ps
+     - 37 ps
    * - ``cfg_clk`` clock-tree path in the Liberty views
-     - latest 50.5 ps
+     - latest 53.5 ps
      -
-     - earliest 29.5 ps
+     - earliest 30.6 ps
    * - worst setup slack, functional mode, 900 MHz grade
-     - +203.6 ps
-     - +303.6 ps
-     - +350.4 ps
+     - +205.5 ps
+     - +309.0 ps
+     - +355.2 ps
    * - worst setup slack, functional mode, 1.0 GHz grade
-     - +92.6 ps
-     - +192.6 ps
-     - +239.4 ps
+     - +94.5 ps
+     - +198.0 ps
+     - +244.2 ps
    * - worst hold slack, functional mode, both grades
-     - +31.1 ps
-     - +17.2 ps
-     - +9.1 ps
+     - +23.2 ps
+     - +13.2 ps
+     - +8.2 ps
    * - static IR drop, worst rail, 900 MHz / 1.0 GHz
      -
-     - 0.870% (6.09 mV) / 0.964% (6.75 mV)
+     - 0.668% (4.68 mV) / 0.740% (5.18 mV)
      -
    * - power on the filter-chain workload, 900 MHz / 1.0 GHz
      -
-     - 44.52 mW / 46.47 mW, of which 30.89 / 31.45 mW in the macros
+     - 44.51 mW / 46.46 mW, of which 30.89 / 31.45 mW in the macros
      -
 
-The ``clk`` skew at the slow corner was 31.5 ps, and at every corner the
-registers on port paths stood within 9.2 ps of the mean arrival.
+The ``clk`` skew at the slow corner was 27.6 ps, and at every corner the
+registers on port paths stood within 7.6 ps of the mean arrival.
 
-.. list-table:: View check of run c17
+.. list-table:: View check of run c20
    :header-rows: 1
 
    * - Check
@@ -830,19 +861,19 @@ registers on port paths stood within 9.2 ps of the mean arrival.
      - pass, 473 pins and 1,389 pin shapes
      - the same abstract
    * - least port slack from the Liberty views against the budgets, setup
-     - +184.7 ps at ``dma_rsp_ready`` (slow)
-     - +73.7 ps at ``dma_rsp_ready`` (slow)
+     - +191.7 ps at ``dma_rsp_ready`` (slow)
+     - +80.7 ps at ``dma_rsp_ready`` (slow)
    * - least port slack from the Liberty views against the budgets, hold
-     - +21.1 ps at ``dma_rsp_rdata[28]`` (fast)
+     - +24.8 ps at ``cfg_wdata[30]`` (fast)
      - the same
    * - Liberty against the netlist
-     - pass, from 11.9 ps below (setup at ``disp_retire_data[26]``) to 1.3 ps above at the slow corner, and from 4.9 ps below to 0.0 ps above at the fast corner, against 20 ps allowed
+     - pass, from 7.9 ps below (setup at ``scan_out[6]``) to 1.1 ps above at the slow corner, and from 6.2 ps below to 0.0 ps above at the fast corner, against 20 ps allowed
      - the same arcs
    * - SDC views, worst setup slack against sign-off
-     - ``func`` +200.3 against +203.6 ps, ``shift`` +709.1 against +705.0 ps
-     - ``func_1ghz`` +89.3 against +92.6 ps
+     - ``func`` +205.0 against +205.5 ps, ``shift`` +699.6 against +702.5 ps
+     - ``func_1ghz`` +94.0 against +94.5 ps
    * - netlist against sign-off and the DEF
-     - pass, 54,773 instances and 55,852 nets
+     - pass, 54,479 instances and 56,038 nets
      - the same
    * - GDS outline, labels and SRAM cells
      - pass
@@ -862,18 +893,17 @@ Compact derivative
 Release 1.8 adds a second product, the compact derivative, for a chip
 floorplan that gives each cluster an outline of 1:2 instead of the 1:4.5
 strip. It is the same block with the same ports, port edges, clocks, modes,
-function and speed grades, laid out in 229.824 x 115.290 um (26,496
-um\ :sup:`2`, width over height 1.993) with one SRAM macro for each memory:
+function and speed grades, laid out in 231.120 x 115.290 um (26,646
+um\ :sup:`2`, width over height 2.005) with one SRAM macro for each memory:
 two ``fakeram_256x128`` instruction banks at the west end and four
 ``fakeram_256x64`` local-store banks as two columns of two at the east end
 (*Hauyne-VPU floorplan*, section Compact derivative). Like the strip, it has
 its north edge against the interconnect tile and its south edge against the
 control core, and its core is the die inset by one row on the north and
-south edges (425 rows). The strip of release 1.7 is unchanged, and one
-checkout builds and signs off both products.
+south edges (425 rows). One checkout builds and signs off both products.
 
-Figures of the derivative are those of the closing run c18 of release 1.8
-(``runs/closure_1.8.rst``).
+Figures of the derivative are those of run c20c of release 1.10
+(``runs/release_1.10.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -885,47 +915,48 @@ Figures of the derivative are those of the closing run c18 of release 1.8
      - Layers
    * - DMA request (``dma_req_*``)
      - north
-     - 49.484 to 114.900
+     - 49.596 to 115.404
      - 141
      - M5, M7
    * - DMA response (``dma_rsp_*``)
      - north
-     - 114.900 to 180.316
+     - 115.740 to 181.392
      - 130
      - M5, M7
    * - dispatch launch (``disp_launch_*``)
      - south
-     - 49.484 to 80.198
+     - 49.740 to 80.208
      - 50
      - M5, M7
    * - dispatch retire (``disp_retire_*``)
      - south
-     - 80.198 to 110.912
+     - 80.700 to 109.968
      - 50
      - M5, M7
    * - ``rst_n``, ``clk``
      - south
-     - at the middle (114.876 and 114.896)
+     - at the middle (115.548 and 115.536)
      - 2
      - M5, M7
    * - ``cfg_rst_n``, ``cfg_clk``
      - south
-     - within 3 um west of 120.912
+     - 118.572 and 121.488
      - 2
      - M5, M7
    * - register port (``cfg_*``)
      - south
-     - 120.912 to 167.328
+     - 121.740 to 168.300
      - 79
      - M5, M7
    * - scan (``scan_en``, ``scan_in``, ``scan_out``)
      - south
-     - 170.328 to 180.316
+     - 171.708 to 181.356
      - 17
      - M5, M7
 
 The pin order, layers and shapes are the strip's, and so are the pins'
-edges. Only the positions differ: the floorplan script finds every span from
+edges. Only the positions differ, and in release 1.10 they lie 0 to 2.1 um
+east of release 1.9's, since the outline is 1.296 um wider: the floorplan script finds every span from
 the placed macro groups and the die, the DMA pins between the two groups and
 the south pins in the strip's order with ``clk`` and ``rst_n`` at the middle.
 The abstract obstructs M1 to M9 over the whole outline, as the strip's does.
@@ -936,13 +967,13 @@ with 5 mW for each 256x128 macro and 3 mW for each 256x64 macro, 22 mW of
 macro power, so the workload power is held to 50.0 mW at 900 MHz and 53.1
 mW at 1.0 GHz, and to the strip's 18.5 and 20.6 mW outside the macros.
 
-In run c18 the workload draws 40.23 mW at 900 MHz and 41.99 mW at 1.0 GHz,
-13.25 and 14.60 mW of it outside the macros, and the block's own static drop
-on the worse rail is 0.739% (5.17 mV) and 0.818% (5.73 mV) at the typical
+In run c20c the workload draws 40.18 mW at 900 MHz and 41.93 mW at 1.0 GHz,
+13.21 and 14.56 mW of it outside the macros, and the block's own static drop
+on the worse rail is 0.677% (4.74 mV) and 0.749% (5.25 mV) at the typical
 corner. The figures rest on the estimated power of the SRAM macros; the
 kit's 256x128 macro carries the clock energy and leakage of a 256x64 macro.
 Where the chip holds the whole path from its supply to a cell to 3%, its
-grid may drop the remainder at the 1.0 GHz grade, 2.182% (15.27 mV), to the
+grid may drop the remainder at the 1.0 GHz grade, 2.251% (15.75 mV), to the
 block's pins.
 
 The speed grades are the strip's: the layout is closed at 1.0 ns at the slow
@@ -954,22 +985,22 @@ grade, and the Liberty of each grade and corner). The derivative's
 constraints (``constraints/compact/``) are the strip's with the derate of
 the 256x128 macros added.
 
-The derivative holds 72 clusters of spare cells of the strip's mix (1.24% of
-the placed cells, every register within 27.6 um of a complete cluster).
-Release 1.9 rehearsed a metal-only round on its routed base under both
-grades: ``eco/compact_rehearsal.patch`` takes 12 spares of 7 kinds in
-``spare_c015`` and ``spare_c051`` (see `Spare cells and ECOs`_), the round
-reroutes its 30 nets and no other and changes no cell of the base, and
-``signoff/hauyne_vpu_compact_eco.toml`` and
-``signoff/hauyne_vpu_compact_eco_1ghz.toml`` sign it off with the strip's
-``[frozen]`` table (``runs/compact_eco_rehearsal_1.9.rst``). A round on the
-derivative is run as on the strip, with ``PRODUCT=compact``:
+The derivative holds 74 clusters of spare cells of the strip's mix (1.26% of
+the placed cells). In run c20c its farthest register lies 34.0 um from a
+complete cluster, a miss against the 30 um of the specification (see `Open
+items`_). Its metal-only rehearsal takes 12 spares of 7 kinds in
+``spare_c000`` and ``spare_c053`` (``eco/compact_rehearsal.patch``, see
+`Spare cells and ECOs`_), the round reroutes the patch's nets and no other
+and changes no cell of the base, and ``signoff/hauyne_vpu_compact_eco.toml``
+and ``signoff/hauyne_vpu_compact_eco_1ghz.toml`` sign it off with the
+strip's ``[frozen]`` table. A round on the derivative is run as on the
+strip, with ``PRODUCT=compact``:
 
 #. ``make PRODUCT=compact gds`` rebuilds the base in ``build/compact`` (or
    ``make signoff`` both products).
 #. Write ``eco/NAME.patch`` against the derivative's base, whose cell and
    net names are its own (its spare clusters are ``spare_c000`` to
-   ``spare_c071``).
+   ``spare_c073``).
 #. ``make PRODUCT=compact eco-round ECO=NAME`` writes the round in
    ``build/compact/eco_NAME``.
 #. ``signoff run signoff/hauyne_vpu_compact_eco.toml -D eco=NAME --out
@@ -986,10 +1017,18 @@ and ``make PRODUCT=compact product-views`` for its views.
 Open items
 ----------
 
-The sign-off command's verdict on the closing run c19 of release 1.9 is
-SIGNOFF PASS for all eight configurations: each product under each grade,
-over 28 checks, and each product's rehearsal round under each grade, over
-29. Nothing is in ``signoff/pending``. These items stay open:
+The sign-off command's verdict on release 1.10 is SIGNOFF PASS for all
+eight configurations: each product under each grade, over 28 checks, and
+each product's rehearsal round under each grade, over 29, the strip's in
+the closing run c20 and the derivative's in c20c. These items stay open:
+
+- The derivative's spare reach, a miss listed in ``signoff/pending``
+  (``spare_reach``). In c20c its farthest register lies 34.047 um from a
+  complete spare cluster against 30 um, with 18 registers over the limit;
+  on the outline of release 1.9 with the same RTL it read 33.669 um, so the
+  placement of the new netlist, not the wider outline, moved them out. The
+  spare plan was not made again for this placement. The derivative is
+  therefore not signed off.
 
 - SRAM views. The block is laid out and judged on the kit's fakeram
   abstract unchanged, with empty SRAM cells in the GDS and a typical-only SRAM
@@ -998,8 +1037,8 @@ over 28 checks, and each product's rehearsal round under each grade, over
 - A control mutant changes no port, so no bench run catches it. ``running``
   stuck at 1 in ``head_valid`` of the thread context is proved equal to the
   RTL from a reset, but the sign-off command clears it only when its own
-  proof ends within a limit of processor time. It was cleared in run c17
-  (20 of 20 control mutants caught under both grades). The mutant bars are met either way (*Hauyne-VPU design
+  proof ends within a limit of processor time. It was cleared in run c20
+  (every control mutant caught under both grades). The mutant bars are met either way (*Hauyne-VPU design
   review*, section Mutants that no run catches).
 - Four targeted mutants of the saturation flag's set and clear logic
   (``make flag-mutants``) change nothing that a port can show, so no test at
@@ -1015,9 +1054,15 @@ over 28 checks, and each product's rehearsal round under each grade, over
 - The strip keeps the scan-enable tree that global placement builds (at most
   43 loads on one buffer, within the floorplan check's 64); the derivative's
   stitch builds its own.
-- The derivative's pre-route RC fit was made from one layout (trial t18b);
-  its M7 resistance reads +8.0% and M2 -8.3% against the 10% of the RC
-  correlation.
+- Each product's pre-route RC was fitted on one layout (run s1, release
+  1.9's) against the sign-off command's extraction. In c20 the strip's M7 and
+  M3 capacitance read +4.7% and +4.6% against the 5% of the RC correlation,
+  and the derivative's worst layers read M4 capacitance -3.1% and M6
+  resistance +7.7%.
+- The testbench has no ``THREADS`` parameter, so its runs at ``THREADS`` = 6
+  used a copy whose instance is given it. Two checks of the dispatch cases
+  beside DMA writes, a missing retire message and a late one, were not seen
+  to fail.
 - The kit's 256x128 macro has the clock energy and leakage of the 256x64
   macro, so the derivative's macro power per bank is about half the
   strip's; the sign-off adds the specification's 5 mW for each 256x128 and

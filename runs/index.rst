@@ -498,3 +498,53 @@ die. Records of the runs are the files named in the last column.
      - 0 router violations
      - 26,594 / 26,496
      - ``release_1.9.rst``
+   * - s1, release 1.9's layouts rebuilt on ``d584f0c`` and timed by the sign-off command's extraction (``--only parasitics``), then the layer-RC fit of both products on that extraction
+     - ``c3f5848`` (strip), ``865a44c`` (derivative)
+     - GDS; DEF files equal to release 1.9's by SHA-256; against the sign-off extraction the layer RC read C up to +15.4% (strip M2) and +16.0% (derivative M2), against the router's M5 C -4.9% and M2 R -8.3% (strip); each fit one round, every layer inside the band
+     - as c19
+     - 0
+     - as c19
+     - 0
+     - 0 router violations
+     - 26,594 / 26,496
+     - ``release_1.10.rst``
+   * - s2, both layouts with the corrected dispatch unit and the new layer RC, in a scratch checkout (``--only parasitics,slack`` at 1.0 GHz)
+     - ``0d6e074`` (as committed later)
+     - GDS and 1.0 GHz slack; every layer inside its RC limits against the sign-off extraction; rehearsal patches picked on both bases; the bad case ``neighbours`` found not to fail with the derivative's new patch
+     - +94.5 / +83.8 (1.0 GHz, strip / derivative)
+     - 0
+     - +8.2 / +8.5
+     - 0
+     - 0 router violations
+     - 26,594 / 26,496
+     - ``release_1.10.rst``
+   * - c20, closing run of release 1.10 (``make signoff --record`` on ``4801c23``, stopped after the derivative's sign-off)
+     - ``0d6e074`` (both products)
+     - strip: SIGNOFF PASS for both grades (28 checks each) and both rehearsal grades (29 each), every own check passes; derivative: SIGNOFF FAIL under both grades on ``electrical`` (``port_buffers``: ``dma_rsp_ready`` meets logic with no buffer)
+     - strip +94.5 / +205.5 (1.0 GHz / 900 MHz), derivative +83.8 at 1.0 GHz (its reports were overwritten by c20b)
+     - 0
+     - +8.2 / +8.5
+     - 0
+     - 0 router violations
+     - 26,594 / 26,496
+     - ``release_1.10.rst``
+   * - c20b, the derivative's sign-off again on ``f59f188`` (the routed repair buffers an unbuffered input), stopped in the own checks
+     - ``0d6e074``
+     - SIGNOFF PASS for both grades (28 each); the utilization check fails: 52.29% at the start with spares, 0.29 points from 52% against a step of 0.12
+     - +78.9 / +189.9
+     - 0
+     - +8.5
+     - 0
+     - 0 router violations
+     - 26,496
+     - ``release_1.10.rst``
+   * - c20c, the derivative's layout and sign-off again on ``c0c1d3b`` (outline 231.120 x 115.290 um), own checks again with ``60b86e1``
+     - ``0d6e074``
+     - SIGNOFF PASS for both grades (28 each) and both rehearsal grades; spare reach fails (34.0 um against 30 um, listed in ``signoff/pending``); the floorplan check and the cell-origin count failed and pass with ``60b86e1``
+     - +73.7 / +184.7 (1.0 GHz / 900 MHz)
+     - 0
+     - +9.6
+     - 0
+     - 0 router violations
+     - 26,646
+     - ``release_1.10.rst``
