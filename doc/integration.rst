@@ -602,9 +602,11 @@ Release commits
 ---------------
 
 Each release's record in ``runs/`` holds its release bars and a rebuild
-from a clean checkout of its commit. Release 1.10 (``runs/release_1.10.rst``)
-ran its bars on the builds of c20 and c20c, and the record names its commit
-and says which bars ran; no clean checkout was rebuilt for it. Release 1.9's rehearsal patches fit only its own layouts and
+from a clean checkout of its commit. Release 1.10 is commit ``5a866ae``
+(``runs/release_1.10.rst``): its release bars ran on the builds of c20 and
+c20c and passed for both grades of both products and for the strip's
+rehearsal under both grades; of the derivative's rehearsal bars,
+the 900 MHz one passed (30 checks) and the 1.0 GHz one was not run. No clean checkout was rebuilt for it. Release 1.9's rehearsal patches fit only its own layouts and
 run at its commit, ``d037b17``, from ``eco/release_1.9/``. Release 1.9 is commit ``d037b17``
 (``runs/release_1.9.rst``): its release bars passed for all eight
 configurations (29 checks for each grade of each product, 30 for each ECO

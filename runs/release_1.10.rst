@@ -302,3 +302,53 @@ Known weaknesses
   not compared point by point.
 - The weaknesses of release 1.9 stand (*Hauyne-VPU integration notes*,
   section Open items).
+
+Release bars
+------------
+
+The release commit is ``5a866ae``. The bars ran from the workspace on the
+builds of c20 (strip) and c20c (derivative), one to three at a time beside
+the derivative's runs and CI, with five cores each (``signoff run
+signoff/NAME.toml --release -D build=... --out ... -j 5``, with
+four for the strip's two base bars). Each time runs from the start to the end of
+its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time
+   * - ``hauyne_vpu`` (strip, 900 MHz)
+     - SIGNOFF PASS, 29 checks, the lock and the record among them
+     - 34.6 min
+   * - ``hauyne_vpu_1ghz`` (strip, 1.0 GHz)
+     - SIGNOFF PASS, 29 checks, the lock and the record among them
+     - 44.3 min
+   * - ``hauyne_vpu_eco`` (strip's rehearsal, 900 MHz)
+     - SIGNOFF PASS, 30 checks, the lock, the record and the frozen table among them
+     - 43.4 min
+   * - ``hauyne_vpu_eco_1ghz`` (strip's rehearsal, 1.0 GHz)
+     - SIGNOFF PASS, 30 checks, the lock, the record and the frozen table among them
+     - 30.3 min
+   * - ``hauyne_vpu_compact`` (derivative, 900 MHz)
+     - SIGNOFF PASS, 29 checks, the lock and the record among them
+     - 45.6 min
+   * - ``hauyne_vpu_compact_1ghz`` (derivative, 1.0 GHz)
+     - SIGNOFF PASS, 29 checks, the lock and the record among them
+     - 31.2 min
+   * - ``hauyne_vpu_compact_eco`` (derivative's rehearsal, 900 MHz)
+     - SIGNOFF PASS, 30 checks, the lock, the record and the frozen table among them
+     - 24.7 min
+   * - ``hauyne_vpu_compact_eco_1ghz`` (derivative's rehearsal, 1.0 GHz)
+     - not run: no time was left before the release had to land
+     - 
+
+The strip's 1.0 GHz rehearsal bar started at 06:35 UTC, and the cell-origin
+count then remade the strip's routed repair and final stage in the same
+build folder beside it (06:36 to 06:37), because ``flow/eco.tcl`` had
+changed; the final DEF came out with the same SHA-256 as c20's, and the bar
+passed. Earlier starts of the strip's two rehearsal bars and of the
+derivative's 900 MHz bar were stopped within minutes to keep at most three
+sign-off runs in memory, and were run again.
+
